@@ -1,0 +1,56 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it by hand. Each fault below was shown with a failing case, and the plan was fixed for it. The last column names the testbench run (``+test=NAME``) or the model that covers the fault, and its result on the commit that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run, result
+   * - R1
+     - high
+     - An engine whose result goes to the peer drained chunks in completion order. With chunk 0's read late, chunk 1 went first, the receiver had no slot for it, and both engines deadlocked.
+     - Chunks whose result goes to the peer drain in sequence order. Local-bound chunks may pass.
+     - ``ooo_peer`` (the peer model asserts sequence order); Murphi message model
+   * - R2
+     - high
+     - 32 chunk numbers for 32 slots. With slots 0 to 31 full and chunk 0's A late, chunk 32 (number 0) mapped to chunk 0's slot and overwrote its B.
+     - Peer credits are slot grants, one per beat of a mapped chunk. A number is mapped again only after its chunk's last peer beat is written.
+     - ``peer_long`` (more than 32 chunks, a late A read, checked against the reference); Murphi message model
+   * - R3
+     - high
+     - The throughput figure counted the drain pipeline fill, so even a pre-staged burst gave 93 against the goal of 95.
+     - A chunk's busy window opens ``L`` cycles after its last operand's credit. The fabric grants 16 request credits so that reserved write credits do not stall back-to-back drains.
+     - ``workload`` prints ``FIGURE staged_beats_per_100_cycles``, held to at least 95 in sign-off
+   * - R4
+     - medium
+     - Four peer credits over a 7 to 9 cycle link loop capped a copy from the peer at 0.44 to 0.57 beats per cycle.
+     - Slot-grant credits remove the peer queue, and the sequencer maps peer chunks ahead. Local B reads and peer chunks are never in flight together.
+     - ``peer_copy`` prints the beat rate of a sustained copy from the peer
+   * - R5
+     - high
+     - A core reset alone in mid-traffic lost the fabric's read-return credits, left the request credit counter wrong, and reused a tag whose old return was still in the fabric.
+     - ``rst_n`` also resets the ``clk`` ends of every fabric and link port (an integration rule), every credit is granted by its receiver after reset, and reads and beats in flight are discarded on both sides.
+     - ``core_reset`` (the fabric and peer models reset their port ends with ``rst_n``, then full traffic and a doorbell in the first cycle after ``core_ready`` rises)
+   * - R6
+     - high
+     - The upper address bits sat in ``hclk`` registers that the core read live. An ``hresetn`` alone, or a new value written with work queued, changed the addresses of queued descriptors.
+     - A set-base descriptor carries the upper bits through the queue, and the sequencer applies it in order to its own copy.
+     - ``setbase`` (a new base queued behind work); ``ahb_reset`` (``hresetn`` alone in mid-traffic)
+   * - R7
+     - high
+     - The AHB slave's reset went through a two-flop synchronizer, so a transfer in the first cycle after ``hresetn`` rose was answered OKAY by logic still in reset and lost.
+     - ``hresetn`` is the synchronous reset of the ``hclk`` domain, timed like an AHB-Lite input. Only its copy into the core is synchronized.
+     - ``ahb_reset`` (an AHB write in the first cycle after ``hresetn`` rises, read back)
+   * - R8
+     - medium
+     - A zero-length descriptor with ``fence`` never completed, because completion was its last write, and it blocked the queue.
+     - A zero-length descriptor completes at decode.
+     - ``order`` (a zero-length fenced descriptor followed by traffic)
+
+The readings also checked and found sound the read-return credit loop (7 cycles against 8 credits), tag reuse after the table read, the staging organization and port use, the request issue loop, the port budgets, SRAM timing, the slice and strip areas, the pin counts on every edge, the IR split, idle power at SS and the SLVT share. The insertion delay estimate of 500 to 550 ps against 595 ps was flagged as tight, and LVT clock buffers are allowed for it.

@@ -1,0 +1,379 @@
+Interface
+=========
+
+This document says what can be seen at the ports and registers of ``cre_top``, fully enough to verify the engine from them. The engine takes 128-bit descriptors over AHB-Lite, reads its operands from local memory through the fabric request port, receives pushed operands from a peer engine, and writes every result beat through the fabric request port with its data on the write data port. Cycle numbers refer to rising edges of the clock named in each section.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.10 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous at the pin
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 500 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB-Lite reset, active low, synchronous to ``hclk``
+   * - ``req_valid``
+     - out
+     - 1
+     - ``clk``
+     - a request is sent in this cycle; each request uses one request credit
+   * - ``req_write``
+     - out
+     - 1
+     - ``clk``
+     - 1 for a write (data on ``wr_data``), 0 for a read
+   * - ``req_peer``
+     - out
+     - 1
+     - ``clk``
+     - 1 for a write to the peer's memory; always 0 on reads
+   * - ``req_addr``
+     - out
+     - 64
+     - ``clk``
+     - byte address of the 64 B beat, bits [5:0] always 0
+   * - ``req_tag``
+     - out
+     - 7
+     - ``clk``
+     - read: the tag that the return will carry; peer write: {chunk number, beat}; local write: 0
+   * - ``req_credit``
+     - in
+     - 1
+     - ``clk``
+     - one request credit returned by the fabric per cycle in which it is 1
+   * - ``wr_valid``
+     - out
+     - 1
+     - ``clk``
+     - equal to ``req_valid & req_write`` in every cycle
+   * - ``wr_data``
+     - out
+     - 512
+     - ``clk``
+     - write data of the request in the same cycle
+   * - ``rtn_valid``
+     - in
+     - 1
+     - ``clk``
+     - a read-return beat is at the port
+   * - ``rtn_tag``
+     - in
+     - 7
+     - ``clk``
+     - the tag of the read
+   * - ``rtn_data``
+     - in
+     - 512
+     - ``clk``
+     - the 64 B of the read
+   * - ``rtn_credit``
+     - out
+     - 1
+     - ``clk``
+     - one read-return credit granted to the fabric
+   * - ``prx_valid``
+     - in
+     - 1
+     - ``clk``
+     - a peer beat is at the port
+   * - ``prx_chunk``
+     - in
+     - 5
+     - ``clk``
+     - the chunk's number in the incoming peer stream, modulo 32
+   * - ``prx_beat``
+     - in
+     - 2
+     - ``clk``
+     - the beat's index within its chunk
+   * - ``prx_data``
+     - in
+     - 512
+     - ``clk``
+     - the 64 B of the beat
+   * - ``prx_credit``
+     - out
+     - 1
+     - ``clk``
+     - one peer credit granted to the link layer
+   * - ``ahb_sel`` ... ``ahb_ready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs HSEL, HADDR[11:0], HTRANS, HWRITE, HSIZE, HWDATA, HREADY
+   * - ``ahb_rdata``, ``ahb_readyout``, ``ahb_resp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs HRDATA, HREADYOUT, HRESP (1 bit, 0 OKAY, 1 ERROR)
+   * - ``scan_en``, ``scan_in[11:0]``
+     - in
+     -
+     -
+     - scan shift enable and chain inputs; ``scan_en`` must be 0 in functional operation
+   * - ``scan_out[11:0]``
+     - out
+     -
+     -
+     - scan chain outputs (0 in the RTL, chains are stitched in layout)
+
+A beat's bytes are numbered little-endian: byte ``n`` is ``data[8n+7:8n]``. A 32-bit element ``e`` of a beat is ``data[32e+31:32e]``, and a 16-bit element ``e`` is ``data[16e+15:16e]``.
+
+Descriptors
+-----------
+
+A descriptor is four 32-bit words. Software writes them to ``DESC0`` to ``DESC3`` and then writes ``DOORBELL``.
+
+.. list-table:: ``DESC0``, control
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - bits
+     - field
+     - meaning
+   * - [1:0]
+     - ``op``
+     - 0 copy, 1 reduce, 2 set-base, 3 reserved (completes at decode with no traffic)
+   * - [3:2]
+     - ``fmt``
+     - 0 FP32, 1 FP16, 2 BF16, 3 reserved (added as FP32); ignored by copy
+   * - [4]
+     - ``b_peer``
+     - 0 operand B is read from local memory at ``B``; 1 operand B is pushed by the peer
+   * - [5]
+     - ``d_peer``
+     - 0 the result is written to local memory; 1 it is written to the peer's memory
+   * - [6]
+     - ``wait``
+     - start only when every earlier descriptor has completed
+   * - [7]
+     - ``fence``
+     - every later descriptor starts only when this one has completed
+   * - [15:8]
+     -
+     - reserved, write 0, ignored
+   * - [31:16]
+     - ``len``
+     - length in 64 B beats, 0 to 65535
+
+``DESC1``, ``DESC2`` and ``DESC3`` hold the low 32 bits of the beat addresses ``A``, ``B`` and ``D``. The upper 26 bits come from the base, which a set-base descriptor sets to ``DESC1[25:0]`` for every descriptor behind it in the queue (the other fields of a set-base descriptor are ignored, except ``wait`` and ``fence``). The base is 0 after a core reset, and an ``hresetn`` does not change it. Beat ``i`` of a descriptor reads or writes the byte address ``({base, field} + i) * 64``, a 58-bit sum shifted left by 6.
+
+The operations are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - ``op``, ``b_peer``
+     - reads per beat
+     - result beat ``i``
+   * - copy, 0
+     - ``A + i``
+     - the A beat, bit for bit
+   * - copy, 1
+     - none
+     - the peer's beat ``i``, bit for bit
+   * - reduce, 0
+     - ``A + i``, ``B + i``
+     - the element-wise sum of the A and B beats
+   * - reduce, 1
+     - ``A + i``
+     - the element-wise sum of the A beat and the peer's beat ``i``
+
+A descriptor's beats are grouped into chunks of four, so the last chunk holds 1 to 4 beats (a descriptor of 10 beats has chunks of 4, 4 and 2). Chunk ``j`` of a descriptor covers beats ``4j`` to ``4j+3``.
+
+Floating-point sums
+-------------------
+
+A reduce adds element by element: 16 FP32 elements per beat, or 32 FP16 or BF16 elements. Each sum is the IEEE 754 sum of the two elements, rounded to nearest with ties to even, with these rules:
+
+- Subnormal inputs are used as they are and subnormal results are kept (no flush to zero).
+- A NaN input of either kind, and the sum of infinities of opposite signs, give the canonical quiet NaN: ``0x7FC00000`` (FP32), ``0x7E00`` (FP16), ``0x7FC0`` (BF16).
+- A sum too large for the format rounds to infinity of its sign.
+- An exact zero sum of operands of opposite signs is +0. The sum of two -0 is -0.
+
+Example (FP16): ``0x3C00 + 0x3C00 = 0x4000`` (1 + 1 = 2); ``0x7BFF + 0x7BFF = 0x7C00`` (overflow); ``0x0001 + 0x8001 = 0x0000``.
+
+Registers
+---------
+
+The registers sit on AHB-Lite at byte offsets of ``ahb_addr``. Only 32-bit transfers (``ahb_size`` = 2) are supported; any other size gets an ERROR response and changes nothing. Transfers take no wait states, except that an ERROR response takes two cycles (``ahb_readyout`` low with ``ahb_resp`` 1, then ``ahb_readyout`` high with ``ahb_resp`` 1), as AHB-Lite requires. Offsets not listed read as 0 and ignore writes, with an OKAY response. A read that follows a write to the same register returns the written value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 66
+
+   * - offset
+     - name
+     - access
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43524531
+   * - 0x010
+     - ``DESC0``
+     - RW
+     - descriptor word 0 (control), reset 0
+   * - 0x014
+     - ``DESC1``
+     - RW
+     - descriptor word 1 (``A``, or the base of a set-base), reset 0
+   * - 0x018
+     - ``DESC2``
+     - RW
+     - descriptor word 2 (``B``), reset 0
+   * - 0x01C
+     - ``DESC3``
+     - RW
+     - descriptor word 3 (``D``), reset 0
+   * - 0x020
+     - ``DOORBELL``
+     - WO
+     - a write of any value queues {``DESC3``, ``DESC2``, ``DESC1``, ``DESC0``} as they are at the write's data phase; reads as 0
+   * - 0x024
+     - ``STATUS``
+     - RO, W1C
+     - [0] ``core_ready``: the core is out of reset. [1] ``full``: the crossing is full, so a doorbell now is refused. [2] ``refused``: a doorbell was refused since this bit was last cleared (write 1 to clear). Other bits 0
+   * - 0x028
+     - ``ISSUED``
+     - RO
+     - [15:0] doorbells accepted since the last reset of either domain, modulo 65536
+   * - 0x02C
+     - ``COMPLETED``
+     - RO
+     - [15:0] descriptors completed since the last reset of either domain, counted in queue order, modulo 65536; 0 while ``core_ready`` is 0
+
+A doorbell is accepted with an OKAY response, or refused with an ERROR response and ``STATUS.refused`` set, when the core is in reset (``core_ready`` 0) or the crossing is full. A refused descriptor is dropped. Accepted descriptors run in the order of their doorbells. The crossing holds 4 descriptors and the queue behind it 128, so software that keeps at most 132 descriptors outstanding (``ISSUED - COMPLETED``) is never refused. A descriptor reaches the queue within 8 ``hclk`` cycles of its doorbell when the queue has room.
+
+``COMPLETED`` counts a descriptor once it and every descriptor ahead of it in the queue have completed. A descriptor has completed when its last write has been sent (the cycle of its last ``req_valid`` with ``req_write``). Set-base, reserved and zero-length descriptors complete at decode and are counted too. The count reaches the register within 8 ``hclk`` cycles.
+
+Fabric request port
+-------------------
+
+The engine sends at most one request per cycle, and only with a request credit. The fabric grants 16 credits after each reset, one per cycle with ``req_credit``, and returns one credit for each request it has taken. The engine never holds more than 16 credits, and the fabric must never grant more. Reads and writes share the credits. Request issue and the credit count close in one cycle: a credit that arrives in cycle ``t`` can be used by a request in cycle ``t+1``.
+
+Reads carry a tag in ``req_tag``. The engine never has two reads outstanding with the same tag: a tag is reused only after its return beat has been written to staging. Which free tag a read takes is not specified.
+
+A write sends its 512 bits on ``wr_data`` in the same cycle as the request, and ``wr_valid`` is 1 with it. A peer write (``req_peer`` 1) carries ``req_tag`` = {chunk number, beat}, where the chunk number counts the chunks of the outgoing peer stream from 0 after a core reset, modulo 32, and the beat is the beat's index in its chunk. Its address is the destination's address in the peer's memory. A local write carries ``req_tag`` = 0.
+
+Order of requests:
+
+- A descriptor's reads are sent chunk by chunk in order, and within a chunk beat by beat, with the A read of each beat before its B read.
+- The beats of a chunk are written in beat order, in consecutive cycles unless the engine runs out of request credits.
+- Chunks whose result goes to the peer are written in chunk number order, and all of one chunk's beats before any beat of the next, so the peer receives its stream in sequence order.
+- Chunks whose result goes to local memory are written in the order in which their operands complete, so they may pass each other and peer-bound chunks. The order among chunks that complete in the same cycle is free.
+- Writes take the port ahead of reads, and a chunk that is ready to drain takes request credits ahead of reads.
+
+Read-return port
+----------------
+
+The fabric sends a return beat only with a read-return credit. The engine grants 8 credits after each reset, one per cycle with ``rtn_credit``, and then one credit for each return beat when that beat is written to staging. Return beats may come in any order and at most one per cycle. A return beat at the port in cycle ``t`` is written to staging at the end of cycle ``t+5``, and its credit is at ``rtn_credit`` in cycle ``t+6``. This latency is fixed. A return whose tag has no outstanding read is an error of the fabric, and the engine's behaviour is then undefined.
+
+Peer receive port
+-----------------
+
+The incoming peer stream is the sequence of chunks of the descriptors that take operand B from the peer (``b_peer`` 1), in queue order, numbered from 0 after a core reset, modulo 32. The peer engine's link layer must send these chunks in number order, and may send the beats within a chunk in any order. Each beat carries its chunk number and beat index.
+
+Credits are slot grants. When the engine gives a chunk of the stream its staging slot, it grants one ``prx_credit`` for each beat of that chunk, at most one per cycle. The link layer sends a peer beat only with a credit, at most one per cycle. A beat at the port in cycle ``t`` is written to staging at the end of cycle ``t+5``. The engine does not grant a number's credits again until every beat of the chunk that last used it has arrived, so a number is never in use twice.
+
+Local reads of operand B and peer chunks are never in flight together. Before it starts a descriptor whose operand B is of the other kind, the engine waits until every B beat of the kind in flight has been written to staging (peer credits granted but not yet used count as in flight).
+
+Staging, release and drain
+--------------------------
+
+Staging holds 32 chunk slots, which are given to chunks in order and freed in order. A chunk is complete once every beat that it needs of each operand has been written to staging. A complete chunk whose result goes to local memory is released at once, and one whose result goes to the peer once every earlier peer-bound chunk has been released. The engine drains one beat per cycle, and releases the next chunk in time to follow the last beat of the current one with no gap.
+
+The drain latency is fixed. When the drain is idle and has request credits, the first write beat of a chunk is at the port 12 cycles after the ``rtn_credit`` of the chunk's last operand beat (``L`` = 12). For a chunk whose last operand beat came from the peer in cycle ``t``, the first write beat is in cycle ``t+18``, the same as for a return beat.
+
+.. list-table:: The read return path
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - event
+   * - ``t``
+     - return beat at the port (``rtn_valid`` 1), taken into the port register
+   * - ``t+1`` to ``t+4``
+     - tag lookup, staging address, staging write command and data to the slice
+   * - ``t+5``
+     - staging write at the end of the cycle, chunk counter updated
+   * - ``t+6``
+     - ``rtn_credit`` 1; if the beat completed its chunk, the chunk is released
+   * - ``t+18``
+     - first write beat of that chunk (``req_valid``, ``req_write``, ``wr_valid`` 1)
+
+Throughput
+----------
+
+Once operands are staged, the engine writes one 64 B beat per cycle, so a 256 B chunk takes 4 cycles plus the pipeline. The figure ``staged_beats_per_100_cycles`` is measured at the ports. Each chunk has a ready cycle ``R``, which is the cycle of the ``rtn_credit`` of its last operand beat (for a peer beat at the port in cycle ``t``, ``R = t+6``). Its busy window runs from ``R + L`` to the cycle of its last write beat. The figure is the number of write beats in the union of the busy windows, per 100 cycles of that union. The sign-off limit is at least 95.
+
+Descriptor order, wait and fence
+--------------------------------
+
+Descriptors start in queue order. A descriptor starts when its first request is sent or its first peer credit is granted. A descriptor with ``wait`` starts only after every earlier descriptor has completed. After a descriptor with ``fence``, no later descriptor starts until it has completed. A zero-length descriptor completes at decode, so a fenced one holds nothing back. Set-base descriptors take effect in queue order: a descriptor uses the base of the latest set-base ahead of it, even when a new set-base is queued behind it.
+
+Resets
+------
+
+The two domains reset separately.
+
+``rst_n`` resets everything on ``clk``: the queue, the sequencer, tags, credits, staging, the peer number map, the base and ``COMPLETED``. It is asserted asynchronously and released on ``clk``. Let ``E1`` be the first rising edge of ``clk`` at which ``rst_n`` is high and ``E2`` the next. The engine is in reset until ``E2``, and the cycle after ``E2`` is the first in which it takes transfers. ``rst_n`` must be held low for at least 4 cycles of ``clk`` with ``clk`` running.
+
+The fabric request port, read-return port, peer receive port and write port belong to ``clk``, and the router port and link layer attached to them must reset with ``rst_n`` (the integration rule). Credits are granted by the receiver once its reset is released: the fabric grants 16 request credits, and the engine grants 8 read-return credits and the peer credits of the chunks it maps. Reads outstanding and beats in flight at a core reset are discarded on both sides. While the engine is in reset, ``req_valid``, ``wr_valid``, ``rtn_credit`` and ``prx_credit`` are 0, and ``rtn_valid``, ``prx_valid`` and ``req_credit`` are ignored. Descriptors in the queue and in the crossing are discarded, and the chunk numbers of both peer streams restart at 0.
+
+On the AHB side, ``STATUS.core_ready`` falls within 2 cycles of ``hclk`` after ``rst_n`` falls, and rises at the second rising edge of ``hclk`` at which ``rst_n`` is high. While it is 0, doorbells are refused, ``ISSUED`` is cleared and ``COMPLETED`` reads 0. A doorbell in the first cycle after ``core_ready`` rises is accepted.
+
+``hresetn`` resets everything on ``hclk``: ``DESC0`` to ``DESC3``, ``STATUS.refused``, ``ISSUED`` and the crossing. It is synchronous to ``hclk``, so a transfer whose address phase is in the first cycle with ``hresetn`` high is taken. Descriptors still in the crossing are discarded, and those already in the queue keep running. The core clears ``COMPLETED`` and then counts the descriptors that complete after ``hresetn`` (including those queued before it). An ``hresetn`` alone changes no address of queued work, because the base lives in the core.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - resource
+     - outcome
+   * - tag reuse
+     - a tag is given to a new read only after the return beat of its last read has been written to staging
+   * - staging write ports
+     - a return beat of operand A and a peer beat can be written in the same cycle; a return beat of operand B and a peer beat never meet, because local B reads and peer chunks are never in flight together
+   * - chunk slots
+     - given and freed in order; a slot is freed once its chunk's last write has been sent and every older slot is free
+   * - chunk numbers
+     - a number is mapped again only after every beat of its previous chunk has arrived, and only to a later chunk
+   * - request credits
+     - a complete chunk takes credits ahead of reads, and a write takes the port ahead of a read
+   * - descriptor queue port
+     - a push from the crossing takes the queue's SRAM port ahead of the sequencer's fetch; the order of descriptors is kept
+   * - doorbell during a core reset
+     - refused with ERROR, and the descriptor is dropped
+   * - doorbell with the crossing full
+     - refused with ERROR, and the descriptor is dropped
+   * - back-to-back write and read of one register
+     - the read returns the written value

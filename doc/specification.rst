@@ -1,0 +1,177 @@
+Yangqin-CRE specification
+=========================
+
+Yangqin-CRE is a collective copy and reduction engine for the scale-up endpoint of an AI training accelerator. The accelerator has 16 of these engines along its memory edges, each serving one HBM3E channel of 70.4 GB/s (8.8 Gb/s on 64 bits), which the engine carries at 64 B per cycle of its 1.10 GHz core clock. Software queues 128-bit descriptors over AHB-Lite. The engine reads its operands from local memory through the fabric, takes pushed operands from a peer engine, adds them in FP32, FP16 or BF16 (or copies one of them), and writes every result beat to local or peer memory. What is seen at the ports and registers is specified in the document *Interface*, and this document gives the design behind it.
+
+The block is built in the ASAP7 PDK. The base revision is signed off at 1.10 GHz (0.909 ns) and the ECO revision is taken to 1.15 GHz (0.869 ns) by resizing, Vt swaps, buffering and cell moves alone, so every pipeline stage is planned for 0.869 ns.
+
+Levels and units
+----------------
+
+The design has two levels. ``cre_slice`` is a hardened partition, one layout placed four times as ``u_slice0`` to ``u_slice3`` from west to east. ``cre_top`` holds the south strip with the control logic, the port registers and three SRAMs, and the four slice placements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - unit
+     - level
+     - job
+   * - ``cre_ahb``
+     - top, ``hclk``
+     - AHB-Lite slave, registers, descriptor words, doorbell and status
+   * - ``cre_cdc``
+     - top
+     - descriptor crossing from ``hclk`` to ``clk`` (4 entries, Gray pointers), completion count back, reset synchronizers between the domains
+   * - ``cre_desc_queue``
+     - top
+     - 128 descriptors in two single-port 128x64 SRAMs, one descriptor prefetched into flops
+   * - ``cre_seq``
+     - top
+     - decode, set-base, wait and fence, chunk slot allocation, peer number map and credits, read address generation
+   * - ``cre_tag``
+     - top
+     - 128 read tags and the tag table in one 128x64 two-port SRAM
+   * - ``cre_req``
+     - top
+     - request port registers, arbiter (writes first) and request credit counter
+   * - ``cre_fill``
+     - top
+     - read-return and peer-receive port registers, tag and chunk lookup, staging write commands, read-return credits
+   * - ``cre_chunk``
+     - top
+     - 32 chunk counters, release selection and slot retirement
+   * - ``cre_drain``
+     - top
+     - one drain beat per cycle to all slices in lockstep, credit reservation, write request alignment
+   * - ``cre_slice``
+     - slice
+     - four staging SRAMs, staging writes and reads, four adder lanes, result register
+   * - ``cre_lane``
+     - slice
+     - one FP32 sum or two FP16 or BF16 sums per cycle, four pipeline stages
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``cre_sram_1p``, ``cre_sram_2p``, ``cre_clock_gate``, ``cre_sync`` and ``cre_reset_sync``. The 19 macros are two ``fakeram7_128x64`` (descriptor queue), one ``fakeregfile_128x64`` (tag table) and sixteen ``fakeregfile_128x64`` (staging, four in each slice). Both macros ship with a typical view only, so the project writes their behavioural models (``macros/``), sign-off derates them by 10%, and figures that rest on them are estimates.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 0.909 ns (0.869 ns in the ECO revision)
+     - core clock, every port but AHB-Lite
+   * - ``hclk``
+     - 2.0 ns
+     - AHB-Lite, asynchronous to ``clk``
+
+``rst_n`` is asynchronous at the pin and goes through a reset synchronizer in the core, which asserts at once and releases on ``clk``. Every other flip-flop resets synchronously or not at all, because ASAP7's scan flip-flops have no asynchronous reset. ``hresetn`` is already released on ``hclk`` by the bus, so the ``hclk`` domain uses it directly as a synchronous reset and it is timed like an AHB-Lite input. Only its copy into the core is synchronized. A reset of one domain leaves the other running, as the document *Interface* describes in its section on resets.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` high and the resets held inactive. Scan uses 12 chains: two in each slice and four in the top, one of which is on ``hclk``. A chain never mixes clocks and never ends on a synchronizer's first stage.
+
+Data flow
+---------
+
+A descriptor is split into chunks of up to four beats. Each chunk takes one of 32 staging slots, given out and freed in ring order, and a staging entry's address is ``{slot[4:0], beat[1:0]}``, so every staging SRAM is 128 entries deep. In each slice operand A uses one pair of 128x64 two-port SRAMs (the low and high 64 bits of the slice's 16 bytes) and operand B the other pair. One write and one read per operand per cycle are therefore possible in every slice.
+
+The sequencer issues the local reads of a chunk, each with a tag from the free set. The tag table entry written at issue holds the operand, slot and beat. A read-return beat is captured in the port registers (data below its slices, tag in the centre), looks up its tag, and is written to staging five cycles later. A peer beat takes the same path, with the slot looked up from its chunk number in the peer number map. The chunk counters count the beats of each operand. A complete chunk is released to the drain, which reads one entry per cycle from all four slices in lockstep. The lanes add the operands or pass one through, and the result beat leaves as a write request with its data.
+
+Example: a reduce of 10 beats with operand B local makes three chunks of 4, 4 and 2 beats and 20 reads. The chunks take three slots. Each is released once its A and B beats are all staged, and the 10 result beats leave as 10 writes.
+
+Fixed latencies
+---------------
+
+The fabric buffers 8 return beats and is credited at the staging write, so a return beat must reach its staging write in at most 6 cycles. The plan uses all six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - read return path
+   * - 0
+     - beat at the pins, captured in the port register under its slice; tag and valid in the centre
+   * - 1
+     - tag addresses the tag table
+   * - 2
+     - tag table output (about 220 ps, 240 ps with the derate) decoded to operand and entry, registered in the centre
+   * - 3
+     - write command driven to a register below each slice, data selected there
+   * - 4
+     - command and data in the slice's input registers
+   * - 5
+     - staging SRAM write, chunk counter update, ``rtn_credit`` registered
+
+The drain follows at a fixed latency. A chunk completed in cycle 5 is released in cycle 6, its first beat command reaches the slice pins in cycle 8, the slice returns the result 8 cycles later (input register, SRAM read, SRAM output register, four lane stages, result register), and the write leaves the output registers in cycle 18. From the ``rtn_credit`` in cycle 6 to the first write in cycle 18 is ``L`` = 12 cycles.
+
+Request issue and its credit update close in one cycle. The credit counter, the free tag and the arbiter decide the request register for the next edge, and the counter takes the issue, the drain's reservation and any ``req_credit`` of the same cycle. The drain reserves one credit for each beat before it reads the beat from staging, so the lane pipeline never stalls. A reservation is held for 12 cycles plus the fabric's credit return time, so back-to-back drains need about 14 credits, and the fabric grants 16.
+
+Lanes
+-----
+
+A slice has four lanes, and lane ``j`` handles bits ``[32j+31:32j]`` of the slice's 128 bits. A lane takes one FP32 pair or two FP16 or BF16 pairs per cycle. Its four stages are operand unpack and exponent compare, alignment shift with the sticky bit, addition with a leading-zero count, and normalization shift with rounding and packing. IEEE 754 rules hold in full, as the document *Interface* lists them. A copy passes operand A or B through the same four stages, so every result has the same latency.
+
+The sizing parameter ``LANES`` is lanes per slice, planned at 4 and allowed from 2 to 4. A slice reduces ``LANES`` x 4 B per cycle, so only 4 lanes keep one beat per cycle for reductions. The choice made after the first synthesis is recorded in the run table.
+
+Floorplan
+---------
+
+The block is a 3:1 rectangle. Four slices stand in a row above a strip along the south edge. The south edge faces the network-on-chip and carries every data port, and AHB-Lite, the clocks, the resets and scan enter on the west edge.
+
+The first cut is sized from the estimates. A slice of 25,000 cells is about 3,100 um2 of cells plus four SRAMs of 281 um2 (8.36 x 33.6 um), so 54% utilization gives about 7,800 um2, or 88 x 89 um. The top's 16,000 cells are about 2,700 um2 plus 1,000 um2 of SRAMs (two of 16.72 x 21.6 um and one of 8.36 x 33.6 um). Four slices 88 um wide with three 12 um channels span 388 um, so the 3:1 outline is about 396 x 132 um. The slices fill the north 89 um, and the strip takes the south 40 um or so, which also fits the 33.6 um tall tag table upright. The outline is derived again from each synthesis, and the run records give the figures in use.
+
+In a slice the A pair stands on the west side, mirrored so that its pins face the lanes, the B pair on the east side in R0, and the lanes between them. Every slice pin is on the slice's south edge, and each lane's fill and result bits sit below that lane. At the top, the south-edge pins come in four groups of 384 data bits (read return, peer receive and write data of that slice, interleaved by bit), each right below its slice, so data wires run straight north. Request, header and credit pins sit in the centre between slices 1 and 2, next to the sequencer, tag table and credit logic. The descriptor queue SRAMs stand west of the centre, near the crossing. Macros keep R0 or a mirror orientation and stay flush with an edge or with each other, so no row beside them is narrower than 14 um. Partitions route M1 to M6 and the top routes M1 to M7.
+
+Clock
+-----
+
+The ``clk`` pin is on the west edge at the strip. A trunk runs east along the strip's north edge to the block centre, and a balanced tree drives the four slice clock pins, each at the middle of its slice's south edge, and the strip's leaf clusters. Every slice and every large register group of the top has a root clock gate in the top, so an idle engine stops almost all of its clock. A gate's enable comes from registers and is held on during the core reset, so gated logic still sees its synchronous reset. The top registers that talk to a slice are balanced to the slice's internal latency. Measured flat at SS from the pin to every register and SRAM clock pin, insertion delay must be at most 595 ps, to match the neighbouring routers, and skew at most 100 ps. About 300 ps from the pin to the slice pins and 200 to 250 ps inside a slice leave little margin, so the tree may use LVT buffers. ``hclk`` has its own small tree at the west end.
+
+Power
+-----
+
+The slice grid has rails on M1 and M2, straps on M5 and M6, and its supply pins on M6. The top has the same grid in the strip and M7 straps over the whole block, joined to the slices' M6 pins by a macro grid, with the M7 straps as the top's supply pins. The 3% static IR drop per rail is shared, 1.5% for the top and 1.5% for the slice, because the drops of the two levels add. Each macro counts as 1.2 mW.
+
+Idle standard-cell power must stay at most 15% of full load at SS, 100 C, where leakage weighs most. The root clock gates remove most of the clock power when idle, and the base revision keeps SLVT below 15% of cells (28% is the limit in both revisions), since leakage is the rest of the idle power.
+
+Timing budgets
+--------------
+
+At SS the period of 909 ps loses 25 ps to uncertainty, about 20 ps to setup and 5% of the path to OCV, which leaves about 820 ps of logic and wire a stage. The RTL is planned for the 869 ps of the ECO revision, about 780 ps a stage.
+
+.. list-table:: Port budgets at 1.10 GHz
+   :header-rows: 1
+   :widths: 22 14 16 16 32
+
+   * - interface
+     - budget
+     - outside
+     - inside
+     - note
+   * - fabric request, read return, write
+     - 40%
+     - 364 ps
+     - about 520 ps
+     - registered at the pins
+   * - peer receive
+     - 50%
+     - 455 ps
+     - about 430 ps
+     - the link layer is far away
+   * - AHB-Lite (``hclk``)
+     - 45%
+     - 900 ps
+     - about 1,040 ps
+     - ``hresetn`` too
+
+Every top-to-slice signal leaves a register in the strip and enters a register in the slice, so a boundary path is one repeated wire of at most 120 um. Crossings between ``clk`` and ``hclk`` are bounded to one core period, without hold checks, and go through the crossing's synchronizers only.
+
+Verification
+------------
+
+The reference model is bit-exact, written in SystemVerilog so that the testbench runs it directly, and written apart from the RTL. The self-checking top-level testbench is written from the document *Interface*, and its runs are listed in the document *Design review* beside the findings that they cover. One run is the sustained workload, which prints ``FIGURE staged_beats_per_100_cycles`` and gives the activity for power. The ordering protocol between tags, credits, chunk slots and the peer stream is model-checked in Murphi, as the document *Protocol models* describes.

@@ -1,0 +1,21 @@
+// Single-port 128x64 SRAM
+module cre_sram_1p (
+    input  logic        clk,
+    input  logic        enable,
+    input  logic        write_enable,
+    input  logic [6:0]  address,
+    input  logic [63:0] write_data,
+    output logic [63:0] read_data
+);
+
+    // A read (enable without write_enable) gives its data the next cycle, held until the next read.
+    fakeram7_128x64 u_macro (
+        .clk    (clk),
+        .ce_in  (enable),
+        .we_in  (write_enable),
+        .addr_in(address),
+        .wd_in  (write_data),
+        .rd_out (read_data)
+    );
+
+endmodule
