@@ -277,7 +277,7 @@ Fabric request port
 
 The engine sends at most one request per cycle, and only with a request credit. The fabric grants 16 credits after each reset, one per cycle with ``req_credit``, and returns one credit for each request it has taken. The engine never holds more than 16 credits, and the fabric must never grant more. Reads and writes share the credits. Request issue and the credit count close in one cycle: a credit that arrives in cycle ``t`` can be used by a request in cycle ``t+1``.
 
-Reads carry a tag in ``req_tag``. The engine never has two reads outstanding with the same tag: a tag is reused only after its return beat has been written to staging. Which free tag a read takes is not specified.
+Reads carry a tag in ``req_tag``. The engine never has two reads outstanding with the same tag. A tag can be given to a new read once the return beat of its previous read has been taken at the port, at the earliest two cycles later. Which free tag a read takes is not specified.
 
 A write sends its 512 bits on ``wr_data`` in the same cycle as the request, and ``wr_valid`` is 1 with it. A peer write (``req_peer`` 1) carries ``req_tag`` = {chunk number, beat}, where the chunk number counts the chunks of the outgoing peer stream from 0 after a core reset, modulo 32, and the beat is the beat's index in its chunk. Its address is the destination's address in the peer's memory. A local write carries ``req_tag`` = 0.
 
@@ -360,7 +360,7 @@ Where requests meet
    * - resource
      - outcome
    * - tag reuse
-     - a tag is given to a new read only after the return beat of its last read has been written to staging
+     - a tag is given to a new read only after the return beat of its previous read has been taken at the port and the tag table has been read for it
    * - staging write ports
      - a return beat of operand A and a peer beat can be written in the same cycle; a return beat of operand B and a peer beat never meet, because local B reads and peer chunks are never in flight together
    * - chunk slots
