@@ -155,7 +155,7 @@ var
   peer_sent: array [beat_t] of boolean;
 
 
--- Helpers
+-- Common functions
 
 function next_slot(s: slot_t): slot_t;
 begin
