@@ -342,11 +342,11 @@ Resets
 
 The two domains reset separately.
 
-``rst_n`` resets everything on ``clk``: the queue, the sequencer, tags, credits, staging, the peer number map, the base and ``COMPLETED``. It is asserted asynchronously and released on ``clk``. Let ``E1`` be the first rising edge of ``clk`` at which ``rst_n`` is high and ``E2`` the next. The engine is in reset until ``E2``, and the cycle after ``E2`` is the first in which it takes transfers. ``rst_n`` must be held low for at least 4 cycles of ``clk`` with ``clk`` running.
+``rst_n`` resets everything on ``clk``: the queue, the sequencer, tags, credits, staging, the peer number map, the base and ``COMPLETED``. It is asserted asynchronously and released on ``clk``. Let ``E1`` be the first rising edge of ``clk`` at which ``rst_n`` is high and ``E2`` the next. The engine is in reset until ``E2``, and the cycle after ``E2`` is the first in which it takes transfers. ``rst_n`` must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``hclk``, with both clocks running.
 
 The fabric request port, read-return port, peer receive port and write port belong to ``clk``, and the router port and link layer attached to them must reset with ``rst_n`` (the integration rule). Credits are granted by the receiver once its reset is released: the fabric grants 16 request credits, and the engine grants 8 read-return credits and the peer credits of the chunks it maps. Reads outstanding and beats in flight at a core reset are discarded on both sides. While the engine is in reset, ``req_valid``, ``wr_valid``, ``rtn_credit`` and ``prx_credit`` are 0, and ``rtn_valid``, ``prx_valid`` and ``req_credit`` are ignored. Descriptors in the queue and in the crossing are discarded, and the chunk numbers of both peer streams restart at 0.
 
-On the AHB side, ``STATUS.core_ready`` falls within 2 cycles of ``hclk`` after ``rst_n`` falls, and rises at the second rising edge of ``hclk`` at which ``rst_n`` is high. While it is 0, doorbells are refused, ``ISSUED`` is cleared and ``COMPLETED`` reads 0. A doorbell in the first cycle after ``core_ready`` rises is accepted.
+On the AHB side, ``STATUS.core_ready`` falls within 2 cycles of ``hclk`` after ``rst_n`` falls, and rises at the second rising edge of ``hclk`` at which ``rst_n`` is high. While it is 0, doorbells are refused, ``ISSUED`` is cleared and ``COMPLETED`` reads 0. A doorbell accepted in the 2 cycles of ``hclk`` before ``core_ready`` falls may be discarded with the crossing. A doorbell in the first cycle after ``core_ready`` rises is accepted.
 
 ``hresetn`` resets everything on ``hclk``: ``DESC0`` to ``DESC3``, ``STATUS.refused``, ``ISSUED`` and the crossing. It is synchronous to ``hclk``, so a transfer whose address phase is in the first cycle with ``hresetn`` high is taken. Descriptors still in the crossing are discarded, and those already in the queue keep running. The core clears ``COMPLETED`` and then counts the descriptors that complete after ``hresetn`` (including those queued before it). An ``hresetn`` alone changes no address of queued work, because the base lives in the core.
 
