@@ -1,0 +1,7 @@
+# Abstract of the placed slice for the top's floorplan
+
+source [file join [file dirname [info script]] open.tcl]
+load_stage 9_legalize
+
+# The slice owns every layer up to its supply pins, so each is closed over the whole block
+write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef

@@ -1,0 +1,64 @@
+# Top level settings, by stage
+
+# Floorplan: the strip holds its cells and SRAMs at no more than this density
+set utilization 0.54
+set utilization_rule ceiling
+set aspect_ratio [expr {1.0 / 3}]
+set core_margin 1.35
+set slice_count 4
+set max_channel 12.0
+
+# Macros
+set macro_halo {2.16 1.08}
+set min_row_width 14.0
+
+# Blocks and their views
+set block_root [file dirname [file dirname $::env(PNR_DIR)]]
+set block_lefs [list [file join $block_root cre_slice pnr cre_slice.lef]]
+set block_liberty_files {}
+
+# Pins: the request, header and credit pins take this much of the south edge at its centre
+set centre_pin_span 20.0
+set pin_sides {
+    {ahb_* left}
+    {clk left}
+    {hclk left}
+    {rst_n left}
+    {hresetn left}
+    {scan_* left}
+    {* bottom}
+}
+set pin_layer M5
+set west_pin_layer M4
+set pin_pitch_tracks 4
+
+# Power grid
+set supply_pin_layer M7
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 pitch 10.8 offset 2.0}
+set macro_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
+set macro_grid_halo 0.54
+set m6_m7_cut_pitch 0.078
+
+# Taps
+set tap_distance 24
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# Scan chains as {index clock}; scan_in[2k+1:2k] pass through slice k
+set scan_chains {
+    {8 clk}
+    {9 clk}
+    {10 clk}
+    {11 hclk}
+}
+set scan_enable scan_en
+set sync_first_stage *first_stage*
+
+# Placement
+set place_density 0.60
