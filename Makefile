@@ -1,0 +1,64 @@
+# Build of the collective copy and reduction engine
+
+THREADS ?= 4
+
+.DELETE_ON_ERROR:
+.PHONY: all synth-slice synth-top equiv-slice place-slice place-top model bench signoff FORCE
+
+all: synth-slice synth-top
+
+# RTL of each level, as the design files list it
+# Synthesis reads the cell-level clock gate and the equivalence reference the behavioural one, so the check covers the swap.
+design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(1))
+SLICE_REF_RTL := $(call design_files,designs/cre_slice.json)
+SLICE_RTL := $(patsubst rtl/cre_clock_gate.sv,rtl/syn/cre_clock_gate.sv,$(SLICE_REF_RTL))
+TOP_RTL := $(patsubst rtl/cre_clock_gate.sv,rtl/syn/cre_clock_gate.sv,$(call design_files,design.json))
+
+# Stage outputs
+SLICE_NETLIST := build/cre_slice/synth/cre_slice.v
+TOP_NETLIST := build/cre_top/synth/cre_top.v
+SYNTH_NETLISTS := $(SLICE_NETLIST) $(TOP_NETLIST)
+EQUIV_PASSES := build/cre_slice/equiv/pass
+
+# A stamp of the inputs' hashes whose date moves only when one of them changes, so stages follow content and not dates
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+include tools/tools.mk
+
+# Synthesis
+synth-slice: $(SLICE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(SLICE_NETLIST) $(SLICE_NETLIST:.v=.inputs): SYNTH_SOURCES = $(SLICE_RTL)
+$(SLICE_NETLIST) $(SLICE_NETLIST:.v=.inputs): SYNTH_SDC = constraints/cre_slice.sdc
+$(SLICE_NETLIST) $(SLICE_NETLIST:.v=.inputs): SYNTH_BLACKBOXES =
+
+# The slice is a hardened block at the top, so only its ports are read there.
+$(TOP_NETLIST) $(TOP_NETLIST:.v=.inputs): SYNTH_SOURCES = $(TOP_RTL)
+$(TOP_NETLIST) $(TOP_NETLIST:.v=.inputs): SYNTH_SDC = constraints/cre_top.sdc
+$(TOP_NETLIST) $(TOP_NETLIST:.v=.inputs): SYNTH_BLACKBOXES = cre_slice
+
+# Equivalence
+equiv-slice: build/cre_slice/equiv/pass
+
+build/cre_slice/equiv/pass build/cre_slice/equiv/inputs: REF_SOURCES = $(SLICE_REF_RTL)
+build/cre_slice/equiv/inputs: $(SLICE_NETLIST)
+
+# Layout
+place-slice place-top:
+	@echo "$@: the layout flow is not connected yet" >&2; exit 1
+
+# Protocol models
+model:
+	$(MAKE) -C model
+
+# Sign-off
+bench:
+	signoff run signoff/cre_top.toml --only lock,design,bench
+
+signoff:
+	@echo "signoff: the full rebuild and sign-off run are not connected yet" >&2; exit 1

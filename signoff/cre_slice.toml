@@ -1,0 +1,35 @@
+include = "signoff/cre_slice.limits.toml"
+design = "designs/cre_slice.json"
+
+[files]
+synth = "build/cre_slice/synth/cre_slice.v"
+def = "build/cre_slice/final/cre_slice.def"
+gds = "build/cre_slice/final/cre_slice.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cre_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cre_slice.sdc"]
+
+# Slice ports face registers in the strip right below, so both sides of a
+# boundary wire share the period: 60% outside, the rest for the pin register.
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched in layout"
