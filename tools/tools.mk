@@ -45,3 +45,6 @@ $(EQUIV_PASSES): build/%/equiv/pass: build/%/equiv/inputs
 
 $(EQUIV_PASSES:pass=inputs): build/%/equiv/inputs: FORCE
 	$(call hash_inputs,build/$*/synth/$*.v $(REF_SOURCES) tools/eqcheck.yaml tools/tools.mk,$(SYNTH_LIBS) $(TOOL_VERSIONS))
+
+# Fails on constraint warnings in layout stage logs
+LOG_CHECK := sh tools/check_log.sh
