@@ -3,7 +3,7 @@
 THREADS ?= 4
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-slice synth-top equiv-slice place-slice place-top model bench signoff FORCE
+.PHONY: all synth-slice synth-top equiv-slice place-slice place-top model bench signoff ci FORCE
 
 all: synth-slice synth-top
 
@@ -28,6 +28,7 @@ define hash_inputs
 endef
 
 include tools/tools.mk
+include flow/flow.mk
 
 # Synthesis
 synth-slice: $(SLICE_NETLIST)
@@ -49,8 +50,23 @@ build/cre_slice/equiv/pass build/cre_slice/equiv/inputs: REF_SOURCES = $(SLICE_R
 build/cre_slice/equiv/inputs: $(SLICE_NETLIST)
 
 # Layout
-place-slice place-top:
-	@echo "$@: the layout flow is not connected yet" >&2; exit 1
+place-slice: place-cre_slice
+place-top: place-cre_top
+
+# The floorplan check must fail on a turned macro and a pin off its edge
+.PHONY: floorplan-check-fails
+floorplan-check-fails:
+	@mkdir -p build/ci
+	@! python3 scripts/check_floorplan.py --level cre_slice --def tests/cases/floorplan_macro_r90_pin_north.def \
+	    > build/ci/floorplan_bad.log 2>&1
+	@grep -q '^FAIL macro orientation:.*in R90' build/ci/floorplan_bad.log
+	@grep -q '^FAIL pin sides:.*res_valid on top' build/ci/floorplan_bad.log
+	@echo "floorplan check failed on the turned macro and the misplaced pin, as it must"
+
+# Constraints as the layout read them: nothing unmatched, no endpoint untimed
+.PHONY: constraint-check-cre_slice constraint-check-cre_top
+constraint-check-cre_slice constraint-check-cre_top: constraint-check-%: build/%/pnr/8_place.odb
+	$(LOG_CHECK) build/$*/pnr/logs/8_place.log
 
 # Protocol models
 model:
@@ -58,7 +74,13 @@ model:
 
 # Sign-off
 bench:
+	signoff run signoff/cre_slice.toml --only lock,design,bench
 	signoff run signoff/cre_top.toml --only lock,design,bench
+
+# Landing checks, as .ci/run calls them
+.PHONY: ci
+ci:
+	scripts/ci.sh
 
 signoff:
 	@echo "signoff: the full rebuild and sign-off run are not connected yet" >&2; exit 1

@@ -60,7 +60,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/cre_ref_pkg.sv",
-  "macros": ["fakeram7_128x64", "fakeregfile_128x64"],
+  "macros": ["fakeram7_128x64", "fakeregfile_128x64", "cre_slice"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/cre_top.sdc"]},
   "goal": {"figure": "bench_staged_beats_per_100_cycles", "claimed": null},

@@ -7,6 +7,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density
 
+# Every endpoint timed and every constraint matched, before timing is trusted
+check_setup -verbose
+
 estimate_parasitics -placement
 set report $build_dir/reports/8_place.rpt
 report_worst_slack -max > $report

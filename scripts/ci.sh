@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Landing checks, each run to the end so that one report shows every failure
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+signoff_verdict() {
+    local config=$1
+    shift
+    local log=build/ci/$(basename "$config" .toml)_$(echo "$*" | tr -c 'a-z0-9' '_').log
+    mkdir -p build/ci
+    signoff run "$config" "$@" > "$log" 2>&1
+    local status=$?
+    tail -25 "$log"
+    return $status
+}
+
+mkdir -p build/ci
+
+step "bench and mutants, slice" signoff_verdict signoff/cre_slice.toml --only lock,design,bench,mutants
+step "bench and mutants, top" signoff_verdict signoff/cre_top.toml --only lock,design,bench,mutants
+step "slice synthesis" make synth-slice
+step "slice placement" make place-cre_slice
+step "constraint check, slice" make constraint-check-cre_slice
+step "floorplan check, slice" make floorplan-check-cre_slice
+step "floorplan check fails on a bad input" make floorplan-check-fails
+step "slice equivalence" make equiv-slice
+step "early sign-off, slice" signoff_verdict signoff/cre_slice.toml --early build/cre_slice/pnr/9_legalize.def
+step "top synthesis" make synth-top
+step "early sign-off, top" signoff_verdict signoff/cre_top.toml --early build/cre_top/synth/cre_top.v
+
+echo "ci: $passed passed, $failed failed"
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+test "$failed" -eq 0
