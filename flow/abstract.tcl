@@ -4,4 +4,5 @@ source [file join [file dirname [info script]] open.tcl]
 load_stage 9_legalize
 
 # The slice owns every layer up to its supply pins, so each is closed over the whole block
-write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+file mkdir [file dirname $::env(ABSTRACT)]
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)

@@ -8,6 +8,7 @@ endif
 FLOW_COMMON := flow/open.tcl flow/platform.tcl
 PICTURE_COMMAND ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 PICTURE_WIDTH ?= 800
+PICTURE_BYTES ?= 300000
 
 # One stage of one level: $(1) level, $(2) stage, $(3) what the stage starts from
 define pnr_stage
@@ -18,8 +19,9 @@ build/$(1)/pnr/$(2).odb: flow/$(2).tcl $(3) $(FLOW_COMMON) $(wildcard flow/$(1)/
 	    || { tail -20 build/$(1)/pnr/logs/$(2).log; exit 1; }
 endef
 
+# One level: $(1) level, $(2) abstracts of its blocks, $(3) their timing views
 define pnr_level
-$(call pnr_stage,$(1),1_floorplan,build/$(1)/synth/$(1).v constraints/$(1).sdc $(2))
+$(call pnr_stage,$(1),1_floorplan,build/$(1)/synth/$(1).v constraints/$(1).sdc $(2) $(3))
 $(call pnr_stage,$(1),2_macros,build/$(1)/pnr/1_floorplan.odb)
 $(call pnr_stage,$(1),3_pins,build/$(1)/pnr/2_macros.odb)
 $(call pnr_stage,$(1),4_pdn,build/$(1)/pnr/3_pins.odb)
@@ -32,10 +34,13 @@ $(call pnr_stage,$(1),9_legalize,build/$(1)/pnr/8_place.odb)
 build/$(1)/pnr/9_legalize.def: build/$(1)/pnr/9_legalize.odb
 	@test -f $$@
 
-runs/pictures/$(1)_placed.png: build/$(1)/pnr/9_legalize.def flow/picture.tcl $(2)
+# Drawn three times as wide and scaled down, since cells narrower than a pixel are not drawn
+runs/pictures/$(1)_placed.png: build/$(1)/pnr/9_legalize.def flow/picture.tcl flow/shrink_picture.py $(2)
 	@mkdir -p runs/pictures
-	DEF=$$< PICTURE=$$@ WIDTH=$(PICTURE_WIDTH) BLOCK_LEFS="$(2)" \
+	DEF=$$< PICTURE=build/$(1)/pnr/placed_large.png WIDTH=$$$$(( 3 * $(PICTURE_WIDTH) )) BLOCK_LEFS="$(2)" \
 	    $(PICTURE_COMMAND) flow/picture.tcl > build/$(1)/pnr/logs/picture.log 2>&1
+	python3 flow/shrink_picture.py --width $(PICTURE_WIDTH) --max-bytes $(PICTURE_BYTES) \
+	    build/$(1)/pnr/placed_large.png $$@
 
 .PHONY: place-$(1) picture-$(1) floorplan-check-$(1)
 place-$(1): build/$(1)/pnr/9_legalize.def
@@ -46,16 +51,53 @@ floorplan-check-$(1): build/$(1)/pnr/9_legalize.def
 	python3 scripts/check_floorplan.py --level $(1) --def $$<
 endef
 
-SLICE_ABSTRACT := build/cre_slice/pnr/cre_slice.lef
+SLICE_VIEWS := build/cre_slice/views
+SLICE_ABSTRACT := $(SLICE_VIEWS)/cre_slice.lef
+SLICE_LIBERTY := $(foreach corner,ss tt ff,$(SLICE_VIEWS)/cre_slice_$(corner).lib)
 
 $(eval $(call pnr_level,cre_slice,))
-$(eval $(call pnr_level,cre_top,$(SLICE_ABSTRACT)))
+$(eval $(call pnr_level,cre_top,$(SLICE_ABSTRACT),$(SLICE_VIEWS)/cre_slice_ss.lib))
 
 # The top places the slice from the abstract of its placed layout
 $(SLICE_ABSTRACT): build/cre_slice/pnr/9_legalize.odb flow/abstract.tcl $(FLOW_COMMON)
-	LEVEL=cre_slice PNR_DIR=build/cre_slice/pnr $(PNR) -exit flow/abstract.tcl \
-	    > build/cre_slice/pnr/logs/abstract.log 2>&1 \
-	    || { tail -20 build/cre_slice/pnr/logs/abstract.log; exit 1; }
+	@mkdir -p $(@D)
+	LEVEL=cre_slice PNR_DIR=build/cre_slice/pnr ABSTRACT=$@ $(PNR) -exit flow/abstract.tcl \
+	    > $(SLICE_VIEWS)/abstract.log 2>&1 \
+	    || { tail -20 $(SLICE_VIEWS)/abstract.log; exit 1; }
 
-.PHONY: abstract-cre_slice
+# The timing model counts a port's driving cell into every arc, so the views
+# are written from a copy of the constraints without it
+$(SLICE_VIEWS)/cre_slice.sdc: constraints/cre_slice.sdc
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< > $@
+	@! grep -q set_driving_cell $@
+
+$(SLICE_VIEWS)/cre_slice_%.lib: build/cre_slice/pnr/9_legalize.odb $(SLICE_VIEWS)/cre_slice.sdc flow/views.tcl $(FLOW_COMMON)
+	LEVEL=cre_slice PNR_DIR=build/cre_slice/pnr SDC=$(SLICE_VIEWS)/cre_slice.sdc CORNER=$* VIEW=$@ \
+	    $(PNR) -exit flow/views.tcl > $(SLICE_VIEWS)/$*.log 2>&1 \
+	    || { tail -20 $(SLICE_VIEWS)/$*.log; exit 1; }
+
+.PHONY: abstract-cre_slice views-cre_slice
 abstract-cre_slice: $(SLICE_ABSTRACT)
+
+views-cre_slice: $(SLICE_ABSTRACT) $(SLICE_LIBERTY)
+
+# Flat timing reads each level's placed netlist and estimated parasitics, the
+# slice's once for each placement
+FLAT_DIR := build/flat
+FLAT_INPUTS := $(foreach level,cre_top cre_slice,$(addprefix $(FLAT_DIR)/$(level).,v spef unannotated slack))
+
+$(FLAT_DIR)/%.v $(FLAT_DIR)/%.spef $(FLAT_DIR)/%.unannotated $(FLAT_DIR)/%.slack: build/%/pnr/9_legalize.odb flow/placed_netlist.tcl $(FLOW_COMMON)
+	@mkdir -p $(FLAT_DIR)
+	LEVEL=$* PNR_DIR=build/$*/pnr SDC=constraints/$*.sdc OUT_DIR=$(FLAT_DIR) \
+	    $(PNR) -exit flow/placed_netlist.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/$*.log; exit 1; }
+
+$(FLAT_DIR)/flat_timing.rpt: $(FLAT_INPUTS) constraints/cre_top.sdc flow/flat_timing.tcl flow/platform.tcl
+	FLAT_DIR=$(FLAT_DIR) SDC=constraints/cre_top.sdc $(PNR) -exit flow/flat_timing.tcl \
+	    > $(FLAT_DIR)/flat_timing.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/flat_timing.log; exit 1; }
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_DIR)/flat_timing.rpt
+	@grep -E '^[a-z_]+ +setup (WNS|TNS)' $(FLAT_DIR)/flat_timing.log

@@ -16,7 +16,7 @@ ALLOWED_ORIENTATIONS = {"R0", "MY", "MX"}
 SETTINGS = ["utilization", "utilization_rule", "macro_halo", "min_row_width", "pin_sides", "scan_chains",
             "scan_enable", "sync_first_stage", "signal_layers", "clock_layers",
             "top_routing_layer", "supply_pin_layer", "scan_map", "tech_lef", "cell_lefs",
-            "macro_lefs", "block_lefs", "row_height", "max_channel"]
+            "macro_lefs", "block_lefs", "row_height", "max_channel", "core_margin"]
 FLUSH_TOLERANCE = 0.05
 
 
@@ -218,8 +218,12 @@ class Checker:
         if not rows:
             raise CheckError("DEF has no rows")
         self.row_height = float(settings["row_height"])
-        self.core = (min(r[0] for r in rows), min(r[1] for r in rows),
-                     max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + self.row_height)
+
+        # The floorplan sets the core a fixed margin inside the die. Rows can't
+        # stand for it, since a level may leave none beside its blocks.
+        margin = float(settings["core_margin"])
+        die_x1, die_y1, die_x2, die_y2 = design["die"]
+        self.core = (die_x1 + margin, die_y1 + margin, die_x2 - margin, die_y2 - margin)
         self.macros = {name: c for name, c in design["components"].items()
                        if masters.get(c["master"], {}).get("class") == "BLOCK"}
 

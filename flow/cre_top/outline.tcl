@@ -22,7 +22,12 @@ while {1} {
     set core_width [expr {($core_height + 2 * $core_margin) / $aspect_ratio - 2 * $core_margin}]
     lassign [slice_row $core_width $slice_width $slice_count $max_channel] ends channel
     set room [expr {$core_width * $strip_height + 2 * $ends * $slice_height}]
-    set fits [expr {$channel >= 0 && ($ends == 0 || $ends - $halo_x >= $min_row_width)}]
+
+    # The first slice moves up to an M5 track and the end rows shrink to whole
+    # sites, so the ends keep one of each in hand. Without it tapcell dropped
+    # rows that came out at 14.04 um.
+    set end_row [expr {$ends - $halo_x - $m5_track_pitch - $site_width}]
+    set fits [expr {$channel >= 0 && ($ends == 0 || $end_row >= $min_row_width)}]
     if {$fits && $strip_area <= $utilization * $room} {
         break
     }

@@ -14,8 +14,9 @@ set min_row_width 14.0
 
 # Blocks and their views
 set block_root [file dirname [file dirname $::env(PNR_DIR)]]
-set block_lefs [list [file join $block_root cre_slice pnr cre_slice.lef]]
-set block_liberty_files {}
+set block_views [file join $block_root cre_slice views]
+set block_lefs [list [file join $block_views cre_slice.lef]]
+set block_liberty_files [list [file join $block_views cre_slice_ss.lib]]
 
 # Pins: the request, header and credit pins take this much of the south edge at its centre
 set centre_pin_span 20.0
