@@ -1,0 +1,54 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at SS with the 5% derates, in ps; hold is at FF. A dash is a figure that the stage does not give. Placement figures use ideal clocks and estimated parasitics, and rest on typical-only SRAM views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 9 9 9 9 8 10
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`synthesis_1`
+     - both
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,705 / 5,266
+   * - :doc:`top_place_1`
+     - ``cre_slice``
+     - legal placement
+     - +35.9
+     - 0
+     - \-
+     - \-
+     - \-
+     - 2,968
+   * - :doc:`top_place_1`
+     - ``cre_top``
+     - legal placement
+     - +21.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - 29,976
+   * - :doc:`flat_timing_1`
+     - flat
+     - legal placement
+     - +21.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
