@@ -1,0 +1,261 @@
+// Fabric model: request credits, local memory reads and the request port rules
+module cre_fabric_model
+  import cre_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         req_valid,
+  input  logic         req_write,
+  input  logic         req_peer,
+  input  logic [63:0]  req_addr,
+  input  logic [6:0]   req_tag,
+  output logic         req_credit,
+  input  logic         wr_valid,
+  output logic         rtn_valid,
+  output logic [6:0]   rtn_tag,
+  output logic [511:0] rtn_data,
+  input  logic         rtn_credit
+);
+
+  // Settings, changed by the tests
+  int credit_delay_min = 1;
+  int credit_delay_max = 4;
+  bit credit_hold = 0;
+  bit return_hold = 0;
+  int return_latency_min = 4;
+  int return_latency_max = 12;
+  int reorder_percent = 50;
+  int return_idle_percent = 0;
+  int late_reads[beat_addr_t];
+
+  // Statistics
+  int requests = 0;
+  int reads = 0;
+  int writes = 0;
+  int returns = 0;
+
+  int errors = 0;
+  string first_error;
+
+  typedef struct {
+    bit [6:0] tag;
+    beat_addr_t addr;
+    int ready;
+  } read_t;
+
+  int cycle = 0;
+  int low_edges = 0;
+  int high_edges = 0;
+  int engine_credits = 0;
+  int initial_left = 0;
+  int returned_credits = 0;
+  int credit_due[$];
+  read_t outstanding[$];
+  bit tag_busy[128];
+  int tag_free_at[128];
+  int fabric_return_credits = 0;
+  int return_credit_due[$];
+  int initial_return_credits = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) begin
+      first_error = message;
+    end
+    $display("ERROR cycle %0d: fabric: %s", cycle, message);
+  endfunction
+
+  function automatic int pick(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'($urandom_range(32'(high - low)));
+  endfunction
+
+  // The router's end of the port resets with rst_n
+  function automatic void port_reset();
+    engine_credits = 0;
+    initial_left = 0;
+    returned_credits = 0;
+    credit_due.delete();
+    outstanding.delete();
+    for (int t = 0; t < 128; t++) begin
+      tag_busy[t] = 0;
+      tag_free_at[t] = 0;
+    end
+    fabric_return_credits = 0;
+    return_credit_due.delete();
+    initial_return_credits = 0;
+  endfunction
+
+  initial begin
+    req_credit = 0;
+    rtn_valid = 0;
+    rtn_tag = 0;
+    rtn_data = 0;
+    port_reset();
+  end
+
+  always @(negedge rst_n) begin
+    port_reset();
+    req_credit <= 0;
+    rtn_valid <= 0;
+  end
+
+  always @(posedge clk) begin
+    bit live;
+    bit request;
+    bit drive_credit;
+    bit drive_return;
+    read_t chosen;
+
+    cycle++;
+    if (!rst_n) begin
+      low_edges++;
+      high_edges = 0;
+    end else begin
+      low_edges = 0;
+      if (high_edges < 3) begin
+        high_edges++;
+      end
+    end
+    live = rst_n && high_edges >= 3;
+
+    // Quiet outputs in reset
+    if ((!rst_n && low_edges >= RESET_QUIET_EDGE) || (rst_n && high_edges <= 2)) begin
+      if (req_valid !== 1'b0 || wr_valid !== 1'b0 || rtn_credit !== 1'b0) begin
+        fail($sformatf("req_valid %b, wr_valid %b, rtn_credit %b while the engine is in reset",
+                       req_valid, wr_valid, rtn_credit));
+      end
+    end
+
+    drive_credit = 0;
+    drive_return = 0;
+    if (live) begin
+      if (wr_valid !== (req_valid & req_write)) begin
+        fail("wr_valid differs from req_valid & req_write");
+      end
+      request = req_valid === 1'b1;
+
+      // Request credits
+      if (request) begin
+        requests++;
+        if (engine_credits <= 0) begin
+          fail("request sent with no request credit");
+        end
+        engine_credits--;
+        credit_due.push_back(cycle + pick(credit_delay_min, credit_delay_max));
+        if (req_addr[5:0] != 0) begin
+          fail($sformatf("request address 0x%016h not beat aligned", req_addr));
+        end
+        if (req_write) begin
+          writes++;
+          if (!req_peer && req_tag != 0) begin
+            fail($sformatf("local write with tag %0d", req_tag));
+          end
+        end else begin
+          reads++;
+          if (req_peer) begin
+            fail("read with req_peer 1");
+          end
+          if (tag_busy[req_tag] || cycle < tag_free_at[req_tag]) begin
+            fail($sformatf("read tag %0d reused before its return was staged", req_tag));
+          end
+          tag_busy[req_tag] = 1;
+          outstanding.push_back('{tag: req_tag, addr: req_addr[63:6],
+                                  ready: cycle + pick(return_latency_min, return_latency_max)});
+          if (late_reads.exists(req_addr[63:6])) begin
+            outstanding[$].ready += late_reads[req_addr[63:6]];
+            late_reads.delete(req_addr[63:6]);
+          end
+        end
+      end
+      if (req_credit) begin
+        engine_credits++;
+        if (engine_credits > 16) begin
+          fail("fabric granted more than 16 request credits");
+        end
+      end
+
+      // Read-return credits, fixed at six cycles after the beat
+      if (rtn_valid) begin
+        return_credit_due.push_back(cycle + RETURN_CREDIT_LATENCY);
+        tag_free_at[rtn_tag] = cycle + RETURN_CREDIT_LATENCY;
+        tag_busy[rtn_tag] = 0;
+      end
+      if (return_credit_due.size() > 0 && return_credit_due[0] == cycle) begin
+        void'(return_credit_due.pop_front());
+        read_return_latency : assert (rtn_credit === 1'b1)
+          else fail("read-return latency: no rtn_credit six cycles after a return beat");
+      end else if (rtn_credit === 1'b1) begin
+        initial_return_credits++;
+        if (initial_return_credits > 8) begin
+          fail("rtn_credit beyond the 8 initial credits and one per return");
+        end
+      end
+      if (rtn_credit === 1'b1) begin
+        fabric_return_credits++;
+      end
+
+      // Request credits to grant
+      for (int i = credit_due.size() - 1; i >= 0; i--) begin
+        if (credit_due[i] <= cycle) begin
+          credit_due.delete(i);
+          returned_credits++;
+        end
+      end
+      if (initial_left > 0) begin
+        drive_credit = 1;
+        initial_left--;
+      end else if (!credit_hold && returned_credits > 0) begin
+        drive_credit = 1;
+        returned_credits--;
+      end
+
+      // Next return beat
+      if (!return_hold && fabric_return_credits > 0 && outstanding.size() > 0 &&
+          int'($urandom_range(99)) >= return_idle_percent) begin
+        int candidates[$];
+        candidates.delete();
+        for (int i = 0; i < outstanding.size(); i++) begin
+          if (outstanding[i].ready <= cycle + 1) begin
+            candidates.push_back(i);
+          end
+        end
+        if (candidates.size() > 0) begin
+          int index;
+          index = candidates[0];
+          if (int'($urandom_range(99)) < reorder_percent) begin
+            index = candidates[$urandom_range(candidates.size() - 1)];
+          end
+          chosen = outstanding[index];
+          outstanding.delete(index);
+          drive_return = 1;
+          fabric_return_credits--;
+          returns++;
+        end
+      end
+    end else if (rst_n && high_edges == 2) begin
+      // E2: the first grant is taken in the next cycle
+      port_reset();
+      initial_left = 15;
+      drive_credit = 1;
+    end
+
+    #(100ps);
+    req_credit = drive_credit;
+    rtn_valid = drive_return;
+    if (drive_return) begin
+      rtn_tag = chosen.tag;
+      rtn_data = memory_beat(chosen.addr);
+    end else begin
+      rtn_tag = 7'(pick(0, 127));
+    end
+  end
+
+  // Outstanding work at the fabric
+  function automatic bit idle();
+    return outstanding.size() == 0;
+  endfunction
+
+endmodule

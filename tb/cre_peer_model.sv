@@ -1,0 +1,179 @@
+// Peer engine model: link layer of the incoming stream and receiver of peer writes
+module cre_peer_model
+  import cre_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic         prx_valid,
+  output logic [4:0]   prx_chunk,
+  output logic [1:0]   prx_beat,
+  output logic [511:0] prx_data,
+  input  logic         prx_credit,
+  input  logic         req_valid,
+  input  logic         req_write,
+  input  logic         req_peer,
+  input  logic [6:0]   req_tag
+);
+
+  // Settings, changed by the tests
+  int delay_min = 1;
+  int delay_max = 3;
+  bit hold = 0;
+  bit shuffle = 1;
+
+  int beats_sent = 0;
+  int beats_received = 0;
+  int errors = 0;
+  string first_error;
+
+  int cycle = 0;
+  int low_edges = 0;
+  int high_edges = 0;
+
+  // Incoming stream: beats of each chunk in number order
+  int incoming_beats[$];
+  int send_chunk = 0;
+  int send_order[$];
+  int credit_ready[$];
+
+  // Outgoing stream as the engine must send it
+  int outgoing_beats[$];
+  int receive_chunk = 0;
+  int receive_beat = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) begin
+      first_error = message;
+    end
+    $display("ERROR cycle %0d: peer: %s", cycle, message);
+  endfunction
+
+  function automatic void add_incoming(int beats);
+    incoming_beats.push_back(beats);
+  endfunction
+
+  function automatic void add_outgoing(int beats);
+    outgoing_beats.push_back(beats);
+  endfunction
+
+  // The link layer resets with rst_n, and both streams restart at chunk 0
+  function automatic void port_reset();
+    incoming_beats.delete();
+    send_chunk = 0;
+    send_order.delete();
+    credit_ready.delete();
+    outgoing_beats.delete();
+    receive_chunk = 0;
+    receive_beat = 0;
+  endfunction
+
+  function automatic void plan_chunk();
+    send_order.delete();
+    for (int b = 0; b < incoming_beats[send_chunk]; b++) begin
+      send_order.push_back(b);
+    end
+    if (shuffle) begin
+      send_order.shuffle();
+    end
+  endfunction
+
+  initial begin
+    prx_valid = 0;
+    prx_chunk = 0;
+    prx_beat = 0;
+    prx_data = 0;
+    port_reset();
+  end
+
+  always @(negedge rst_n) begin
+    port_reset();
+    prx_valid <= 0;
+  end
+
+  always @(posedge clk) begin
+    bit live;
+    bit drive;
+    int beat;
+
+    cycle++;
+    if (!rst_n) begin
+      low_edges++;
+      high_edges = 0;
+    end else begin
+      low_edges = 0;
+      if (high_edges < 3) begin
+        high_edges++;
+      end
+    end
+    live = rst_n && high_edges >= 3;
+
+    if ((!rst_n && low_edges >= RESET_QUIET_EDGE) || (rst_n && high_edges <= 2)) begin
+      if (prx_credit !== 1'b0) begin
+        fail($sformatf("prx_credit %b while the engine is in reset", prx_credit));
+      end
+    end
+
+    drive = 0;
+    if (live) begin
+      if (prx_credit === 1'b1) begin
+        int ready;
+        ready = cycle + 1 + delay_min + int'($urandom_range(32'(delay_max - delay_min)));
+        if (credit_ready.size() > 0 && credit_ready[$] > ready) begin
+          ready = credit_ready[$];
+        end
+        credit_ready.push_back(ready);
+      end
+
+      // Peer writes in sequence order
+      if (req_valid === 1'b1 && req_write === 1'b1 && req_peer === 1'b1) begin
+        beats_received++;
+        if (receive_chunk >= outgoing_beats.size()) begin
+          fail($sformatf("peer write with tag 0x%02h beyond the outgoing stream", req_tag));
+        end else if (req_tag !== {5'(receive_chunk), 2'(receive_beat)}) begin
+          fail($sformatf("peer write out of sequence: tag chunk %0d beat %0d, expected chunk %0d beat %0d",
+                         req_tag[6:2], req_tag[1:0], receive_chunk % 32, receive_beat));
+        end else begin
+          receive_beat++;
+          if (receive_beat == outgoing_beats[receive_chunk]) begin
+            receive_chunk++;
+            receive_beat = 0;
+          end
+        end
+      end
+
+      // Next beat of the incoming stream
+      if (!hold && credit_ready.size() > 0 && credit_ready[0] <= cycle + 1) begin
+        if (send_chunk >= incoming_beats.size()) begin
+          fail("peer credit with no chunk of the incoming stream left to send");
+          void'(credit_ready.pop_front());
+        end else begin
+          if (send_order.size() == 0) begin
+            plan_chunk();
+          end
+          beat = send_order.pop_front();
+          drive = 1;
+          void'(credit_ready.pop_front());
+        end
+      end
+    end
+
+    #(100ps);
+    prx_valid = drive;
+    if (drive) begin
+      prx_chunk = 5'(send_chunk);
+      prx_beat = 2'(beat);
+      prx_data = peer_beat(send_chunk, beat);
+      beats_sent++;
+      if (send_order.size() == 0) begin
+        send_chunk++;
+      end
+    end
+  end
+
+  function automatic bit idle();
+    return credit_ready.size() == 0 && send_chunk == incoming_beats.size() &&
+           receive_chunk == outgoing_beats.size();
+  endfunction
+
+endmodule

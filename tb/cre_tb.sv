@@ -1,0 +1,1015 @@
+// Self-checking top-level testbench of cre_top
+module cre_tb;
+  import cre_tb_pkg::*;
+  import cre_ref_pkg::*;
+
+  // Clocks and resets
+  real period_ns = 0.909;
+  logic clk = 0;
+  logic hclk = 0;
+  logic rst_n = 1;
+  logic hresetn = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 1ns / 2) clk = ~clk;
+    end
+  end
+
+  // hclk starts at an unrelated phase
+  initial begin
+    #(370ps);
+    forever begin
+      #(1ns) hclk = ~hclk;
+    end
+  end
+
+  // Ports
+  logic         req_valid;
+  logic         req_write;
+  logic         req_peer;
+  logic [63:0]  req_addr;
+  logic [6:0]   req_tag;
+  logic         req_credit;
+  logic         wr_valid;
+  logic [511:0] wr_data;
+  logic         rtn_valid;
+  logic [6:0]   rtn_tag;
+  logic [511:0] rtn_data;
+  logic         rtn_credit;
+  logic         prx_valid;
+  logic [4:0]   prx_chunk;
+  logic [1:0]   prx_beat;
+  logic [511:0] prx_data;
+  logic         prx_credit;
+  logic         ahb_sel;
+  logic [11:0]  ahb_addr;
+  logic [1:0]   ahb_trans;
+  logic         ahb_write;
+  logic [2:0]   ahb_size;
+  logic [31:0]  ahb_wdata;
+  logic         ahb_ready;
+  logic [31:0]  ahb_rdata;
+  logic         ahb_readyout;
+  logic         ahb_resp;
+  logic [11:0]  scan_out;
+
+  // Single slave, so HREADY is the slave's own HREADYOUT
+  assign ahb_ready = ahb_readyout;
+
+  cre_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .req_valid    (req_valid),
+    .req_write    (req_write),
+    .req_peer     (req_peer),
+    .req_addr     (req_addr),
+    .req_tag      (req_tag),
+    .req_credit   (req_credit),
+    .wr_valid     (wr_valid),
+    .wr_data      (wr_data),
+    .rtn_valid    (rtn_valid),
+    .rtn_tag      (rtn_tag),
+    .rtn_data     (rtn_data),
+    .rtn_credit   (rtn_credit),
+    .prx_valid    (prx_valid),
+    .prx_chunk    (prx_chunk),
+    .prx_beat     (prx_beat),
+    .prx_data     (prx_data),
+    .prx_credit   (prx_credit),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
+    .ahb_write    (ahb_write),
+    .ahb_size     (ahb_size),
+    .ahb_wdata    (ahb_wdata),
+    .ahb_ready    (ahb_ready),
+    .ahb_rdata    (ahb_rdata),
+    .ahb_readyout (ahb_readyout),
+    .ahb_resp     (ahb_resp),
+    .scan_en      (1'b0),
+    .scan_in      (12'd0),
+    .scan_out     (scan_out)
+  );
+
+  cre_ahb_master u_ahb (
+    .hclk         (hclk),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
+    .ahb_write    (ahb_write),
+    .ahb_size     (ahb_size),
+    .ahb_wdata    (ahb_wdata),
+    .ahb_rdata    (ahb_rdata),
+    .ahb_readyout (ahb_readyout),
+    .ahb_resp     (ahb_resp)
+  );
+
+  // Reference corner sums, checked once at time 0
+  cre_ref_check u_ref_check ();
+
+  cre_fabric_model u_fabric (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (req_valid),
+    .req_write  (req_write),
+    .req_peer   (req_peer),
+    .req_addr   (req_addr),
+    .req_tag    (req_tag),
+    .req_credit (req_credit),
+    .wr_valid   (wr_valid),
+    .rtn_valid  (rtn_valid),
+    .rtn_tag    (rtn_tag),
+    .rtn_data   (rtn_data),
+    .rtn_credit (rtn_credit)
+  );
+
+  cre_peer_model u_peer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .prx_valid  (prx_valid),
+    .prx_chunk  (prx_chunk),
+    .prx_beat   (prx_beat),
+    .prx_data   (prx_data),
+    .prx_credit (prx_credit),
+    .req_valid  (req_valid),
+    .req_write  (req_write),
+    .req_peer   (req_peer),
+    .req_tag    (req_tag)
+  );
+
+  cre_scoreboard u_sb (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (req_valid),
+    .req_write  (req_write),
+    .req_peer   (req_peer),
+    .req_addr   (req_addr),
+    .req_tag    (req_tag),
+    .req_credit (req_credit),
+    .wr_valid   (wr_valid),
+    .wr_data    (wr_data),
+    .rtn_valid  (rtn_valid),
+    .rtn_tag    (rtn_tag),
+    .rtn_credit (rtn_credit),
+    .prx_valid  (prx_valid),
+    .prx_chunk  (prx_chunk),
+    .prx_beat   (prx_beat),
+    .prx_credit (prx_credit)
+  );
+
+  // Result and watchdog
+  int errors = 0;
+  string first_error;
+  string test_name = "workload";
+  real watchdog_us = 40.0;
+  bit finished = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) begin
+      first_error = message;
+    end
+    $display("ERROR %0.3f ns: %s", $realtime / 1ns, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_ref_check.failures + u_fabric.errors + u_peer.errors + u_sb.errors + u_ahb.protocol_errors;
+  endfunction
+
+  function automatic string first_reason();
+    if (errors > 0) return first_error;
+    if (u_ref_check.failures > 0) return "reference corner sums";
+    if (u_sb.errors > 0) return u_sb.first_error;
+    if (u_fabric.errors > 0) return u_fabric.first_error;
+    if (u_peer.errors > 0) return u_peer.first_error;
+    return u_ahb.first_error;
+  endfunction
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    $display("traffic: %0d requests (%0d reads, %0d writes), %0d returns, %0d peer beats in, %0d peer writes out",
+             u_fabric.requests, u_fabric.reads, u_fabric.writes, u_fabric.returns, u_peer.beats_sent,
+             u_peer.beats_received);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, total_errors(), first_reason());
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1us);
+    fail($sformatf("watchdog: run still going after %0.1f us", watchdog_us));
+    u_sb.describe_pending();
+    finish_run();
+  end
+
+  always @(posedge clk) begin
+    if (total_errors() - u_sb.timing_errors >= 20) begin
+      finish_run();
+    end
+  end
+
+  // Reset and descriptor helpers
+  int issued = 0;
+  int completed_offset = 0;
+  bit [31:0] next_destination = 32'h4000_0000;
+
+  task automatic release_hresetn();
+    @(posedge hclk);
+    #(200ps);
+    hresetn = 1;
+  endtask
+
+  // rst_n falls at any point of a cycle and rises just after an edge of clk
+  task automatic assert_core_reset();
+    #($urandom_range(800) * 1ps);
+    rst_n = 0;
+    core_epoch++;
+    peer_override.delete();
+    issued = 0;
+    completed_offset = 0;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk);
+    #(100ps);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_core_ready();
+    bit [31:0] status;
+    bit error;
+    for (int i = 0; i < 50; i++) begin
+      u_ahb.read(REG_STATUS, status, error);
+      if (status[0]) begin
+        return;
+      end
+    end
+    fail("STATUS.core_ready never rose");
+  endtask
+
+  // Both resets fall before the first clock edge
+  task automatic startup();
+    #(100ps);
+    rst_n = 0;
+    hresetn = 0;
+    repeat (6) @(posedge clk);
+    release_hresetn();
+    @(posedge clk);
+    #(100ps);
+    rst_n = 1;
+    wait_core_ready();
+  endtask
+
+  function automatic void register_descriptor(descriptor_t desc);
+    u_sb.add_descriptor(desc);
+    issued++;
+    if (has_traffic(desc)) begin
+      for (int j = 0; j < chunk_count(desc.len); j++) begin
+        if (desc.b_peer) begin
+          u_peer.add_incoming(chunk_beats(desc.len, j));
+        end
+        if (desc.d_peer) begin
+          u_peer.add_outgoing(chunk_beats(desc.len, j));
+        end
+      end
+    end
+  endfunction
+
+  // One process rings every doorbell, so that the scoreboard code is built once
+  descriptor_t submit_desc;
+  bit submit_busy = 0;
+  bit submit_accepted = 0;
+
+  task automatic submit(descriptor_t desc, output bit accepted);
+    while (submit_busy) @(posedge hclk);
+    submit_desc = desc;
+    submit_busy = 1;
+    wait (!submit_busy);
+    accepted = submit_accepted;
+  endtask
+
+  initial forever begin
+    bit word_error;
+    wait (submit_busy);
+    u_ahb.doorbell(submit_desc, submit_accepted, word_error);
+    if (word_error) begin
+      fail("ERROR response to a descriptor word write");
+    end
+    if (submit_accepted) begin
+      register_descriptor(submit_desc);
+    end
+    submit_busy = 0;
+  end
+
+  task automatic expect_submit(descriptor_t desc);
+    bit accepted;
+    submit(desc, accepted);
+    if (!accepted) begin
+      fail($sformatf("doorbell refused with %0d descriptors outstanding", u_sb.queued() - u_sb.completed_in_order()));
+    end
+  endtask
+
+  function automatic bit [31:0] take_destination(int len);
+    bit [31:0] d;
+    d = next_destination;
+    next_destination += 32'(len + 1 + $urandom_range(3));
+    return d;
+  endfunction
+
+  function automatic bit [31:0] random_source();
+    return 32'h1000_0000 | ($urandom & 32'h0FFF_FFFF);
+  endfunction
+
+  function automatic descriptor_t make_descriptor(int op, int fmt, bit b_peer, bit d_peer, int len,
+                                                  bit wait_all = 0, bit fence = 0);
+    descriptor_t desc;
+    desc.op = 2'(op);
+    desc.fmt = 2'(fmt);
+    desc.b_peer = b_peer;
+    desc.d_peer = d_peer;
+    desc.wait_all = wait_all;
+    desc.fence = fence;
+    desc.len = 16'(len);
+    desc.a = random_source();
+    desc.b = random_source();
+    desc.d = (op == OP_COPY || op == OP_REDUCE) ? take_destination(len) : $urandom;
+    return desc;
+  endfunction
+
+  // DESC1[31:26] of a set-base is ignored, so it carries junk here
+  function automatic descriptor_t make_set_base(bit [25:0] value);
+    descriptor_t desc;
+    desc = make_descriptor(OP_SET_BASE, 0, 0, 0, 0);
+    desc.a = {6'(value >> 20) ^ 6'h2A, value};
+    return desc;
+  endfunction
+
+  function automatic descriptor_t random_descriptor(int max_len, int peer_in_percent, int peer_out_percent);
+    int op;
+    op = $urandom_range(99) < 35 ? OP_COPY : OP_REDUCE;
+    return make_descriptor(op, $urandom_range(3), $urandom_range(99) < peer_in_percent,
+                           $urandom_range(99) < peer_out_percent, 1 + $urandom_range(max_len - 1));
+  endfunction
+
+  // Register access with the expected response
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data, bit expect_error = 0, bit aligned = 0);
+    bit error;
+    u_ahb.write(addr, data, error, aligned);
+    if (error != expect_error) begin
+      fail($sformatf("write of 0x%03h: %s response", addr, error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data, input bit expect_error = 0);
+    bit error;
+    u_ahb.read(addr, data, error);
+    if (error != expect_error) begin
+      fail($sformatf("read of 0x%03h: %s response", addr, error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic expect_register(bit [11:0] addr, bit [31:0] value, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (value & mask)) begin
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", addr, data & mask, value & mask));
+    end
+  endtask
+
+  // COMPLETED never counts a descriptor whose last write has not been seen
+  task automatic check_completed_bound();
+    bit [31:0] data;
+    int bound;
+    reg_read(REG_COMPLETED, data);
+    bound = u_sb.completed_in_order() - completed_offset;
+    if (int'(data[15:0]) > bound % 65536 && bound < 65536) begin
+      fail($sformatf("COMPLETED reads %0d with only %0d descriptors done", data[15:0], bound));
+    end
+  endtask
+
+  // Wait for every queued descriptor, then check ISSUED and COMPLETED
+  task automatic wait_done(int timeout_cycles = 20000, int completed_low = -1);
+    int waited;
+    bit [31:0] data;
+    int expected;
+    waited = 0;
+    while (!(u_sb.all_written() && u_fabric.idle() && u_peer.idle())) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("work not done after %0d cycles", timeout_cycles));
+        u_sb.describe_pending();
+        return;
+      end
+    end
+    if (u_fabric.initial_return_credits != 8) begin
+      fail($sformatf("%0d read-return credits granted after reset, expected 8", u_fabric.initial_return_credits));
+    end
+    expect_register(REG_ISSUED, 32'(issued % 65536), 32'hFFFF);
+    expected = u_sb.queued() - completed_offset;
+    for (int i = 0; i < 40; i++) begin
+      real asked_ns;
+      asked_ns = $realtime / 1ns;
+      reg_read(REG_COMPLETED, data);
+      // The count reaches the register within 8 hclk cycles of the last write
+      if (int'(data[15:0]) != expected % 65536 && completed_low < 0 && u_sb.last_has_traffic() &&
+          asked_ns > u_sb.last_done_ns + 18.0) begin
+        fail($sformatf("COMPLETED reads %0d more than 8 hclk cycles after the last write, expected %0d",
+                       data[15:0], expected));
+        return;
+      end
+      if (int'(data[15:0]) == expected % 65536 ||
+          (completed_low >= 0 && int'(data[15:0]) >= completed_low && int'(data[15:0]) <= expected)) begin
+        return;
+      end
+    end
+    fail($sformatf("COMPLETED reads %0d, expected %0d", data[15:0], expected));
+  endtask
+
+  // Keep the queue busy without going past 132 outstanding
+  task automatic feed(int count, int max_len, int peer_in_percent, int peer_out_percent, int outstanding = 60);
+    for (int n = 0; n < count; n++) begin
+      while (u_sb.queued() - u_sb.completed_in_order() >= outstanding) begin
+        @(posedge clk);
+      end
+      expect_submit(random_descriptor(max_len, peer_in_percent, peer_out_percent));
+      if (n % 16 == 15) begin
+        check_completed_bound();
+      end
+    end
+  endtask
+
+  task automatic fabric_defaults();
+    u_fabric.credit_delay_min = 1;
+    u_fabric.credit_delay_max = 6;
+    u_fabric.credit_hold = 0;
+    u_fabric.return_latency_min = 4;
+    u_fabric.return_latency_max = 24;
+    u_fabric.reorder_percent = 50;
+    u_fabric.return_idle_percent = 0;
+    u_peer.delay_min = 1;
+    u_peer.delay_max = 3;
+    u_peer.hold = 0;
+  endtask
+
+  // Element pairs of one width that hit every rounding and special case
+  function automatic void corner_pairs(int exp_bits, int man_bits, ref bit [31:0] pairs_a[$], ref bit [31:0] pairs_b[$]);
+    bit [31:0] sign;
+    bit [31:0] inf;
+    bit [31:0] qnan;
+    bit [31:0] snan;
+    bit [31:0] max_normal;
+    bit [31:0] min_normal;
+    bit [31:0] max_sub;
+    bit [31:0] one;
+    bit [31:0] one_ulp;
+    bit [31:0] half_ulp_of_one;
+    bit [31:0] half_ulp_of_max;
+    int bias;
+    bias = (1 << (exp_bits - 1)) - 1;
+    sign = 32'(1) << (exp_bits + man_bits);
+    inf = ((32'(1) << exp_bits) - 1) << man_bits;
+    qnan = inf | (32'(1) << (man_bits - 1));
+    snan = inf | 32'(1);
+    max_normal = inf - 1;
+    min_normal = 32'(1) << man_bits;
+    max_sub = min_normal - 1;
+    one = 32'(bias) << man_bits;
+    one_ulp = one + 1;
+    half_ulp_of_one = 32'(bias - man_bits - 1) << man_bits;
+    half_ulp_of_max = 32'((1 << exp_bits) - 2 - man_bits - 1) << man_bits;
+    pairs_a = '{qnan, one, snan, inf, inf, inf | sign, inf, 32'(1), max_sub, 32'(1), 0,
+                sign, sign, max_normal, max_normal | sign, max_normal, one, one_ulp, one,
+                one, min_normal, one | sign, max_sub | sign, half_ulp_of_one, 32'(3), qnan | sign,
+                one_ulp | sign, max_normal, min_normal | sign, 32'(5), one, inf};
+    pairs_b = '{one, snan, qnan | sign, inf | sign, inf, max_normal, 0, 32'(1), 32'(1), 32'(1) | sign, sign,
+                sign, 0, max_normal, max_normal | sign, half_ulp_of_max, half_ulp_of_one, half_ulp_of_one,
+                one_ulp | sign, 32'(1), 32'(1) | sign, max_sub, max_sub | sign, one, 32'(3) | sign, inf,
+                half_ulp_of_one, max_normal | sign, min_normal, 32'(2), one, snan | sign};
+  endfunction
+
+  // Beats of corner pairs in one format, with random neighbours
+  task automatic corner_beats(int fmt, int count, ref beat_t a_beats[$], ref beat_t b_beats[$]);
+    bit [31:0] pairs_a[$];
+    bit [31:0] pairs_b[$];
+    int width;
+    int elements;
+    int n;
+    width = (fmt == FMT_FP16 || fmt == FMT_BF16) ? 16 : 32;
+    case (fmt)
+      FMT_FP16: corner_pairs(5, 10, pairs_a, pairs_b);
+      FMT_BF16: corner_pairs(8, 7, pairs_a, pairs_b);
+      default: corner_pairs(8, 23, pairs_a, pairs_b);
+    endcase
+    elements = 512 / width;
+    n = 0;
+    for (int beat = 0; beat < count; beat++) begin
+      beat_t a_beat;
+      beat_t b_beat;
+      a_beat = hash_beat(64'($urandom));
+      b_beat = hash_beat(64'($urandom));
+      for (int e = 0; e < elements; e++) begin
+        if ((e + beat) % 3 != 2) begin
+          if (width == 16) begin
+            a_beat[16*e +: 16] = pairs_a[n % pairs_a.size()][15:0];
+            b_beat[16*e +: 16] = pairs_b[n % pairs_b.size()][15:0];
+          end else begin
+            a_beat[32*e +: 32] = pairs_a[n % pairs_a.size()];
+            b_beat[32*e +: 32] = pairs_b[n % pairs_b.size()];
+          end
+          if (n % 2 == 1 && width == 16) begin
+            {a_beat[16*e +: 16], b_beat[16*e +: 16]} = {b_beat[16*e +: 16], a_beat[16*e +: 16]};
+          end else if (n % 2 == 1) begin
+            {a_beat[32*e +: 32], b_beat[32*e +: 32]} = {b_beat[32*e +: 32], a_beat[32*e +: 32]};
+          end
+          n++;
+        end
+      end
+      a_beats.push_back(a_beat);
+      b_beats.push_back(b_beat);
+    end
+  endtask
+
+  // Reference spot checks from the format examples
+  function automatic bit reference_agrees();
+    /*verilator no_inline_task*/
+    return ref_add_fp16(16'h3C00, 16'h3C00) == 16'h4000 && ref_add_fp16(16'h7BFF, 16'h7BFF) == 16'h7C00 &&
+           ref_add_fp16(16'h0001, 16'h8001) == 16'h0000 && ref_add_fp16(16'h8000, 16'h8000) == 16'h8000 &&
+           ref_add_fp32(32'h7F800000, 32'hFF800000) == 32'h7FC00000 &&
+           ref_add_bf16(16'h7F81, 16'h3F80) == 16'h7FC0;
+  endfunction
+
+  // Runs
+
+  task automatic test_workload();
+    int first_cycle;
+    int requests_before;
+    int writes_before;
+    int window_first;
+    int window_last;
+    int k_first;
+
+    u_fabric.return_latency_min = 6;
+    u_fabric.return_latency_max = 40;
+    u_fabric.credit_delay_min = 2;
+    u_fabric.credit_delay_max = 8;
+    u_sb.measure = 1;
+    first_cycle = u_sb.cycle;
+
+    // Busy mix of every kind
+    requests_before = u_sb.total_requests;
+    k_first = u_sb.queued();
+    feed(400, 24, 30, 30, 40);
+    wait_done();
+    window_first = u_sb.start_of(k_first);
+    window_last = u_sb.last_completion();
+    $display("FIGURE fabric_requests_per_100_cycles %0d",
+             (100 * (u_sb.total_requests - requests_before) + (window_last - window_first + 1) / 2) /
+             (window_last - window_first + 1));
+
+    // Sustained local copy
+    k_first = u_sb.queued();
+    for (int n = 0; n < 6; n++) begin
+      expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 48));
+    end
+    wait_done();
+    window_first = u_sb.start_of(k_first);
+    window_last = u_sb.last_completion();
+    $display("FIGURE local_copy_beats_per_100_cycles %0d",
+             (100 * u_sb.writes_between(window_first, window_last)) / (window_last - window_first + 1));
+
+    // Sustained reduce with B from the peer, result to the peer
+    k_first = u_sb.queued();
+    for (int n = 0; n < 6; n++) begin
+      expect_submit(make_descriptor(OP_REDUCE, n % 3, 1, 1, 48));
+    end
+    wait_done();
+    window_first = u_sb.start_of(k_first);
+    window_last = u_sb.last_completion();
+    $display("FIGURE peer_reduce_beats_per_100_cycles %0d",
+             (100 * u_sb.writes_between(window_first, window_last)) / (window_last - window_first + 1));
+
+    $display("FIGURE staged_beats_per_100_cycles %0d", u_sb.staged_beats_per_100());
+    $display("FIGURE cycles %0d", u_sb.cycle - first_cycle);
+  endtask
+
+  task automatic test_formats();
+    if (!reference_agrees()) begin
+      fail("reference model disagrees with the format examples");
+    end
+    u_fabric.reorder_percent = 80;
+    for (int fmt = 0; fmt < 4; fmt++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        descriptor_t desc;
+        beat_t a_beats[$];
+        beat_t b_beats[$];
+        int len;
+        len = 6 + variant;
+        // Local B, peer B, and the result to the peer
+        desc = make_descriptor(OP_REDUCE, fmt, variant == 1, variant == 2, len);
+        corner_beats(fmt, len, a_beats, b_beats);
+        for (int i = 0; i < len; i++) begin
+          memory_override[{26'd0, desc.a} + 58'(i)] = a_beats[i];
+          if (variant == 1) begin
+            peer_override[4 * u_sb.stream_chunks.size() + i] = b_beats[i];
+          end else begin
+            memory_override[{26'd0, desc.b} + 58'(i)] = b_beats[i];
+          end
+        end
+        expect_submit(desc);
+      end
+    end
+    wait_done();
+
+    // Ordinary data in every format
+    for (int n = 0; n < 16; n++) begin
+      expect_submit(make_descriptor(OP_REDUCE, n % 4, n % 3 == 1, n % 5 == 2, 8 + n));
+    end
+    wait_done();
+  endtask
+
+  // Late first read of the chunk 0 A beat, results to the peer
+  task automatic test_ooo_peer();
+    u_fabric.reorder_percent = 100;
+    u_fabric.return_latency_min = 4;
+    u_fabric.return_latency_max = 60;
+    for (int n = 0; n < 6; n++) begin
+      descriptor_t desc;
+      desc = make_descriptor(OP_REDUCE, n % 3, 0, 1, 12 + 4 * n);
+      u_fabric.late_reads[{26'd0, desc.a}] = 150;
+      expect_submit(desc);
+      if (n % 2 == 1) begin
+        expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 9));
+      end
+    end
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 1, 20));
+    wait_done();
+
+    // A 2-beat reduce to the peer with its A read held
+    // back, then a 1-beat copy from the peer to the peer that is staged first
+    for (int n = 0; n < 4; n++) begin
+      descriptor_t desc;
+      desc = make_descriptor(OP_REDUCE, FMT_FP32, 0, 1, 2);
+      u_fabric.late_reads[{26'd0, desc.a} + 58'(n % 2)] = 80;
+      expect_submit(desc);
+      expect_submit(make_descriptor(OP_COPY, 0, 1, 1, 1));
+    end
+    wait_done();
+
+    // Mixed traffic with most results to the peer
+    feed(40, 24, 30, 70);
+    wait_done();
+  endtask
+
+  // Peer stream of 40 chunks with the first A read late
+  task automatic test_peer_long();
+    descriptor_t desc;
+    u_fabric.reorder_percent = 30;
+    desc = make_descriptor(OP_REDUCE, FMT_FP32, 1, 0, 160);
+    u_fabric.late_reads[{26'd0, desc.a}] = 400;
+    expect_submit(desc);
+    desc = make_descriptor(OP_REDUCE, FMT_BF16, 1, 1, 150);
+    u_fabric.late_reads[{26'd0, desc.a} + 58'd4] = 300;
+    expect_submit(desc);
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 30));
+    wait_done();
+  endtask
+
+  task automatic test_peer_copy();
+    int k_first;
+    int window_first;
+    int window_last;
+    u_peer.delay_min = 2;
+    u_peer.delay_max = 4;
+    k_first = u_sb.queued();
+    for (int n = 0; n < 5; n++) begin
+      expect_submit(make_descriptor(OP_COPY, 0, 1, n == 4, 64));
+    end
+    wait_done();
+    window_first = u_sb.start_of(k_first);
+    window_last = u_sb.last_completion();
+    $display("FIGURE peer_copy_beats_per_100_cycles %0d",
+             (100 * u_sb.writes_between(window_first, window_last)) / (window_last - window_first + 1));
+
+    // Back-to-back returns of one chunk's A beats while
+    // the peer sends the B beats of the same chunk
+    u_fabric.return_latency_min = 6;
+    u_fabric.return_latency_max = 6;
+    u_fabric.reorder_percent = 0;
+    u_peer.delay_min = 0;
+    u_peer.delay_max = 1;
+    for (int n = 0; n < 6; n++) begin
+      expect_submit(make_descriptor(OP_REDUCE, n % 3, 1, n % 2, 16));
+    end
+    wait_done();
+  endtask
+
+  task automatic test_starve();
+    int requests_before;
+    bit accepted;
+    bit [31:0] status;
+    int refused_at;
+
+    // Request credits withheld: exactly the 16 granted are used
+    u_fabric.credit_hold = 1;
+    requests_before = u_fabric.requests;
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP16, 0, 0, 12));
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 1, 8));
+    repeat (300) @(posedge clk);
+    if (u_fabric.requests - requests_before != 16) begin
+      fail($sformatf("%0d requests sent on the 16 credits of a reset", u_fabric.requests - requests_before));
+    end
+
+    // Returns held until the tags run out, then let go
+    // one beat at a time, so that every freed tag is issued again at once
+    u_fabric.credit_hold = 0;
+    u_fabric.credit_delay_min = 1;
+    u_fabric.credit_delay_max = 1;
+    u_fabric.return_hold = 1;
+    for (int n = 0; n < 4; n++) begin
+      expect_submit(make_descriptor(OP_REDUCE, n, 0, n % 2, 40));
+    end
+    repeat (300) @(posedge clk);
+    $display("reads outstanding with returns held: %0d", u_fabric.outstanding.size());
+    u_fabric.return_latency_min = 1;
+    u_fabric.return_latency_max = 1;
+    u_fabric.reorder_percent = 0;
+    u_fabric.return_hold = 0;
+    wait_done();
+    fabric_defaults();
+    requests_before = u_fabric.requests;
+    u_fabric.credit_hold = 1;
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 20));
+    repeat (100) @(posedge clk);
+    if (u_fabric.requests - requests_before > 16) begin
+      fail($sformatf("%0d requests sent on 16 credits", u_fabric.requests - requests_before));
+    end
+
+    // Fill the queue and the crossing until a doorbell is refused
+    refused_at = -1;
+    for (int n = 0; n < 150 && refused_at < 0; n++) begin
+      descriptor_t desc;
+      desc = make_descriptor(n % 2 ? OP_REDUCE : OP_COPY, n % 4, n % 5 == 0, n % 7 == 0, 1 + n % 3);
+      submit(desc, accepted);
+      if (!accepted) begin
+        refused_at = issued;
+        $display("doorbell refused with %0d descriptors outstanding", refused_at - u_sb.completed_in_order());
+        reg_read(REG_STATUS, status);
+        if (status[2:0] != 3'b111) begin
+          fail($sformatf("STATUS 0x%0h after a refused doorbell, expected core_ready, full and refused", status));
+        end
+      end
+    end
+    if (refused_at < 0) begin
+      fail("no doorbell refused with 150 descriptors queued and no request credits");
+    end else if (refused_at - u_sb.completed_in_order() < 132) begin
+      fail($sformatf("doorbell refused with only %0d descriptors outstanding", refused_at - u_sb.completed_in_order()));
+    end
+    reg_write(REG_STATUS, 32'h4);
+    expect_register(REG_STATUS, 32'h3);
+    expect_register(REG_ISSUED, 32'(issued), 32'hFFFF);
+
+    // Slow returns and a slow peer, then recovery
+    u_fabric.credit_hold = 0;
+    u_fabric.credit_delay_min = 10;
+    u_fabric.credit_delay_max = 40;
+    u_fabric.return_latency_min = 30;
+    u_fabric.return_latency_max = 90;
+    u_fabric.return_idle_percent = 50;
+    u_peer.delay_min = 10;
+    u_peer.delay_max = 30;
+    repeat (1500) @(posedge clk);
+    expect_register(REG_STATUS, 32'h1, 32'h7);
+    u_peer.hold = 1;
+    repeat (400) @(posedge clk);
+    u_peer.hold = 0;
+    fabric_defaults();
+    feed(20, 12, 30, 30);
+    wait_done(40000);
+  endtask
+
+  task automatic test_order();
+    bit [31:0] data;
+    bit error;
+
+    // Registers
+    expect_register(REG_ID, ID_VALUE);
+    u_ahb.write_read(REG_DESC2, 32'hA5A5_0F0F, data, error);
+    if (error || data != 32'hA5A5_0F0F) begin
+      fail($sformatf("back-to-back write and read of DESC2 gave 0x%08h", data));
+    end
+    reg_write(REG_DESC1, 32'h1234_5678);
+    begin
+      bit err;
+      u_ahb.write(REG_DESC1, 32'hFFFF_0000, err, 0, 3'd1);
+      if (!err) fail("halfword write answered OKAY");
+      u_ahb.read(REG_DESC1, data, err, 3'd0);
+      if (!err) fail("byte read answered OKAY");
+    end
+    expect_register(REG_DESC1, 32'h1234_5678);
+    expect_register(REG_DOORBELL, 0);
+    reg_write(12'h100, 32'hFFFF_FFFF);
+    expect_register(12'h100, 0);
+    expect_register(12'h030, 0);
+    expect_register(REG_STATUS, 32'h1);
+
+    // Fence and wait
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP32, 0, 0, 12, 0, 1));
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 8));
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 6));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_BF16, 0, 1, 10, 1, 0));
+    // Zero-length fenced descriptor, then traffic
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 0, 0, 1));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP16, 1, 0, 5));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP16, 0, 0, 0, 1, 1));
+    // Reserved op with a length, and the reserved format
+    expect_submit(make_descriptor(OP_RESERVED, 1, 1, 1, 6, 0, 1));
+    expect_submit(make_descriptor(OP_REDUCE, 3, 0, 0, 7));
+    expect_submit(make_descriptor(OP_REDUCE, 3, 1, 1, 5, 0, 1));
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 3, 1, 0));
+    wait_done();
+    if (u_sb.start_of(1) <= u_sb.done_of(0)) begin
+      fail("descriptor behind a fence started before the fence completed");
+    end
+  endtask
+
+  task automatic test_setbase();
+    descriptor_t desc;
+    u_fabric.credit_hold = 1;
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 8));
+    expect_submit(make_set_base(26'h12_3456));
+    desc = make_descriptor(OP_REDUCE, FMT_FP32, 0, 0, 6);
+    desc.d = 32'hFFFF_FFFE;
+    expect_submit(desc);
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 1, 5));
+    // A new base behind queued work, with fields that must be ignored
+    desc = make_set_base(26'h2A_BCDE);
+    desc.len = 16'd9;
+    desc.b_peer = 1;
+    desc.d_peer = 1;
+    desc.fmt = 2'd1;
+    expect_submit(desc);
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP16, 1, 0, 7));
+    desc = make_set_base(26'h3FF_FFFF);
+    desc.fence = 1;
+    expect_submit(desc);
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 1, 4, 1, 0));
+    expect_submit(make_set_base(0));
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 4));
+    reg_write(REG_DESC1, 32'h0000_0777);
+    reg_write(REG_DESC0, 32'h0000_0002);
+    repeat (100) @(posedge clk);
+    u_fabric.credit_hold = 0;
+    wait_done();
+  endtask
+
+  task automatic test_core_reset();
+    bit accepted;
+    bit [31:0] status;
+    int requests_before;
+    descriptor_t desc;
+    int high_edges;
+
+    // Traffic in flight, with reads outstanding and return credits held by the fabric
+    expect_submit(make_set_base(26'h15_5555));
+    feed(12, 32, 30, 30);
+    repeat (150) @(posedge clk);
+    u_fabric.return_hold = 1;
+    repeat (30) @(posedge clk);
+    if (u_fabric.outstanding.size() == 0 || u_fabric.fabric_return_credits == 0) begin
+      fail("core reset test found no reads outstanding or no return credits held");
+    end
+    u_fabric.credit_hold = 1;
+    u_fabric.return_hold = 0;
+
+    assert_core_reset();
+    requests_before = u_fabric.requests;
+    repeat (3) @(posedge hclk);
+    expect_register(REG_STATUS, 32'h0, 32'h1);
+    expect_register(REG_ISSUED, 32'h0, 32'hFFFF);
+    expect_register(REG_COMPLETED, 32'h0, 32'hFFFF);
+    submit(make_descriptor(OP_COPY, 0, 0, 0, 4), accepted);
+    if (accepted) begin
+      fail("doorbell accepted during a core reset");
+    end
+    expect_register(REG_STATUS, 32'h4, 32'h7);
+    reg_write(REG_STATUS, 32'h4);
+
+    // Doorbell in the first cycle after core_ready rises
+    desc = make_descriptor(OP_REDUCE, FMT_FP32, 1, 1, 20);
+    reg_write(REG_DESC0, control_word(desc));
+    reg_write(REG_DESC1, desc.a);
+    reg_write(REG_DESC2, desc.b);
+    reg_write(REG_DESC3, desc.d);
+    release_core_reset();
+    high_edges = 0;
+    while (high_edges < 2) begin
+      @(posedge hclk);
+      if (rst_n) begin
+        high_edges++;
+      end
+    end
+    #(200ps);
+    u_ahb.ring(accepted, 1);
+    if (!accepted) begin
+      fail("doorbell in the first cycle after core_ready rose was refused");
+    end else begin
+      register_descriptor(desc);
+    end
+
+    // The 16 credits granted from the first cycle after the reset are all taken
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 12));
+    repeat (200) @(posedge clk);
+    if (u_fabric.requests - requests_before != 16) begin
+      fail($sformatf("%0d requests on the 16 credits granted after a core reset", u_fabric.requests - requests_before));
+    end
+    u_fabric.credit_hold = 0;
+    feed(24, 24, 30, 30);
+    wait_done();
+  endtask
+
+  task automatic test_ahb_reset();
+    int offset_low;
+    int offset_high;
+    bit [31:0] data;
+
+    u_fabric.return_latency_min = 20;
+    u_fabric.return_latency_max = 60;
+    expect_submit(make_set_base(26'h0A_5A5A));
+    for (int n = 0; n < 8; n++) begin
+      expect_submit(make_descriptor(n % 2 ? OP_REDUCE : OP_COPY, n % 3, n % 3 == 1, n % 4 == 2, 40));
+    end
+    reg_write(REG_DESC2, 32'h5555_AAAA);
+    repeat (40) @(posedge hclk);
+
+    // hresetn alone in mid-traffic
+    @(posedge hclk);
+    #(200ps);
+    offset_low = u_sb.completed_in_order();
+    hresetn = 0;
+    repeat (4) @(posedge hclk);
+    #(200ps);
+    hresetn = 1;
+    // AHB write whose address phase is in the first cycle with hresetn high
+    reg_write(REG_DESC1, 32'hC0DE_0001, 0, 1);
+    issued = 0;
+    expect_register(REG_DESC1, 32'hC0DE_0001);
+    offset_high = u_sb.completed_in_order();
+    completed_offset = offset_low;
+    expect_register(REG_DESC0, 0);
+    expect_register(REG_DESC2, 0);
+    expect_register(REG_DESC3, 0);
+    expect_register(REG_ISSUED, 0, 32'hFFFF);
+    expect_register(REG_STATUS, 32'h1);
+
+    // New work keeps the base of the core
+    for (int n = 0; n < 6; n++) begin
+      expect_submit(make_descriptor(n % 2 ? OP_REDUCE : OP_COPY, n % 3, n % 3 == 2, n % 2, 16));
+    end
+    wait_done(20000, u_sb.queued() - offset_high);
+  endtask
+
+  task automatic test_idle();
+    feed(6, 16, 30, 30);
+    wait_done();
+    repeat (50) @(posedge clk);
+    $display("FIGURE idle_start_ns %0d", int'($realtime / 1ns));
+    repeat (3000) @(posedge clk);
+    $display("FIGURE idle_end_ns %0d", int'($realtime / 1ns));
+  endtask
+
+  initial begin
+    fabric_defaults();
+    startup();
+    case (test_name)
+      "workload": test_workload();
+      "formats": test_formats();
+      "ooo_peer": test_ooo_peer();
+      "peer_long": test_peer_long();
+      "peer_copy": test_peer_copy();
+      "starve": test_starve();
+      "order": test_order();
+      "setbase": test_setbase();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "idle": test_idle();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20) @(posedge clk);
+    finish_run();
+  end
+
+endmodule
