@@ -28,7 +28,9 @@ define hash_inputs
 endef
 
 include tools/tools.mk
+include tools/checks_tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # Synthesis
 synth-slice: $(SLICE_NETLIST)

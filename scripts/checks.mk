@@ -1,0 +1,111 @@
+# Checks of our own that sign-off does not run
+
+ifndef CHECK_NETLIST_SIM
+$(error CHECK_NETLIST_SIM is not set: include tools/checks_tools.mk ahead of scripts/checks.mk)
+endif
+ifndef FLAT_DIR
+$(error FLAT_DIR is not set: include flow/flow.mk ahead of scripts/checks.mk)
+endif
+
+CHECKS_DIR := build/checks
+MACRO_MODELS := macros/fakeram7_128x64.v macros/fakeregfile_128x64.v
+
+.PHONY: scan-shift-cre_slice scan-shift-cre_top scan-shift-fails
+.PHONY: reset-xcheck reset-xcheck-fails
+.PHONY: vt-share-cre_slice vt-share-cre_top vt-share-fails
+
+# Scan shift
+# Each level's placed netlist comes from the flat timing stage, and the top
+# reads the slice's as the model of its four placements. A routed netlist can
+# be given in their place.
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_TAIL := 32
+SCAN_NETLIST_cre_slice ?= $(FLAT_DIR)/cre_slice.v
+SCAN_NETLIST_cre_top ?= $(FLAT_DIR)/cre_top.v
+SCAN_NETLISTS_cre_slice := $(SCAN_NETLIST_cre_slice)
+SCAN_NETLISTS_cre_top := $(SCAN_NETLIST_cre_top) $(SCAN_NETLIST_cre_slice)
+SCAN_BENCH_cre_slice := cre_scan_slice_tb
+SCAN_BENCH_cre_top := cre_scan_top_tb
+SCAN_SOURCES := $(SCAN_DIR)/cells.v $(MACRO_MODELS) scripts/scan_shift.py tb/cre_scan_shifter.sv
+
+$(SCAN_DIR)/cells.v: scripts/scan_shift.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_shift.py models --out $@
+
+# $(1) level, $(2) netlists, $(3) run folder: trace the chains, shift through them, compare
+scan_shift = mkdir -p $(3) \
+	&& python3 scripts/scan_shift.py prepare --level $(1) --netlist $(2) --tail $(SCAN_TAIL) --out $(3) \
+	&& printf '%s\n' $(SCAN_DIR)/cells.v $(MACRO_MODELS) $(2) tb/cre_scan_shifter.sv tb/$(SCAN_BENCH_$(1)).sv \
+	    > $(3)/run.f \
+	&& cat $(3)/plusargs.f >> $(3)/run.f \
+	&& { $(call CHECK_NETLIST_SIM,$(SCAN_BENCH_$(1)),$(3)/run.f) > $(3)/sim.log 2>&1; status=$$?; \
+	    python3 scripts/scan_shift.py judge --chains $(3)/chains.txt --plusargs $(3)/plusargs.f --log $(3)/sim.log \
+	    && test $$status -eq 0 || { echo "see $(3)/sim.log"; false; }; }
+
+define scan_level
+scan-shift-$(1): $(SCAN_NETLISTS_$(1)) $(SCAN_SOURCES) tb/$(SCAN_BENCH_$(1)).sv
+	@rm -rf $(SCAN_DIR)/$(1)
+	@$$(call scan_shift,$(1),$(SCAN_NETLISTS_$(1)),$(SCAN_DIR)/$(1))
+endef
+$(foreach level,cre_slice cre_top,$(eval $(call scan_level,$(level))))
+
+# A chain with one scan input on a functional net must fail its trace, and
+# one whose flop keeps its scan enable low must fail the shift
+scan-shift-fails: $(SCAN_NETLISTS_cre_slice) $(SCAN_SOURCES) tb/$(SCAN_BENCH_cre_slice).sv
+	@rm -rf $(SCAN_DIR)/bad
+	@for fault in scan-input scan-enable; do \
+	    mkdir -p $(SCAN_DIR)/bad/$$fault; \
+	    python3 scripts/scan_shift.py break --level cre_slice --netlist $(SCAN_NETLISTS_cre_slice) --fault $$fault \
+	        --out $(SCAN_DIR)/bad/$$fault/cre_slice.v || exit 1; \
+	    ! ( $(call scan_shift,cre_slice,$(SCAN_DIR)/bad/$$fault/cre_slice.v,$(SCAN_DIR)/bad/$$fault) ) \
+	        > $(SCAN_DIR)/bad/$$fault.log 2>&1 || exit 1; \
+	done
+	@grep '^FAIL cre_slice: chain to scan_out\[0\] passes through' $(SCAN_DIR)/bad/scan-input.log
+	@grep '^FAIL chain 0: [0-9]* bits wrong' $(SCAN_DIR)/bad/scan-enable.log
+	@echo "scan shift failed on the rewired scan input and on the low scan enable, as it must"
+
+# Four-state reset check
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_SOURCES := $(call design_files,design.json) $(MACRO_MODELS) tb/cre_xcheck_tb.sv
+
+# $(1) run folder, $(2) sources
+reset_xcheck = mkdir -p $(1) \
+	&& printf '%s\n' $(2) > $(1)/run.f \
+	&& { $(call CHECK_RTL_SIM,cre_xcheck_tb,$(1)/run.f) > $(1)/sim.log 2>&1; status=$$?; \
+	    grep -E 'unknown|XCHECK' $(1)/sim.log; \
+	    test $$status -eq 0 && grep -q '^XCHECK PASS' $(1)/sim.log || { echo "see $(1)/sim.log"; false; }; }
+
+reset-xcheck: $(XCHECK_SOURCES)
+	@rm -rf $(XCHECK_DIR)/run
+	@$(call reset_xcheck,$(XCHECK_DIR)/run,$(XCHECK_SOURCES))
+
+# The same run with the reset of req_peer taken out of a copy of the request port
+reset-xcheck-fails: $(XCHECK_SOURCES) scripts/reset_xcheck.py
+	@rm -rf $(XCHECK_DIR)/bad
+	@mkdir -p $(XCHECK_DIR)/bad
+	@python3 scripts/reset_xcheck.py --source rtl/cre_req.sv --register req_peer --out $(XCHECK_DIR)/bad/cre_req.sv
+	@! ( $(call reset_xcheck,$(XCHECK_DIR)/bad,$(patsubst rtl/cre_req.sv,$(XCHECK_DIR)/bad/cre_req.sv,$(XCHECK_SOURCES))) ) \
+	    > $(XCHECK_DIR)/bad.log 2>&1
+	@grep -m 1 'req_peer is unknown' $(XCHECK_DIR)/bad.log
+	@echo "reset check failed on the missing reset of req_peer, as it must"
+
+# Vt share of the standard cells, taps and fillers left out
+# SLVT is limited to 28% of cells, and the base revision stays under 15% to hold idle power.
+VT_SLVT_LIMIT := 28
+VT_SLVT_AIM := 15
+VT_DEF_cre_slice ?= build/cre_slice/pnr/9_legalize.def
+VT_DEF_cre_top ?= build/cre_top/pnr/9_legalize.def
+
+vt-share-cre_slice: $(VT_DEF_cre_slice) scripts/vt_share.py
+	@python3 scripts/vt_share.py --def $(VT_DEF_cre_slice) --limit $(VT_SLVT_LIMIT) --aim $(VT_SLVT_AIM)
+
+vt-share-cre_top: $(VT_DEF_cre_top) $(VT_DEF_cre_slice) scripts/vt_share.py
+	@python3 scripts/vt_share.py --def $(VT_DEF_cre_top) --block cre_slice=$(VT_DEF_cre_slice) \
+	    --limit $(VT_SLVT_LIMIT) --aim $(VT_SLVT_AIM)
+
+vt-share-fails: scripts/vt_share.py tests/cases/vt_slvt_heavy.def
+	@mkdir -p $(CHECKS_DIR)
+	@! python3 scripts/vt_share.py --def tests/cases/vt_slvt_heavy.def --limit $(VT_SLVT_LIMIT) \
+	    > $(CHECKS_DIR)/vt_bad.log 2>&1
+	@grep '^FAIL cre_slice: SLVT share 30.00% above the limit' $(CHECKS_DIR)/vt_bad.log
+	@echo "Vt share failed on the SLVT-heavy case, as it must"
