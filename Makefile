@@ -30,6 +30,7 @@ endef
 include tools/tools.mk
 include tools/checks_tools.mk
 include flow/flow.mk
+include flow/route.mk
 include scripts/checks.mk
 
 # Synthesis

@@ -10,9 +10,24 @@ PICTURE_COMMAND ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 PICTURE_WIDTH ?= 800
 PICTURE_BYTES ?= 300000
 
-# One stage of one level: $(1) level, $(2) stage, $(3) what the stage starts from
+# The SRAM abstracts run their M4 supply bars to 24 nm from the signal pins
+# on the macro's west edge, so every wire onto a pin breaks M4 spacing. The
+# layout reads a copy with the bars' west ends cut back to the obstruction.
+KIT_LEF_DIR := build/kit
+MACRO_LEFS := $(KIT_LEF_DIR)/fakeregfile_128x64.lef $(KIT_LEF_DIR)/fakeram7_128x64.lef
+
+$(KIT_LEF_DIR)/%.lef: $(FLOW_HOME)/platforms/asap7/lef/%.lef
+	@mkdir -p $(@D)
+	sed -E 's/RECT 0\.048 /RECT 0.100 /' $< > $@
+	@grep -q 'RECT 0.100 ' $@
+
+# One stage of one level: $(1) level, $(2) stage, $(3) what the stage starts from.
+# A stage runs again when the content of its inputs changes, not their dates.
 define pnr_stage
-build/$(1)/pnr/$(2).odb: flow/$(2).tcl $(3) $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl)
+build/$(1)/pnr/$(2).inputs: $(3) FORCE
+	$$(call hash_inputs,flow/$(2).tcl $(3) $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl),)
+
+build/$(1)/pnr/$(2).odb: build/$(1)/pnr/$(2).inputs
 	@mkdir -p build/$(1)/pnr/logs
 	LEVEL=$(1) PNR_DIR=build/$(1)/pnr NETLIST=build/$(1)/synth/$(1).v SDC=constraints/$(1).sdc \
 	    $(PNR) -exit flow/$(2).tcl > build/$(1)/pnr/logs/$(2).log 2>&1 \
@@ -21,7 +36,7 @@ endef
 
 # One level: $(1) level, $(2) abstracts of its blocks, $(3) their timing views
 define pnr_level
-$(call pnr_stage,$(1),1_floorplan,build/$(1)/synth/$(1).v constraints/$(1).sdc $(2) $(3))
+$(call pnr_stage,$(1),1_floorplan,build/$(1)/synth/$(1).v constraints/$(1).sdc $(MACRO_LEFS) $(2) $(3))
 $(call pnr_stage,$(1),2_macros,build/$(1)/pnr/1_floorplan.odb)
 $(call pnr_stage,$(1),3_pins,build/$(1)/pnr/2_macros.odb)
 $(call pnr_stage,$(1),4_pdn,build/$(1)/pnr/3_pins.odb)
@@ -58,8 +73,8 @@ SLICE_LIBERTY := $(foreach corner,ss tt ff,$(SLICE_VIEWS)/cre_slice_$(corner).li
 $(eval $(call pnr_level,cre_slice,))
 $(eval $(call pnr_level,cre_top,$(SLICE_ABSTRACT),$(SLICE_VIEWS)/cre_slice_ss.lib))
 
-# The top places the slice from the abstract of its placed layout
-$(SLICE_ABSTRACT): build/cre_slice/pnr/9_legalize.odb flow/abstract.tcl $(FLOW_COMMON)
+# The top takes the slice's abstract and views from its routed layout
+$(SLICE_ABSTRACT): build/cre_slice/pnr/13_finish.odb flow/abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
 	LEVEL=cre_slice PNR_DIR=build/cre_slice/pnr ABSTRACT=$@ $(PNR) -exit flow/abstract.tcl \
 	    > $(SLICE_VIEWS)/abstract.log 2>&1 \
@@ -72,7 +87,7 @@ $(SLICE_VIEWS)/cre_slice.sdc: constraints/cre_slice.sdc
 	sed '/^ *set_driving_cell/d' $< > $@
 	@! grep -q set_driving_cell $@
 
-$(SLICE_VIEWS)/cre_slice_%.lib: build/cre_slice/pnr/9_legalize.odb $(SLICE_VIEWS)/cre_slice.sdc flow/views.tcl $(FLOW_COMMON)
+$(SLICE_VIEWS)/cre_slice_%.lib: build/cre_slice/pnr/13_finish.odb $(SLICE_VIEWS)/cre_slice.sdc flow/views.tcl $(FLOW_COMMON)
 	LEVEL=cre_slice PNR_DIR=build/cre_slice/pnr SDC=$(SLICE_VIEWS)/cre_slice.sdc CORNER=$* VIEW=$@ \
 	    $(PNR) -exit flow/views.tcl > $(SLICE_VIEWS)/$*.log 2>&1 \
 	    || { tail -20 $(SLICE_VIEWS)/$*.log; exit 1; }

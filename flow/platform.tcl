@@ -8,9 +8,11 @@ set cell_lefs [list \
     $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+# SRAM abstracts: the build's copies with the supply bars cut back from the pins
+set kit_lef_dir [file normalize [file join [file dirname [info script]] .. build kit]]
 set macro_lefs [list \
-    $platform/lef/fakeregfile_128x64.lef \
-    $platform/lef/fakeram7_128x64.lef]
+    $kit_lef_dir/fakeregfile_128x64.lef \
+    $kit_lef_dir/fakeram7_128x64.lef]
 
 # Slow corner views
 set liberty_files {}

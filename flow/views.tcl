@@ -1,4 +1,4 @@
-# Liberty view of the placed slice at one corner
+# Liberty view of the routed slice at one corner
 
 set level $::env(LEVEL)
 set flow_dir [file dirname [file normalize [info script]]]
@@ -25,10 +25,12 @@ foreach lib $liberty_files {
 }
 set_dont_use $dont_use_cells
 
-read_db $build_dir/9_legalize.odb
+read_db $build_dir/13_finish.odb
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 file mkdir [file dirname $view]
 write_timing_model -library_name ${level}_[string tolower $corner] -cell_name $level $view

@@ -6,8 +6,10 @@ synth = "build/cre_slice/synth/cre_slice.v"
 def = "build/cre_slice/final/cre_slice.def"
 gds = "build/cre_slice/final/cre_slice.gds"
 
+# The layout uses a copy of the abstract with the supply bars cut back from the pins
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/kit/fakeregfile_128x64.lef"
 model = ["macros/fakeregfile_128x64.v"]
 
 [[mode]]

@@ -6,12 +6,16 @@ synth = "build/cre_top/synth/cre_top.v"
 def = "build/cre_top/final/cre_top.def"
 gds = "build/cre_top/final/cre_top.gds"
 
+# The layout uses a copy of the abstract with the supply bars cut back from the pins
 [[macro]]
 name = "fakeram7_128x64"
+lef = "build/kit/fakeram7_128x64.lef"
 model = ["macros/fakeram7_128x64.v"]
 
+# The layout uses a copy of the abstract with the supply bars cut back from the pins
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/kit/fakeregfile_128x64.lef"
 model = ["macros/fakeregfile_128x64.v"]
 
 [[macro]]
