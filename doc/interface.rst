@@ -283,7 +283,7 @@ A write sends its 512 bits on ``wr_data`` in the same cycle as the request, and 
 
 Order of requests:
 
-- A descriptor's reads are sent chunk by chunk in order, and within a chunk beat by beat, with the A read of each beat before its B read.
+- A descriptor's reads are sent chunk by chunk in order. Within a chunk the A reads go first in beat order, then the B reads in beat order.
 - The beats of a chunk are written in beat order, in consecutive cycles unless the engine runs out of request credits.
 - Chunks whose result goes to the peer are written in chunk number order, and all of one chunk's beats before any beat of the next, so the peer receives its stream in sequence order.
 - Chunks whose result goes to local memory are written in the order in which their operands complete, so they may pass each other and peer-bound chunks. The order among chunks that complete in the same cycle is free.
