@@ -12,7 +12,8 @@ foreach lib $::env(SYNTH_LIBS) {
 }
 
 # DFFHQx4 has no scan twin, so registers land on DFFHQN cells that are swapped for SDFH after the floorplan.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_*}
+# FAx1's pins leave V1 cuts closer corner to corner than the DRC deck allows once routed, so it is barred too.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* FAx1_ASAP7*}
 
 # Registers keep their names and polarity for the equivalence and reset checks
 set_register_policy keep
