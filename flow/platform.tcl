@@ -37,7 +37,8 @@ set m4_track_pitch 0.048
 set m5_track_offset 0.012
 set m5_track_pitch 0.048
 
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+# FAx1's pins give V1 corner spacing faults in the routed layout
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*}
 
 # Scan flop for each plain flop; x4 with Q gets an inverter behind its QN
 set scan_map {

@@ -12,6 +12,11 @@ name = "fakeregfile_128x64"
 lef = "build/kit/fakeregfile_128x64.lef"
 model = ["macros/fakeregfile_128x64.v"]
 
+# The bench runs the whole engine, so the top's SRAM model is needed here too
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cre_slice.sdc"]
