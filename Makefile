@@ -85,5 +85,6 @@ bench:
 ci:
 	scripts/ci.sh
 
+# Every level rebuilt to GDS and signed off, with our own target checks
 signoff:
-	@echo "signoff: the full rebuild and sign-off run are not connected yet" >&2; exit 1
+	scripts/signoff_all.sh
