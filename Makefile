@@ -32,6 +32,7 @@ include tools/checks_tools.mk
 include flow/flow.mk
 include flow/route.mk
 include scripts/checks.mk
+include scripts/clock_tree_report.mk
 
 # Synthesis
 synth-slice: $(SLICE_NETLIST)

@@ -36,4 +36,9 @@ write_verilog -remove_cells $fill_cells $final_dir/$level.v
 set fh [open $final_dir/$level.lefs w]
 puts $fh [join [concat [list $tech_lef] $cell_lefs $macro_lefs $block_lefs] \n]
 close $fh
-puts "wrote $final_dir/$level.odb, .def, .v and .lefs"
+# Parasitics for flat timing and the clock measurement, after every write
+# above, since the extraction drops the router's patches
+source $platform/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $final_dir/$level.spef
+puts "wrote $final_dir/$level.odb, .def, .v, .lefs and .spef"

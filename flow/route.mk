@@ -22,7 +22,7 @@ $(call pnr_stage,$(1),11_global_route,build/$(1)/pnr/10_cts.odb)
 $(call pnr_stage,$(1),12_detail_route,build/$(1)/pnr/11_global_route.odb)
 $(call pnr_stage,$(1),13_finish,build/$(1)/pnr/12_detail_route.odb)
 
-build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/$(1)/final/$(1).lefs: build/$(1)/pnr/13_finish.odb
+build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/$(1)/final/$(1).lefs build/$(1)/final/$(1).spef: build/$(1)/pnr/13_finish.odb
 	@test -f $$@
 
 # The DEF's cells take their layout from the kit's GDS and the blocks' own.

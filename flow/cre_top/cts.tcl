@@ -1,0 +1,307 @@
+# Top clock structure: trunk to the centre, branches from there, balanced at the registers
+
+# Slice latency from its view
+proc clock_tree_path {liberty kind} {
+    set handle [open $liberty]
+    set text [read $handle]
+    close $handle
+    set start [string first {pin("clk")} $text]
+    if {$start < 0} {
+        error "no clk pin in $liberty"
+    }
+    set end [string first {pin(} $text [expr {$start + 1}]]
+    set pin [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\[^)\]*\\)\[^(\]*\\(\"(\[0-9.\]+)" $pin -> value]} {
+        error "no $kind clock tree path at clk in $liberty"
+    }
+    return $value
+}
+
+set slice_view [lindex $block_liberty_files 0]
+set slice_latency [clock_tree_path $slice_view max]
+if {$slice_latency <= 0} {
+    error "$slice_view has no clock latency at clk: write it from the slice's clock tree with propagated clocks"
+}
+# The late latency is taken, as flat timing compares late arrivals. Most of
+# the slice's registers sit within 15 ps of it.
+puts [format "slice clock latency %.1f ps, early %.1f ps" $slice_latency [clock_tree_path $slice_view min]]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_clock_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Root gates
+set clock_net [[$block findBTerm clk] getNet]
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == cre_slice" *] {get_full_name $cell}]]
+if {[llength $slices] != $slice_count} {
+    error "expected $slice_count slices, found [llength $slices]"
+}
+set slice_gates {}
+foreach slice $slices {
+    set pin [[$block findInst $slice] findITerm clk]
+    set gate [[net_driver [$pin getNet]] getInst]
+    if {![is_clock_gate $gate] || [[$gate findITerm CLK] getNet] ne $clock_net} {
+        error "$slice/clk is not driven by a root clock gate on clk"
+    }
+    lappend slice_gates [list $gate $pin [lindex [$pin getAvgXY] 1]]
+}
+set slice_gates [lsort -integer -index 2 $slice_gates]
+set root_gates [lmap entry $slice_gates {lindex $entry 0}]
+
+# The other gates of the clock gate wrapper on clk root the strip's register groups
+set group_gates {}
+foreach inst [$block getInsts] {
+    if {[string match *.u_cell [$inst getName]] && [is_clock_gate $inst] && $inst ni $root_gates
+        && [[$inst findITerm CLK] getNet] eq $clock_net} {
+        lappend group_gates $inst
+    }
+}
+lappend root_gates {*}$group_gates
+puts "[llength $slice_gates] slice gates, register group gates [lmap gate $group_gates {$gate getName}]"
+
+# Root gates sized here, the others by the tree builder
+set root_gate_cell ICGx3_ASAP7_75t_L
+foreach inst $root_gates {
+    $inst swapMaster [[ord::get_db] findMaster $root_gate_cell]
+}
+
+# Geometry
+set core [$block getCoreArea]
+set slice_bottom [[[$block findInst [lindex $slices 0]] getBBox] yMin]
+set trunk_y [expr {$slice_bottom - round(([lindex $macro_halo 1] + 2 * $row_height) * $dbu)}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {max([$pin_box xMax], [$core xMin])}]
+
+proc add_buffer {master name input x y} {
+    global block
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Every sink leaves the pin's net, which keeps only the first trunk buffer
+set strip_sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm getInst] ni $root_gates} {
+        lappend strip_sinks $iterm
+    }
+    $iterm disconnect
+}
+
+# Trunk
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 65.0
+set segments [expr {max(1, int(ceil(($centre_x - $pin_x) / ($trunk_step * $dbu))))}]
+set net $clock_net
+for {set index 0} {$index <= $segments} {incr index} {
+    set x [expr {$pin_x + $index * ($centre_x - $pin_x) / double($segments)}]
+    set net [add_buffer $trunk_buffer clk_trunk_$index $net $x $trunk_y]
+}
+set centre_net $net
+puts "trunk of [expr {$segments + 1}] buffers to x [expr {$centre_x / double($dbu)}] at y [expr {$trunk_y / double($dbu)}]"
+
+# Slices: the branch halves at each level, and a pair of gates under their
+# slice pins shares one buffer between them
+proc slice_branch {net gates name} {
+    global trunk_buffer trunk_y
+    if {[llength $gates] <= 2} {
+        foreach entry $gates {
+            lassign $entry gate pin x
+            [$gate findITerm CLK] connect $net
+            place_at $gate $x $trunk_y
+        }
+        return
+    }
+    set half [expr {[llength $gates] / 2}]
+    set side 0
+    foreach part [list [lrange $gates 0 [expr {$half - 1}]] [lrange $gates $half end]] {
+        set x [expr {([lindex $part 0 2] + [lindex $part end 2]) / 2.0}]
+        set below [add_buffer $trunk_buffer ${name}_$side $net $x $trunk_y]
+        slice_branch $below $part ${name}_$side
+        incr side
+    }
+}
+
+set slice_root [add_buffer $trunk_buffer clk_slice_root $centre_net $centre_x $trunk_y]
+slice_branch $slice_root $slice_gates clk_slice
+
+# Register groups: each root gate at the middle of its registers
+foreach gate $group_gates {
+    [$gate findITerm CLK] connect $centre_net
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    place_at $gate [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+}
+
+# The rest of the strip
+set strip_net [add_buffer $trunk_buffer clk_strip_root $centre_net $centre_x $trunk_y]
+foreach iterm $strip_sinks {
+    $iterm connect $strip_net
+}
+detailed_placement
+
+# The tree builder otherwise takes SLVT buffers and gates
+set_dont_use *_ASAP7_75t_SL
+
+# Synthesized gates whose registers lie far apart get trees of their own
+# first, so that the trees above count the time behind them
+set gate_reach 30.0
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst] || $inst in $root_gates} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$gated getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $gate_reach * $dbu} {
+        lappend gated_nets [$gated getName]
+    }
+}
+puts "trees below [llength $gated_nets] synthesized gates"
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+    -max_skew 30 -no_inverters -no_gate_clones
+
+# Trees below the strip root, the group gates and hclk
+set tree_nets [list [$strip_net getName] [[[$block findBTerm hclk] getNet] getName]]
+foreach gate $group_gates {
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+    -max_skew 15 -no_inverters -no_gate_clones
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+
+# Registers below a branch, through buffers and gates
+proc sinks_below {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend sinks {*}[sinks_below [[$inst findITerm Y] getNet]]
+        } elseif {[is_clock_gate $inst]} {
+            lappend sinks {*}[sinks_below [[$inst findITerm GCLK] getNet]]
+        } else {
+            lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && abs($arrival) < 1e6} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "no clock arrivals at [llength $pins] pins"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# Branches as {input pin, sinks, latency beyond the sinks}
+set branches [list [list clk_slice_root/A [sinks_below $slice_root] $slice_latency] \
+    [list clk_strip_root/A [sinks_below $strip_net] 0.0]]
+foreach gate $group_gates {
+    lappend branches [list [$gate getName]/CLK [sinks_below [[$gate findITerm GCLK] getNet]] 0.0]
+}
+
+# Balance: delay buffers at the input of each branch that comes early against
+# the latest, until it is within about half the delay of one buffer
+set delay_buffer BUFx4_ASAP7_75t_L
+set balance_tolerance 10.0
+estimate_parasitics -placement
+proc branch_arrivals {branches} {
+    set arrivals {}
+    foreach branch $branches {
+        lassign $branch input sinks extra
+        lappend arrivals [expr {[mean_arrival $sinks] + $extra}]
+    }
+    return $arrivals
+}
+
+set aim [tcl::mathfunc::max {*}[branch_arrivals $branches]]
+for {set round 0} {$round < 40} {incr round} {
+    set changed 0
+    foreach branch $branches arrival [branch_arrivals $branches] {
+        set input [lindex $branch 0]
+        if {$aim - $arrival <= $balance_tolerance} {
+            continue
+        }
+        set load [get_pins $input]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $delay_buffer -load_pins $load \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clk_delay -net_name clk_delay
+        incr changed
+    }
+    puts "round $round: $changed delay buffers, aiming at [format %.1f $aim] ps"
+    if {!$changed} {
+        break
+    }
+    estimate_parasitics -placement
+}
+foreach branch $branches arrival [branch_arrivals $branches] {
+    puts [format "branch at %-28s %5d sinks, %.1f ps" [lindex $branch 0] [llength [lindex $branch 1]] $arrival]
+}
+detailed_placement
+
+# Trunk and slice branch at double width and spacing, for less resistance and
+# coupling on their long wires
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [$block getNets] {
+    if {[string match {clk_trunk_*} [$net getName]] || [string match {clk_slice_*} [$net getName]] || $net eq $clock_net} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
+
+# Timing repair keeps its hands off the structure built here
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[is_clock_gate $inst] || ([string match BUF* $master] && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK")} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
