@@ -41,9 +41,18 @@ module cre_cdc (
         .q  (core_ready)
     );
 
+    // The core's copy of hresetn starts from a register on hclk, so the
+    // crossing is timed from a flop and not from the pin's late AHB budget.
+    // The register falls at the same hclk edge as the write pointer jumps.
+    logic hreset_registered_n;
+
+    always_ff @(posedge hclk) begin
+        hreset_registered_n <= hresetn;
+    end
+
     cre_reset_sync u_sync_hreset (
         .clk        (clk),
-        .async_rst_n(hresetn),
+        .async_rst_n(hreset_registered_n),
         .sync_rst_n (hreset_core_n)
     );
 
