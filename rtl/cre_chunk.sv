@@ -65,6 +65,7 @@ module cre_chunk (
     logic [31:0]      complete_next;
     logic [31:0]      complete;
     logic [31:0]      eligible;
+    logic [31:0]      peer_turn;
 
     always_comb begin
         for (int s = 0; s < 32; s++) begin
@@ -73,19 +74,34 @@ module cre_chunk (
             complete_next[s] = held[s] & ~(retire_valid && retire_pointer == 5'(s))
                              & (a_next[s] == (slot_needs_a[s] ? slot_beats[s] : 3'd0))
                              & (b_next[s] == (slot_needs_b[s] ? slot_beats[s] : 3'd0));
-            eligible[s] = complete[s] & ~released[s]
-                        & (~slot_d_peer[s] | (slot_out_number[s] == peer_next));
+            eligible[s] = complete[s] & ~released[s] & (~slot_d_peer[s] | peer_turn[s]);
         end
     end
 
-    // Oldest eligible from the retire pointer: rotate, take the lowest, rotate back
-    logic [31:0] rotated;
-    logic [31:0] first_rotated;
+    // Oldest eligible from the retire pointer: the lowest at or above the
+    // pointer, else the lowest of all. The mask holds the slots from the
+    // pointer up, so no rotation is needed.
+    logic [31:0] upper_mask;
+    logic [31:0] upper;
+    logic [31:0] candidates;
     logic [31:0] first;
 
-    assign rotated       = 32'({eligible, eligible} >> retire_pointer);
-    assign first_rotated = rotated & (~rotated + 32'd1);
-    assign first         = 32'({first_rotated, first_rotated} >> (6'd32 - 6'(retire_pointer)));
+    assign upper      = eligible & upper_mask;
+    assign candidates = (upper != 32'd0) ? upper : eligible;
+    assign first      = candidates & (~candidates + 32'd1);
+
+    // Mask follows the pointer
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (upper_mask == ~((32'd1 << retire_pointer) - 32'd1));
+        end
+    end
+
+    // Picked chunk bound for the peer, taken from the one-hot pick
+    // rather than through pick_slot, which is the longer path
+    logic pick_peer;
+
+    assign pick_peer = |(first & slot_d_peer);
 
     always_comb begin
         pick_valid = |eligible;
@@ -103,6 +119,23 @@ module cre_chunk (
         end
     end
 
+    // Slots holding the next outgoing chunk number, registered so that the
+    // pick starts from flops. A slot's number is written at allocation,
+    // long before its chunk can complete, so the cycle of lag is harmless.
+    logic [4:0] peer_after;
+
+    assign peer_after = peer_next + 5'd1;
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 32; s++) begin
+            if (pick_take && pick_peer) begin
+                peer_turn[s] <= slot_out_number[s] == peer_after;
+            end else begin
+                peer_turn[s] <= slot_out_number[s] == peer_next;
+            end
+        end
+    end
+
     // Counters
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -113,6 +146,7 @@ module cre_chunk (
             a_count        <= '0;
             b_count        <= '0;
             retire_pointer <= '0;
+            upper_mask     <= '1;
             peer_next      <= '0;
         end else begin
             for (int s = 0; s < 32; s++) begin
@@ -138,8 +172,9 @@ module cre_chunk (
             complete <= complete_next;
             if (retire_valid) begin
                 retire_pointer <= retire_pointer + 5'd1;
+                upper_mask     <= (retire_pointer == 5'd31) ? '1 : upper_mask << 1;
             end
-            if (pick_take && slot_d_peer[pick_slot]) begin
+            if (pick_take && pick_peer) begin
                 peer_next <= peer_next + 5'd1;
             end
         end

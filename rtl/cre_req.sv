@@ -1,10 +1,10 @@
 // Request port: arbiter, request credit counter and the port registers
 //
-// The counter holds the credits granted by the fabric and not yet taken.
-// In each cycle the drain may reserve one credit for a write beat, and a
-// read may take one if a credit is left after that reservation and a tag
-// is ready. A write was paid for by its reservation 11 cycles earlier, so
-// it takes the port at once and a read waits for the next cycle.
+// The counter holds the credits granted by the fabric and not yet used at
+// the port. A write at the port takes a credit if one is there, and the
+// drain replays it otherwise. A read may take a credit only if one is left
+// over for every write beat already on its way down the drain pipeline and
+// for the beat that the drain wants to send now.
 module cre_req (
     input  logic        clk,
     input  logic        rst_n,
@@ -16,8 +16,11 @@ module cre_req (
     input  logic [6:0]  tag,
     output logic        read_issue,
 
-    input  logic        reserve_want,
-    output logic        reserve_grant,
+    input  logic        write_want,
+    input  logic        write_send,
+    input  logic        write_kill,
+    output logic        write_credit,
+    output logic        credit_ready,
 
     input  logic        write_valid,
     input  logic        write_peer,
@@ -32,23 +35,43 @@ module cre_req (
     output logic        wr_valid
 );
 
-    // Credits in hand this cycle, with a grant arriving now
-    logic [4:0] credits;
-    logic       one_left;
-    logic       two_left;
+    // Credits in hand, and credits left after the write beats in flight
+    logic [4:0]        credits;
+    logic signed [5:0] spare;
+    logic              write_issue;
+    logic              write_miss;
+    logic              read_credit;
+    logic [4:0]        credits_next;
 
-    assign one_left = (credits != 5'd0) | req_credit;
-    assign two_left = (credits > 5'd1) | ((credits == 5'd1) & req_credit);
+    assign write_credit = (credits != 5'd0) | req_credit;
+    assign write_issue  = write_valid & write_credit;
+    assign write_miss   = write_valid & ~write_credit;
+    assign credit_ready = credits != 5'd0;
 
-    assign reserve_grant = reserve_want & one_left;
-    assign read_issue    = read_valid & tag_valid & ~write_valid
-                         & (reserve_want ? two_left : one_left);
+    always_comb begin
+        if (write_want) begin
+            read_credit = (spare > 6'sd1) | ((spare == 6'sd1) & req_credit);
+        end else begin
+            read_credit = (spare > 6'sd0) | ((spare == 6'sd0) & req_credit);
+        end
+    end
+
+    assign read_issue   = read_valid & tag_valid & ~write_valid & read_credit;
+    assign credits_next = credits + 5'(req_credit) - 5'(write_issue) - 5'(read_issue);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credits <= '0;
+            spare   <= '0;
         end else begin
-            credits <= credits + 5'(req_credit) - 5'(reserve_grant) - 5'(read_issue);
+            credits <= credits_next;
+
+            // A drop empties the drain line, so the count restarts from the credits
+            if (write_kill) begin
+                spare <= signed'({1'b0, credits_next});
+            end else begin
+                spare <= spare + 6'(req_credit) + 6'(write_miss) - 6'(write_send) - 6'(read_issue);
+            end
         end
     end
 
@@ -62,10 +85,10 @@ module cre_req (
             req_tag   <= '0;
             wr_valid  <= 1'b0;
         end else begin
-            req_valid <= write_valid | read_issue;
-            req_write <= write_valid;
-            wr_valid  <= write_valid;
-            if (write_valid) begin
+            req_valid <= write_issue | read_issue;
+            req_write <= write_issue;
+            wr_valid  <= write_issue;
+            if (write_issue) begin
                 req_peer <= write_peer;
                 req_addr <= {write_address, 6'd0};
                 req_tag  <= write_tag;

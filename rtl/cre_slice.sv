@@ -42,6 +42,13 @@ module cre_slice #(
     assign scan_unused = ^{scan_en, scan_in};
     assign scan_out    = 2'b00;
 
+    // Reset pin register
+    logic rst_n_q;
+
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // Pin registers
     logic         fill_a_valid_q;
     logic [6:0]   fill_a_addr_q;
@@ -55,7 +62,7 @@ module cre_slice #(
     logic [1:0]   drain_fmt_q;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             fill_a_valid_q <= 1'b0;
             fill_b_valid_q <= 1'b0;
             drain_valid_q  <= 1'b0;
@@ -136,7 +143,7 @@ module cre_slice #(
     logic [1:0] read_fmt;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             read_valid <= 1'b0;
         end else begin
             read_valid <= drain_valid_q;
@@ -160,7 +167,7 @@ module cre_slice #(
     logic [127:0] operand_b;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             operand_valid <= 1'b0;
         end else begin
             operand_valid <= read_valid;
@@ -187,7 +194,7 @@ module cre_slice #(
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         cre_lane u_lane (
             .clk          (clk),
-            .rst_n        (rst_n),
+            .rst_n        (rst_n_q),
             .valid        (operand_valid),
             .fmt          (operand_fmt),
             .op           (operand_op),
@@ -200,7 +207,7 @@ module cre_slice #(
 
     // Result register
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             res_valid <= 1'b0;
         end else begin
             res_valid <= &lane_valid;

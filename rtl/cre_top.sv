@@ -294,8 +294,11 @@ module cre_top (
     );
 
     // Drain
-    logic                  reserve_want;
-    logic                  reserve_grant;
+    logic                  write_want;
+    logic                  write_send;
+    logic                  write_kill;
+    logic                  write_credit;
+    logic                  credit_ready;
     logic                  drain_valid;
     logic [6:0]            drain_addr;
     logic [1:0]            drain_op;
@@ -315,8 +318,11 @@ module cre_top (
         .pick_op         (pick_op),
         .pick_fmt        (pick_fmt),
         .pick_take       (pick_take),
-        .reserve_want    (reserve_want),
-        .reserve_grant   (reserve_grant),
+        .write_want      (write_want),
+        .write_send      (write_send),
+        .write_kill      (write_kill),
+        .write_credit    (write_credit),
+        .credit_ready    (credit_ready),
         .drain_valid     (drain_valid),
         .drain_addr      (drain_addr),
         .drain_op        (drain_op),
@@ -343,8 +349,11 @@ module cre_top (
         .tag_valid     (tag_valid),
         .tag           (tag),
         .read_issue    (read_issue),
-        .reserve_want  (reserve_want),
-        .reserve_grant (reserve_grant),
+        .write_want    (write_want),
+        .write_send    (write_send),
+        .write_kill    (write_kill),
+        .write_credit  (write_credit),
+        .credit_ready  (credit_ready),
         .write_valid   (write_valid),
         .write_peer    (write_peer),
         .write_address (write_address),
@@ -392,6 +401,13 @@ module cre_top (
         .test_enable (scan_en),
         .gated_clk   (result_clk)
     );
+
+    // Core reset one cycle late, for the slice clock enables
+    logic core_released;
+
+    always_ff @(posedge clk) begin
+        core_released <= core_rst_n;
+    end
 
     // Strip registers below each slice
     logic [3:0]         slice_clk;
@@ -471,7 +487,9 @@ module cre_top (
         end
 
         // Slice clock runs for 9 cycles after each command, which covers
-        // a staging write and a drain through to its result
+        // a staging write and a drain through to its result. It also runs
+        // during the core reset and one cycle after it, so the reset
+        // register at the slice pin sees the release before any command.
         logic [3:0] active_count;
 
         always_ff @(posedge clk) begin
@@ -484,7 +502,7 @@ module cre_top (
             end
         end
 
-        assign slice_enable[k] = (active_count != 4'd0) | ~core_rst_n;
+        assign slice_enable[k] = (active_count != 4'd0) | ~core_rst_n | ~core_released;
 
         // Result capture and write data
         logic [127:0] result_data;
