@@ -53,4 +53,21 @@ The plan was reviewed before design work by reading it against the requirements 
      - A zero-length descriptor completes at decode.
      - ``order`` (a zero-length fenced descriptor followed by traffic)
 
+Finding R9 came later, from the first runs of the testbench against the RTL, and changed the architecture, so it was worked through the same way before the fix went in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run, result
+   * - R9
+     - high
+     - The drain reserved one request credit per beat 12 cycles before the write reached the port. With the fabric taking 2 to 8 cycles to return a credit, back-to-back drains needed 14 to 20 credits against 16, so the drain stalled with 8 to 11 credits at the port and reads slipped between a chunk's beats. The throughput figure stayed at 90.
+     - The drain sends without reserving and keeps each beat in a 16-entry replay buffer. A write takes its credit at the port, reads leave a credit for every write in the drain, and a write that finds none is dropped and sent again in order.
+     - ``starve``, ``setbase`` and ``core_reset`` exercise the replay; ``workload`` prints the figure. The replay is not in the Murphi models, which still model the reservation.
+
 The readings also checked and found sound the read-return credit loop (7 cycles against 8 credits), tag reuse after the table read, the staging organization and port use, the request issue loop, the port budgets, SRAM timing, the slice and strip areas, the pin counts on every edge, the IR split, idle power at SS and the SLVT share. The insertion delay estimate of 500 to 550 ps against 595 ps was flagged as tight, and LVT clock buffers are allowed for it.

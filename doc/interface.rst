@@ -275,7 +275,7 @@ A doorbell is accepted with an OKAY response, or refused with an ERROR response 
 Fabric request port
 -------------------
 
-The engine sends at most one request per cycle, and only with a request credit. The fabric grants 16 credits after each reset, one per cycle with ``req_credit``, and returns one credit for each request it has taken. The engine never holds more than 16 credits, and the fabric must never grant more. Reads and writes share the credits. Request issue and the credit count close in one cycle: a credit that arrives in cycle ``t`` can be used by a request in cycle ``t+1``.
+The engine sends at most one request per cycle, and only with a request credit. The fabric grants 16 credits after each reset, one per cycle with ``req_credit``, and returns one credit for each request it has taken. The engine never holds more than 16 credits, and the fabric must never grant more. Reads and writes share the credits. Request issue and the credit count close in one cycle: a credit that arrives in cycle ``t`` can be used by a request in cycle ``t+1``. A write takes its credit when it reaches the port. If a write finds no credit there, it and the writes behind it are not sent, and they are sent again in the same order, the first of them 13 cycles after the next credit arrives.
 
 Reads carry a tag in ``req_tag``. The engine never has two reads outstanding with the same tag. A tag can be given to a new read once the return beat of its previous read has been taken at the port, at the earliest two cycles later. Which free tag a read takes is not specified.
 
@@ -287,7 +287,7 @@ Order of requests:
 - The beats of a chunk are written in beat order, in consecutive cycles unless the engine runs out of request credits.
 - Chunks whose result goes to the peer are written in chunk number order, and all of one chunk's beats before any beat of the next, so the peer receives its stream in sequence order.
 - Chunks whose result goes to local memory are written in the order in which their operands complete, so they may pass each other and peer-bound chunks. The order among chunks that complete in the same cycle is free.
-- Writes take the port ahead of reads, and a chunk that is ready to drain takes request credits ahead of reads.
+- Writes take the port ahead of reads. A read is sent only when a credit is left over beyond every write already on its way through the drain, plus one more while the drain has a beat to send.
 
 Read-return port
 ----------------
@@ -368,7 +368,7 @@ Where requests meet
    * - chunk numbers
      - a number is mapped again only after every beat of its previous chunk has arrived, and only to a later chunk
    * - request credits
-     - a complete chunk takes credits ahead of reads, and a write takes the port ahead of a read
+     - a write takes the port ahead of a read, and reads leave a credit for every write on its way through the drain; a write with no credit is sent again later in order
    * - descriptor queue port
      - a push from the crossing takes the queue's SRAM port ahead of the sequencer's fetch; the order of descriptors is kept
    * - doorbell during a core reset

@@ -289,3 +289,8 @@ state.
      - A descriptor completes when the last write of its last chunk has
        been issued, in whatever order its local-bound chunks drained. A
        zero-length descriptor completes at decode.
+
+Departure of the RTL
+--------------------
+
+The RTL's drain no longer reserves credits as both models do. It sends each beat without a credit, takes the credit at the port, and replays in order a write that finds none (finding R9 in the document *Design review*). The models were not changed for this, so the replay and the read rule that leaves a credit for every write in the drain are checked by the testbench alone. This is an open weakness.

@@ -43,7 +43,7 @@ The design has two levels. ``cre_slice`` is a hardened partition, one layout pla
      - 32 chunk counters, release selection and slot retirement
    * - ``cre_drain``
      - top
-     - one drain beat per cycle to all slices in lockstep, credit reservation, write request alignment
+     - one drain beat per cycle to all slices in lockstep, replay of writes that find no credit, write request alignment
    * - ``cre_slice``
      - slice
      - four staging SRAMs, staging writes and reads, four adder lanes, result register
@@ -109,7 +109,9 @@ The fabric buffers 8 return beats and is credited at the staging write, so a ret
 
 The drain follows at a fixed latency. A chunk completed in cycle 5 is released in cycle 6, its first beat command reaches the slice pins in cycle 8, the slice returns the result 8 cycles later (input register, SRAM read, SRAM output register, four lane stages, result register), and the write leaves the output registers in cycle 18. From the ``rtn_credit`` in cycle 6 to the first write in cycle 18 is ``L`` = 12 cycles.
 
-Request issue and its credit update close in one cycle. The credit counter, the free tag and the arbiter decide the request register for the next edge, and the counter takes the issue, the drain's reservation and any ``req_credit`` of the same cycle. The drain reserves one credit for each beat before it reads the beat from staging, so the lane pipeline never stalls. A reservation is held for 12 cycles plus the fabric's credit return time, so back-to-back drains need about 14 credits, and the fabric grants 16.
+Request issue and its credit update close in one cycle. The credit counter, the free tag and the arbiter decide the request register for the next edge, and the counter takes the issue and any ``req_credit`` of the same cycle. The drain sends a beat into the slices as soon as its chunk is released, without holding a credit for it, and keeps the beat in a 16-entry replay buffer until its write has left. A write takes its credit at the port. Reads leave a credit for every write on its way through the drain, so a write finds no credit only when the fabric has held its credits back. That write and the ones behind it are then dropped and sent again in order from the replay buffer once a credit arrives. The lane pipeline therefore never stalls.
+
+An earlier plan reserved one credit per beat before the beat was read from staging. Such a reservation is held for the 12 cycles to the port and then for the fabric's return time, so back-to-back drains needed more than the 16 credits that the fabric grants, and the drain stalled while the port still held 8 to 11 credits. The document *Design review* lists this as finding R9.
 
 Lanes
 -----
