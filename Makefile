@@ -33,6 +33,7 @@ include flow/flow.mk
 include flow/route.mk
 include scripts/checks.mk
 include scripts/clock_tree_report.mk
+include scripts/idle_power.mk
 
 # Synthesis
 synth-slice: $(SLICE_NETLIST)

@@ -35,8 +35,8 @@ signoff_verdict() {
 
 mkdir -p build/ci
 
-step "bench and mutants, slice" signoff_verdict signoff/cre_slice.toml --only lock,design,bench,mutants
-step "bench and mutants, top" signoff_verdict signoff/cre_top.toml --only lock,design,bench,mutants
+step "bench, mutants and coverage, slice" signoff_verdict signoff/cre_slice.toml --only lock,design,bench,mutants,coverage
+step "bench, mutants and coverage, top" signoff_verdict signoff/cre_top.toml --only lock,design,bench,mutants,coverage
 step "slice synthesis" make synth-slice
 step "slice placement" make place-cre_slice
 step "constraint check, slice" make constraint-check-cre_slice

@@ -1,4 +1,4 @@
-include = "signoff/cre_slice.limits.toml"
+include = ["signoff/cre_slice.limits.toml", "signoff/power_$activity.toml"]
 design = "designs/cre_slice.json"
 
 [files]
@@ -40,3 +40,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched in layout"
+
+# Activity for power: "workload", or "idle" with -D activity=idle for the idle-power target
+[vars]
+activity = "workload"

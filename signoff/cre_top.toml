@@ -1,4 +1,4 @@
-include = "signoff/cre_top.limits.toml"
+include = ["signoff/cre_top.limits.toml", "signoff/power_$activity.toml"]
 design = "design.json"
 
 [files]
@@ -46,5 +46,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched in layout"
 
-[power]
-workload = "test=workload"
+
+# Activity for power: "workload", or "idle" with -D activity=idle for the idle-power target
+[vars]
+activity = "workload"

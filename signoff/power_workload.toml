@@ -1,0 +1,3 @@
+# Activity for power: the sustained workload, whole run
+[power]
+workload = "test=workload"
