@@ -132,7 +132,7 @@ In a slice the A pair stands on the west side, mirrored so that its pins face th
 Clock
 -----
 
-The ``clk`` pin is on the west edge at the strip. A trunk runs east along the strip's north edge to the block centre, and a balanced tree drives the four slice clock pins, each at the middle of its slice's south edge, and the strip's leaf clusters. Every slice and every large register group of the top has a root clock gate in the top, so an idle engine stops almost all of its clock. A gate's enable comes from registers and is held on during the core reset, so gated logic still sees its synchronous reset. The top registers that talk to a slice are balanced to the slice's internal latency. Measured flat at SS from the pin to every register and SRAM clock pin, insertion delay must be at most 595 ps, to match the neighbouring routers, and skew at most 100 ps. About 300 ps from the pin to the slice pins and 200 to 250 ps inside a slice leave little margin, so the tree may use LVT buffers. ``hclk`` has its own small tree at the west end.
+The ``clk`` pin is on the west edge at the strip. A trunk runs east along the strip's north edge to the block centre, and a balanced tree drives the four slice clock pins, each at the middle of its slice's south edge, and the strip's leaf clusters. Every slice and every large register group of the top has a root clock gate in the top, so an idle engine stops almost all of its clock. A gate's enable comes from registers and is held on during the core reset, so gated logic still sees its synchronous reset. The control units (``cre_seq``, ``cre_tag``, ``cre_fill``, ``cre_chunk`` and ``cre_drain``) share one root gate, ``u_control_gate``. It is on while any of them is busy, while a descriptor waits at the queue head or a beat is in the fill port registers, during the core reset, and for three cycles after each of these. A unit is busy while it holds a descriptor, a slot, a read, a beat in its pipeline, a credit still to grant or a completion still to report. The request port with its credit counter, the descriptor queue, the crossing, the fill port registers and the registers below each slice stay on the free-running clock, because they must take an input in the cycle it arrives. The top registers that talk to a slice are balanced to the slice's internal latency. Measured flat at SS from the pin to every register and SRAM clock pin, insertion delay must be at most 595 ps, to match the neighbouring routers, and skew at most 100 ps. About 300 ps from the pin to the slice pins and 200 to 250 ps inside a slice leave little margin, so the tree may use LVT buffers. ``hclk`` has its own small tree at the west end.
 
 Power
 -----

@@ -40,7 +40,9 @@ module cre_chunk (
     input  logic [4:0]       write_done_slot,
     output logic [31:0]      slot_held,
     output logic             retire_valid,
-    output logic [4:0]       retire_slot
+    output logic [4:0]       retire_slot,
+
+    output logic             busy
 );
 
     // Slot state
@@ -53,6 +55,7 @@ module cre_chunk (
     logic [4:0]       peer_next;
 
     assign slot_held = held;
+    assign busy      = (held != 32'd0) | close_valid;
 
     // Retire the oldest slot once drained
     assign retire_valid = held[retire_pointer] & drained[retire_pointer];

@@ -39,7 +39,9 @@ module cre_drain (
     output logic [57:0]       write_address,
     output logic [6:0]        write_tag,
     output logic              write_done,
-    output logic [4:0]        write_done_slot
+    output logic [4:0]        write_done_slot,
+
+    output logic              busy
 );
 
     // Chunk in progress, holding the beats after the one sent
@@ -263,5 +265,9 @@ module cre_drain (
     assign write_tag       = lookup_peer ? {lookup_number, lookup_beat} : 7'd0;
     assign write_done      = write_issue & lookup_last;
     assign write_done_slot = lookup_slot;
+
+    // Beats in flight or waiting for a credit, for the control clock gate
+    assign busy = current_valid | replaying | (head != tail) | kill | stall
+                | drain_valid | (line_valid != '0) | lookup_valid;
 
 endmodule

@@ -5,8 +5,12 @@
 // t+2 both are turned into staging write commands for the slices, which
 // write at the end of t+5. This unit also counts the beats written for the
 // chunk counters, frees the tag and returns the read-return credit then.
+// The port registers run on the free-running port_clk, so they catch a beat
+// while the control clock is stopped, and the beat then opens that clock's
+// gate for stage t+1.
 module cre_fill (
     input  logic       clk,
+    input  logic       port_clk,
     input  logic       rst_n,
 
     input  logic       rtn_valid,
@@ -41,7 +45,9 @@ module cre_fill (
     output logic       b_written,
     output logic [4:0] b_written_slot,
     output logic       tag_release,
-    output logic [6:0] tag_release_tag
+    output logic [6:0] tag_release_tag,
+
+    output logic       busy
 );
 
     // Port registers
@@ -51,7 +57,7 @@ module cre_fill (
     logic [4:0] peer_chunk;
     logic [1:0] peer_beat;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge port_clk) begin
         if (!rst_n) begin
             return_valid <= 1'b0;
             peer_valid   <= 1'b0;
@@ -61,7 +67,7 @@ module cre_fill (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge port_clk) begin
         if (rtn_valid) begin
             return_tag <= rtn_tag;
         end
@@ -229,5 +235,10 @@ module cre_fill (
             end
         end
     end
+
+    // Beats past the port registers and credits still to grant, for the control clock gate
+    assign busy = return_valid_1 | peer_valid_1 | fill_a_valid | fill_b_valid | tag_valid_2
+                | a_valid_3 | b_valid_3 | tag_valid_3 | a_valid_4 | b_valid_4 | tag_valid_4
+                | rtn_credit | (reset_grants != 4'd0);
 
 endmodule

@@ -44,7 +44,9 @@ module cre_seq (
     output logic [31:0][1:0]    slot_fmt,
     output logic [31:0][4:0]    slot_in_number,
     output logic [31:0][4:0]    slot_out_number,
-    output logic [31:0][57:0]   slot_address
+    output logic [31:0][57:0]   slot_address,
+
+    output logic                busy
 );
 
     // Descriptor in decode
@@ -367,5 +369,10 @@ module cre_seq (
     assign read_valid   = read_active;
     assign read_address = read_next;
     assign read_entry   = {read_b, read_slot, read_beat};
+
+    // Work in flight, for the control clock gate
+    assign busy = desc_valid | fence_pending | next_job_valid | read_active
+                | (b_in_flight != 8'd0) | (grants_pending != 8'd0) | prx_credit
+                | (done_pending != 8'd0) | (done_count != 2'd0);
 
 endmodule

@@ -20,7 +20,9 @@ module cre_tag (
     output logic [7:0] lookup_entry,
 
     input  logic       release_valid,
-    input  logic [6:0] release_tag
+    input  logic [6:0] release_tag,
+
+    output logic       busy
 );
 
     // Lowest free tag
@@ -97,5 +99,8 @@ module cre_tag (
     );
 
     assign lookup_entry = table_data[7:0];
+
+    // Ready tag still to load, or a table write due
+    assign busy = ~free_valid | write_valid;
 
 endmodule

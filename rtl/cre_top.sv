@@ -116,6 +116,47 @@ module cre_top (
         .out_pop        (queue_pop)
     );
 
+    // Control clock of the sequencer, tags, fill, chunk counters and drain
+    logic seq_busy;
+    logic tag_busy;
+    logic fill_busy;
+    logic chunk_busy;
+    logic drain_busy;
+    logic return_active;
+    logic peer_active;
+    logic control_busy;
+    logic control_wake;
+    logic control_enable;
+    logic control_clk;
+
+    assign control_busy = seq_busy | tag_busy | fill_busy | chunk_busy | drain_busy;
+
+    // A descriptor at the queue head or a beat in the fill port registers
+    // opens the gate in its own cycle, so the control units take it at once
+    assign control_wake = queue_valid | return_active | peer_active;
+
+    // The gate stays on through the core reset, and for three cycles after it
+    // and after the last busy or wake cycle. The busy terms already cover all
+    // work in flight, so the three cycles are only margin.
+    logic [1:0] awake_count;
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n || control_busy || control_wake) begin
+            awake_count <= 2'd3;
+        end else if (awake_count != 2'd0) begin
+            awake_count <= awake_count - 2'd1;
+        end
+    end
+
+    assign control_enable = control_wake | (awake_count != 2'd0) | ~core_rst_n;
+
+    cre_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_enable),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
     // Per-slot chunk table
     logic [cre_pkg::SLOTS-1:0][2:0]            slot_beats;
     logic [cre_pkg::SLOTS-1:0]                 slot_needs_a;
@@ -148,7 +189,7 @@ module cre_top (
     logic [4:0]            b_written_slot;
 
     cre_seq u_seq (
-        .clk             (clk),
+        .clk             (control_clk),
         .rst_n           (core_rst_n),
         .queue_valid     (queue_valid),
         .queue_descriptor(queue_descriptor),
@@ -178,7 +219,8 @@ module cre_top (
         .slot_fmt        (slot_fmt),
         .slot_in_number  (slot_in_number),
         .slot_out_number (slot_out_number),
-        .slot_address    (slot_address)
+        .slot_address    (slot_address),
+        .busy            (seq_busy)
     );
 
     // Tags
@@ -191,7 +233,7 @@ module cre_top (
     logic [cre_pkg::TAG_WIDTH-1:0] tag_release_tag;
 
     cre_tag u_tag (
-        .clk          (clk),
+        .clk          (control_clk),
         .rst_n        (core_rst_n),
         .issue        (read_issue),
         .issue_entry  (read_entry),
@@ -201,7 +243,8 @@ module cre_top (
         .lookup_tag   (lookup_tag),
         .lookup_entry (lookup_entry),
         .release_valid(tag_release),
-        .release_tag  (tag_release_tag)
+        .release_tag  (tag_release_tag),
+        .busy         (tag_busy)
     );
 
     // Fill control
@@ -210,14 +253,13 @@ module cre_top (
     logic       fill_b_valid;
     logic [6:0] fill_b_addr;
     logic       fill_b_peer;
-    logic       return_active;
-    logic       peer_active;
     logic       fill_active;
     logic       close_valid;
     logic [4:0] close_number;
 
     cre_fill u_fill (
-        .clk             (clk),
+        .clk             (control_clk),
+        .port_clk        (clk),
         .rst_n           (core_rst_n),
         .rtn_valid       (rtn_valid),
         .rtn_tag         (rtn_tag),
@@ -247,7 +289,8 @@ module cre_top (
         .b_written       (b_written),
         .b_written_slot  (b_written_slot),
         .tag_release     (tag_release),
-        .tag_release_tag (tag_release_tag)
+        .tag_release_tag (tag_release_tag),
+        .busy            (fill_busy)
     );
 
     // Chunk counters and release
@@ -261,7 +304,7 @@ module cre_top (
     logic [4:0] write_done_slot;
 
     cre_chunk u_chunk (
-        .clk             (clk),
+        .clk             (control_clk),
         .rst_n           (core_rst_n),
         .alloc_valid     (alloc_valid),
         .alloc_slot      (alloc_slot),
@@ -290,7 +333,8 @@ module cre_top (
         .write_done_slot (write_done_slot),
         .slot_held       (slot_held),
         .retire_valid    (retire_valid),
-        .retire_slot     (retire_slot)
+        .retire_slot     (retire_slot),
+        .busy            (chunk_busy)
     );
 
     // Drain
@@ -310,7 +354,7 @@ module cre_top (
     logic [cre_pkg::TAG_WIDTH-1:0]  write_tag;
 
     cre_drain u_drain (
-        .clk             (clk),
+        .clk             (control_clk),
         .rst_n           (core_rst_n),
         .pick_valid      (pick_valid),
         .pick_slot       (pick_slot),
@@ -336,7 +380,8 @@ module cre_top (
         .write_address   (write_address),
         .write_tag       (write_tag),
         .write_done      (write_done),
-        .write_done_slot (write_done_slot)
+        .write_done_slot (write_done_slot),
+        .busy            (drain_busy)
     );
 
     // Request port
@@ -365,6 +410,15 @@ module cre_top (
         .req_tag       (req_tag),
         .wr_valid      (wr_valid)
     );
+
+    // No unit is busy and nothing leaves the control units while their clock is stopped
+    always_ff @(posedge clk) begin
+        if (core_rst_n && !control_enable && !scan_en) begin
+            assert (!(control_busy | queue_pop | read_valid | prx_credit | (done_count != 2'd0)
+                      | rtn_credit | fill_a_valid | fill_b_valid | write_want | write_send | write_kill
+                      | write_valid | drain_valid | result_capture));
+        end
+    end
 
     // Root clock gates of the strip's data registers. Each enable is held
     // on during the core reset and otherwise comes from the valid bits one
