@@ -27,6 +27,71 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 5
+
+# Ports that logic meets get a buffer again. Repair removes buffers that it
+# finds of no use, which left some outputs on an AO221 or a NAND2 and moved a
+# synchronizer's data pin back onto rst_n. The port keeps its net, so that the
+# netlist needs no assign.
+proc is_buffer {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match INV* $master]}]
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set moved {}
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![is_buffer $iterm]} {
+                set moved [$net getITerms]
+            }
+        }
+    } elseif {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            if {![is_buffer $iterm]} {
+                lappend moved $iterm
+            }
+        }
+    }
+    if {![llength $moved]} {
+        continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]_port_buffer_[incr buffered]
+    set buffer [odb::dbInst_create $block $port_buffer $name]
+    set logic_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $logic_net
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        [$buffer findITerm A] connect $logic_net
+        [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $logic_net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+puts "buffered $buffered ports"
+
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

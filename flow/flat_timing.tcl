@@ -1,66 +1,195 @@
-# Flat setup timing of the placed top with its slices, at the slow corner
+# Timing of the top with its slices as one design, or of one level alone, at one mode and corner
 
 set flow_dir [file dirname [file normalize [info script]]]
-set flat_dir $::env(FLAT_DIR)
-set sdc $::env(SDC)
-set report $flat_dir/flat_timing.rpt
-
 source $flow_dir/platform.tcl
 set_thread_count 4
 
-foreach level {cre_top cre_slice} {
-    foreach kind {v spef unannotated slack} {
-        if {![file readable $flat_dir/$level.$kind]} {
-            error "missing $flat_dir/$level.$kind"
-        }
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        error "$name is not set"
+    }
+    return $default
+}
+
+proc input_file {name} {
+    set path [setting $name]
+    if {![file readable $path]} {
+        error "missing $path"
+    }
+    return $path
+}
+
+set scope [setting SCOPE flat]
+set corner [setting CORNER ss]
+set mode [setting SIGNOFF_MODE func]
+set checks [setting CHECKS max]
+set propagated [setting PROPAGATED 0]
+set report [setting REPORT]
+set sdc [input_file SDC]
+if {$scope ni {flat cre_top cre_slice}} {
+    error "no scope $scope"
+}
+
+# Inputs of the scope
+switch $scope {
+    flat {
+        set netlists [list [input_file SLICE_NETLIST] [input_file TOP_NETLIST]]
+        set top_spef [input_file TOP_SPEF]
+        set slice_spef [input_file SLICE_SPEF]
+        set top_figures [input_file TOP_FIGURES]
+        set slice_figures [input_file SLICE_FIGURES]
+        set block_views {}
+    }
+    cre_top {
+        set netlists [list [input_file TOP_NETLIST]]
+        set top_spef [input_file TOP_SPEF]
+        set block_views [list [input_file BLOCK_VIEW]]
+    }
+    cre_slice {
+        set netlists [list [input_file SLICE_NETLIST]]
+        set top_spef [input_file SLICE_SPEF]
+        set block_views {}
     }
 }
-if {![file readable $sdc]} {
-    error "missing $sdc"
-}
 
-# Netlists and constraints
-foreach lib $liberty_files {
+# Cells of the corner
+set corner_liberty_files [lmap lib $liberty_files {string map [list _SS_ _[string toupper $corner]_] $lib}]
+foreach lib [concat $corner_liberty_files $block_views] {
+    if {![file readable $lib]} {
+        error "missing $lib"
+    }
     read_liberty $lib
 }
-read_verilog $flat_dir/cre_slice.v
-read_verilog $flat_dir/cre_top.v
-link_design -hier cre_top
-read_sdc $sdc
 
-# Parasitics, the slice's once for each placement
+# Netlists, then parasitics ahead of the constraints, whose port budgets
+# follow the mean clock arrival
+foreach netlist $netlists {
+    read_verilog $netlist
+}
+if {$scope eq "flat"} {
+    link_design -hier cre_top
+} else {
+    link_design $scope
+}
+
 set slices {}
-foreach cell [get_cells -filter "ref_name == cre_slice" *] {
-    lappend slices [get_full_name $cell]
+if {$scope eq "flat"} {
+    set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == cre_slice" *] {get_full_name $cell}]]
+    if {[llength $slices] != 4} {
+        error "expected four slices, found [llength $slices]: $slices"
+    }
 }
-set slices [lsort -dictionary $slices]
-if {[llength $slices] != 4} {
-    error "expected four slices, found [llength $slices]: $slices"
+proc read_parasitics {} {
+    global top_spef slice_spef slices
+    read_spef $top_spef
+    foreach slice $slices {
+        read_spef -path $slice $slice_spef
+    }
 }
-read_spef $flat_dir/cre_top.spef
-foreach slice $slices {
-    read_spef -path $slice $flat_dir/cre_slice.spef
+read_parasitics
+
+set ::clock_tree_built $propagated
+read_sdc $sdc
+if {$propagated} {
+    set_propagated_clock [all_clocks]
 }
 
-# Drivers without parasitics may only be those that each level has on its own.
-# More would mean a netlist and its parasitics that do not match.
+# Port loads set after the parasitics are only timed right once these are read again
+read_parasitics
+
 with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
     error "no count of unannotated drivers in: $annotation"
 }
+puts "$unannotated drivers without parasitics"
+
+# Worst and total negative slack over the worst path to each end
+set check_names {max setup min hold}
+set handle [open $report w]
+puts $handle "Timing of $scope in $mode at [string toupper $corner]"
+close $handle
+
+proc slack_figures {name side args} {
+    global report mode corner check_names
+    set check [dict get $check_names $side]
+    set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 {*}$args]
+    if {[llength $ends] == 0} {
+        error "no timed paths for $name"
+    }
+    set worst 1e30
+    set total 0.0
+    set failing 0
+    foreach end $ends {
+        set slack [get_property $end slack]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    set line [format "%-5s %-2s %-14s %-5s WNS %8.2f ps  TNS %9.2f ps  %6d of %6d ends failing" \
+        $mode $corner $name $check $worst $total $failing [llength $ends]]
+    puts $line
+    set handle [open $report a]
+    puts $handle "\n$line"
+    close $handle
+    report_checks -path_delay $side -group_path_count 10 -format end {*}$args >> $report
+    report_checks -path_delay $side {*}$args -fields {slew cap fanout} >> $report
+    return [list $worst $total]
+}
+
+# A level alone: its figures, for the flat run to print beside its own
+if {$scope ne "flat"} {
+    set figures [list unannotated $unannotated]
+    foreach side $checks {
+        lassign [slack_figures ${scope}_own $side] worst total
+        set check [dict get $check_names $side]
+        lappend figures ${check}_wns $worst ${check}_tns $total
+    }
+    set handle [open [setting FIGURES] w]
+    foreach {key value} $figures {
+        puts $handle "$key $value"
+    }
+    close $handle
+    puts "wrote $report"
+    exit 0
+}
+
+# Each level alone
 proc read_figures {path} {
     set handle [open $path]
-    set figures [string trim [read $handle]]
+    set figures {}
+    foreach line [split [string trim [read $handle]] \n] {
+        dict set figures {*}$line
+    }
     close $handle
     return $figures
 }
-set allowed [expr {[read_figures $flat_dir/cre_top.unannotated] + [llength $slices] * [read_figures $flat_dir/cre_slice.unannotated]}]
+set own [dict create cre_top [read_figures $top_figures] cre_slice [read_figures $slice_figures]]
+foreach level {cre_top cre_slice} {
+    foreach side $checks {
+        set check [dict get $check_names $side]
+        if {![dict exists $own $level ${check}_wns]} {
+            error "no $check figures in the $level figures"
+        }
+        puts [format "%-5s %-2s %-14s %-5s WNS %8.2f ps  TNS %9.2f ps" $mode $corner ${level}_own $check \
+            [dict get $own $level ${check}_wns] [dict get $own $level ${check}_tns]]
+    }
+}
+
+# Drivers without parasitics may only be those that each level has alone
+# (constants, ideal nets, open outputs). More would mean a netlist and its
+# parasitics that do not match.
+set allowed [expr {[dict get $own cre_top unannotated] + [llength $slices] * [dict get $own cre_slice unannotated]}]
 puts "$unannotated drivers without parasitics, $allowed allowed"
 if {$unannotated > $allowed} {
     error "$unannotated drivers without parasitics, more than the $allowed of the levels alone"
 }
 
-# Registers by level
+# Registers and pins by level
 proc in_slice {name} {
     global slices
     foreach slice $slices {
@@ -105,48 +234,13 @@ foreach port [all_inputs] {
     }
 }
 
-# Worst and total negative slack over the worst path of each end
-proc slack_figures {name args} {
-    global report
-    set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 {*}$args]
-    if {[llength $ends] == 0} {
-        error "no timed paths for $name"
-    }
-    set worst 1e30
-    set total 0.0
-    set failing 0
-    foreach end $ends {
-        set slack [get_property $end slack]
-        set worst [expr {min($worst, $slack)}]
-        if {$slack < 0} {
-            set total [expr {$total + $slack}]
-            incr failing
-        }
-    }
-    puts [format "%-14s setup WNS %8.2f ps" $name $worst]
-    puts [format "%-14s setup TNS %8.2f ps, %d of %d ends failing" $name $total $failing [llength $ends]]
-    set handle [open $report a]
-    puts $handle "\n$name"
-    close $handle
-    report_checks -path_delay max -group_path_count 10 -format end {*}$args >> $report
-    report_checks -path_delay max {*}$args -fields {slew cap fanout} >> $report
+foreach side $checks {
+    slack_figures flat $side
+    slack_figures top_to_slice $side -from $top_clock_pins -through $slice_inputs
+    slack_figures slice_to_top $side -from $slice_clock_pins -through $slice_outputs -to $top_data_pins
+    slack_figures port_to_slice $side -from $data_inputs -through $slice_inputs
+    slack_figures slice_to_port $side -from $slice_clock_pins -through $slice_outputs -to [all_outputs]
+    slack_figures within_top $side -from [concat $top_clock_pins $data_inputs] -to [concat $top_data_pins [all_outputs]]
+    slack_figures within_slices $side -from $slice_clock_pins -to $slice_data_pins
 }
-
-# Each level on its own, for comparison
-foreach level {cre_top cre_slice} {
-    lassign [read_figures $flat_dir/$level.slack] wns tns
-    puts [format "%-14s setup WNS %8.2f ps" ${level}_own $wns]
-    puts [format "%-14s setup TNS %8.2f ps" ${level}_own $tns]
-}
-
-set handle [open $report w]
-puts $handle "Flat setup timing at SS, placement parasitics"
-close $handle
-slack_figures flat
-slack_figures top_to_slice -from $top_clock_pins -through $slice_inputs
-slack_figures slice_to_top -from $slice_clock_pins -through $slice_outputs -to $top_data_pins
-slack_figures port_to_slice -from $data_inputs -through $slice_inputs
-slack_figures slice_to_port -from $slice_clock_pins -through $slice_outputs -to [all_outputs]
-slack_figures within_top -from [concat $top_clock_pins $data_inputs] -to [concat $top_data_pins [all_outputs]]
-slack_figures within_slices -from $slice_clock_pins -to $slice_data_pins
 puts "wrote $report"

@@ -100,19 +100,21 @@ views-cre_slice: $(SLICE_ABSTRACT) $(SLICE_LIBERTY)
 # Flat timing reads each level's placed netlist and estimated parasitics, the
 # slice's once for each placement
 FLAT_DIR := build/flat
-FLAT_INPUTS := $(foreach level,cre_top cre_slice,$(addprefix $(FLAT_DIR)/$(level).,v spef unannotated slack))
+FLAT_INPUTS := $(foreach level,cre_top cre_slice,$(addprefix $(FLAT_DIR)/$(level).,v spef figures))
 
-$(FLAT_DIR)/%.v $(FLAT_DIR)/%.spef $(FLAT_DIR)/%.unannotated $(FLAT_DIR)/%.slack: build/%/pnr/9_legalize.odb flow/placed_netlist.tcl $(FLOW_COMMON)
+$(FLAT_DIR)/%.v $(FLAT_DIR)/%.spef $(FLAT_DIR)/%.figures: build/%/pnr/9_legalize.odb flow/placed_netlist.tcl $(FLOW_COMMON)
 	@mkdir -p $(FLAT_DIR)
 	LEVEL=$* PNR_DIR=build/$*/pnr SDC=constraints/$*.sdc OUT_DIR=$(FLAT_DIR) \
 	    $(PNR) -exit flow/placed_netlist.tcl > $(FLAT_DIR)/$*.log 2>&1 \
 	    || { tail -20 $(FLAT_DIR)/$*.log; exit 1; }
 
 $(FLAT_DIR)/flat_timing.rpt: $(FLAT_INPUTS) constraints/cre_top.sdc flow/flat_timing.tcl flow/platform.tcl
-	FLAT_DIR=$(FLAT_DIR) SDC=constraints/cre_top.sdc $(PNR) -exit flow/flat_timing.tcl \
+	TOP_NETLIST=$(FLAT_DIR)/cre_top.v TOP_SPEF=$(FLAT_DIR)/cre_top.spef TOP_FIGURES=$(FLAT_DIR)/cre_top.figures \
+	    SLICE_NETLIST=$(FLAT_DIR)/cre_slice.v SLICE_SPEF=$(FLAT_DIR)/cre_slice.spef SLICE_FIGURES=$(FLAT_DIR)/cre_slice.figures \
+	    SDC=constraints/cre_top.sdc REPORT=$@ $(PNR) -exit flow/flat_timing.tcl \
 	    > $(FLAT_DIR)/flat_timing.log 2>&1 \
 	    || { tail -20 $(FLAT_DIR)/flat_timing.log; exit 1; }
 
 .PHONY: flat-timing
 flat-timing: $(FLAT_DIR)/flat_timing.rpt
-	@grep -E '^[a-z_]+ +setup (WNS|TNS)' $(FLAT_DIR)/flat_timing.log
+	@grep -E '^func +ss +[a-z_]+ +setup WNS' $(FLAT_DIR)/flat_timing.log

@@ -17,9 +17,6 @@ with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
     error "no count of unannotated drivers in: $annotation"
 }
-set handle [open $out_dir/$level.unannotated w]
-puts $handle $unannotated
-close $handle
 puts "$unannotated drivers without parasitics"
 
 # Own slack, the top's with the slice views
@@ -28,7 +25,9 @@ with_output_to_variable total {report_tns -max}
 if {![regexp {worst slack (?:max )?(-?[0-9.]+)} $worst -> wns] || ![regexp {tns (?:max )?(-?[0-9.]+)} $total -> tns]} {
     error "no slack in: $worst $total"
 }
-set handle [open $out_dir/$level.slack w]
-puts $handle "$wns $tns"
+set handle [open $out_dir/$level.figures w]
+puts $handle "unannotated $unannotated"
+puts $handle "setup_wns $wns"
+puts $handle "setup_tns $tns"
 close $handle
 puts "setup WNS $wns ps, TNS $tns ps"

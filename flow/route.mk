@@ -58,3 +58,50 @@ endef
 
 $(eval $(call route_level,cre_slice,))
 $(eval $(call route_level,cre_top,build/cre_slice/final/cre_slice.gds))
+
+# Flat timing of the routed levels with their extracted parasitics, one mode
+# and corner a session, as the sign-off times them. Each level is also timed
+# alone, the top with the slice's view of the corner.
+FLAT_ROUTED_DIR := build/flat/routed
+FLAT_MODES := func shift
+FLAT_CORNERS := ss tt ff
+ROUTED_TOP := TOP_NETLIST=build/cre_top/final/cre_top.v TOP_SPEF=build/cre_top/final/cre_top.spef
+ROUTED_SLICE := SLICE_NETLIST=build/cre_slice/final/cre_slice.v SLICE_SPEF=build/cre_slice/final/cre_slice.spef
+FLAT_TIMING_SCRIPTS := flow/flat_timing.tcl flow/platform.tcl
+
+# $(1) scope, $(2) mode, $(3) corner, $(4) settings of the scope
+flat_routed_run = SCOPE=$(1) SIGNOFF_MODE=$(2) CORNER=$(3) CHECKS="max min" PROPAGATED=1 $(4) \
+	REPORT=$(FLAT_ROUTED_DIR)/$(1)_$(2)_$(3).rpt $(PNR) -exit flow/flat_timing.tcl \
+	> $(FLAT_ROUTED_DIR)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(FLAT_ROUTED_DIR)/$(1)_$(2)_$(3).log; exit 1; }
+
+# $(1) mode, $(2) corner
+define flat_routed
+$(FLAT_ROUTED_DIR)/cre_slice_$(1)_$(2).figures: build/cre_slice/final/cre_slice.v build/cre_slice/final/cre_slice.spef \
+    constraints/cre_slice.sdc $(FLAT_TIMING_SCRIPTS)
+	@mkdir -p $$(@D)
+	$$(call flat_routed_run,cre_slice,$(1),$(2),$(ROUTED_SLICE) SDC=constraints/cre_slice.sdc FIGURES=$$@)
+
+$(FLAT_ROUTED_DIR)/cre_top_$(1)_$(2).figures: build/cre_top/final/cre_top.v build/cre_top/final/cre_top.spef \
+    $(SLICE_VIEWS)/cre_slice_$(2).lib constraints/cre_top.sdc $(FLAT_TIMING_SCRIPTS)
+	@mkdir -p $$(@D)
+	$$(call flat_routed_run,cre_top,$(1),$(2),$(ROUTED_TOP) BLOCK_VIEW=$(SLICE_VIEWS)/cre_slice_$(2).lib SDC=constraints/cre_top.sdc FIGURES=$$@)
+
+$(FLAT_ROUTED_DIR)/flat_$(1)_$(2).rpt: $(FLAT_ROUTED_DIR)/cre_top_$(1)_$(2).figures $(FLAT_ROUTED_DIR)/cre_slice_$(1)_$(2).figures \
+    build/cre_top/final/cre_top.v build/cre_top/final/cre_top.spef build/cre_slice/final/cre_slice.v build/cre_slice/final/cre_slice.spef \
+    constraints/cre_top.sdc $(FLAT_TIMING_SCRIPTS)
+	$$(call flat_routed_run,flat,$(1),$(2),$(ROUTED_TOP) $(ROUTED_SLICE) SDC=constraints/cre_top.sdc \
+	    TOP_FIGURES=$(FLAT_ROUTED_DIR)/cre_top_$(1)_$(2).figures SLICE_FIGURES=$(FLAT_ROUTED_DIR)/cre_slice_$(1)_$(2).figures)
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_routed,$(mode),$(corner)))))
+
+FLAT_ROUTED_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_ROUTED_DIR)/flat_$(mode)_$(corner).rpt))
+
+$(FLAT_ROUTED_DIR)/summary.txt: $(FLAT_ROUTED_REPORTS)
+	grep -h -E '^(func|shift) +[a-z]+ +[a-z_]+ +(setup|hold) +WNS' $(FLAT_ROUTED_REPORTS:.rpt=.log) > $@.part
+	test $$(grep -c . $@.part) -eq $$(( 18 * $(words $(FLAT_ROUTED_REPORTS)) ))
+	mv $@.part $@
+
+.PHONY: flat-timing-routed
+flat-timing-routed: $(FLAT_ROUTED_DIR)/summary.txt
+	@cat $<

@@ -52,3 +52,30 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - \-
      - \-
      - \-
+   * - :doc:`top_route_1`
+     - ``cre_slice``
+     - GDS
+     - +55.7
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 3,150
+   * - :doc:`top_route_1`
+     - ``cre_top``
+     - GDS
+     - +83.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 31,778
+   * - :doc:`top_route_1`
+     - flat
+     - GDS
+     - +55.7
+     - 0
+     - +6.9
+     - \-
+     - \-
+     - \-

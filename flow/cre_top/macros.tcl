@@ -41,12 +41,15 @@ foreach slice $slices {
     set x [expr {$x + $step}]
 }
 
-# Descriptor queue, low half below high, pins facing east into the strip
+# Descriptor queue, low half below high, pins facing east into the strip.
+# The halves stand two M4 tracks apart. Abutted, the upper half's first pin
+# lay 48 nm above the lower half's M4 obstruction, where wide metal needs 72 nm,
+# and one track apart the two obstructions broke the same rule.
 set y [up_to_step $core_ly $m4_track_pitch]
 foreach half {low high} {
     set name [find_macro fakeram7_128x64 *u_desc_${half}*]
     place_macro -macro_name $name -location [list $core_lx $y] -orientation MY -exact
-    set y [expr {$y + [[[$block findInst $name] getMaster] getHeight] / double($dbu)}]
+    set y [expr {$y + [[[$block findInst $name] getMaster] getHeight] / double($dbu) + $queue_gap}]
 }
 
 # Tag table upright, pins facing west toward the centre pins and the sequencer

@@ -11,6 +11,7 @@ set max_channel 12.0
 # Macros
 set macro_halo {2.16 1.08}
 set min_row_width 14.0
+set queue_gap 0.096
 
 # Blocks and their views
 set block_root [file dirname [file dirname $::env(PNR_DIR)]]
@@ -42,6 +43,7 @@ set m7_strap {width 0.544 pitch 10.8 offset 2.0}
 set macro_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
 set macro_grid_halo 0.54
 set m6_m7_cut_pitch 0.078
+set slice_grid_halo 0.54
 
 # Taps
 set tap_distance 24
