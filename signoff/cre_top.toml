@@ -1,3 +1,4 @@
+patience = 3                      # the top is large: every tool gets three times its time-out
 include = ["signoff/cre_top.limits.toml", "signoff/power_$activity.toml"]
 design = "design.json"
 
@@ -46,6 +47,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched in layout"
 
+
+# Crossings between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.completed_gray", "u_cdc.read_gray", "u_cdc.write_gray"]
+reason = "Gray-coded FIFO pointers and completion count, one bit changes per step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.storage"]
+reason = "FIFO words written on hclk and read on clk only after the synchronized Gray write pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cdc.u_sync_core_reset.first_stage", "u_cdc.u_sync_core_reset.sync_rst_n", "u_core_reset_sync.first_stage", "u_core_reset_sync.sync_rst_n", "u_cdc.u_sync_core_ready.first_stage"]
+reason = "the core reset pin is asynchronous: asserted at once and released through two flops on each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc.hreset_registered_n"]
+reason = "the hclk register copy of hresetn resets the core's own reset synchronizer"
+
+# The registers are word-aligned and take NONSEQ and SEQ alike
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]"]
+reason = "registers are decoded on ahb_addr[11:2], and a transfer is taken on ahb_trans[1] alone"
 
 # Activity for power: "workload", or "idle" with -D activity=idle for the idle-power target
 [vars]
