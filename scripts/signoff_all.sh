@@ -44,7 +44,8 @@ step "scan shift, top" make scan-shift-cre_top $ROUTED
 step "four-state reset" make reset-xcheck
 step "Vt share, slice" make vt-share-cre_slice $ROUTED_DEF
 step "Vt share, top" make vt-share-cre_top $ROUTED_DEF
-step "flat timing" make flat-timing
+step "flat timing, routed" make flat-timing-routed
+step "idle power, own check fails on bad inputs" make idle-power-fails
 step "clock tree, flat" make clock-tree-report
 step "idle power" make idle-power
 
