@@ -1,5 +1,7 @@
 # Build of the collective copy and reduction engine
 
+SHELL := /bin/bash
+
 THREADS ?= 4
 
 .DELETE_ON_ERROR:
@@ -72,6 +74,22 @@ floorplan-check-fails:
 .PHONY: constraint-check-cre_slice constraint-check-cre_top
 constraint-check-cre_slice constraint-check-cre_top: constraint-check-%: build/%/pnr/8_place.odb
 	$(LOG_CHECK) build/$*/pnr/logs/8_place.log
+
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, parasitics, constraints, pin order
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: final-cre_slice views-cre_slice final-cre_top views-cre_top
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/cre_slice $(HANDOFF)/cre_top
+	cp build/cre_slice/final/cre_slice.gds build/cre_slice/final/cre_slice.v build/cre_slice/final/cre_slice.spef \
+	    build/cre_slice/final/cre_slice.def build/cre_slice/views/cre_slice.lef build/cre_slice/views/cre_slice_*.lib \
+	    constraints/cre_slice.sdc doc/pins/cre_slice_pin_order.csv $(HANDOFF)/cre_slice/
+	cp build/cre_top/final/cre_top.gds build/cre_top/final/cre_top.v build/cre_top/final/cre_top.spef \
+	    build/cre_top/final/cre_top.def build/cre_top/views/cre_top.lef build/cre_top/views/cre_top_*.lib \
+	    constraints/cre_top.sdc doc/pins/cre_top_pin_order.csv $(HANDOFF)/cre_top/
+	python3 scripts/pin_order.py --def build/cre_top/final/cre_top.def --out $(HANDOFF)/cre_top/pin_order_check.csv
+	cmp <(tail -n +2 doc/pins/cre_top_pin_order.csv) <(tail -n +2 $(HANDOFF)/cre_top/pin_order_check.csv)
+	@ls -l $(HANDOFF)/*
 
 # Protocol models
 model:

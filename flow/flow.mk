@@ -118,3 +118,26 @@ $(FLAT_DIR)/flat_timing.rpt: $(FLAT_INPUTS) constraints/cre_top.sdc flow/flat_ti
 .PHONY: flat-timing
 flat-timing: $(FLAT_DIR)/flat_timing.rpt
 	@grep -E '^func +ss +[a-z_]+ +setup WNS' $(FLAT_DIR)/flat_timing.log
+
+# The top's own abstract and views for the chip, from its routed layout and the slice's views
+TOP_VIEWS := build/cre_top/views
+TOP_LIBERTY := $(foreach corner,ss tt ff,$(TOP_VIEWS)/cre_top_$(corner).lib)
+
+$(TOP_VIEWS)/cre_top.lef: build/cre_top/pnr/13_finish.odb flow/abstract.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	LEVEL=cre_top PNR_DIR=build/cre_top/pnr ABSTRACT=$@ $(PNR) -exit flow/abstract.tcl \
+	    > $(TOP_VIEWS)/abstract.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/abstract.log; exit 1; }
+
+$(TOP_VIEWS)/cre_top.sdc: constraints/cre_top.sdc
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< > $@
+	@! grep -q set_driving_cell $@
+
+$(TOP_VIEWS)/cre_top_%.lib: build/cre_top/pnr/13_finish.odb $(TOP_VIEWS)/cre_top.sdc flow/views.tcl $(FLOW_COMMON) $(SLICE_LIBERTY)
+	LEVEL=cre_top PNR_DIR=build/cre_top/pnr SDC=$(TOP_VIEWS)/cre_top.sdc CORNER=$* VIEW=$@ \
+	    $(PNR) -exit flow/views.tcl > $(TOP_VIEWS)/$*.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/$*.log; exit 1; }
+
+.PHONY: views-cre_top
+views-cre_top: $(TOP_VIEWS)/cre_top.lef $(TOP_LIBERTY)

@@ -1,4 +1,4 @@
-# Liberty view of the routed slice at one corner
+# Liberty view of a routed level at one corner
 
 set level $::env(LEVEL)
 set flow_dir [file dirname [file normalize [info script]]]
@@ -22,6 +22,14 @@ foreach lib $liberty_files {
         set lib [lindex $matches end]
     }
     read_liberty $lib
+}
+# Hardened blocks by their own view of the same corner
+foreach lib $block_liberty_files {
+    set corner_lib [string map [list _ss.lib _[string tolower $corner].lib] $lib]
+    if {![file exists $corner_lib]} {
+        error "no $corner view $corner_lib"
+    }
+    read_liberty $corner_lib
 }
 set_dont_use $dont_use_cells
 
