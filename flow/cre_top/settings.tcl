@@ -39,7 +39,9 @@ set supply_pin_layer M7
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 pitch 10.8 offset 2.0}
+# M7 at the slices' M6 pitch: at 10.8 um the slices' M6 straps carried current
+# up to 5.4 um sideways, and the drop reached 2.0% against 1.5%
+set m7_strap {width 0.544 pitch 5.4 offset 2.0}
 set macro_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
 set macro_grid_halo 0.54
 set m6_m7_cut_pitch 0.078
