@@ -79,3 +79,30 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - \-
      - \-
      - \-
+   * - :doc:`slice_signoff_1`
+     - ``cre_slice``
+     - sign-off, PASS
+     - +72.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 2,002
+   * - :doc:`top_signoff_1`
+     - ``cre_top``
+     - sign-off, IR drop 2.02%
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+   * - :doc:`own_checks_1`
+     - flat
+     - GDS, M7 at 5.4 um
+     - +55.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - \-
