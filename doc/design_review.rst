@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it by hand. Each fault below was shown with a failing case, and the plan was fixed for it. The last column names the testbench run (``+test=NAME``) or the model that covers the fault, and its result on the commit that the README names.
+The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it by hand. Each fault below was shown with a failing case, and the plan was fixed for it. The last column names the testbench run (``+test=NAME``) or the model that covers the fault, and its result in the testbench runs of the sign-off of both levels (11 runs, all passing).
 
 .. list-table::
    :header-rows: 1
@@ -16,42 +16,42 @@ The plan was reviewed before design work by reading it against the requirements 
      - high
      - An engine whose result goes to the peer drained chunks in completion order. With chunk 0's read late, chunk 1 went first, the receiver had no slot for it, and both engines deadlocked.
      - Chunks whose result goes to the peer drain in sequence order. Local-bound chunks may pass.
-     - ``ooo_peer`` (the peer model asserts sequence order); Murphi message model
+     - ``ooo_peer`` (the peer model asserts sequence order), passes; Murphi message model, passes
    * - R2
      - high
      - 32 chunk numbers for 32 slots. With slots 0 to 31 full and chunk 0's A late, chunk 32 (number 0) mapped to chunk 0's slot and overwrote its B.
      - Peer credits are slot grants, one per beat of a mapped chunk. A number is mapped again only after its chunk's last peer beat is written.
-     - ``peer_long`` (more than 32 chunks, a late A read, checked against the reference); Murphi message model
+     - ``peer_long`` (more than 32 chunks, a late A read, checked against the reference), passes; Murphi message model, passes
    * - R3
      - high
      - The throughput figure counted the drain pipeline fill, so even a pre-staged burst gave 93 against the goal of 95.
      - A chunk's busy window opens ``L`` cycles after its last operand's credit. The fabric grants 16 request credits so that reserved write credits do not stall back-to-back drains.
-     - ``workload`` prints ``FIGURE staged_beats_per_100_cycles``, held to at least 95 in sign-off
+     - ``workload`` prints ``FIGURE staged_beats_per_100_cycles``, held to at least 95 in sign-off: 95
    * - R4
      - medium
      - Four peer credits over a 7 to 9 cycle link loop capped a copy from the peer at 0.44 to 0.57 beats per cycle.
      - Slot-grant credits remove the peer queue, and the sequencer maps peer chunks ahead. Local B reads and peer chunks are never in flight together.
-     - ``peer_copy`` prints the beat rate of a sustained copy from the peer
+     - ``peer_copy`` prints the beat rate of a sustained copy from the peer: 92 beats per 100 cycles
    * - R5
      - high
      - A core reset alone in mid-traffic lost the fabric's read-return credits, left the request credit counter wrong, and reused a tag whose old return was still in the fabric.
      - ``rst_n`` also resets the ``clk`` ends of every fabric and link port (an integration rule), every credit is granted by its receiver after reset, and reads and beats in flight are discarded on both sides.
-     - ``core_reset`` (the fabric and peer models reset their port ends with ``rst_n``, then full traffic and a doorbell in the first cycle after ``core_ready`` rises)
+     - ``core_reset`` (the fabric and peer models reset their port ends with ``rst_n``, then full traffic and a doorbell in the first cycle after ``core_ready`` rises), passes
    * - R6
      - high
      - The upper address bits sat in ``hclk`` registers that the core read live. An ``hresetn`` alone, or a new value written with work queued, changed the addresses of queued descriptors.
      - A set-base descriptor carries the upper bits through the queue, and the sequencer applies it in order to its own copy.
-     - ``setbase`` (a new base queued behind work); ``ahb_reset`` (``hresetn`` alone in mid-traffic)
+     - ``setbase`` (a new base queued behind work) and ``ahb_reset`` (``hresetn`` alone in mid-traffic), both pass
    * - R7
      - high
      - The AHB slave's reset went through a two-flop synchronizer, so a transfer in the first cycle after ``hresetn`` rose was answered OKAY by logic still in reset and lost.
      - ``hresetn`` is the synchronous reset of the ``hclk`` domain, timed like an AHB-Lite input. Only its copy into the core is synchronized.
-     - ``ahb_reset`` (an AHB write in the first cycle after ``hresetn`` rises, read back)
+     - ``ahb_reset`` (an AHB write in the first cycle after ``hresetn`` rises, read back), passes
    * - R8
      - medium
      - A zero-length descriptor with ``fence`` never completed, because completion was its last write, and it blocked the queue.
      - A zero-length descriptor completes at decode.
-     - ``order`` (a zero-length fenced descriptor followed by traffic)
+     - ``order`` (a zero-length fenced descriptor followed by traffic), passes; Murphi message model, passes
 
 Finding R9 came later, from the first runs of the testbench against the RTL, and changed the architecture, so it was worked through the same way before the fix went in.
 
@@ -68,6 +68,6 @@ Finding R9 came later, from the first runs of the testbench against the RTL, and
      - high
      - The drain reserved one request credit per beat 12 cycles before the write reached the port. With the fabric taking 2 to 8 cycles to return a credit, back-to-back drains needed 14 to 20 credits against 16, so the drain stalled with 8 to 11 credits at the port and reads slipped between a chunk's beats. The throughput figure stayed at 90.
      - The drain sends without reserving and keeps each beat in a 16-entry replay buffer. A write takes its credit at the port, reads leave a credit for every write in the drain, and a write that finds none is dropped and sent again in order.
-     - ``starve``, ``setbase`` and ``core_reset`` exercise the replay; ``workload`` prints the figure. The replay is not in the Murphi models, which still model the reservation.
+     - ``starve``, ``setbase`` and ``core_reset`` exercise the replay and pass; ``workload`` prints 95. The replay is not in the Murphi models, which still model the reservation.
 
 The readings also checked and found sound the read-return credit loop (7 cycles against 8 credits), tag reuse after the table read, the staging organization and port use, the request issue loop, the port budgets, SRAM timing, the slice and strip areas, the pin counts on every edge, the IR split, idle power at SS and the SLVT share. The insertion delay estimate of 500 to 550 ps against 595 ps was flagged as tight, and LVT clock buffers are allowed for it.
