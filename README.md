@@ -20,7 +20,7 @@ Figures below are from the routed levels of commit 3c4ebe3 unless the run says o
 | clk insertion delay, flat at SS | at most 595 ps | 414.8 ps | own checks |
 | clk skew, flat at SS | at most 100 ps | 51.6 ps | own checks |
 | SLVT share of cells | at most 28% | 3.3% flat (slice 4.6%, top 1.8%) | own checks |
-| idle standard-cell power | at most 15% of full load | slice 3.5%; whole engine IDLE_PLACEHOLDER | idle power |
+| idle standard-cell power | at most 15% of full load | slice 3.5%; whole engine 10.4% | [idle power](runs/idle_power_1.rst) |
 | static IR drop per rail | 1.5% a level, 3% in all | slice 0.81%; top TOP_IR_PLACEHOLDER | slice sign-off; top sign-off 2 |
 | partition utilization | 54% | 54.6% | own checks |
 | channels between partitions | at most 12 um | 11.99 um | own checks |
