@@ -106,3 +106,21 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - 0
      - 0
      - \-
+   * - :doc:`top_signoff_2`
+     - ``cre_top``
+     - sign-off, all but record
+     - +72.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 47,832 (die)
+   * - :doc:`idle_power_1`
+     - flat
+     - power, idle 10.4%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
