@@ -3,18 +3,18 @@ Own target checks on the routed levels, 2026-12-20
 
 We ran the project's own checks on the routed slice and top of commit 3c4ebe3 (the top with M7 straps at 5.4 um). Every one passed. Each has been seen to fail on a bad input (``make floorplan-check-fails``, ``scan-shift-fails``, ``reset-xcheck-fails``, ``vt-share-fails``, ``clock-tree-report-fails``, ``idle-power-fails``).
 
-=========================================  ==============================================  ==========
-target                                     measured                                        limit
-=========================================  ==============================================  ==========
-slice utilization                          54.6% of a 73.87 x 74.25 um core               54% +- 3
-channels between slices                    11.99 um                                        12 um
-clk insertion delay, flat at SS            363.2 to 414.8 ps over 20,217 clock pins        595 ps
-clk skew, flat at SS                       51.6 ps (top 31.4, inside the slices 25.9)      100 ps
-SLVT share, flat (top + 4 slices)          3.32% of 101,480 cells (LVT 7.80%)              28%
-SLVT share, slice and top alone            4.63% and 1.80%                                 28%
-scan chains                                12, each shifted through (1,305 to 3,252 flops) \-
-four-state reset                           no unknown control output in 443 cycles         \-
-=========================================  ==============================================  ==========
+=========================================  ================================================  ==========
+target                                     measured                                          limit
+=========================================  ================================================  ==========
+slice utilization                          54.6% of a 73.87 x 74.25 um core                  54% +- 3
+channels between slices                    11.99 um                                          12 um
+clk insertion delay, flat at SS            363.2 to 414.8 ps over 20,217 clock pins          595 ps
+clk skew, flat at SS                       51.6 ps (top 31.4, inside the slices 25.9)        100 ps
+SLVT share, flat (top + 4 slices)          3.32% of 101,480 cells (LVT 7.80%)                28%
+SLVT share, slice and top alone            4.63% and 1.80%                                   28%
+scan chains                                12, each shifted through (1,305 to 3,252 flops)   \-
+four-state reset                           no unknown control output in 443 cycles           \-
+=========================================  ================================================  ==========
 
 Flat timing of the routed levels reads the top's netlist once and the slice's four times, each with its extracted parasitics, in one session per mode and corner (``make flat-timing-routed``):
 

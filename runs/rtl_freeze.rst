@@ -10,14 +10,15 @@ check                   figure              run
 ======================  ==================  ==========================================
 line coverage           100% (839 of 839)   ``--only coverage`` at ``cre_top``
 branch coverage         99.4% (339 of 341)  the same; both misses are below
-mutants, all            27 of 30 caught     ``--only mutants`` at ``cre_top``
-mutants, control        16 of 20 caught     the same
+mutants, all            90% caught          whole sign-off of ``cre_top``
+mutants, control        80% caught          the same
 ======================  ==================  ==========================================
 
 No coverage exclusion is used. The two branches not taken are the ``else`` arms of ``ahb_ready`` in ``cre_ahb`` (lines 60 and 72), which the testbench never drives low while the slave is selected, because it has no second slave on the bus.
 
-Mutants that survive, each a known weakness of the testbench:
+Mutants that survive in the whole sign-off of the top (record of its second run), each a known weakness of the testbench:
 
 - A bit of the completion count's synchronizer stuck at 0 (bit 14 of 16). No short run completes 16,384 descriptors.
 - The core reset synchronizer's output without its reset, which delays the start of the core reset by one cycle. The testbench checks the outputs only from the third edge after ``rst_n`` falls.
-- A slice gate's activity counter reset to 1 and a slice's operand data register loading every cycle, and two terms of the control gate's busy signal stuck on. These only keep a clock running longer, so they show in power and not at the ports.
+- The count compare that closes a peer chunk number's map entry held at 0. The runs still pass, so the testbench does not see when an entry closes.
+- A slice gate's activity counter reset to 1, a slice's operand data register loading every cycle, and two terms of the control gate's busy signal (``read_active`` stuck at 1, ``done_count`` inverted). These only keep a clock running longer, so they show in power and not at the ports.

@@ -31,4 +31,4 @@ coverage                    100%, 99.4%      lines, branches
 
 The top is timed by the slice's Liberty views here, so its slack leaves out paths inside the slices; the flat timing of the routed levels (record of the own checks) covers those, at +55.7 ps setup at SS and +7.5 ps hold at FF. DRC ran on 99 of the die's 494 windows, as the command draws them. Power and IR drop rest on the SRAMs' stated 1.2 mW and typical-only views, so they are estimates.
 
-Seven mutants survived, within the bars: four only keep a clock running (two terms of the control gate's busy signal, a slice gate's counter reset, a slice's operand register enable), one delays the core reset by a cycle, one sits in bit 14 of the completion count, and one keeps a peer chunk number's map entry open after its last beat, which no run reaches because no run maps a number a second time while the first use's entry would stay open. The last is a weakness of the testbench.
+Seven mutants survived, within the bars: four only keep a clock running (two terms of the control gate's busy signal, a slice gate's counter reset, a slice's operand register enable), one delays the core reset by a cycle, one sits in bit 14 of the completion count, and one holds at 0 the count compare that closes a peer chunk number's map entry after its last beat. Every run still passes with that mutant, although ``peer_long`` maps each number more than once, so the testbench does not see when an entry closes. We did not analyse it further, and it stands as a weakness of the testbench.

@@ -8,25 +8,29 @@ The design is described in [doc/specification.rst](doc/specification.rst), its p
 
 ## Status
 
-The slice (`cre_slice`) is signed off: `signoff run signoff/cre_slice.toml` gave SIGNOFF PASS on its routed layout (record: [runs/slice_signoff_1.rst](runs/slice_signoff_1.rst)). The top (`cre_top`) is routed clean and is in its second whole sign-off run; its first run failed only the static IR drop, which the grid change of commit 3c4ebe3 addresses ([runs/top_signoff_1.rst](runs/top_signoff_1.rst)). **The design as a whole is not signed off yet.** The RTL is frozen at commit e9b214f ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The 1.15 GHz ECO revision has not been started.
+**The design is not signed off.** The slice (`cre_slice`) is: `signoff run signoff/cre_slice.toml` gave SIGNOFF PASS on its routed layout ([runs/slice_signoff_1.rst](runs/slice_signoff_1.rst)). The whole sign-off of the top (`cre_top`) passed 29 checks and failed only the record of its main figures, because that run was made without `--record`; the row stands in [signoff/pending](signoff/pending) ([runs/top_signoff_2.rst](runs/top_signoff_2.rst)). `make signoff` has not yet been run from a clean checkout, so the figures below come from the separate runs named, all on the routed levels of commit 3c4ebe3. The RTL is frozen at commit e9b214f ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The 1.15 GHz ECO revision has not been started.
 
-Figures below are from the routed levels of commit 3c4ebe3 unless the run says otherwise. SRAM timing and power rest on typical-only views, so those figures are estimates.
+SRAM timing and power rest on typical-only views, so those figures are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, base revision | 0.909 ns at SS with OCV | setup +72.2 ps (slice), +55.7 ps flat | slice sign-off; own checks |
-| hold, at FF | 0 ps after 8 ps uncertainty | +3.6 ps (slice), +7.5 ps flat | slice sign-off; own checks |
-| throughput, staged beats per 100 cycles | at least 95 | 95 | bench, workload run |
-| clk insertion delay, flat at SS | at most 595 ps | 414.8 ps | own checks |
-| clk skew, flat at SS | at most 100 ps | 51.6 ps | own checks |
-| SLVT share of cells | at most 28% | 3.3% flat (slice 4.6%, top 1.8%) | own checks |
-| idle standard-cell power | at most 15% of full load | slice 3.5%; whole engine 10.4% | [idle power](runs/idle_power_1.rst) |
-| static IR drop per rail | 1.5% a level, 3% in all | slice 0.81%; top TOP_IR_PLACEHOLDER | slice sign-off; top sign-off 2 |
-| partition utilization | 54% | 54.6% | own checks |
-| channels between partitions | at most 12 um | 11.99 um | own checks |
+| core clock, base revision | 0.909 ns at SS with 5% OCV | setup +72.2 ps (slice), +72.6 ps (top), +55.7 ps flat | [slice](runs/slice_signoff_1.rst), [top](runs/top_signoff_2.rst) sign-off; [flat](runs/own_checks_1.rst) |
+| hold | 0 ps after 8 ps uncertainty | +3.6 ps (slice), +6.3 ps (top), +7.5 ps flat, at FF | the same |
+| port budgets, uncertainty, derates | the limits files | sdc, constrained, exceptions pass | sign-off of both levels |
+| throughput, staged beats per 100 cycles | at least 95 | 95 | testbench, workload run |
+| clk insertion delay, flat at SS | at most 595 ps | 414.8 ps | [own checks](runs/own_checks_1.rst) |
+| clk skew, flat at SS | at most 100 ps | 51.6 ps | [own checks](runs/own_checks_1.rst) |
+| SLVT share of cells | at most 28% | 3.3% flat (slice 4.6%, top 1.8%) | [own checks](runs/own_checks_1.rst) |
+| idle standard-cell power | at most 15% of full load | 10.4% (slice alone 3.5%) | [idle power](runs/idle_power_1.rst) |
+| static IR drop per rail | 1.5% a level, 3% in all | slice 0.81%, top 1.07% | sign-off of both levels |
+| partition utilization | 54% | 54.6% | [own checks](runs/own_checks_1.rst) |
+| channels between partitions | at most 12 um | 11.99 um | [own checks](runs/own_checks_1.rst) |
+| DRC, LVS, routing | none beyond a stock block's | clean at both levels | sign-off of both levels |
 | ECO revision at 1.15 GHz | signed off, at most 4% of instances | not started | |
 
-Outlines: slice 76.57 x 76.95 um, top 377.73 x 126.63 um (3:1). Cells as placed: slice 13,613, top 47,028 of its own, 101,480 with the four slices.
+Outlines: slice 76.57 x 76.95 um, top 377.73 x 126.63 um (3:1). Cells as placed: slice 13,613, top 47,028 of its own.
+
+Open items: the top's figures record (pending), a clean-checkout `make signoff`, the ECO revision, the Murphi models (which still model the credit reservation that the drain replaced, finding R9 in the review table), and the surviving mutants listed in the freeze record. The throughput figure sits exactly at its limit (95; 93 to 96 over other seeds).
 
 ## Tools
 
