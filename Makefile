@@ -105,6 +105,7 @@ bench:
 ci:
 	scripts/ci.sh
 
-# Every level rebuilt to GDS and signed off, with our own target checks
+# Every level rebuilt to GDS and signed off, with our own target checks.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff:
-	scripts/signoff_all.sh
+	RECORD=$(RECORD) scripts/signoff_all.sh

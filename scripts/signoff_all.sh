@@ -31,8 +31,12 @@ step "slice to GDS" make final-cre_slice views-cre_slice
 step "top to GDS" make final-cre_top
 
 # Sign-off, one whole run at a time; the top's levels check needs the slice's
-step "sign-off, slice" signoff run signoff/cre_slice.toml
-step "sign-off, top" signoff run signoff/cre_top.toml
+record=()
+if [ "${RECORD:-}" = 1 ]; then
+    record=(--record)
+fi
+step "sign-off, slice" signoff run signoff/cre_slice.toml "${record[@]}"
+step "sign-off, top" signoff run signoff/cre_top.toml "${record[@]}"
 
 # Targets that sign-off does not measure
 ROUTED="SCAN_NETLIST_cre_slice=build/cre_slice/final/cre_slice.v SCAN_NETLIST_cre_top=build/cre_top/final/cre_top.v"
