@@ -45,8 +45,8 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # Fabric request
-set_input_delay {*}$core -max [expr {0.40 * $clk_period}] [get_ports req_credit]
-set_input_delay {*}$core -min 0 [get_ports req_credit]
+set_input_delay {*}$core -max [expr {0.40 * $clk_period}] [get_ports {req_credit req_done}]
+set_input_delay {*}$core -min 0 [get_ports {req_credit req_done}]
 set request [get_ports {req_valid req_write req_peer req_addr* req_tag*}]
 set_output_delay {*}$core -max [expr {0.40 * $clk_period}] $request
 set_output_delay {*}$core -min 0 $request

@@ -49,7 +49,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - 1 for a write to the peer's memory; always 0 on reads
+     - 1 for a push into the peer engine's incoming stream; always 0 on reads
    * - ``req_addr``
      - out
      - 64
@@ -59,12 +59,17 @@ Ports
      - out
      - 7
      - ``clk``
-     - read: the tag that the return will carry; peer write: {chunk number, beat}; local write: 0
+     - read: the tag that the return will carry; push: {chunk number, beat}; local write: 0
    * - ``req_credit``
      - in
      - 1
      - ``clk``
      - one request credit returned by the fabric per cycle in which it is 1
+   * - ``req_done``
+     - in
+     - 1
+     - ``clk``
+     - one write performed, reported by the fabric per cycle in which it is 1
    * - ``wr_valid``
      - out
      - 1
@@ -157,7 +162,7 @@ A descriptor is four 32-bit words. Software writes them to ``DESC0`` to ``DESC3`
      - meaning
    * - [1:0]
      - ``op``
-     - 0 copy, 1 reduce, 2 set-base, 3 reserved (completes at decode with no traffic)
+     - 0 copy, 1 reduce, 2 set-base, 3 peer restart
    * - [3:2]
      - ``fmt``
      - 0 FP32, 1 FP16, 2 BF16, 3 reserved (added as FP32); ignored by copy
@@ -166,7 +171,7 @@ A descriptor is four 32-bit words. Software writes them to ``DESC0`` to ``DESC3`
      - 0 operand B is read from local memory at ``B``; 1 operand B is pushed by the peer
    * - [5]
      - ``d_peer``
-     - 0 the result is written to local memory; 1 it is written to the peer's memory
+     - 0 the result is written to local memory at ``D``; 1 it is pushed into the peer engine's incoming stream
    * - [6]
      - ``wait``
      - start only when every earlier descriptor has completed
@@ -270,16 +275,18 @@ The registers sit on AHB-Lite at byte offsets of ``ahb_addr``. Only 32-bit trans
 
 A doorbell is accepted with an OKAY response, or refused with an ERROR response and ``STATUS.refused`` set, when the core is in reset (``core_ready`` 0) or the crossing is full. A refused descriptor is dropped. Accepted descriptors run in the order of their doorbells. The crossing holds 4 descriptors and the queue behind it 128, so software that keeps at most 132 descriptors outstanding (``ISSUED - COMPLETED``) is never refused. A descriptor reaches the queue within 8 ``hclk`` cycles of its doorbell when the queue has room.
 
-``COMPLETED`` counts a descriptor once it and every descriptor ahead of it in the queue have completed. A descriptor has completed when its last write has been sent (the cycle of its last ``req_valid`` with ``req_write``). Set-base, reserved and zero-length descriptors complete at decode and are counted too. The count reaches the register within 8 ``hclk`` cycles.
+``COMPLETED`` counts a descriptor once it and every descriptor ahead of it in the queue have completed. A descriptor has completed when the fabric has reported every one of its writes performed (``req_done``). Set-base, peer restart and zero-length descriptors complete at decode and are counted too, once every descriptor ahead of them has completed. The count reaches the register within 8 ``hclk`` cycles of the last ``req_done`` that it waits for.
 
 Fabric request port
 -------------------
 
-The engine sends at most one request per cycle, and only with a request credit. The fabric grants 16 credits after each reset, one per cycle with ``req_credit``, and returns one credit for each request it has taken. The engine never holds more than 16 credits, and the fabric must never grant more. Reads and writes share the credits. Request issue and the credit count close in one cycle: a credit that arrives in cycle ``t`` can be used by a request in cycle ``t+1``. A write takes its credit when it reaches the port. If a write finds no credit there, it and the writes behind it are not sent, and they are sent again in the same order, the first of them 13 cycles after the next credit arrives.
+The engine sends at most one request per cycle, and only with a request credit. The fabric grants 16 credits after each reset, one per cycle with ``req_credit``, and returns one credit for each request it has taken, at most 8 cycles after the request (a request in cycle ``t`` has its credit back by cycle ``t+8``). The engine never holds more than 16 credits, and the fabric must never grant more. Reads and writes share the credits. Request issue and the credit count close in one cycle: a credit that arrives in cycle ``t`` can be used by a request in cycle ``t+1``. A write takes its credit when it reaches the port. If a write finds no credit there, it and the writes behind it are not sent, and they are sent again in the same order, the first of them 13 cycles after the next credit arrives.
 
 Reads carry a tag in ``req_tag``. The engine never has two reads outstanding with the same tag. A tag can be given to a new read once the return beat of its previous read has been taken at the port, at the earliest two cycles later. Which free tag a read takes is not specified.
 
-A write sends its 512 bits on ``wr_data`` in the same cycle as the request, and ``wr_valid`` is 1 with it. A peer write (``req_peer`` 1) carries ``req_tag`` = {chunk number, beat}, where the chunk number counts the chunks of the outgoing peer stream from 0 after a core reset, modulo 32, and the beat is the beat's index in its chunk. Its address is the destination's address in the peer's memory. A local write carries ``req_tag`` = 0.
+A write sends its 512 bits on ``wr_data`` in the same cycle as the request, and ``wr_valid`` is 1 with it. A local write carries ``req_tag`` = 0. A push (``req_peer`` 1) carries ``req_tag`` = {chunk number, beat}, where the chunk number counts the chunks of the outgoing peer stream, modulo 32, and the beat is the beat's index in its chunk. Every write with ``req_peer`` 1 is a push and advances the count, because the engine never writes the peer's memory directly. A push's ``req_addr`` is the beat address ``D + i`` of its descriptor, which the fabric uses only to route the push to the link layer, and the receiving engine places the beat by its header alone. To put data into the peer's memory, the peer runs a copy from its incoming stream (``op`` copy, ``b_peer`` 1) whose ``D`` is the destination.
+
+The fabric reports every write with one cycle of ``req_done`` once the write has been performed: a local write when any later read of its address returns the new data, and a push when the link layer has handed it to the peer's receive port. Reports come in the order in which the writes were sent, at most one per cycle. At most 511 writes may be sent and not yet reported. A read sent after a write to the same address can be served first, so software orders them with ``wait`` or ``fence``, which hold a descriptor back until the writes ahead of it have been performed.
 
 Order of requests:
 
@@ -299,9 +306,18 @@ Peer receive port
 
 The incoming peer stream is the sequence of chunks of the descriptors that take operand B from the peer (``b_peer`` 1), in queue order, numbered from 0 after a core reset, modulo 32. The peer engine's link layer must send these chunks in number order, and may send the beats within a chunk in any order. Each beat carries its chunk number and beat index.
 
+The outgoing peer stream is the sequence of chunks of the descriptors whose result is pushed (``d_peer`` 1), in the order in which they are written, numbered the same way.
+
 Credits are slot grants. When the engine gives a chunk of the stream its staging slot, it grants one ``prx_credit`` for each beat of that chunk, at most one per cycle. The link layer sends a peer beat only with a credit, at most one per cycle. A beat at the port in cycle ``t`` is written to staging at the end of cycle ``t+5``. The engine does not grant a number's credits again until every beat of the chunk that last used it has arrived, so a number is never in use twice.
 
 Local reads of operand B and peer chunks are never in flight together. Before it starts a descriptor whose operand B is of the other kind, the engine waits until every B beat of the kind in flight has been written to staging (peer credits granted but not yet used count as in flight).
+
+A peer restart descriptor (``op`` 3) sets the chunk numbers of both peer streams to 0. It waits like a descriptor with ``wait``, so every earlier chunk has been pushed and received, and then completes at decode. Its other fields are ignored. The two engines of a pair count the stream between them from 0 again after a core reset of one of them in this way:
+
+- If the stream had no chunk in flight, the engine that was reset already counts from 0, and software queues a peer restart on the other engine ahead of any new peer work.
+- If the stream had chunks in flight, they are lost with the reset, and the other engine can wait for them forever, so both engines must be reset.
+
+Two engines that exchange data must not wait on each other through their staging slots. Each engine gives slots in queue order, and a peer's pushes are granted only when the receiving descriptor has its slots. Software therefore queues, on each engine, the descriptor that receives a part of an exchange ahead of the one that sends the matching part, with at most 32 chunks (128 beats) in the two together. Larger exchanges are split into such parts. The document *Design review* lists the hang that other orders can cause.
 
 Staging, release and drain
 --------------------------
@@ -335,7 +351,9 @@ Once operands are staged, the engine writes one 64 B beat per cycle, so a 256 B 
 Descriptor order, wait and fence
 --------------------------------
 
-Descriptors start in queue order. A descriptor starts when its first request is sent or its first peer credit is granted. A descriptor with ``wait`` starts only after every earlier descriptor has completed. After a descriptor with ``fence``, no later descriptor starts until it has completed. A zero-length descriptor completes at decode, so a fenced one holds nothing back. Set-base descriptors take effect in queue order: a descriptor uses the base of the latest set-base ahead of it, even when a new set-base is queued behind it.
+Descriptors start in queue order. A descriptor starts when its first request is sent or its first peer credit is granted. A descriptor with ``wait`` starts only after every earlier descriptor has completed, that is after every earlier write has been reported performed. After a descriptor with ``fence``, no later descriptor starts until it has completed.
+
+Example: ``D1`` copies new data to ``P`` and ``D2``, with ``wait``, reads ``P``. ``D2``'s first read is sent only after the ``req_done`` of ``D1``'s last write, so it returns the new data even when the fabric serves reads and writes out of order. Without ``wait`` or ``fence``, ``D2``'s reads can pass ``D1``'s writes, and which data it reads is not specified. A zero-length descriptor completes at decode, so a fenced one holds nothing back. Set-base descriptors take effect in queue order: a descriptor uses the base of the latest set-base ahead of it, even when a new set-base is queued behind it.
 
 Resets
 ------
@@ -344,7 +362,7 @@ The two domains reset separately.
 
 ``rst_n`` resets everything on ``clk``: the queue, the sequencer, tags, credits, staging, the peer number map, the base and ``COMPLETED``. It is asserted asynchronously and released on ``clk``. Let ``E1`` be the first rising edge of ``clk`` at which ``rst_n`` is high and ``E2`` the next. The engine is in reset until ``E2``, and the cycle after ``E2`` is the first in which it takes transfers. ``rst_n`` must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``hclk``, with both clocks running.
 
-The fabric request port, read-return port, peer receive port and write port belong to ``clk``, and the router port and link layer attached to them must reset with ``rst_n`` (the integration rule). Credits are granted by the receiver once its reset is released: the fabric grants 16 request credits, and the engine grants 8 read-return credits and the peer credits of the chunks it maps. Reads outstanding and beats in flight at a core reset are discarded on both sides. While the engine is in reset, ``req_valid``, ``wr_valid``, ``rtn_credit`` and ``prx_credit`` are 0, and ``rtn_valid``, ``prx_valid`` and ``req_credit`` are ignored. Descriptors in the queue and in the crossing are discarded, and the chunk numbers of both peer streams restart at 0.
+The fabric request port, read-return port, peer receive port and write port belong to ``clk``, and the router port and link layer attached to them must reset with ``rst_n`` (the integration rule). Each end synchronizes the release of ``rst_n`` on its own, so the router port and the link layer may leave reset up to 2 cycles before or after ``E2``. Credits are granted by the receiver, and only from the fourth cycle after its own release, so that the sender is out of reset whichever end is released first. The engine's first ``rtn_credit`` and ``prx_credit`` come no earlier than cycle ``E2 + 4``, and the fabric's first ``req_credit`` must come no earlier than the fourth cycle after the router port's release. The fabric then grants 16 request credits, and the engine grants 8 read-return credits and the peer credits of the chunks it maps. Reads outstanding and beats in flight at a core reset are discarded on both sides. While the engine is in reset, ``req_valid``, ``wr_valid``, ``rtn_credit`` and ``prx_credit`` are 0, and ``rtn_valid``, ``prx_valid`` and ``req_credit`` are ignored. Descriptors in the queue and in the crossing are discarded, writes not yet reported performed are forgotten, and the chunk numbers of both peer streams restart at 0. The peer engine keeps its own numbers, as the section on the peer receive port describes.
 
 On the AHB side, ``STATUS.core_ready`` falls within 2 cycles of ``hclk`` after ``rst_n`` falls, and rises at the second rising edge of ``hclk`` at which ``rst_n`` is high. While it is 0, doorbells are refused, ``ISSUED`` is cleared and ``COMPLETED`` reads 0. A doorbell accepted in the 2 cycles of ``hclk`` before ``core_ready`` falls may be discarded with the crossing. A doorbell in the first cycle after ``core_ready`` rises is accepted.
 
@@ -369,6 +387,8 @@ Where requests meet
      - a number is mapped again only after every beat of its previous chunk has arrived, and only to a later chunk
    * - request credits
      - a write takes the port ahead of a read, and reads leave a credit for every write on its way through the drain; a write with no credit is sent again later in order
+   * - a write and a later read of one address
+     - the read returns the new data if its descriptor waits (``wait``, or behind a ``fence``) for the write's descriptor; otherwise the order is free
    * - descriptor queue port
      - a push from the crossing takes the queue's SRAM port ahead of the sequencer's fetch; the order of descriptors is kept
    * - doorbell during a core reset

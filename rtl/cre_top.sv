@@ -11,6 +11,7 @@ module cre_top (
     output logic [63:0]  req_addr,
     output logic [6:0]   req_tag,
     input  logic         req_credit,
+    input  logic         req_done,
     output logic         wr_valid,
     output logic [511:0] wr_data,
 

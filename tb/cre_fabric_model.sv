@@ -10,6 +10,7 @@ module cre_fabric_model
   input  logic [63:0]  req_addr,
   input  logic [6:0]   req_tag,
   output logic         req_credit,
+  output logic         req_done,
   input  logic         wr_valid,
   output logic         rtn_valid,
   output logic [6:0]   rtn_tag,
@@ -26,6 +27,8 @@ module cre_fabric_model
   int return_latency_max = 12;
   int reorder_percent = 50;
   int return_idle_percent = 0;
+  int done_delay_min = 2;
+  int done_delay_max = 10;
   int late_reads[beat_addr_t];
 
   // Statistics
@@ -56,6 +59,7 @@ module cre_fabric_model
   int fabric_return_credits = 0;
   int return_credit_due[$];
   int initial_return_credits = 0;
+  int done_due[$];
 
   function automatic void fail(string message);
     errors++;
@@ -86,10 +90,12 @@ module cre_fabric_model
     fabric_return_credits = 0;
     return_credit_due.delete();
     initial_return_credits = 0;
+    done_due.delete();
   endfunction
 
   initial begin
     req_credit = 0;
+    req_done = 0;
     rtn_valid = 0;
     rtn_tag = 0;
     rtn_data = 0;
@@ -99,6 +105,7 @@ module cre_fabric_model
   always @(negedge rst_n) begin
     port_reset();
     req_credit <= 0;
+    req_done <= 0;
     rtn_valid <= 0;
   end
 
@@ -106,6 +113,7 @@ module cre_fabric_model
     bit live;
     bit request;
     bit drive_credit;
+    bit drive_done;
     bit drive_return;
     read_t chosen;
 
@@ -130,6 +138,7 @@ module cre_fabric_model
     end
 
     drive_credit = 0;
+    drive_done = 0;
     drive_return = 0;
     if (live) begin
       if (wr_valid !== (req_valid & req_write)) begin
@@ -150,6 +159,11 @@ module cre_fabric_model
         end
         if (req_write) begin
           writes++;
+          if (done_due.size() > 0 && done_due[$] >= cycle + done_delay_min) begin
+            done_due.push_back(done_due[$] + 1);
+          end else begin
+            done_due.push_back(cycle + pick(done_delay_min, done_delay_max));
+          end
           if (!req_peer && req_tag != 0) begin
             fail($sformatf("local write with tag %0d", req_tag));
           end
@@ -212,6 +226,12 @@ module cre_fabric_model
         returned_credits--;
       end
 
+      // Writes performed, reported in the order sent
+      if (done_due.size() > 0 && done_due[0] <= cycle) begin
+        void'(done_due.pop_front());
+        drive_done = 1;
+      end
+
       // Next return beat
       if (!return_hold && fabric_return_credits > 0 && outstanding.size() > 0 &&
           int'($urandom_range(99)) >= return_idle_percent) begin
@@ -244,6 +264,7 @@ module cre_fabric_model
 
     #(100ps);
     req_credit = drive_credit;
+    req_done = drive_done;
     rtn_valid = drive_return;
     if (drive_return) begin
       rtn_tag = chosen.tag;
@@ -255,7 +276,7 @@ module cre_fabric_model
 
   // Outstanding work at the fabric
   function automatic bit idle();
-    return outstanding.size() == 0;
+    return outstanding.size() == 0 && done_due.size() == 0;
   endfunction
 
 endmodule

@@ -32,6 +32,7 @@ module cre_tb;
   logic [63:0]  req_addr;
   logic [6:0]   req_tag;
   logic         req_credit;
+  logic         req_done;
   logic         wr_valid;
   logic [511:0] wr_data;
   logic         rtn_valid;
@@ -69,6 +70,7 @@ module cre_tb;
     .req_addr     (req_addr),
     .req_tag      (req_tag),
     .req_credit   (req_credit),
+    .req_done     (req_done),
     .wr_valid     (wr_valid),
     .wr_data      (wr_data),
     .rtn_valid    (rtn_valid),
@@ -120,6 +122,7 @@ module cre_tb;
     .req_addr   (req_addr),
     .req_tag    (req_tag),
     .req_credit (req_credit),
+    .req_done   (req_done),
     .wr_valid   (wr_valid),
     .rtn_valid  (rtn_valid),
     .rtn_tag    (rtn_tag),

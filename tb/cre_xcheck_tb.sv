@@ -59,6 +59,7 @@ module cre_xcheck_tb;
         .req_addr    (req_addr),
         .req_tag     (req_tag),
         .req_credit  (1'b0),
+        .req_done    (1'b0),
         .wr_valid    (wr_valid),
         .wr_data     (wr_data),
         .rtn_valid   (1'b0),

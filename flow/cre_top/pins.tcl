@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
 set centre [expr {($core_lx + $core_ux) / 2}]
 set centre_x1 [expr {$centre - $centre_pin_span / 2}]
 set centre_x2 [expr {$centre + $centre_pin_span / 2}]
-set centre_pins [concat req_valid req_write req_peer [bus req_addr 64] [bus req_tag 7] req_credit \
+set centre_pins [concat req_valid req_write req_peer [bus req_addr 64] [bus req_tag 7] req_credit req_done \
     rtn_valid [bus rtn_tag 7] rtn_credit \
     prx_valid [bus prx_chunk 5] [bus prx_beat 2] prx_credit \
     wr_valid]
