@@ -1,0 +1,36 @@
+# Two engines exchanging data through link models
+
+ifndef CHECK_RTL_SIM
+$(error CHECK_RTL_SIM is not set: include tools/checks_tools.mk ahead of scripts/exchange.mk)
+endif
+
+.PHONY: exchange exchange-plain exchange-fails
+
+EXCHANGE_DIR := build/exchange
+EXCHANGE_SOURCES := macros/fakeram7_128x64.v macros/fakeregfile_128x64.v $(call design_files,design.json) \
+    tb/cre_ref_pkg.sv tb/cre_tb_pkg.sv tb/cre_pair_pkg.sv tb/cre_ahb_master.sv tb/cre_pair_fabric.sv \
+    tb/cre_pair_link.sv tb/cre_pair_checker.sv tb/cre_pair_tb.sv
+
+# $(1) run folder, $(2) plusargs
+exchange_run = rm -rf $(1) && mkdir -p $(1) \
+	&& printf '%s\n' $(EXCHANGE_SOURCES) $(2) > $(1)/run.f \
+	&& { $(call CHECK_RTL_SIM,cre_pair_tb,$(1)/run.f) > $(1)/sim.log 2>&1; status=$$?; \
+	    grep -E '^(WATCHDOG|FIGURE|BENCH)' $(1)/sim.log; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/sim.log || { echo "see $(1)/sim.log"; false; }; }
+
+# Each receiving part queued ahead of its sending part, as the usage rule asks
+exchange: $(EXCHANGE_SOURCES)
+	@$(call exchange_run,$(EXCHANGE_DIR)/split,+test=exchange_split)
+
+# Open item: the whole exchange as one copy and one reduce per engine hangs on
+# the current design, because each engine maps the peer's chunks only for its
+# second descriptor.
+exchange-plain: $(EXCHANGE_SOURCES)
+	@$(call exchange_run,$(EXCHANGE_DIR)/plain,+test=exchange_plain)
+
+# One bit flipped in one read return of engine_x must fail the result check
+exchange-fails: $(EXCHANGE_SOURCES)
+	@mkdir -p $(EXCHANGE_DIR)
+	@! ( $(call exchange_run,$(EXCHANGE_DIR)/bad,+test=exchange_split +corrupt) ) > $(EXCHANGE_DIR)/bad.log 2>&1
+	@grep -m 1 '^ERROR cycle [0-9]*: engine_x result: push 5 (chunk 1 beat 1): word 0' $(EXCHANGE_DIR)/bad/sim.log
+	@echo "exchange check failed on the flipped bit, as it must"

@@ -1,0 +1,703 @@
+// Two engines that push to each other through link models and reduce what they receive
+module cre_pair_tb;
+  import cre_tb_pkg::*;
+  import cre_ref_pkg::*;
+  import cre_pair_pkg::*;
+
+  // Clocks and resets
+  logic clk = 0;
+  logic hclk = 0;
+  logic rst_n = 1;
+  logic hresetn = 1;
+
+  initial begin
+    forever begin
+      #(0.4545ns) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(370ps);
+    forever begin
+      #(1ns) hclk = ~hclk;
+    end
+  end
+
+  int cycle = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+  end
+
+  // Ports, index ENGINE_X or ENGINE_Y
+  logic [1:0]   req_valid;
+  logic [1:0]   req_write;
+  logic [1:0]   req_peer;
+  logic [63:0]  req_addr [2];
+  logic [6:0]   req_tag [2];
+  logic [1:0]   req_credit;
+  logic [1:0]   req_done;
+  logic [1:0]   wr_valid;
+  logic [511:0] wr_data [2];
+  logic [1:0]   rtn_valid;
+  logic [6:0]   rtn_tag [2];
+  logic [511:0] rtn_data [2];
+  logic [1:0]   rtn_credit;
+  logic [1:0]   prx_valid;
+  logic [4:0]   prx_chunk [2];
+  logic [1:0]   prx_beat [2];
+  logic [511:0] prx_data [2];
+  logic [1:0]   prx_credit;
+  logic [1:0]   push_valid;
+  logic [6:0]   push_tag [2];
+  logic [511:0] push_data [2];
+  logic [1:0]   push_take;
+  logic [1:0]   ahb_sel;
+  logic [11:0]  ahb_addr [2];
+  logic [1:0]   ahb_trans [2];
+  logic [1:0]   ahb_write;
+  logic [2:0]   ahb_size [2];
+  logic [31:0]  ahb_wdata [2];
+  logic [31:0]  ahb_rdata [2];
+  logic [1:0]   ahb_readyout;
+  logic [1:0]   ahb_resp;
+  logic [11:0]  scan_out [2];
+
+  // Engines, each the only slave on its AHB-Lite bus, so HREADY is its own HREADYOUT
+  cre_top engine_x (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .req_valid    (req_valid[ENGINE_X]),
+    .req_write    (req_write[ENGINE_X]),
+    .req_peer     (req_peer[ENGINE_X]),
+    .req_addr     (req_addr[ENGINE_X]),
+    .req_tag      (req_tag[ENGINE_X]),
+    .req_credit   (req_credit[ENGINE_X]),
+    .req_done     (req_done[ENGINE_X]),
+    .wr_valid     (wr_valid[ENGINE_X]),
+    .wr_data      (wr_data[ENGINE_X]),
+    .rtn_valid    (rtn_valid[ENGINE_X]),
+    .rtn_tag      (rtn_tag[ENGINE_X]),
+    .rtn_data     (rtn_data[ENGINE_X]),
+    .rtn_credit   (rtn_credit[ENGINE_X]),
+    .prx_valid    (prx_valid[ENGINE_X]),
+    .prx_chunk    (prx_chunk[ENGINE_X]),
+    .prx_beat     (prx_beat[ENGINE_X]),
+    .prx_data     (prx_data[ENGINE_X]),
+    .prx_credit   (prx_credit[ENGINE_X]),
+    .ahb_sel      (ahb_sel[ENGINE_X]),
+    .ahb_addr     (ahb_addr[ENGINE_X]),
+    .ahb_trans    (ahb_trans[ENGINE_X]),
+    .ahb_write    (ahb_write[ENGINE_X]),
+    .ahb_size     (ahb_size[ENGINE_X]),
+    .ahb_wdata    (ahb_wdata[ENGINE_X]),
+    .ahb_ready    (ahb_readyout[ENGINE_X]),
+    .ahb_rdata    (ahb_rdata[ENGINE_X]),
+    .ahb_readyout (ahb_readyout[ENGINE_X]),
+    .ahb_resp     (ahb_resp[ENGINE_X]),
+    .scan_en      (1'b0),
+    .scan_in      (12'd0),
+    .scan_out     (scan_out[ENGINE_X])
+  );
+
+  cre_top engine_y (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .req_valid    (req_valid[ENGINE_Y]),
+    .req_write    (req_write[ENGINE_Y]),
+    .req_peer     (req_peer[ENGINE_Y]),
+    .req_addr     (req_addr[ENGINE_Y]),
+    .req_tag      (req_tag[ENGINE_Y]),
+    .req_credit   (req_credit[ENGINE_Y]),
+    .req_done     (req_done[ENGINE_Y]),
+    .wr_valid     (wr_valid[ENGINE_Y]),
+    .wr_data      (wr_data[ENGINE_Y]),
+    .rtn_valid    (rtn_valid[ENGINE_Y]),
+    .rtn_tag      (rtn_tag[ENGINE_Y]),
+    .rtn_data     (rtn_data[ENGINE_Y]),
+    .rtn_credit   (rtn_credit[ENGINE_Y]),
+    .prx_valid    (prx_valid[ENGINE_Y]),
+    .prx_chunk    (prx_chunk[ENGINE_Y]),
+    .prx_beat     (prx_beat[ENGINE_Y]),
+    .prx_data     (prx_data[ENGINE_Y]),
+    .prx_credit   (prx_credit[ENGINE_Y]),
+    .ahb_sel      (ahb_sel[ENGINE_Y]),
+    .ahb_addr     (ahb_addr[ENGINE_Y]),
+    .ahb_trans    (ahb_trans[ENGINE_Y]),
+    .ahb_write    (ahb_write[ENGINE_Y]),
+    .ahb_size     (ahb_size[ENGINE_Y]),
+    .ahb_wdata    (ahb_wdata[ENGINE_Y]),
+    .ahb_ready    (ahb_readyout[ENGINE_Y]),
+    .ahb_rdata    (ahb_rdata[ENGINE_Y]),
+    .ahb_readyout (ahb_readyout[ENGINE_Y]),
+    .ahb_resp     (ahb_resp[ENGINE_Y]),
+    .scan_en      (1'b0),
+    .scan_in      (12'd0),
+    .scan_out     (scan_out[ENGINE_Y])
+  );
+
+  // Register ports
+  cre_ahb_master u_ahb_x (
+    .hclk         (hclk),
+    .ahb_sel      (ahb_sel[ENGINE_X]),
+    .ahb_addr     (ahb_addr[ENGINE_X]),
+    .ahb_trans    (ahb_trans[ENGINE_X]),
+    .ahb_write    (ahb_write[ENGINE_X]),
+    .ahb_size     (ahb_size[ENGINE_X]),
+    .ahb_wdata    (ahb_wdata[ENGINE_X]),
+    .ahb_rdata    (ahb_rdata[ENGINE_X]),
+    .ahb_readyout (ahb_readyout[ENGINE_X]),
+    .ahb_resp     (ahb_resp[ENGINE_X])
+  );
+
+  cre_ahb_master u_ahb_y (
+    .hclk         (hclk),
+    .ahb_sel      (ahb_sel[ENGINE_Y]),
+    .ahb_addr     (ahb_addr[ENGINE_Y]),
+    .ahb_trans    (ahb_trans[ENGINE_Y]),
+    .ahb_write    (ahb_write[ENGINE_Y]),
+    .ahb_size     (ahb_size[ENGINE_Y]),
+    .ahb_wdata    (ahb_wdata[ENGINE_Y]),
+    .ahb_rdata    (ahb_rdata[ENGINE_Y]),
+    .ahb_readyout (ahb_readyout[ENGINE_Y]),
+    .ahb_resp     (ahb_resp[ENGINE_Y])
+  );
+
+  // Fabrics
+  cre_pair_fabric #(.ENGINE(ENGINE_X)) u_fabric_x (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (req_valid[ENGINE_X]),
+    .req_write  (req_write[ENGINE_X]),
+    .req_peer   (req_peer[ENGINE_X]),
+    .req_addr   (req_addr[ENGINE_X]),
+    .req_tag    (req_tag[ENGINE_X]),
+    .req_credit (req_credit[ENGINE_X]),
+    .req_done   (req_done[ENGINE_X]),
+    .wr_valid   (wr_valid[ENGINE_X]),
+    .wr_data    (wr_data[ENGINE_X]),
+    .rtn_valid  (rtn_valid[ENGINE_X]),
+    .rtn_tag    (rtn_tag[ENGINE_X]),
+    .rtn_data   (rtn_data[ENGINE_X]),
+    .rtn_credit (rtn_credit[ENGINE_X]),
+    .push_valid (push_valid[ENGINE_X]),
+    .push_tag   (push_tag[ENGINE_X]),
+    .push_data  (push_data[ENGINE_X]),
+    .push_take  (push_take[ENGINE_X])
+  );
+
+  cre_pair_fabric #(.ENGINE(ENGINE_Y)) u_fabric_y (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (req_valid[ENGINE_Y]),
+    .req_write  (req_write[ENGINE_Y]),
+    .req_peer   (req_peer[ENGINE_Y]),
+    .req_addr   (req_addr[ENGINE_Y]),
+    .req_tag    (req_tag[ENGINE_Y]),
+    .req_credit (req_credit[ENGINE_Y]),
+    .req_done   (req_done[ENGINE_Y]),
+    .wr_valid   (wr_valid[ENGINE_Y]),
+    .wr_data    (wr_data[ENGINE_Y]),
+    .rtn_valid  (rtn_valid[ENGINE_Y]),
+    .rtn_tag    (rtn_tag[ENGINE_Y]),
+    .rtn_data   (rtn_data[ENGINE_Y]),
+    .rtn_credit (rtn_credit[ENGINE_Y]),
+    .push_valid (push_valid[ENGINE_Y]),
+    .push_tag   (push_tag[ENGINE_Y]),
+    .push_data  (push_data[ENGINE_Y]),
+    .push_take  (push_take[ENGINE_Y])
+  );
+
+  // Links, each from one engine's pushes to the other's peer receive port
+  cre_pair_link #(.SENDER(ENGINE_X)) u_link_xy (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push_valid (push_valid[ENGINE_X]),
+    .push_tag   (push_tag[ENGINE_X]),
+    .push_data  (push_data[ENGINE_X]),
+    .push_take  (push_take[ENGINE_X]),
+    .prx_valid  (prx_valid[ENGINE_Y]),
+    .prx_chunk  (prx_chunk[ENGINE_Y]),
+    .prx_beat   (prx_beat[ENGINE_Y]),
+    .prx_data   (prx_data[ENGINE_Y]),
+    .prx_credit (prx_credit[ENGINE_Y])
+  );
+
+  cre_pair_link #(.SENDER(ENGINE_Y)) u_link_yx (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push_valid (push_valid[ENGINE_Y]),
+    .push_tag   (push_tag[ENGINE_Y]),
+    .push_data  (push_data[ENGINE_Y]),
+    .push_take  (push_take[ENGINE_Y]),
+    .prx_valid  (prx_valid[ENGINE_X]),
+    .prx_chunk  (prx_chunk[ENGINE_X]),
+    .prx_beat   (prx_beat[ENGINE_X]),
+    .prx_data   (prx_data[ENGINE_X]),
+    .prx_credit (prx_credit[ENGINE_X])
+  );
+
+  // Result checks
+  cre_pair_checker #(.ENGINE(ENGINE_X)) u_check_x (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (req_valid[ENGINE_X]),
+    .req_write (req_write[ENGINE_X]),
+    .req_peer  (req_peer[ENGINE_X]),
+    .req_addr  (req_addr[ENGINE_X]),
+    .req_tag   (req_tag[ENGINE_X]),
+    .wr_data   (wr_data[ENGINE_X]),
+    .req_done  (req_done[ENGINE_X]),
+    .prx_valid (prx_valid[ENGINE_X])
+  );
+
+  cre_pair_checker #(.ENGINE(ENGINE_Y)) u_check_y (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (req_valid[ENGINE_Y]),
+    .req_write (req_write[ENGINE_Y]),
+    .req_peer  (req_peer[ENGINE_Y]),
+    .req_addr  (req_addr[ENGINE_Y]),
+    .req_tag   (req_tag[ENGINE_Y]),
+    .wr_data   (wr_data[ENGINE_Y]),
+    .req_done  (req_done[ENGINE_Y]),
+    .prx_valid (prx_valid[ENGINE_Y])
+  );
+
+  // Errors and the end of a run
+  string test_name = "exchange_split";
+  int errors = 0;
+  string first_error;
+  bit finished = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) begin
+      first_error = message;
+    end
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_fabric_x.errors + u_fabric_y.errors + u_link_xy.errors + u_link_yx.errors +
+           u_check_x.errors + u_check_y.errors + u_ahb_x.protocol_errors + u_ahb_y.protocol_errors;
+  endfunction
+
+  function automatic string first_reason();
+    if (errors > 0) return first_error;
+    if (u_check_x.errors > 0) return u_check_x.first_error;
+    if (u_check_y.errors > 0) return u_check_y.first_error;
+    if (u_fabric_x.errors > 0) return u_fabric_x.first_error;
+    if (u_fabric_y.errors > 0) return u_fabric_y.first_error;
+    if (u_link_xy.errors > 0) return u_link_xy.first_error;
+    if (u_link_yx.errors > 0) return u_link_yx.first_error;
+    if (u_ahb_x.protocol_errors > 0) return u_ahb_x.first_error;
+    return u_ahb_y.first_error;
+  endfunction
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, total_errors(), first_reason());
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (total_errors() >= 20) begin
+      finish_run();
+    end
+  end
+
+  // Register access, one AHB master per engine
+  task automatic read_register(int engine, bit [11:0] addr, output bit [31:0] data);
+    bit error;
+    if (engine == ENGINE_X) begin
+      u_ahb_x.read(addr, data, error);
+    end else begin
+      u_ahb_y.read(addr, data, error);
+    end
+    if (error) begin
+      fail($sformatf("%s: ERROR response to a read of 0x%03h", engine_name(engine), addr));
+    end
+  endtask
+
+  task automatic ring(int engine, descriptor_t desc, output bit accepted, output bit word_error);
+    if (engine == ENGINE_X) begin
+      u_ahb_x.doorbell(desc, accepted, word_error);
+    end else begin
+      u_ahb_y.doorbell(desc, accepted, word_error);
+    end
+  endtask
+
+  // Both resets fall before the first clock edge
+  task automatic wait_core_ready(int engine);
+    bit [31:0] data;
+    for (int i = 0; i < 50; i++) begin
+      read_register(engine, REG_STATUS, data);
+      if (data[0]) begin
+        read_register(engine, REG_ID, data);
+        if (data != ID_VALUE) begin
+          fail($sformatf("%s: ID reads 0x%08h", engine_name(engine), data));
+        end
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS.core_ready never rose", engine_name(engine)));
+  endtask
+
+  task automatic startup();
+    #(100ps);
+    rst_n = 0;
+    hresetn = 0;
+    repeat (6) @(posedge clk);
+    @(posedge hclk);
+    #(200ps);
+    hresetn = 1;
+    @(posedge clk);
+    #(100ps);
+    rst_n = 1;
+    fork
+      wait_core_ready(ENGINE_X);
+      wait_core_ready(ENGINE_Y);
+    join
+  endtask
+
+  // Beat address map of both engines
+  localparam bit [31:0] SEND_SOURCE = 32'h0001_0000;
+  localparam bit [31:0] REDUCE_SOURCE = 32'h0002_0000;
+  localparam bit [31:0] REDUCE_DESTINATION = 32'h0003_0000;
+  localparam bit [31:0] PUSH_ROUTE = 32'h0004_0000;
+  localparam bit [31:0] UNUSED_SOURCE = 32'h0005_0000;
+
+  descriptor_t plan[2][$];
+
+  function automatic descriptor_t transfer(int op, bit b_peer, bit d_peer, int len, bit [31:0] a, bit [31:0] d);
+    descriptor_t desc;
+    desc.op = 2'(op);
+    desc.fmt = 2'(FMT_FP32);
+    desc.b_peer = b_peer;
+    desc.d_peer = d_peer;
+    desc.wait_all = 0;
+    desc.fence = 0;
+    desc.len = 16'(len);
+    desc.a = a;
+    desc.b = UNUSED_SOURCE;
+    desc.d = d;
+    return desc;
+  endfunction
+
+  // Send everything, then receive everything
+  function automatic void plan_plain(int beats);
+    for (int engine = 0; engine < 2; engine++) begin
+      plan[engine].push_back(transfer(OP_COPY, 0, 1, beats, SEND_SOURCE, PUSH_ROUTE));
+      plan[engine].push_back(transfer(OP_REDUCE, 1, 0, beats, REDUCE_SOURCE, REDUCE_DESTINATION));
+    end
+  endfunction
+
+  // Each part's receiving descriptor is queued ahead of its sending one
+  function automatic void plan_split(int beats, int part_beats);
+    for (int engine = 0; engine < 2; engine++) begin
+      for (int offset = 0; offset < beats; offset += part_beats) begin
+        int len;
+        len = beats - offset < part_beats ? beats - offset : part_beats;
+        plan[engine].push_back(transfer(OP_REDUCE, 1, 0, len, REDUCE_SOURCE + 32'(offset),
+                                        REDUCE_DESTINATION + 32'(offset)));
+        plan[engine].push_back(transfer(OP_COPY, 0, 1, len, SEND_SOURCE + 32'(offset),
+                                        PUSH_ROUTE + 32'(offset)));
+      end
+    end
+  endfunction
+
+  // Reference results
+  function automatic beat_t result_beat(int engine, descriptor_t desc, int i, beat_t peer_b);
+    beat_t a;
+    beat_t b;
+    bit [1:0] op;
+    a = initial_beat(engine, beat_addr_t'(desc.a) + beat_addr_t'(i));
+    b = desc.b_peer ? peer_b : initial_beat(engine, beat_addr_t'(desc.b) + beat_addr_t'(i));
+    if (desc.op == OP_COPY) begin
+      op = desc.b_peer ? 2'd1 : 2'd0;
+    end else begin
+      op = 2'd2;
+    end
+    return ref_beat(op, desc.fmt, a, b);
+  endfunction
+
+  function automatic void expect_descriptor(int engine, int writes);
+    if (engine == ENGINE_X) begin
+      u_check_x.add_descriptor(writes);
+    end else begin
+      u_check_y.add_descriptor(writes);
+    end
+  endfunction
+
+  function automatic void expect_push(int engine, bit [6:0] tag, beat_t data, int owner);
+    if (engine == ENGINE_X) begin
+      u_check_x.expect_push(tag, data, owner);
+    end else begin
+      u_check_y.expect_push(tag, data, owner);
+    end
+  endfunction
+
+  function automatic void expect_local(int engine, beat_addr_t addr, beat_t data, int owner);
+    if (engine == ENGINE_X) begin
+      u_check_x.expect_local(addr, data, owner);
+    end else begin
+      u_check_y.expect_local(addr, data, owner);
+    end
+  endfunction
+
+  function automatic int completed_bound(int engine);
+    return engine == ENGINE_X ? u_check_x.completed_bound() : u_check_y.completed_bound();
+  endfunction
+
+  // Stream beats are keyed by 4 * chunk + beat, counted from 0 without the modulo.
+  // Pushed results are taken from local data only, so each outgoing stream
+  // can be built before the incoming one that it feeds.
+  function automatic void build_expectations();
+    beat_t outgoing[2][int];
+    int chunk;
+    int key;
+    beat_t data;
+
+    for (int engine = 0; engine < 2; engine++) begin
+      for (int k = 0; k < plan[engine].size(); k++) begin
+        expect_descriptor(engine, plan[engine][k].len);
+      end
+    end
+
+    for (int engine = 0; engine < 2; engine++) begin
+      chunk = 0;
+      for (int k = 0; k < plan[engine].size(); k++) begin
+        if (!plan[engine][k].d_peer) begin
+          continue;
+        end
+        if (plan[engine][k].b_peer) begin
+          fail("the bench has no reference for a pushed result of pushed operands");
+        end
+        for (int i = 0; i < plan[engine][k].len; i++) begin
+          data = result_beat(engine, plan[engine][k], i, '0);
+          key = 4 * (chunk + i / 4) + i % 4;
+          outgoing[engine][key] = data;
+          expect_push(engine, {5'(chunk + i / 4), 2'(i % 4)}, data, k);
+        end
+        chunk += chunk_count(plan[engine][k].len);
+      end
+    end
+
+    for (int engine = 0; engine < 2; engine++) begin
+      chunk = 0;
+      for (int k = 0; k < plan[engine].size(); k++) begin
+        if (plan[engine][k].d_peer) begin
+          continue;
+        end
+        for (int i = 0; i < plan[engine][k].len; i++) begin
+          beat_t peer_b;
+          peer_b = '0;
+          if (plan[engine][k].b_peer) begin
+            key = 4 * (chunk + i / 4) + i % 4;
+            if (!outgoing[1 - engine].exists(key)) begin
+              fail($sformatf("%s receives chunk %0d beat %0d, which %s never pushes", engine_name(engine),
+                             chunk + i / 4, i % 4, engine_name(1 - engine)));
+            end else begin
+              peer_b = outgoing[1 - engine][key];
+            end
+          end
+          data = result_beat(engine, plan[engine][k], i, peer_b);
+          expect_local(engine, beat_addr_t'(plan[engine][k].d) + beat_addr_t'(i), data, k);
+        end
+        if (plan[engine][k].b_peer) begin
+          chunk += chunk_count(plan[engine][k].len);
+        end
+      end
+    end
+  endfunction
+
+  // Doorbells and completion
+  int first_doorbell_cycle = -1;
+  int completed_seen[2] = '{0, 0};
+
+  task automatic submit_all(int engine);
+    bit accepted;
+    bit word_error;
+    for (int k = 0; k < plan[engine].size(); k++) begin
+      ring(engine, plan[engine][k], accepted, word_error);
+      if (first_doorbell_cycle < 0) begin
+        first_doorbell_cycle = cycle;
+      end
+      if (word_error || !accepted) begin
+        fail($sformatf("%s: descriptor %0d refused", engine_name(engine), k));
+      end
+    end
+  endtask
+
+  task automatic wait_completed(int engine);
+    bit [31:0] data;
+    forever begin
+      read_register(engine, REG_COMPLETED, data);
+      completed_seen[engine] = int'(data[15:0]);
+      if (completed_seen[engine] > completed_bound(engine)) begin
+        fail($sformatf("%s: COMPLETED reads %0d with the writes of only %0d descriptors reported performed",
+                       engine_name(engine), completed_seen[engine], completed_bound(engine)));
+      end
+      if (completed_seen[engine] >= plan[engine].size()) begin
+        return;
+      end
+      repeat (4) @(posedge hclk);
+    end
+  endtask
+
+  function automatic bit all_quiet();
+    return u_fabric_x.idle() && u_fabric_y.idle() && u_link_xy.idle() && u_link_yx.idle() &&
+           u_check_x.all_written() && u_check_y.all_written();
+  endfunction
+
+  // Watchdog
+  // A run hangs when no port of either engine has moved for hang_cycles,
+  // and every run ends after watchdog_us.
+  int hang_cycles = 4000;
+  real watchdog_us = 100.0;
+  int quiet_cycles = 0;
+  bit hang_seen = 0;
+
+  always @(posedge clk) begin
+    if (first_doorbell_cycle >= 0 && !finished) begin
+      if ((req_valid | rtn_valid | prx_valid | req_done | req_credit | rtn_credit | prx_credit) != 0) begin
+        quiet_cycles = 0;
+      end else begin
+        quiet_cycles++;
+      end
+      if (quiet_cycles == hang_cycles) begin
+        hang_seen = 1;
+      end
+    end
+  end
+
+  task automatic engine_state(int engine);
+    bit [31:0] completed;
+    bit [31:0] issued;
+    read_register(engine, REG_COMPLETED, completed);
+    read_register(engine, REG_ISSUED, issued);
+    if (engine == ENGINE_X) begin
+      $display("WATCHDOG engine_x: ISSUED %0d, COMPLETED %0d of %0d", issued[15:0], completed[15:0],
+               plan[engine].size());
+      $display("WATCHDOG engine_x: request credits held %0d, due from the fabric %0d, withheld for pushes %0d",
+               u_fabric_x.engine_credits, u_fabric_x.credits_due(), u_fabric_x.push_queue.size());
+      $display("WATCHDOG engine_x: pushes waiting for the link %0d, pushed %0d of %0d, local results %0d of %0d",
+               u_fabric_x.push_queue.size(), u_check_x.push_beats, u_check_x.push_expected(),
+               u_check_x.local_beats, u_check_x.local_expected());
+      $display("WATCHDOG engine_x: peer beats received %0d, peer credits granted %0d, writes not reported %0d",
+               u_check_x.peer_beats_in, u_link_yx.credits_granted, u_fabric_x.done_queue.size());
+      $display("WATCHDOG link engine_x to engine_y: peer credits held %0d, beats in the buffer %0d, delivered %0d",
+               u_link_xy.credits, u_link_xy.buffer.size(), u_link_xy.beats_delivered);
+    end else begin
+      $display("WATCHDOG engine_y: ISSUED %0d, COMPLETED %0d of %0d", issued[15:0], completed[15:0],
+               plan[engine].size());
+      $display("WATCHDOG engine_y: request credits held %0d, due from the fabric %0d, withheld for pushes %0d",
+               u_fabric_y.engine_credits, u_fabric_y.credits_due(), u_fabric_y.push_queue.size());
+      $display("WATCHDOG engine_y: pushes waiting for the link %0d, pushed %0d of %0d, local results %0d of %0d",
+               u_fabric_y.push_queue.size(), u_check_y.push_beats, u_check_y.push_expected(),
+               u_check_y.local_beats, u_check_y.local_expected());
+      $display("WATCHDOG engine_y: peer beats received %0d, peer credits granted %0d, writes not reported %0d",
+               u_check_y.peer_beats_in, u_link_xy.credits_granted, u_fabric_y.done_queue.size());
+      $display("WATCHDOG link engine_y to engine_x: peer credits held %0d, beats in the buffer %0d, delivered %0d",
+               u_link_yx.credits, u_link_yx.buffer.size(), u_link_yx.beats_delivered);
+    end
+  endtask
+
+  task automatic report_hang(string reason);
+    int hang_cycle;
+    hang_cycle = cycle;
+    $display("WATCHDOG %s at cycle %0d, %0d cycles after the first doorbell", reason, hang_cycle,
+             hang_cycle - first_doorbell_cycle);
+    engine_state(ENGINE_X);
+    engine_state(ENGINE_Y);
+    fail($sformatf("watchdog: %s", reason));
+    finish_run();
+  endtask
+
+  initial begin
+    wait (hang_seen);
+    report_hang($sformatf("hang, no port activity for %0d cycles", hang_cycles));
+  end
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1us);
+    report_hang($sformatf("run still going after %0.1f us", watchdog_us));
+  end
+
+  // Runs
+  int exchange_beats = 256;
+  int part_chunks = 16;
+
+  initial begin
+    int last_done;
+    int beats;
+    int done_delay;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("hang_cycles=%d", hang_cycles));
+    void'($value$plusargs("part_chunks=%d", part_chunks));
+    if ($value$plusargs("done_delay=%d", done_delay)) begin
+      u_fabric_x.done_delay_min = done_delay;
+      u_fabric_x.done_delay_max = done_delay;
+      u_fabric_y.done_delay_min = done_delay;
+      u_fabric_y.done_delay_max = done_delay;
+    end
+    if ($test$plusargs("corrupt")) begin
+      u_fabric_x.corrupt_enable = 1;
+      u_fabric_x.corrupt_addr = beat_addr_t'(SEND_SOURCE) + 5;
+    end
+
+    startup();
+    case (test_name)
+      "exchange_plain": plan_plain(exchange_beats);
+      "exchange_split": plan_split(exchange_beats, 4 * part_chunks);
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    build_expectations();
+    $display("%s: %0d and %0d descriptors, %0d beats each way", test_name, plan[ENGINE_X].size(),
+             plan[ENGINE_Y].size(), exchange_beats);
+
+    fork
+      submit_all(ENGINE_X);
+      submit_all(ENGINE_Y);
+    join
+    fork
+      wait_completed(ENGINE_X);
+      wait_completed(ENGINE_Y);
+    join
+    while (!all_quiet()) begin
+      @(posedge clk);
+    end
+
+    $display("traffic engine_x: %0d reads, %0d local writes, %0d pushes, at most %0d pushes waiting for the link",
+             u_fabric_x.reads, u_fabric_x.local_writes, u_fabric_x.pushes, u_fabric_x.most_pushes_waiting);
+    $display("traffic engine_y: %0d reads, %0d local writes, %0d pushes, at most %0d pushes waiting for the link",
+             u_fabric_y.reads, u_fabric_y.local_writes, u_fabric_y.pushes, u_fabric_y.most_pushes_waiting);
+    last_done = u_fabric_x.last_done_cycle > u_fabric_y.last_done_cycle ? u_fabric_x.last_done_cycle
+                                                                        : u_fabric_y.last_done_cycle;
+    beats = u_check_x.local_beats + u_check_x.push_beats + u_check_y.local_beats + u_check_y.push_beats;
+    $display("%s: %0d result beats from the first doorbell in cycle %0d to the last req_done in cycle %0d",
+             test_name, beats, first_doorbell_cycle, last_done);
+    $display("FIGURE exchange_beats_per_100_cycles %0d", 100 * beats / (last_done - first_doorbell_cycle));
+    $display("FIGURE exchange_cycles %0d", last_done - first_doorbell_cycle);
+    finish_run();
+  end
+
+endmodule
