@@ -36,6 +36,7 @@ include flow/route.mk
 include scripts/checks.mk
 include scripts/clock_tree_report.mk
 include scripts/idle_power.mk
+include scripts/exchange.mk
 
 # Synthesis
 synth-slice: $(SLICE_NETLIST)

@@ -280,7 +280,7 @@ A doorbell is accepted with an OKAY response, or refused with an ERROR response 
 Fabric request port
 -------------------
 
-The engine sends at most one request per cycle, and only with a request credit. The fabric grants 16 credits after each reset, one per cycle with ``req_credit``, and returns one credit for each request it has taken, at most 8 cycles after the request (a request in cycle ``t`` has its credit back by cycle ``t+8``). The engine never holds more than 16 credits, and the fabric must never grant more. Reads and writes share the credits. Request issue and the credit count close in one cycle: a credit that arrives in cycle ``t`` can be used by a request in cycle ``t+1``. A write takes its credit when it reaches the port. If a write finds no credit there, it and the writes behind it are not sent, and they are sent again in the same order, the first of them 13 cycles after the next credit arrives.
+The engine sends at most one request per cycle, and only with a request credit. The fabric grants 16 credits after each reset, one per cycle with ``req_credit``, and returns one credit for each request it has taken, at most 8 cycles after the request (a request in cycle ``t`` has its credit back by cycle ``t+8``). A push holds its credit until the link layer takes it, which needs a credit of the peer's receive port, and the 8 cycles count from then. The engine never holds more than 16 credits, and the fabric must never grant more. Reads and writes share the credits. Request issue and the credit count close in one cycle: a credit that arrives in cycle ``t`` can be used by a request in cycle ``t+1``. A write takes its credit when it reaches the port. If a write finds no credit there, it and the writes behind it are not sent, and they are sent again in the same order, the first of them 13 cycles after the next credit arrives.
 
 Reads carry a tag in ``req_tag``. The engine never has two reads outstanding with the same tag. A tag can be given to a new read once the return beat of its previous read has been taken at the port, at the earliest two cycles later. Which free tag a read takes is not specified.
 
@@ -317,7 +317,7 @@ A peer restart descriptor (``op`` 3) sets the chunk numbers of both peer streams
 - If the stream had no chunk in flight, the engine that was reset already counts from 0, and software queues a peer restart on the other engine ahead of any new peer work.
 - If the stream had chunks in flight, they are lost with the reset, and the other engine can wait for them forever, so both engines must be reset.
 
-Two engines that exchange data must not wait on each other through their staging slots. Each engine gives slots in queue order, and a peer's pushes are granted only when the receiving descriptor has its slots. Software therefore queues, on each engine, the descriptor that receives a part of an exchange ahead of the one that sends the matching part, with at most 32 chunks (128 beats) in the two together. Larger exchanges are split into such parts. The document *Design review* lists the hang that other orders can cause.
+Two engines that exchange data must not wait on each other through their staging slots. Each engine gives slots in queue order, and a peer's pushes are granted only when the receiving descriptor has its slots. Software therefore splits an exchange into parts and queues, on each engine, receiving part ``k`` ahead of sending part ``k``, with at most 32 chunks (128 beats) in the two together. This bound is safe for any timing of the fabric and the link. Parts of 16 chunks keep both engines busy. The document *Design review* lists the hang that other orders can cause.
 
 Staging, release and drain
 --------------------------

@@ -72,6 +72,8 @@ Clocks, resets and modes
 
 ``rst_n`` is asynchronous at the pin and goes through a reset synchronizer in the core, which asserts at once and releases on ``clk``. Every other flip-flop resets synchronously or not at all, because ASAP7's scan flip-flops have no asynchronous reset. ``hresetn`` is already released on ``hclk`` by the bus, so the ``hclk`` domain uses it directly as a synchronous reset and it is timed like an AHB-Lite input. Only its copy into the core is synchronized. A reset of one domain leaves the other running, as the document *Interface* describes in its section on resets.
 
+The router port and the link layer synchronize the release of ``rst_n`` on their own, so they may leave reset up to 2 cycles before or after the engine. The engine therefore grants its first read-return and peer credits only from the fourth cycle after its release, when the far end is out of reset too. A small counter after the reset synchronizer holds every grant until then, and the fabric keeps the same rule for its request credits.
+
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` high and the resets held inactive. Scan uses 12 chains: two in each slice and four in the top, one of which is on ``hclk``. A chain never mixes clocks and never ends on a synchronizer's first stage.
 
 Data flow
@@ -82,6 +84,10 @@ A descriptor is split into chunks of up to four beats. Each chunk takes one of 3
 The sequencer issues the local reads of a chunk, each with a tag from the free set. The tag table entry written at issue holds the operand, slot and beat. A read-return beat is captured in the port registers (data below its slices, tag in the centre), looks up its tag, and is written to staging five cycles later. A peer beat takes the same path, with the slot looked up from its chunk number in the peer number map. The chunk counters count the beats of each operand. A complete chunk is released to the drain, which reads one entry per cycle from all four slices in lockstep. The lanes add the operands or pass one through, and the result beat leaves as a write request with its data.
 
 Example: a reduce of 10 beats with operand B local makes three chunks of 4, 4 and 2 beats and 20 reads. The chunks take three slots. Each is released once its A and B beats are all staged, and the 10 result beats leave as 10 writes.
+
+A descriptor has completed once the fabric has reported every one of its writes performed with ``req_done``, which comes in the order of the writes. The request port counts the writes sent and the reports taken. A completion, at the retirement of a descriptor's last slot or at decode, waits in a four-entry queue with the count of writes sent at that moment, and is passed on to ``COMPLETED`` once the reports have reached that count. When the queue is full, a new completion is merged into its youngest entry with the newer count, which can only delay the earlier ones. A descriptor with ``wait``, every descriptor behind a ``fence`` and a peer restart are held at decode until no slot is held and no write is outstanding, so a read that follows a write to the same address returns the new data.
+
+Every write with ``req_peer`` is a push into the peer engine's incoming stream. The engine never writes the peer's memory itself, and data meant for it is placed there by the peer's own copy from its incoming stream. A peer restart descriptor sets the chunk numbers of both streams to 0, so that two engines count from 0 again after one of them has been reset alone.
 
 Fixed latencies
 ---------------
@@ -132,7 +138,7 @@ In a slice the A pair stands on the west side, mirrored so that its pins face th
 Clock
 -----
 
-The ``clk`` pin is on the west edge at the strip. A trunk runs east along the strip's north edge to the block centre, and a balanced tree drives the four slice clock pins, each at the middle of its slice's south edge, and the strip's leaf clusters. Every slice and every large register group of the top has a root clock gate in the top, so an idle engine stops almost all of its clock. A gate's enable comes from registers and is held on during the core reset, so gated logic still sees its synchronous reset. The control units (``cre_seq``, ``cre_tag``, ``cre_fill``, ``cre_chunk`` and ``cre_drain``) share one root gate, ``u_control_gate``. It is on while any of them is busy, while a descriptor waits at the queue head or a beat is in the fill port registers, during the core reset, and for three cycles after each of these. A unit is busy while it holds a descriptor, a slot, a read, a beat in its pipeline, a credit still to grant or a completion still to report. The request port with its credit counter, the descriptor queue, the crossing, the fill port registers and the registers below each slice stay on the free-running clock, because they must take an input in the cycle it arrives. The top registers that talk to a slice are balanced to the slice's internal latency. Measured flat at SS from the pin to every register and SRAM clock pin, insertion delay must be at most 595 ps, to match the neighbouring routers, and skew at most 100 ps. About 300 ps from the pin to the slice pins and 200 to 250 ps inside a slice leave little margin, so the tree may use LVT buffers. ``hclk`` has its own small tree at the west end.
+The ``clk`` pin is on the west edge at the strip. A trunk runs east along the strip's north edge to the block centre, and a balanced tree drives the four slice clock pins, each at the middle of its slice's south edge, and the strip's leaf clusters. Every slice and every large register group of the top has a root clock gate in the top, so an idle engine stops almost all of its clock. A gate's enable comes from registers and is held on during the core reset, so gated logic still sees its synchronous reset. The control units (``cre_seq``, ``cre_tag``, ``cre_fill``, ``cre_chunk`` and ``cre_drain``) share one root gate, ``u_control_gate``. It is on while any of them is busy, while a descriptor waits at the queue head or a beat is in the fill port registers, during the core reset, and for three cycles after each of these. A unit is busy while it holds a descriptor, a slot, a read, a beat in its pipeline, a credit still to grant, or a completion still to report or waiting for its writes' reports. The request port with its credit counter, the descriptor queue, the crossing, the fill port registers and the registers below each slice stay on the free-running clock, because they must take an input in the cycle it arrives. The top registers that talk to a slice are balanced to the slice's internal latency. Measured flat at SS from the pin to every register and SRAM clock pin, insertion delay must be at most 595 ps, to match the neighbouring routers, and skew at most 100 ps. About 300 ps from the pin to the slice pins and 200 to 250 ps inside a slice leave little margin, so the tree may use LVT buffers. ``hclk`` has its own small tree at the west end.
 
 Power
 -----
