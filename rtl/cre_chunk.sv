@@ -12,6 +12,7 @@ module cre_chunk (
 
     input  logic             alloc_valid,
     input  logic [4:0]       alloc_slot,
+    input  logic             peer_restart,
     input  logic [31:0][2:0] slot_beats,
     input  logic [31:0]      slot_needs_a,
     input  logic [31:0]      slot_needs_b,
@@ -177,7 +178,10 @@ module cre_chunk (
                 retire_pointer <= retire_pointer + 5'd1;
                 upper_mask     <= (retire_pointer == 5'd31) ? '1 : upper_mask << 1;
             end
-            if (pick_take && pick_peer) begin
+            // Only comes with no slot held, so no pick in the same cycle
+            if (peer_restart) begin
+                peer_next <= '0;
+            end else if (pick_take && pick_peer) begin
                 peer_next <= peer_next + 5'd1;
             end
         end

@@ -12,6 +12,7 @@ module cre_fill (
     input  logic       clk,
     input  logic       port_clk,
     input  logic       rst_n,
+    input  logic       credit_open,
 
     input  logic       rtn_valid,
     input  logic [6:0] rtn_tag,
@@ -219,18 +220,22 @@ module cre_fill (
     assign tag_release     = tag_valid_4;
     assign tag_release_tag = tag_4;
 
-    // Read-return credits: 8 after reset, then one per return beat written.
-    // A written beat always takes the credit of its own cycle, so its credit
-    // keeps the fixed t+6 and the reset grants fill the free cycles.
+    // Read-return credits: 8 once the credits open after reset, then one per
+    // return beat written. A written beat always takes the credit of its own
+    // cycle, so its credit keeps the fixed t+6 and the reset grants fill the
+    // free cycles.
     logic [3:0] reset_grants;
+    logic       reset_grant;
+
+    assign reset_grant = credit_open & ~tag_valid_4 & (reset_grants != 4'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             reset_grants <= 4'(cre_pkg::RTN_CREDITS);
             rtn_credit   <= 1'b0;
         end else begin
-            rtn_credit <= tag_valid_4 | (reset_grants != 4'd0);
-            if (!tag_valid_4 && reset_grants != 4'd0) begin
+            rtn_credit <= tag_valid_4 | reset_grant;
+            if (reset_grant) begin
                 reset_grants <= reset_grants - 4'd1;
             end
         end

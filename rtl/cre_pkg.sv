@@ -8,9 +8,10 @@ package cre_pkg;
     localparam int RTN_CREDITS  = 8;
 
     // Descriptor op field
-    localparam logic [1:0] DESC_COPY     = 2'd0;
-    localparam logic [1:0] DESC_REDUCE   = 2'd1;
-    localparam logic [1:0] DESC_SET_BASE = 2'd2;
+    localparam logic [1:0] DESC_COPY         = 2'd0;
+    localparam logic [1:0] DESC_REDUCE       = 2'd1;
+    localparam logic [1:0] DESC_SET_BASE     = 2'd2;
+    localparam logic [1:0] DESC_PEER_RESTART = 2'd3;
 
     // Slice drain op
     localparam logic [1:0] DRAIN_PASS_A = 2'd0;

@@ -1,4 +1,4 @@
-// Request port: arbiter, request credit counter and the port registers
+// Request port: arbiter, request credit counter, port registers and write-done counts
 //
 // The counter holds the credits granted by the fabric and not yet used at
 // the port. A write at the port takes a credit if one is there, and the
@@ -9,6 +9,7 @@ module cre_req (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        req_credit,
+    input  logic        req_done,
 
     input  logic        read_valid,
     input  logic [57:0] read_address,
@@ -32,7 +33,11 @@ module cre_req (
     output logic        req_peer,
     output logic [63:0] req_addr,
     output logic [6:0]  req_tag,
-    output logic        wr_valid
+    output logic        wr_valid,
+
+    output logic [9:0]  writes_sent,
+    output logic [9:0]  writes_done,
+    output logic        writes_outstanding
 );
 
     // Credits in hand, and credits left after the write beats in flight
@@ -97,6 +102,38 @@ module cre_req (
                 req_addr <= {read_address, 6'd0};
                 req_tag  <= tag;
             end
+        end
+    end
+
+    // Write-done reports. The counts run modulo 1024, which is enough
+    // because at most 511 writes may be outstanding. The done count given
+    // out includes the report in the port register, to save a cycle on the
+    // way to COMPLETED. A write being sent sets the outstanding flag
+    // directly, so the credit loop only gains the load of one gate.
+    logic       done_valid;
+    logic [9:0] reported;
+
+    assign writes_done = reported + 10'(done_valid);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            done_valid         <= 1'b0;
+            reported           <= '0;
+            writes_sent        <= '0;
+            writes_outstanding <= 1'b0;
+        end else begin
+            done_valid         <= req_done;
+            reported           <= writes_done;
+            writes_sent        <= writes_sent + 10'(write_issue);
+            writes_outstanding <= write_issue | (writes_sent != writes_done);
+        end
+    end
+
+    // A report with no write outstanding, or more than 511 outstanding, is a fault of the fabric
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(done_valid && writes_sent == reported));
+            assert (!(writes_sent - reported > 10'd511));
         end
     end
 

@@ -1,13 +1,14 @@
 // Sequencer: descriptor decode, chunk slots, peer grants and read generation
 //
-// Descriptors are taken from the queue in order. Set-base, reserved and
+// Descriptors are taken from the queue in order. Set-base, peer restart and
 // zero-length ones complete at decode, and a copy or reduce is cut into
 // chunks of up to four beats, each given the next slot in ring order with
 // its attributes in the slot table. A chunk with a peer operand maps its
 // incoming chunk number to the slot and is granted one peer credit per
 // beat. A chunk with local reads hands them to the read stage, which
 // offers one read a cycle to the request port, all A beats of the chunk
-// before its B beats.
+// before its B beats. Completions wait in a short queue until the fabric
+// has reported every write sent before them, and then go to the crossing.
 module cre_seq (
     input  logic                clk,
     input  logic                rst_n,
@@ -31,6 +32,12 @@ module cre_seq (
     output logic [4:0]          alloc_slot,
     input  logic                retire_valid,
     input  logic [4:0]          retire_slot,
+    output logic                peer_restart,
+
+    input  logic [9:0]          writes_sent,
+    input  logic [9:0]          writes_done,
+    input  logic                writes_outstanding,
+    input  logic                credit_open,
 
     output logic                prx_credit,
     output logic [1:0]          done_count,
@@ -66,6 +73,7 @@ module cre_seq (
     logic [25:0] base;
 
     logic       traffic;
+    logic       restart_op;
     logic       needs_a;
     logic       needs_b;
     logic       reads_b;
@@ -75,6 +83,7 @@ module cre_seq (
     logic       chunk_last;
 
     assign traffic     = (desc_op == cre_pkg::DESC_COPY || desc_op == cre_pkg::DESC_REDUCE) && remaining != 16'd0;
+    assign restart_op  = desc_op == cre_pkg::DESC_PEER_RESTART;
     assign needs_a     = !(desc_op == cre_pkg::DESC_COPY && desc_b_peer);
     assign needs_b     = desc_op == cre_pkg::DESC_REDUCE || desc_b_peer;
     assign reads_b     = desc_op == cre_pkg::DESC_REDUCE && !desc_b_peer;
@@ -107,6 +116,11 @@ module cre_seq (
     assign youngest = alloc_pointer - 5'd1;
     assign any_held = |slot_held;
 
+    // Slots held or writes not yet reported, so earlier descriptors have not all completed
+    logic earlier_open;
+
+    assign earlier_open = any_held | writes_outstanding;
+
     // Decode and allocation conditions
     logic start_blocked;
     logic slot_free;
@@ -121,7 +135,7 @@ module cre_seq (
     logic [31:0][1:0] trailing;
     logic [31:0]      slot_last;
 
-    assign start_blocked = (desc_wait | fence_pending) & ~desc_started & any_held;
+    assign start_blocked = (desc_wait | fence_pending | restart_op) & ~desc_started & earlier_open;
     assign slot_free     = ~slot_held[alloc_pointer];
     assign b_kind_free   = ~needs_b | (b_in_flight == 8'd0) | (b_in_flight_peer == desc_b_peer);
     assign job_free      = ~needs_a | ~next_job_valid;
@@ -144,6 +158,17 @@ module cre_seq (
 
     assign set_base  = decode_done & desc_op == cre_pkg::DESC_SET_BASE;
     assign base_next = set_base ? desc_base_field : base;
+
+    // A peer restart waits until no slot is held and no write is
+    // outstanding, so every number is closed and no chunk of either stream
+    // is in flight
+    assign peer_restart = decode_done & restart_op;
+
+    always_ff @(posedge clk) begin
+        if (rst_n && peer_restart) begin
+            assert (number_open == 32'd0 && grants_pending == 8'd0 && b_in_flight == 8'd0);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -209,15 +234,20 @@ module cre_seq (
             if (allocate) begin
                 alloc_pointer <= alloc_pointer + 5'd1;
             end
-            if (allocate & desc_b_peer) begin
-                in_number <= in_number + 5'd1;
-            end
-            if (allocate & desc_d_peer) begin
-                out_number <= out_number + 5'd1;
+            if (peer_restart) begin
+                in_number  <= '0;
+                out_number <= '0;
+            end else begin
+                if (allocate & desc_b_peer) begin
+                    in_number <= in_number + 5'd1;
+                end
+                if (allocate & desc_d_peer) begin
+                    out_number <= out_number + 5'd1;
+                end
             end
             if (allocate & chunk_last & desc_fence) begin
                 fence_pending <= 1'b1;
-            end else if (!any_held) begin
+            end else if (!earlier_open) begin
                 fence_pending <= 1'b0;
             end
             b_in_flight <= b_in_flight + (allocate & needs_b ? 8'(chunk_beats) : 8'd0)
@@ -246,9 +276,7 @@ module cre_seq (
     end
 
     // Completions in queue order
-    logic [7:0] done_pending;
     logic [2:0] done_added;
-    logic [1:0] done_sent;
 
     always_comb begin
         done_added = 3'd0;
@@ -260,38 +288,129 @@ module cre_seq (
         end
     end
 
-    assign done_sent = done_pending > 8'd1 ? 2'd2 : done_pending[1:0];
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            trailing <= '0;
+        end else if (allocate) begin
+            trailing[alloc_pointer] <= 2'd0;
+        end else if (decode_done & attach) begin
+            trailing[youngest] <= trailing[youngest] + 2'd1;
+        end
+    end
+
+    // Completions waiting for their writes to be reported. Each entry holds
+    // the number of writes sent when its completions happened, which covers
+    // every write of theirs because a slot retires at least one cycle after
+    // its last write is sent. An event joins the youngest entry when no write
+    // was sent in between, or when the queue is full, in which case it
+    // raises that entry's count of writes. That only delays completions.
+    // Completion counts run modulo 65536 like COMPLETED, so none is lost
+    // however many pile up behind a slow report.
+    logic [3:0][9:0]  wait_sent;
+    logic [3:0][15:0] wait_count;
+    logic [3:0]       wait_valid;
+    logic [3:0]       wait_reached;
+    logic [1:0]       wait_head;
+    logic [1:0]       wait_tail;
+    logic [1:0]       wait_youngest;
+    logic             wait_pop;
+    logic             wait_join;
+    logic             wait_skip;
+    logic             wait_push;
+    logic [3:0]       wait_write;
+    logic [3:0][9:0]  wait_behind;
+
+    // With every write reported, the entries still queued are complete as
+    // well, so an event can pass them and go straight to the count
+    assign wait_skip     = (done_added != 3'd0) & (writes_sent == writes_done);
+    assign wait_youngest = wait_tail - 2'd1;
+    assign wait_pop      = wait_valid[wait_head] & wait_reached[wait_head];
+    assign wait_join     = (done_added != 3'd0) & ~wait_skip & wait_valid[wait_youngest]
+                         & ((&wait_valid) | (wait_sent[wait_youngest] == writes_sent));
+    assign wait_push     = (done_added != 3'd0) & ~wait_skip & ~wait_join;
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            wait_write[k]  = (wait_join & wait_youngest == 2'(k)) | (wait_push & wait_tail == 2'(k));
+            wait_behind[k] = writes_done - wait_sent[k];
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            trailing     <= '0;
+            wait_valid   <= '0;
+            wait_reached <= '0;
+            wait_head    <= '0;
+            wait_tail    <= '0;
+        end else begin
+            for (int k = 0; k < 4; k++) begin
+                if (wait_push && wait_tail == 2'(k)) begin
+                    wait_valid[k] <= 1'b1;
+                end else if (wait_pop && wait_head == 2'(k)) begin
+                    wait_valid[k] <= 1'b0;
+                end
+                wait_reached[k] <= wait_valid[k] & ~wait_write[k] & ~wait_behind[k][9]
+                                 & ~(wait_pop && wait_head == 2'(k));
+            end
+            if (wait_push) begin
+                wait_tail <= wait_tail + 2'd1;
+            end
+            if (wait_pop) begin
+                wait_head <= wait_head + 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 4; k++) begin
+            if (wait_write[k]) begin
+                wait_sent[k] <= writes_sent;
+            end
+            if (wait_join && wait_youngest == 2'(k)) begin
+                wait_count[k] <= wait_count[k] + 16'(done_added);
+            end else if (wait_push && wait_tail == 2'(k)) begin
+                wait_count[k] <= 16'(done_added);
+            end
+        end
+    end
+
+    // Reported completions, sent to the crossing two at most a cycle
+    logic [15:0] done_pending;
+    logic [15:0] done_popped;
+    logic [2:0]  done_skipped;
+    logic [1:0]  done_sent;
+
+    assign done_popped  = wait_pop ? wait_count[wait_head] : 16'd0;
+    assign done_skipped = wait_skip ? done_added : 3'd0;
+
+    assign done_sent = done_pending > 16'd1 ? 2'd2 : done_pending[1:0];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             done_pending <= '0;
             done_count   <= '0;
         end else begin
-            if (allocate) begin
-                trailing[alloc_pointer] <= 2'd0;
-            end else if (decode_done & attach) begin
-                trailing[youngest] <= trailing[youngest] + 2'd1;
-            end
-            done_pending <= done_pending + 8'(done_added) - 8'(done_sent);
+            done_pending <= done_pending + done_popped + 16'(done_skipped) - 16'(done_sent);
             done_count   <= done_sent;
         end
     end
 
     // Peer credits, one a cycle for every beat of a mapped chunk, from the
-    // cycle after its allocation
+    // cycle after its allocation and never before the credits open after reset
     logic [7:0] grants_pending;
     logic [7:0] grants_due;
+    logic       grant;
 
     assign grants_due = grants_pending + (map_valid ? 8'(chunk_beats) : 8'd0);
+    assign grant      = credit_open & (grants_due != 8'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             grants_pending <= '0;
             prx_credit     <= 1'b0;
         end else begin
-            grants_pending <= grants_due - 8'(grants_due != 8'd0);
-            prx_credit     <= grants_due != 8'd0;
+            grants_pending <= grants_due - 8'(grant);
+            prx_credit     <= grant;
         end
     end
 
@@ -373,6 +492,6 @@ module cre_seq (
     // Work in flight, for the control clock gate
     assign busy = desc_valid | fence_pending | next_job_valid | read_active
                 | (b_in_flight != 8'd0) | (grants_pending != 8'd0) | prx_credit
-                | (done_pending != 8'd0) | (done_count != 2'd0);
+                | (wait_valid != 4'd0) | (done_pending != 16'd0) | (done_count != 2'd0);
 
 endmodule

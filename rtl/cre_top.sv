@@ -51,6 +51,23 @@ module cre_top (
         .sync_rst_n  (core_rst_n)
     );
 
+    // Credit grants wait two cycles after the core reset release, so the
+    // first rtn_credit or prx_credit is seen at the fourth edge after it.
+    // The router port and link layer can leave reset up to two cycles after
+    // the engine, and must not get a grant while they are still held.
+    logic [1:0] release_count;
+    logic       credit_open;
+
+    assign credit_open = release_count == 2'd2;
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            release_count <= '0;
+        end else if (!credit_open) begin
+            release_count <= release_count + 2'd1;
+        end
+    end
+
     // AHB-Lite slave and crossing
     logic         push_valid;
     logic [127:0] push_descriptor;
@@ -188,6 +205,10 @@ module cre_top (
     logic [4:0]            a_written_slot;
     logic                  b_written;
     logic [4:0]            b_written_slot;
+    logic                  peer_restart;
+    logic [9:0]            writes_sent;
+    logic [9:0]            writes_done;
+    logic                  writes_outstanding;
 
     cre_seq u_seq (
         .clk             (control_clk),
@@ -209,6 +230,11 @@ module cre_top (
         .alloc_slot      (alloc_slot),
         .retire_valid    (retire_valid),
         .retire_slot     (retire_slot),
+        .peer_restart    (peer_restart),
+        .writes_sent     (writes_sent),
+        .writes_done     (writes_done),
+        .writes_outstanding (writes_outstanding),
+        .credit_open     (credit_open),
         .prx_credit      (prx_credit),
         .done_count      (done_count),
         .slot_beats      (slot_beats),
@@ -262,6 +288,7 @@ module cre_top (
         .clk             (control_clk),
         .port_clk        (clk),
         .rst_n           (core_rst_n),
+        .credit_open     (credit_open),
         .rtn_valid       (rtn_valid),
         .rtn_tag         (rtn_tag),
         .rtn_credit      (rtn_credit),
@@ -309,6 +336,7 @@ module cre_top (
         .rst_n           (core_rst_n),
         .alloc_valid     (alloc_valid),
         .alloc_slot      (alloc_slot),
+        .peer_restart    (peer_restart),
         .slot_beats      (slot_beats),
         .slot_needs_a    (slot_needs_a),
         .slot_needs_b    (slot_needs_b),
@@ -390,6 +418,7 @@ module cre_top (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .req_credit    (req_credit),
+        .req_done      (req_done),
         .read_valid    (read_valid),
         .read_address  (read_address),
         .tag_valid     (tag_valid),
@@ -409,7 +438,10 @@ module cre_top (
         .req_peer      (req_peer),
         .req_addr      (req_addr),
         .req_tag       (req_tag),
-        .wr_valid      (wr_valid)
+        .wr_valid      (wr_valid),
+        .writes_sent   (writes_sent),
+        .writes_done   (writes_done),
+        .writes_outstanding (writes_outstanding)
     );
 
     // No unit is busy and nothing leaves the control units while their clock is stopped

@@ -838,11 +838,12 @@ module cre_tb;
     expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 0, 0, 1));
     expect_submit(make_descriptor(OP_REDUCE, FMT_FP16, 1, 0, 5));
     expect_submit(make_descriptor(OP_REDUCE, FMT_FP16, 0, 0, 0, 1, 1));
-    // Reserved op with a length, and the reserved format
-    expect_submit(make_descriptor(OP_RESERVED, 1, 1, 1, 6, 0, 1));
+    // Reserved format
     expect_submit(make_descriptor(OP_REDUCE, 3, 0, 0, 7));
     expect_submit(make_descriptor(OP_REDUCE, 3, 1, 1, 5, 0, 1));
     expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 3, 1, 0));
+    // Peer restart with a length, queued last because the models keep counting the peer numbers
+    expect_submit(make_descriptor(OP_RESERVED, 1, 1, 1, 6, 0, 1));
     wait_done();
     if (u_sb.start_of(1) <= u_sb.done_of(0)) begin
       fail("descriptor behind a fence started before the fence completed");
