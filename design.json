@@ -50,6 +50,7 @@
       "+test=ooo_peer",
       "+test=peer_long",
       "+test=peer_copy",
+      "+test=peer_restart",
       "+test=starve",
       "+test=order",
       "+test=setbase",

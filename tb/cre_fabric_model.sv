@@ -12,6 +12,7 @@ module cre_fabric_model
   output logic         req_credit,
   output logic         req_done,
   input  logic         wr_valid,
+  input  logic [511:0] wr_data,
   output logic         rtn_valid,
   output logic [6:0]   rtn_tag,
   output logic [511:0] rtn_data,
@@ -27,8 +28,10 @@ module cre_fabric_model
   int return_latency_max = 12;
   int reorder_percent = 50;
   int return_idle_percent = 0;
-  int done_delay_min = 2;
-  int done_delay_max = 10;
+  int done_delay_min = 20;
+  int done_delay_max = 60;
+  bit done_hold = 0;
+  int release_skew = 0;
   int late_reads[beat_addr_t];
 
   // Statistics
@@ -46,6 +49,13 @@ module cre_fabric_model
     int ready;
   } read_t;
 
+  typedef struct {
+    int due;
+    bit local_write;
+    beat_addr_t addr;
+    beat_t data;
+  } write_t;
+
   int cycle = 0;
   int low_edges = 0;
   int high_edges = 0;
@@ -59,7 +69,11 @@ module cre_fabric_model
   int fabric_return_credits = 0;
   int return_credit_due[$];
   int initial_return_credits = 0;
-  int done_due[$];
+  write_t unreported[$];
+  int ignored_return_credits = 0;
+  int e2_cycle = 0;
+  int first_request_credit = -1;
+  int first_return_credit = -1;
 
   function automatic void fail(string message);
     errors++;
@@ -90,7 +104,7 @@ module cre_fabric_model
     fabric_return_credits = 0;
     return_credit_due.delete();
     initial_return_credits = 0;
-    done_due.delete();
+    unreported.delete();
   endfunction
 
   initial begin
@@ -111,6 +125,7 @@ module cre_fabric_model
 
   always @(posedge clk) begin
     bit live;
+    bit own_live;
     bit request;
     bit drive_credit;
     bit drive_done;
@@ -123,11 +138,24 @@ module cre_fabric_model
       high_edges = 0;
     end else begin
       low_edges = 0;
-      if (high_edges < 3) begin
+      if (high_edges < 10) begin
         high_edges++;
       end
     end
+    // The engine leaves reset at E2 and the router's end release_skew edges later
     live = rst_n && high_edges >= 3;
+    own_live = rst_n && high_edges >= 3 + release_skew;
+    if (!own_live) begin
+      port_reset();
+    end
+    if (rst_n && high_edges == 2) begin
+      e2_cycle = cycle;
+      first_request_credit = -1;
+      first_return_credit = -1;
+    end
+    if (live && rtn_credit === 1'b1 && first_return_credit < 0) begin
+      first_return_credit = cycle - e2_cycle;
+    end
 
     // Quiet outputs in reset
     if ((!rst_n && low_edges >= RESET_QUIET_EDGE) || (rst_n && high_edges <= 2)) begin
@@ -144,6 +172,14 @@ module cre_fabric_model
       if (wr_valid !== (req_valid & req_write)) begin
         fail("wr_valid differs from req_valid & req_write");
       end
+      if (high_edges < 2 + FIRST_CREDIT_CYCLE && rtn_credit === 1'b1) begin
+        fail($sformatf("rtn_credit in cycle E2+%0d, before E2+%0d", high_edges - 2, FIRST_CREDIT_CYCLE));
+      end
+    end
+    if (!own_live && rst_n && rtn_credit === 1'b1) begin
+      ignored_return_credits++;
+    end
+    if (own_live) begin
       request = req_valid === 1'b1;
 
       // Request credits
@@ -158,11 +194,19 @@ module cre_fabric_model
           fail($sformatf("request address 0x%016h not beat aligned", req_addr));
         end
         if (req_write) begin
+          write_t write;
           writes++;
-          if (done_due.size() > 0 && done_due[$] >= cycle + done_delay_min) begin
-            done_due.push_back(done_due[$] + 1);
+          write.local_write = !req_peer;
+          write.addr = req_addr[63:6];
+          write.data = wr_data;
+          if (unreported.size() > 0 && unreported[$].due >= cycle + done_delay_min) begin
+            write.due = unreported[$].due + 1;
           end else begin
-            done_due.push_back(cycle + pick(done_delay_min, done_delay_max));
+            write.due = cycle + pick(done_delay_min, done_delay_max);
+          end
+          unreported.push_back(write);
+          if (unreported.size() > MAX_UNREPORTED_WRITES) begin
+            fail($sformatf("%0d writes sent and not yet reported", unreported.size()));
           end
           if (!req_peer && req_tag != 0) begin
             fail($sformatf("local write with tag %0d", req_tag));
@@ -226,9 +270,13 @@ module cre_fabric_model
         returned_credits--;
       end
 
-      // Writes performed, reported in the order sent
-      if (done_due.size() > 0 && done_due[0] <= cycle) begin
-        void'(done_due.pop_front());
+      // Writes performed, reported in the order sent. A local write reaches
+      // memory with its report, so later reads return the new beat.
+      if (!done_hold && unreported.size() > 0 && unreported[0].due <= cycle) begin
+        if (unreported[0].local_write) begin
+          memory_override[unreported[0].addr] = unreported[0].data;
+        end
+        void'(unreported.pop_front());
         drive_done = 1;
       end
 
@@ -255,14 +303,23 @@ module cre_fabric_model
           returns++;
         end
       end
-    end else if (rst_n && high_edges == 2) begin
-      // E2: the first grant is taken in the next cycle
-      port_reset();
+    end
+    if (own_live && high_edges == 1 + release_skew + FIRST_CREDIT_CYCLE) begin
       initial_left = 15;
       drive_credit = 1;
     end
 
+    if (drive_credit && first_request_credit < 0) begin
+      first_request_credit = cycle + 1 - e2_cycle;
+    end
+
+    // A reset in the last 100 ps has emptied the port, so nothing is sent
     #(100ps);
+    if (!rst_n) begin
+      drive_credit = 0;
+      drive_done = 0;
+      drive_return = 0;
+    end
     req_credit = drive_credit;
     req_done = drive_done;
     rtn_valid = drive_return;
@@ -274,9 +331,9 @@ module cre_fabric_model
     end
   end
 
-  // Outstanding work at the fabric
+  // Outstanding work at the fabric, with every read-return credit back
   function automatic bit idle();
-    return outstanding.size() == 0 && done_due.size() == 0;
+    return outstanding.size() == 0 && unreported.size() == 0 && return_credit_due.size() == 0;
   endfunction
 
 endmodule

@@ -12,6 +12,7 @@ module cre_peer_model
   input  logic         req_valid,
   input  logic         req_write,
   input  logic         req_peer,
+  input  logic [63:0]  req_addr,
   input  logic [6:0]   req_tag
 );
 
@@ -20,7 +21,11 @@ module cre_peer_model
   int delay_max = 3;
   bit hold = 0;
   bit shuffle = 1;
+  int release_skew = 0;
 
+  int ignored_credits = 0;
+  int e2_cycle = 0;
+  int first_credit = -1;
   int beats_sent = 0;
   int beats_received = 0;
   int errors = 0;
@@ -30,14 +35,24 @@ module cre_peer_model
   int low_edges = 0;
   int high_edges = 0;
 
+  typedef struct {
+    int beats;
+    bit [4:0] number;
+    beat_addr_t first_addr;
+  } stream_chunk_t;
+
+  // Chunk numbers of both streams, as the chunks are queued
+  int incoming_count = 0;
+  int outgoing_count = 0;
+
   // Incoming stream: beats of each chunk in number order
-  int incoming_beats[$];
+  stream_chunk_t incoming[$];
   int send_chunk = 0;
   int send_order[$];
   int credit_ready[$];
 
   // Outgoing stream as the engine must send it
-  int outgoing_beats[$];
+  stream_chunk_t outgoing[$];
   int receive_chunk = 0;
   int receive_beat = 0;
 
@@ -50,27 +65,37 @@ module cre_peer_model
   endfunction
 
   function automatic void add_incoming(int beats);
-    incoming_beats.push_back(beats);
+    incoming.push_back('{beats: beats, number: 5'(incoming_count), first_addr: 0});
+    incoming_count++;
   endfunction
 
-  function automatic void add_outgoing(int beats);
-    outgoing_beats.push_back(beats);
+  function automatic void add_outgoing(int beats, beat_addr_t first_addr);
+    outgoing.push_back('{beats: beats, number: 5'(outgoing_count), first_addr: first_addr});
+    outgoing_count++;
+  endfunction
+
+  // A peer restart on both engines numbers the next chunks from 0
+  function automatic void restart_numbers();
+    incoming_count = 0;
+    outgoing_count = 0;
   endfunction
 
   // The link layer resets with rst_n, and both streams restart at chunk 0
   function automatic void port_reset();
-    incoming_beats.delete();
+    incoming.delete();
     send_chunk = 0;
     send_order.delete();
     credit_ready.delete();
-    outgoing_beats.delete();
+    outgoing.delete();
     receive_chunk = 0;
     receive_beat = 0;
+    incoming_count = 0;
+    outgoing_count = 0;
   endfunction
 
   function automatic void plan_chunk();
     send_order.delete();
-    for (int b = 0; b < incoming_beats[send_chunk]; b++) begin
+    for (int b = 0; b < incoming[send_chunk].beats; b++) begin
       send_order.push_back(b);
     end
     if (shuffle) begin
@@ -93,6 +118,7 @@ module cre_peer_model
 
   always @(posedge clk) begin
     bit live;
+    bit own_live;
     bit drive;
     int beat;
 
@@ -102,11 +128,22 @@ module cre_peer_model
       high_edges = 0;
     end else begin
       low_edges = 0;
-      if (high_edges < 3) begin
+      if (high_edges < 10) begin
         high_edges++;
       end
     end
     live = rst_n && high_edges >= 3;
+    own_live = rst_n && high_edges >= 3 + release_skew;
+    if (rst_n && high_edges == 2) begin
+      e2_cycle = cycle;
+      first_credit = -1;
+    end
+    if (live && prx_credit === 1'b1 && first_credit < 0) begin
+      first_credit = cycle - e2_cycle;
+    end
+    if (rst_n && !own_live && prx_credit === 1'b1) begin
+      ignored_credits++;
+    end
 
     if ((!rst_n && low_edges >= RESET_QUIET_EDGE) || (rst_n && high_edges <= 2)) begin
       if (prx_credit !== 1'b0) begin
@@ -115,7 +152,11 @@ module cre_peer_model
     end
 
     drive = 0;
-    if (live) begin
+    if (live && high_edges < 2 + FIRST_CREDIT_CYCLE && prx_credit === 1'b1) begin
+      fail($sformatf("prx_credit in cycle E2+%0d, before E2+%0d", high_edges - 2, FIRST_CREDIT_CYCLE));
+    end
+    // Credits that reach the link layer while its own end is in reset are lost
+    if (own_live) begin
       if (prx_credit === 1'b1) begin
         int ready;
         ready = cycle + 1 + delay_min + int'($urandom_range(32'(delay_max - delay_min)));
@@ -124,27 +165,36 @@ module cre_peer_model
         end
         credit_ready.push_back(ready);
       end
+    end
 
+    if (live) begin
       // Peer writes in sequence order
       if (req_valid === 1'b1 && req_write === 1'b1 && req_peer === 1'b1) begin
         beats_received++;
-        if (receive_chunk >= outgoing_beats.size()) begin
+        if (receive_chunk >= outgoing.size()) begin
           fail($sformatf("peer write with tag 0x%02h beyond the outgoing stream", req_tag));
-        end else if (req_tag !== {5'(receive_chunk), 2'(receive_beat)}) begin
+        end else if (req_tag !== {outgoing[receive_chunk].number, 2'(receive_beat)}) begin
           fail($sformatf("peer write out of sequence: tag chunk %0d beat %0d, expected chunk %0d beat %0d",
-                         req_tag[6:2], req_tag[1:0], receive_chunk % 32, receive_beat));
+                         req_tag[6:2], req_tag[1:0], outgoing[receive_chunk].number, receive_beat));
         end else begin
+          if (req_addr !== {outgoing[receive_chunk].first_addr + 58'(receive_beat), 6'd0}) begin
+            fail($sformatf("peer write of chunk %0d beat %0d to 0x%016h, expected 0x%016h",
+                           outgoing[receive_chunk].number, receive_beat, req_addr,
+                           {outgoing[receive_chunk].first_addr + 58'(receive_beat), 6'd0}));
+          end
           receive_beat++;
-          if (receive_beat == outgoing_beats[receive_chunk]) begin
+          if (receive_beat == outgoing[receive_chunk].beats) begin
             receive_chunk++;
             receive_beat = 0;
           end
         end
       end
+    end
 
-      // Next beat of the incoming stream
+    // Next beat of the incoming stream
+    if (own_live) begin
       if (!hold && credit_ready.size() > 0 && credit_ready[0] <= cycle + 1) begin
-        if (send_chunk >= incoming_beats.size()) begin
+        if (send_chunk >= incoming.size()) begin
           fail("peer credit with no chunk of the incoming stream left to send");
           void'(credit_ready.pop_front());
         end else begin
@@ -158,10 +208,14 @@ module cre_peer_model
       end
     end
 
+    // A reset in the last 100 ps has emptied the stream, so nothing is sent
     #(100ps);
+    if (!rst_n) begin
+      drive = 0;
+    end
     prx_valid = drive;
     if (drive) begin
-      prx_chunk = 5'(send_chunk);
+      prx_chunk = incoming[send_chunk].number;
       prx_beat = 2'(beat);
       prx_data = peer_beat(send_chunk, beat);
       beats_sent++;
@@ -172,8 +226,8 @@ module cre_peer_model
   end
 
   function automatic bit idle();
-    return credit_ready.size() == 0 && send_chunk == incoming_beats.size() &&
-           receive_chunk == outgoing_beats.size();
+    return credit_ready.size() == 0 && send_chunk == incoming.size() &&
+           receive_chunk == outgoing.size();
   endfunction
 
 endmodule

@@ -11,6 +11,7 @@ module cre_scoreboard
   input logic [63:0]  req_addr,
   input logic [6:0]   req_tag,
   input logic         req_credit,
+  input logic         req_done,
   input logic         wr_valid,
   input logic [511:0] wr_data,
   input logic         rtn_valid,
@@ -36,6 +37,9 @@ module cre_scoreboard
     int b_sent;
     int operands;
     int writes_left;
+    int reports_left;
+    int last_sent;
+    int restart_ahead;
     int start;
     int done;
   } desc_record_t;
@@ -80,12 +84,20 @@ module cre_scoreboard
   local_write_t local_expected[beat_addr_t];
   peer_write_t peer_expected[$];
   tag_entry_t tag_table[128];
+  int report_owner[$];
+
+  // Memory as it will be once every queued local write is performed
+  beat_t future_memory[beat_addr_t];
+  int future_writer[beat_addr_t];
 
   int desc_floor = 0;
   int read_head = 0;
   bit [25:0] base;
   int stream_chunks[$];
+  int stream_numbers[$];
+  int incoming_count = 0;
   int outgoing_count = 0;
+  int last_restart = -1;
   int last_peer_bound = 0;
   int credit_position = 0;
   int credits_left_in_chunk = 0;
@@ -167,12 +179,18 @@ module cre_scoreboard
     read_head = descs.size();
     local_expected.delete();
     peer_expected.delete();
+    report_owner.delete();
+    future_memory.delete();
+    future_writer.delete();
     for (int t = 0; t < 128; t++) begin
       tag_table[t].valid = 0;
     end
     base = 0;
     stream_chunks.delete();
+    stream_numbers.delete();
+    incoming_count = 0;
     outgoing_count = 0;
+    last_restart = -1;
     last_peer_bound = -1;
     credit_position = 0;
     credits_left_in_chunk = 0;
@@ -206,6 +224,22 @@ module cre_scoreboard
     return ref_beat(desc.op == OP_COPY ? {1'b0, desc.b_peer} : 2'd2, desc.fmt, a_beat, b_beat);
   endfunction
 
+  // An operand beat as the descriptor must read it. A beat that an earlier
+  // descriptor writes is only defined when the reader waits for that write.
+  function automatic beat_t operand_beat(int k, beat_addr_t addr);
+    int writer;
+    if (!future_writer.exists(addr) || future_writer[addr] < desc_floor) begin
+      return memory_beat(addr);
+    end
+    writer = future_writer[addr];
+    if (descs[writer].done < 0 && !descs[k].desc.wait_all && !descs[writer].desc.fence &&
+        descs[k].restart_ahead < writer) begin
+      fail($sformatf("testbench: descriptor %0d reads beat 0x%015h of descriptor %0d with no wait or fence between",
+                     k - desc_floor, addr, writer - desc_floor));
+    end
+    return future_memory[addr];
+  endfunction
+
   // Expected reads, operand beats and writes of a queued descriptor
   function automatic void add_descriptor(descriptor_t desc);
     desc_record_t record;
@@ -228,10 +262,18 @@ module cre_scoreboard
     record.a_sent = 0;
     record.b_sent = 0;
     record.writes_left = record.traffic ? desc.len : 0;
+    record.reports_left = record.writes_left;
+    record.last_sent = -1;
+    record.restart_ahead = last_restart;
     record.start = -1;
     record.done = -1;
     if (desc.op == OP_SET_BASE) begin
       base = desc.a[25:0];
+    end
+    if (desc.op == OP_PEER_RESTART) begin
+      incoming_count = 0;
+      outgoing_count = 0;
+      last_restart = k;
     end
     descs.push_back(record);
 
@@ -256,6 +298,8 @@ module cre_scoreboard
       if (desc.b_peer) begin
         chunk.stream = stream_chunks.size();
         stream_chunks.push_back(chunks.size());
+        stream_numbers.push_back(incoming_count % 32);
+        incoming_count++;
       end
       chunks.push_back(chunk);
 
@@ -267,8 +311,8 @@ module cre_scoreboard
         beat_addr_t d_addr;
 
         i = 4 * j + b;
-        a_beat = memory_beat(beat_address(desc.a, record.base, i));
-        b_beat = desc.b_peer ? peer_beat(chunk.stream, b) : memory_beat(beat_address(desc.b, record.base, i));
+        a_beat = operand_beat(k, beat_address(desc.a, record.base, i));
+        b_beat = desc.b_peer ? peer_beat(chunk.stream, b) : operand_beat(k, beat_address(desc.b, record.base, i));
         result = expected_result(desc, a_beat, b_beat);
         d_addr = beat_address(desc.d, record.base, i);
         if (desc.d_peer) begin
@@ -279,6 +323,8 @@ module cre_scoreboard
             fail($sformatf("testbench queued two pending writes to beat 0x%015h", d_addr));
           end
           local_expected[d_addr] = '{data: result, chunk: chunks.size() - 1, beat: b};
+          future_memory[d_addr] = result;
+          future_writer[d_addr] = k;
         end
       end
       if (desc.d_peer) begin
@@ -312,6 +358,10 @@ module cre_scoreboard
       if (descs[k].desc.wait_all && (descs[j].done < 0 || descs[j].done >= cycle)) begin
         fail($sformatf("descriptor %0d with wait started before descriptor %0d completed",
                        k - desc_floor, j - desc_floor));
+      end
+      if (j < descs[k].restart_ahead && (descs[j].done < 0 || descs[j].done >= cycle)) begin
+        fail($sformatf("descriptor %0d behind the peer restart %0d started before descriptor %0d completed",
+                       k - desc_floor, descs[k].restart_ahead - desc_floor, j - desc_floor));
       end
       if (descs[j].desc.fence && (descs[j].done < 0 || descs[j].done >= cycle)) begin
         fail($sformatf("descriptor %0d started before fenced descriptor %0d completed",
@@ -414,7 +464,7 @@ module cre_scoreboard
         return;
       end
       chunk = stream_chunks[credit_position];
-      number = credit_position % 32;
+      number = stream_numbers[credit_position];
       if (number_owner[number] >= 0) begin
         int previous;
         previous = stream_chunks[number_owner[number]];
@@ -550,6 +600,21 @@ module cre_scoreboard
     start_descriptor(k);
     descs[k].writes_left--;
     if (descs[k].writes_left == 0) begin
+      descs[k].last_sent = cycle;
+    end
+    report_owner.push_back(k);
+  endfunction
+
+  // A descriptor completes with the report of its last write
+  function automatic void on_done();
+    int k;
+    if (report_owner.size() == 0) begin
+      fail("req_done with no write outstanding");
+      return;
+    end
+    k = report_owner.pop_front();
+    descs[k].reports_left--;
+    if (descs[k].reports_left == 0) begin
       descs[k].done = cycle;
       last_done_ns = $realtime / 1ns;
     end
@@ -604,6 +669,9 @@ module cre_scoreboard
       if (req_credit === 1'b1) begin
         engine_credits++;
       end
+      if (req_done === 1'b1) begin
+        on_done();
+      end
       if (rtn_valid === 1'b1) begin
         on_return();
       end
@@ -629,7 +697,7 @@ module cre_scoreboard
         return 0;
       end
     end
-    return local_expected.size() == 0 && peer_expected.size() == 0;
+    return local_expected.size() == 0 && peer_expected.size() == 0 && report_owner.size() == 0;
   endfunction
 
   function automatic bit last_has_traffic();
@@ -653,12 +721,12 @@ module cre_scoreboard
     return count;
   endfunction
 
-  function automatic int last_completion();
+  function automatic int last_write_cycle();
     int last;
     last = -1;
     for (int k = desc_floor; k < descs.size(); k++) begin
-      if (descs[k].done > last) begin
-        last = descs[k].done;
+      if (descs[k].last_sent > last) begin
+        last = descs[k].last_sent;
       end
     end
     return last;
@@ -670,6 +738,10 @@ module cre_scoreboard
 
   function automatic int done_of(int k);
     return descs[desc_floor + k].done;
+  endfunction
+
+  function automatic int writes_left_of(int k);
+    return descs[desc_floor + k].writes_left;
   endfunction
 
   function automatic void describe_pending();

@@ -124,6 +124,7 @@ module cre_tb;
     .req_credit (req_credit),
     .req_done   (req_done),
     .wr_valid   (wr_valid),
+    .wr_data    (wr_data),
     .rtn_valid  (rtn_valid),
     .rtn_tag    (rtn_tag),
     .rtn_data   (rtn_data),
@@ -141,6 +142,7 @@ module cre_tb;
     .req_valid  (req_valid),
     .req_write  (req_write),
     .req_peer   (req_peer),
+    .req_addr   (req_addr),
     .req_tag    (req_tag)
   );
 
@@ -153,6 +155,7 @@ module cre_tb;
     .req_addr   (req_addr),
     .req_tag    (req_tag),
     .req_credit (req_credit),
+    .req_done   (req_done),
     .wr_valid   (wr_valid),
     .wr_data    (wr_data),
     .rtn_valid  (rtn_valid),
@@ -279,13 +282,16 @@ module cre_tb;
   function automatic void register_descriptor(descriptor_t desc);
     u_sb.add_descriptor(desc);
     issued++;
+    if (desc.op == OP_PEER_RESTART) begin
+      u_peer.restart_numbers();
+    end
     if (has_traffic(desc)) begin
       for (int j = 0; j < chunk_count(desc.len); j++) begin
         if (desc.b_peer) begin
           u_peer.add_incoming(chunk_beats(desc.len, j));
         end
         if (desc.d_peer) begin
-          u_peer.add_outgoing(chunk_beats(desc.len, j));
+          u_peer.add_outgoing(chunk_beats(desc.len, j), {u_sb.base, desc.d} + 58'(4 * j));
         end
       end
     end
@@ -403,6 +409,34 @@ module cre_tb;
     end
   endtask
 
+  // With the fabric's reports held, let descriptor writer send every write,
+  // then check that descriptor waiting has not started and that COMPLETED
+  // stops just short of the writer. The reports are then let go.
+  task automatic check_held_reports(int writer, int waiting);
+    bit [31:0] data;
+    int waited;
+    waited = 0;
+    while (u_sb.writes_left_of(writer) > 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_sb.writes_left_of(writer) > 0) begin
+      fail($sformatf("descriptor %0d still has %0d writes to send with the reports held",
+                     writer, u_sb.writes_left_of(writer)));
+    end
+    repeat (100) @(posedge clk);
+    if (u_sb.start_of(waiting) >= 0) begin
+      fail($sformatf("descriptor %0d started in cycle %0d while the writes of descriptor %0d were unreported",
+                     waiting, u_sb.start_of(waiting), writer));
+    end
+    reg_read(REG_COMPLETED, data);
+    if (int'(data[15:0]) != writer - completed_offset) begin
+      fail($sformatf("COMPLETED reads %0d with the writes of descriptor %0d unreported, expected %0d",
+                     data[15:0], writer, writer - completed_offset));
+    end
+    u_fabric.done_hold = 0;
+  endtask
+
   // Wait for every queued descriptor, then check ISSUED and COMPLETED
   task automatic wait_done(int timeout_cycles = 20000, int completed_low = -1);
     int waited;
@@ -420,6 +454,10 @@ module cre_tb;
     end
     if (u_fabric.initial_return_credits != 8) begin
       fail($sformatf("%0d read-return credits granted after reset, expected 8", u_fabric.initial_return_credits));
+    end
+    if (u_fabric.fabric_return_credits != 8) begin
+      fail($sformatf("fabric holds %0d read-return credits with no read outstanding, expected 8",
+                     u_fabric.fabric_return_credits));
     end
     expect_register(REG_ISSUED, 32'(issued % 65536), 32'hFFFF);
     expected = u_sb.queued() - completed_offset;
@@ -463,6 +501,9 @@ module cre_tb;
     u_fabric.return_latency_max = 24;
     u_fabric.reorder_percent = 50;
     u_fabric.return_idle_percent = 0;
+    u_fabric.done_delay_min = 20;
+    u_fabric.done_delay_max = 60;
+    u_fabric.done_hold = 0;
     u_peer.delay_min = 1;
     u_peer.delay_max = 3;
     u_peer.hold = 0;
@@ -565,10 +606,14 @@ module cre_tb;
     int window_last;
     int k_first;
 
+    // Request credits come back 8 cycles after the request, the latest that
+    // the fabric may take
     u_fabric.return_latency_min = 6;
     u_fabric.return_latency_max = 40;
-    u_fabric.credit_delay_min = 2;
-    u_fabric.credit_delay_max = 8;
+    u_fabric.credit_delay_min = MAX_CREDIT_DELAY;
+    u_fabric.credit_delay_max = MAX_CREDIT_DELAY;
+    void'($value$plusargs("credit_delay_min=%d", u_fabric.credit_delay_min));
+    void'($value$plusargs("credit_delay_max=%d", u_fabric.credit_delay_max));
     u_sb.measure = 1;
     first_cycle = u_sb.cycle;
 
@@ -578,7 +623,7 @@ module cre_tb;
     feed(400, 24, 30, 30, 40);
     wait_done();
     window_first = u_sb.start_of(k_first);
-    window_last = u_sb.last_completion();
+    window_last = u_sb.last_write_cycle();
     $display("FIGURE fabric_requests_per_100_cycles %0d",
              (100 * (u_sb.total_requests - requests_before) + (window_last - window_first + 1) / 2) /
              (window_last - window_first + 1));
@@ -590,7 +635,7 @@ module cre_tb;
     end
     wait_done();
     window_first = u_sb.start_of(k_first);
-    window_last = u_sb.last_completion();
+    window_last = u_sb.last_write_cycle();
     $display("FIGURE local_copy_beats_per_100_cycles %0d",
              (100 * u_sb.writes_between(window_first, window_last)) / (window_last - window_first + 1));
 
@@ -601,7 +646,7 @@ module cre_tb;
     end
     wait_done();
     window_first = u_sb.start_of(k_first);
-    window_last = u_sb.last_completion();
+    window_last = u_sb.last_write_cycle();
     $display("FIGURE peer_reduce_beats_per_100_cycles %0d",
              (100 * u_sb.writes_between(window_first, window_last)) / (window_last - window_first + 1));
 
@@ -695,6 +740,17 @@ module cre_tb;
     int k_first;
     int window_first;
     int window_last;
+
+    // One outgoing stream across a copy, a reduce and a reduce with peer B
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 1, 10));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP16, 0, 1, 7));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_BF16, 1, 1, 5));
+    wait_done();
+    if (u_peer.beats_received != 22 || u_peer.receive_chunk != 7) begin
+      fail($sformatf("peer received %0d beats in %0d chunks, expected 22 in 7", u_peer.beats_received,
+                     u_peer.receive_chunk));
+    end
+
     u_peer.delay_min = 2;
     u_peer.delay_max = 4;
     k_first = u_sb.queued();
@@ -703,7 +759,7 @@ module cre_tb;
     end
     wait_done();
     window_first = u_sb.start_of(k_first);
-    window_last = u_sb.last_completion();
+    window_last = u_sb.last_write_cycle();
     $display("FIGURE peer_copy_beats_per_100_cycles %0d",
              (100 * u_sb.writes_between(window_first, window_last)) / (window_last - window_first + 1));
 
@@ -717,6 +773,38 @@ module cre_tb;
     for (int n = 0; n < 6; n++) begin
       expect_submit(make_descriptor(OP_REDUCE, n % 3, 1, n % 2, 16));
     end
+    wait_done();
+  endtask
+
+  // Peer restarts at the start, after 13 chunks pushed out, and after 13
+  // chunks pushed in. The reports are held so that each restart must wait.
+  task automatic test_peer_restart();
+    int k;
+    expect_submit(make_descriptor(OP_PEER_RESTART, 0, 0, 0, 0));
+
+    u_fabric.done_hold = 1;
+    k = u_sb.queued();
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 1, 52));
+    expect_submit(make_descriptor(OP_PEER_RESTART, 0, 0, 0, 0));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP32, 0, 1, 10));
+    check_held_reports(k, k + 2);
+    wait_done();
+
+    u_fabric.done_hold = 1;
+    k = u_sb.queued();
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 52));
+    expect_submit(make_descriptor(OP_PEER_RESTART, 0, 0, 0, 0));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_BF16, 1, 0, 10));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP16, 1, 1, 9));
+    check_held_reports(k, k + 2);
+    wait_done();
+
+    // Restarts in a stream of mixed work
+    for (int n = 0; n < 3; n++) begin
+      feed(8, 16, 40, 40);
+      expect_submit(make_descriptor(OP_PEER_RESTART, n, n % 2, 1, 4 * n));
+    end
+    feed(8, 16, 40, 40);
     wait_done();
   endtask
 
@@ -807,6 +895,9 @@ module cre_tb;
   task automatic test_order();
     bit [31:0] data;
     bit error;
+    descriptor_t writer;
+    descriptor_t reader;
+    int k;
 
     // Registers
     expect_register(REG_ID, ID_VALUE);
@@ -829,7 +920,49 @@ module cre_tb;
     expect_register(12'h030, 0);
     expect_register(REG_STATUS, 32'h1);
 
+    // A copy to P, then a reduce with wait that reads P as operand A
+    u_fabric.done_hold = 1;
+    k = u_sb.queued();
+    writer = make_descriptor(OP_COPY, 0, 0, 0, 8);
+    expect_submit(writer);
+    reader = make_descriptor(OP_REDUCE, FMT_FP32, 0, 0, 8, 1, 0);
+    reader.a = writer.d;
+    expect_submit(reader);
+    check_held_reports(k, k + 1);
+    wait_done();
+
+    // A fenced copy to P, then a copy of P with no wait
+    u_fabric.done_hold = 1;
+    k = u_sb.queued();
+    writer = make_descriptor(OP_COPY, 0, 0, 0, 6, 0, 1);
+    expect_submit(writer);
+    reader = make_descriptor(OP_COPY, 0, 0, 0, 6);
+    reader.a = writer.d;
+    expect_submit(reader);
+    check_held_reports(k, k + 1);
+    wait_done();
+
+    // Back-to-back pairs with slow reports and fast reads, P read as A or B
+    u_fabric.done_delay_min = 40;
+    u_fabric.done_delay_max = 80;
+    u_fabric.return_latency_min = 2;
+    u_fabric.return_latency_max = 4;
+    for (int n = 0; n < 4; n++) begin
+      writer = make_descriptor(n % 2 ? OP_REDUCE : OP_COPY, FMT_FP16, 0, 0, 5 + n);
+      expect_submit(writer);
+      reader = make_descriptor(OP_REDUCE, n % 3, 0, n == 3, 5 + n, 1, 0);
+      if (n % 2 == 0) begin
+        reader.a = writer.d;
+      end else begin
+        reader.b = writer.d;
+      end
+      expect_submit(reader);
+    end
+    wait_done();
+    fabric_defaults();
+
     // Fence and wait
+    k = u_sb.queued();
     expect_submit(make_descriptor(OP_REDUCE, FMT_FP32, 0, 0, 12, 0, 1));
     expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 8));
     expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 6));
@@ -838,13 +971,13 @@ module cre_tb;
     expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 0, 0, 1));
     expect_submit(make_descriptor(OP_REDUCE, FMT_FP16, 1, 0, 5));
     expect_submit(make_descriptor(OP_REDUCE, FMT_FP16, 0, 0, 0, 1, 1));
-    // Reserved op with a length, and the reserved format
-    expect_submit(make_descriptor(OP_RESERVED, 1, 1, 1, 6, 0, 1));
+    // Peer restart with fields to ignore, and the reserved format
+    expect_submit(make_descriptor(OP_PEER_RESTART, 1, 1, 1, 6, 0, 1));
     expect_submit(make_descriptor(OP_REDUCE, 3, 0, 0, 7));
     expect_submit(make_descriptor(OP_REDUCE, 3, 1, 1, 5, 0, 1));
     expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 3, 1, 0));
     wait_done();
-    if (u_sb.start_of(1) <= u_sb.done_of(0)) begin
+    if (u_sb.start_of(k + 1) <= u_sb.done_of(k)) begin
       fail("descriptor behind a fence started before the fence completed");
     end
   endtask
@@ -898,6 +1031,10 @@ module cre_tb;
     u_fabric.credit_hold = 1;
     u_fabric.return_hold = 0;
 
+    // The router's end leaves reset late and the link layer early, the
+    // other way round from the first reset of this run
+    u_fabric.release_skew = MAX_RELEASE_SKEW;
+    u_peer.release_skew = -MAX_RELEASE_SKEW;
     assert_core_reset();
     requests_before = u_fabric.requests;
     repeat (3) @(posedge hclk);
@@ -938,6 +1075,12 @@ module cre_tb;
     repeat (200) @(posedge clk);
     if (u_fabric.requests - requests_before != 16) begin
       fail($sformatf("%0d requests on the 16 credits granted after a core reset", u_fabric.requests - requests_before));
+    end
+    $display("first credits after E2: req_credit +%0d, rtn_credit +%0d, prx_credit +%0d",
+             u_fabric.first_request_credit, u_fabric.first_return_credit, u_peer.first_credit);
+    if (u_fabric.ignored_return_credits > 0 || u_peer.ignored_credits > 0) begin
+      fail($sformatf("%0d rtn_credit and %0d prx_credit lost while the port ends were in reset",
+                     u_fabric.ignored_return_credits, u_peer.ignored_credits));
     end
     u_fabric.credit_hold = 0;
     feed(24, 24, 30, 30);
@@ -995,7 +1138,13 @@ module cre_tb;
   endtask
 
   initial begin
+    void'($value$plusargs("test=%s", test_name));
     fabric_defaults();
+    // Port ends leave reset 2 cycles either side of the engine, both ways round
+    if (test_name == "core_reset") begin
+      u_fabric.release_skew = -MAX_RELEASE_SKEW;
+      u_peer.release_skew = MAX_RELEASE_SKEW;
+    end
     startup();
     case (test_name)
       "workload": test_workload();
@@ -1003,6 +1152,7 @@ module cre_tb;
       "ooo_peer": test_ooo_peer();
       "peer_long": test_peer_long();
       "peer_copy": test_peer_copy();
+      "peer_restart": test_peer_restart();
       "starve": test_starve();
       "order": test_order();
       "setbase": test_setbase();

@@ -7,7 +7,7 @@ package cre_tb_pkg;
   localparam int OP_COPY = 0;
   localparam int OP_REDUCE = 1;
   localparam int OP_SET_BASE = 2;
-  localparam int OP_RESERVED = 3;
+  localparam int OP_PEER_RESTART = 3;
 
   localparam int FMT_FP32 = 0;
   localparam int FMT_FP16 = 1;
@@ -32,6 +32,15 @@ package cre_tb_pkg;
   // Outputs may keep their value for two edges after rst_n falls, so they
   // are checked for 0 from the third edge on.
   localparam int RESET_QUIET_EDGE = 3;
+
+  // A receiver grants its first credit in the fourth cycle after its own
+  // release, and each port end may leave reset 2 cycles either side of E2.
+  localparam int FIRST_CREDIT_CYCLE = 4;
+  localparam int MAX_RELEASE_SKEW = 2;
+
+  // Fabric limits
+  localparam int MAX_CREDIT_DELAY = 8;
+  localparam int MAX_UNREPORTED_WRITES = 511;
 
   // Read-return beat to its credit, and to its staging write
   localparam int RETURN_CREDIT_LATENCY = 6;
@@ -70,8 +79,9 @@ package cre_tb_pkg;
   endfunction
 
   // Memory image
-  // Local memory is a hash of the beat address unless a test stores a beat.
-  // Results are never written back, so every read sees the image.
+  // Local memory is a hash of the beat address unless a test or a performed
+  // write stores a beat. The fabric stores a local write when it reports it
+  // with req_done, so a read served earlier still sees the old beat.
   beat_t memory_override[beat_addr_t];
   beat_t peer_override[int];
   int core_epoch = 0;
