@@ -346,7 +346,7 @@ The drain latency is fixed. When the drain is idle and has request credits, the 
 Throughput
 ----------
 
-Once operands are staged, the engine writes one 64 B beat per cycle, so a 256 B chunk takes 4 cycles plus the pipeline. The figure ``staged_beats_per_100_cycles`` is measured at the ports. Each chunk has a ready cycle ``R``, which is the cycle of the ``rtn_credit`` of its last operand beat (for a peer beat at the port in cycle ``t``, ``R = t+6``). Its busy window runs from ``R + L`` to the cycle of its last write beat. The figure is the number of write beats in the union of the busy windows, per 100 cycles of that union. The sign-off limit is at least 95.
+Once operands are staged, the engine writes one 64 B beat per cycle, so a 256 B chunk takes 4 cycles plus the pipeline. The figure ``staged_beats_per_100_cycles`` is measured at the ports. Each chunk has a ready cycle ``R``, which is the cycle of the ``rtn_credit`` of its last operand beat (for a peer beat at the port in cycle ``t``, ``R = t+6``). Its busy window runs from ``R + L`` to the cycle of its last write beat. The figure is the number of write beats in the union of the busy windows, per 100 cycles of that union. The sign-off limit is at least 95. A chunk whose result goes to the peer is written only after the peer-bound chunk before it, so a late read of that chunk opens a window with no writes. The workload therefore also prints ``staged_beats_in_peer_order_per_100_cycles``, the same figure with a peer-bound chunk's ``R`` taken as the later of its own and that of the peer-bound chunk before it, which shows what the peer order costs.
 
 Descriptor order, wait and fence
 --------------------------------
