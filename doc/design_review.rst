@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it by hand. Each fault below was shown with a failing case, and the plan was fixed for it. The last column names the testbench run (``+test=NAME``) or the model that covers the fault, and its result in the testbench runs of the sign-off of both levels (11 runs, all passing).
+The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it by hand. Each fault below was shown with a failing case, and the plan was fixed for it. The last column names the testbench run (``+test=NAME``) or the model that covers the fault, and its result in the testbench runs of the sign-off of both levels (12 runs, all passing).
 
 .. list-table::
    :header-rows: 1
@@ -69,5 +69,47 @@ Finding R9 came later, from the first runs of the testbench against the RTL, and
      - The drain reserved one request credit per beat 12 cycles before the write reached the port. With the fabric taking 2 to 8 cycles to return a credit, back-to-back drains needed 14 to 20 credits against 16, so the drain stalled with 8 to 11 credits at the port and reads slipped between a chunk's beats. The throughput figure stayed at 90.
      - The drain sends without reserving and keeps each beat in a 16-entry replay buffer. A write takes its credit at the port, reads leave a credit for every write in the drain, and a write that finds none is dropped and sent again in order.
      - ``starve``, ``setbase`` and ``core_reset`` exercise the replay and pass; ``workload`` prints 95. The replay is not in the Murphi models, which still model the reservation.
+
+A second reading of the plan, again against the requirements alone, worked six more cases by hand. Each case was then given a test and run on the design as it stood, and the runs named below failed there wherever the case held. The fixes changed the interface (a new input ``req_done``, op 3 as peer restart) and three top units, and the slice is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run, result
+   * - R10
+     - high
+     - Two engines each queue a 64-chunk copy to the other and then a reduce with the other's data. Slots go to chunks in queue order, so neither engine gives the reduce a slot or grants a peer credit, and every request credit is held by a push that waits in the fabric. Both engines hang.
+     - Open. The interface gives a usage rule: each receiving part of an exchange is queued ahead of its sending part, at most 32 chunks in the two together. A hardware fix, with slots for the incoming stream while a push waits, is not built.
+     - ``make exchange-plain`` (two engines and their links) hangs and stands in the pending list; ``make exchange`` with the usage rule passes in CI at 96 beats per 100 cycles; the exchange Murphi model
+   * - R11
+     - high
+     - A descriptor completed when its last write was sent. A later descriptor with ``wait`` could then read the address before the fabric had performed the write, and software could see ``COMPLETED`` before the data.
+     - The fabric reports every write performed on ``req_done``, in order. Completion, ``wait``, ``fence`` and ``COMPLETED`` wait for the reports.
+     - ``order`` with a fabric memory that changes only at the report: failed before the fix (a waiting descriptor started with its predecessor's writes unreported, and ``COMPLETED`` ran ahead), passes after
+   * - R12
+     - medium
+     - Each end of a port synchronizes the release of ``rst_n`` on its own. The engine granted read-return credits in the cycle after its release, so a router port released two cycles later lost them, and the write rate dropped for good.
+     - The interface bounds the release skew at 2 cycles either way, and every receiver grants its first credit from the fourth cycle after its own release.
+     - ``core_reset`` with the fabric's and the peer's ends released 2 cycles before and after the engine: failed before the fix (``rtn_credit`` at ``E2+2``, one credit lost), passes after; every run checks the first grant
+   * - R13
+     - medium
+     - A write to the peer's memory and a push into the peer's staging looked the same at the port, so the engine, the fabric and the link could each count the peer stream differently.
+     - Every write with ``req_peer`` is a push and advances the stream's number. Data meant for the peer's memory is placed there by the peer's own copy from its stream.
+     - ``peer_copy`` opens with a copy to the peer followed by reduces to the peer, checking tags and addresses: passed before and after, since the design already worked this way
+   * - R14
+     - high
+     - After a core reset of one engine alone, it counted its peer stream from 0 while the other engine went on from where it was, so the next chunk found no slot and both hung.
+     - A peer restart descriptor (op 3) waits like ``wait`` and sets both stream numbers to 0. The interface says when software queues it, and that both engines are reset if chunks were in flight.
+     - ``peer_restart`` (each side restarting after 13 chunks): failed before the fix (a push with chunk 13 where 0 was expected), passes after
+   * - R15
+     - medium
+     - With credits reserved 12 cycles before the port, 16 request credits kept one write a cycle only if the fabric returned a credit within 3 cycles, and the plan set no bound on that time.
+     - The reservation had already gone with R9. The interface bounds the credit return at 8 cycles, and the workload runs at that bound.
+     - ``workload`` with every credit returned after exactly 8 cycles: 96 in sign-off's bench
 
 The readings also checked and found sound the read-return credit loop (7 cycles against 8 credits), tag reuse after the table read, the staging organization and port use, the request issue loop, the port budgets, SRAM timing, the slice and strip areas, the pin counts on every edge, the IR split, idle power at SS and the SLVT share. The insertion delay estimate of 500 to 550 ps against 595 ps was flagged as tight, and LVT clock buffers are allowed for it.
