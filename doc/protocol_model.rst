@@ -9,13 +9,15 @@ models before writing the control RTL of the top. The message model
 (``model/messages.m``) has the engine, the fabric and the peer sender
 exchanging messages. The pipeline model (``model/pipeline.m``) follows
 the issue and fill paths of the engine cycle by cycle, with every table
-they read and write.
+they read and write. The exchange model (``model/exchange.m``) has two
+engines pushing data to each other, and checks the order in which
+software must queue such an exchange.
 
-Both models are run by ``make model``, which is not part of CI. It needs
-the Rumur model checker (Debian package ``rumur``). The generated C is
-compiled with ``-O2 -mcx16`` and every verifier runs with 4 threads under
-a limit of five minutes. Outputs and logs go to ``build/model/``. A model
-that reports an error, or runs past the limit, fails the target.
+All three models are run by ``make model``, which is not part of CI. It
+needs the Rumur model checker (Debian package ``rumur``). The generated
+C is compiled with ``-O2 -mcx16`` and every verifier runs with 4 threads
+under a limit of five minutes. Outputs and logs go to ``build/model/``.
+A model that reports an error, or runs past the limit, fails the target.
 
 Message model
 -------------
@@ -113,13 +115,14 @@ their range, and that the work always completes.
 Results
 -------
 
-Both models pass. These are the figures of one ``make model`` run.
+All three models pass. These are the figures of one ``make model`` run.
 
 =========  ==========  ============  ========
 model      states      rules fired   run time
 =========  ==========  ============  ========
 messages   13,936      54,330        0.2 s
-pipeline   503,383     1,853,498     43 s
+pipeline   503,383     1,853,498     40 s
+exchange   213,520     999,521       7.6 s
 =========  ==========  ============  ========
 
 We also ran the message model once with 3 slots, 3 tags and 3 numbers,
@@ -128,12 +131,13 @@ stops at once, because a number is still open when its next chunk gets
 a slot. The number check at allocation can therefore be an assertion
 only while there are at least as many numbers as slots.
 
-Neither model found a fault in the protocol as specified. To show that
-the checks can fail, ``make model`` also builds a copy of each model
-with one rule switched off (a constant at the top of the model), and
-each copy must report an error. The six counterexamples below come from
-these copies. Each becomes a testbench case, whose stimulus is given
-after the steps.
+No model found a fault in the protocol as specified. To show that the
+checks can fail, ``make model`` also builds a copy of each model with
+one rule switched off (a constant at the top of the model), and each
+copy must report an error. The six counterexamples below come from the
+copies of the message and pipeline models, and those of the exchange
+model are given in its own section. Each of the six becomes a testbench
+case, whose stimulus is given after the steps.
 
 **Peer writes released in completion order** (message model, rule
 ``PEER_RELEASE_IN_ORDER``).
@@ -222,6 +226,122 @@ value, is the fix. Test: back-to-back returns for the beats of one
 chunk, and in the same cycles peer beats for operand B of the same
 slot.
 
+Exchange model
+--------------
+
+Two engines that exchange data can wait on each other through their
+staging slots. Each engine gives slots to chunks in queue order and
+frees them in ring order, and it grants the peer's link credits for an
+incoming chunk only when that chunk gets its slot. A push therefore
+waits in the fabric, holding its request credit, until the peer has
+given a slot to the chunk that receives it, and an engine whose slots
+and credits are all taken by such work stops. The document *Interface*,
+section "Peer receive port", gives the rule that software follows to
+avoid the hang: on each engine the descriptor that receives a part of
+the exchange is queued ahead of the one that sends the matching part,
+and the two together hold at most 32 chunks. The exchange model checks
+this rule.
+
+The model has two engines, X and Y, with the same queue. A send
+descriptor copies local data to the peer. A receive descriptor adds
+operand B from the peer to a local operand A and writes the sum to
+local memory. Each engine sends 5 beats to the other, in chunks of 2, 2
+and 1 beats, and chunk ``j`` of one engine's send is chunk ``j`` of the
+other's receive. With 2 slots the rule allows parts of one chunk each
+way, so both engines queue R0, S0, R1, S1, R2, S2 (R for the receive
+part, S for the send part, numbered by part).
+
+=====================  ==========  =================
+item                   model       design
+=====================  ==========  =================
+chunk slots            2           32
+chunks each way        3           any
+beats per chunk        1 or 2      1 to 4
+request credits        2           16
+reads in the fabric    2           128
+link buffer            1 beat      link layer
+=====================  ==========  =================
+
+A chunk reads its A beats in chunk order, and each read takes a request
+credit that the fabric returns once it has taken the read. Reads keep
+the rule of section "Fabric request port" of the document *Interface*,
+so a read needs a credit left over beyond the writes still in the
+drain, plus one while the drain has a beat to send. The drain takes one
+complete chunk at a time, pushes in stream order and local results in
+any order, and writes one beat a step, each with a request credit. A
+local write returns its credit at once. A push stays in the fabric with
+its request credit until the link holds a credit from the peer and its
+buffer is free, and the peer's receive port then writes the beat into
+the slot of its chunk. A slot is freed, in ring order, once the last
+write of its chunk has been sent. The fabric returns read data in any
+order.
+
+Data is again the number of the chunk it belongs to, and a push carries
+the number read from the sender's staging. These properties are
+checked.
+
+* Data. A staging entry is written once per use and only for the chunk
+  that holds its slot. The drain reads operand A of the right local
+  chunk and operand B of the peer's chunk with the same number.
+* Order. Pushes leave in stream order, and a peer beat arrives only for
+  a chunk that has its slot.
+* Credits. On each engine the request credits held, owed by the fabric
+  and held by waiting pushes always add up to 2. The credits the link
+  holds, with the beat in its buffer, equal those the peer has granted.
+* Progress. No state is without a next step, and from every state both
+  engines can finish their queues. At the end each engine has pushed
+  and received all three chunks.
+
+The queue of the usage rule passes (see the table of results). Three
+copies break the rule, and each stops in a state with no next step (the
+verifier's trace ends in ``deadlock``). In the ``make model`` run they
+stopped after 1,462,860, 14,195 and 45,210 states, in the order below.
+These counts change a little from run to run, because 4 threads share
+the search.
+
+**Send part queued first** (rule ``RECEIVE_QUEUED_FIRST``, queue S0, R0,
+S1, R1, S2, R2).
+
+#. Each engine pushes S0, and S1 takes slot 0 while R0 still holds
+   slot 1 and waits for an A beat.
+#. S1 completes first and is pushed. Both beats wait in the fabric with
+   both request credits, because the peer's R1 has no slot yet.
+#. R0 completes, but its result write finds no request credit, so
+   slot 1 is never freed and neither engine's R1 gets a slot.
+
+**Parts larger than the slots** (rule ``PARTS_WITHIN_SLOTS``, queue R,
+S of 3 chunks each).
+
+#. R's chunks 0 and 1 take both slots on each engine and grant their
+   credits to the peer.
+#. S's chunk 0 waits for slot 0, which R's chunk 0 frees only after the
+   peer's S has pushed it, and the peer's S waits in the same way.
+
+**Send first with the whole exchange** (both rules, queue S, R of 3
+chunks each).
+
+#. S's chunks 0 and 1 take both slots on each engine. Chunk 0 is
+   pushed, and both beats wait in the fabric with both request credits,
+   because the peer's R has no slot.
+#. Chunk 0's slot is freed and goes to S's chunk 2, so R never gets a
+   slot on either engine, and S's chunk 1 has no credit for its reads.
+
+The last copy is the hang that the usage rule is written against. These
+are faults of the queue, not of the engine, so they become rules for
+software rather than testbench cases.
+
+We also ran two of the copies once more with a fabric that returns a
+push's request credit as soon as it takes the push, and keeps every push
+until the link has a credit. With the send part first and parts within
+the slots, the copy then passes with 5,058,996 states in 214 s. With the
+receive part first and the whole exchange, it still stops. The order
+half of the usage rule is therefore needed only because a waiting push
+keeps its request credit, while the size half is needed whatever the
+fabric does. The document *Interface* has the fabric return every
+request credit within 8 cycles, which a fabric can do for a push only by
+buffering it without a link credit. The model takes the fabric that
+keeps the push with its credit, so the rule holds for either kind.
+
 What the models leave out
 -------------------------
 
@@ -236,6 +356,17 @@ receiving side, so the deadlock of finding R1 is seen as the order check
 on peer writes. Address generation, set-base descriptors, the AHB side
 and the four slices are not modelled, and staging is one SRAM pair per
 operand.
+
+The exchange model has both receiving sides, but with 2 slots and parts
+of one chunk only one send chunk holds a slot at a time, so it does not
+check finding R1 again. A run with 4 slots and 4 chunks each way was
+stopped at the five minute limit, and the model stays at 2 slots and 3
+chunks. It has no tags, return credits, number map, reset, peer restart,
+``wait`` or ``fence``. Its sends are copies without operand B, so the
+switch between local and peer B, which holds back a descriptor until
+the peer's beats in flight have arrived, is not in it. Its drain takes
+a credit for each write as the RTL does, but waits for one instead of
+replaying, and both engines queue the same work.
 
 Decisions for the specification
 -------------------------------
@@ -285,6 +416,13 @@ state.
        request credits, one a cycle from the first cycle after reset
        release. Nothing held before the reset is returned or granted
        again.
+   * - exchange order
+     - Both halves of the usage rule are needed while a push that waits
+       for a link credit keeps its request credit. A receive part with
+       more chunks than the slots hangs even when it is queued first.
+       With the send part first, the pushes of the next part can take
+       every request credit while an older receiving chunk waits for
+       one to write its result.
    * - descriptor completion
      - A descriptor completes when the last write of its last chunk has
        been issued, in whatever order its local-bound chunks drained. A

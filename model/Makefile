@@ -1,7 +1,7 @@
 # Murphi models of the tag, credit, slot and peer stream protocol
 
 BUILD := ../build/model
-MODELS := messages pipeline
+MODELS := messages pipeline exchange
 
 RUMUR := rumur
 RUMUR_FLAGS := --threads 4 --deadlock-detection stuck
@@ -10,9 +10,12 @@ CFLAGS := -O2 -mcx16 -pthread
 TIME_LIMIT := 300
 
 # Each rule below is switched off in one copy of its model, which must fail.
+# Rules joined by + are switched off together in one copy.
 messages_RULES := PEER_RELEASE_IN_ORDER PORTS_RESET_WITH_CORE \
                   ZERO_LENGTH_DONE_AT_DECODE PEER_MAP_AT_ALLOCATION
 pipeline_RULES := TAG_FREED_AFTER_READ COUNTER_UPDATED_AT_WRITE
+exchange_RULES := RECEIVE_QUEUED_FIRST PARTS_WITHIN_SLOTS \
+                  RECEIVE_QUEUED_FIRST+PARTS_WITHIN_SLOTS
 
 FAULTS := $(foreach m,$(MODELS),$(foreach r,$($(m)_RULES),$(m)-$(r)))
 
@@ -56,8 +59,8 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 # A copy of the model with one rule switched off must report an error.
 define fault_copy
 $(BUILD)/$(1)-$(2).m: $(1).m | $(BUILD)
-	sed 's/^  $(2): true;/  $(2): false;/' $$< > $$@
-	grep -q '^  $(2): false;' $$@
+	sed $(foreach r,$(subst +, ,$(2)),-e 's/^  $(r): true;/  $(r): false;/') $$< > $$@
+	$(foreach r,$(subst +, ,$(2)),grep -q '^  $(r): false;' $$@ &&) true
 endef
 $(foreach m,$(MODELS),$(foreach r,$($(m)_RULES),$(eval $(call fault_copy,$(m),$(r)))))
 
