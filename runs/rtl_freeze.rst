@@ -22,3 +22,8 @@ Mutants that survive in the whole sign-off of the top (record of its second run)
 - The core reset synchronizer's output without its reset, which delays the start of the core reset by one cycle. The testbench checks the outputs only from the third edge after ``rst_n`` falls.
 - The count compare that closes a peer chunk number's map entry held at 0. The runs still pass, so the testbench does not see when an entry closes.
 - A slice gate's activity counter reset to 1, a slice's operand data register loading every cycle, and two terms of the control gate's busy signal (``read_active`` stuck at 1, ``done_count`` inverted). These only keep a clock running longer, so they show in power and not at the ports.
+
+Change after the freeze
+-----------------------
+
+The second review of the plan (findings R11, R12 and R14 in the document *Design review*) gave the reason for one change to the top's control units, with the failing runs recorded in :doc:`review_2`: write-done reports on the new input ``req_done``, credit grants from the fourth edge after the core reset release, and op 3 as a peer restart. The slice's RTL is unchanged. With the testbench's 12 runs, coverage is 100% of lines (910 of 910) and 99.5% of branches (375 of 377, the same two ``else`` arms), and 26 of 30 mutants are caught in the full draw and 16 of 20 in the control draw (``--only mutants,coverage`` at ``cre_top`` on commit a0da8f2). The survivors are the seven listed above (the busy term is now the queue's ``done_pending``) and one more: bit 1 of replay entry 3's beat index inverted, which the starved runs never replay from that entry with a beat above 1.
