@@ -362,7 +362,7 @@ The two domains reset separately.
 
 ``rst_n`` resets everything on ``clk``: the queue, the sequencer, tags, credits, staging, the peer number map, the base and ``COMPLETED``. It is asserted asynchronously and released on ``clk``. Let ``E1`` be the first rising edge of ``clk`` at which ``rst_n`` is high and ``E2`` the next. The engine is in reset until ``E2``, and the cycle after ``E2`` is the first in which it takes transfers. ``rst_n`` must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``hclk``, with both clocks running.
 
-The fabric request port, read-return port, peer receive port and write port belong to ``clk``, and the router port and link layer attached to them must reset with ``rst_n`` (the integration rule). Each end synchronizes the release of ``rst_n`` on its own, so the router port and the link layer may leave reset up to 2 cycles before or after ``E2``. Credits are granted by the receiver, and only from the fourth cycle after its own release, so that the sender is out of reset whichever end is released first. The engine's first ``rtn_credit`` and ``prx_credit`` come no earlier than cycle ``E2 + 4``, and the fabric's first ``req_credit`` must come no earlier than the fourth cycle after the router port's release. The fabric then grants 16 request credits, and the engine grants 8 read-return credits and the peer credits of the chunks it maps. Reads outstanding and beats in flight at a core reset are discarded on both sides. While the engine is in reset, ``req_valid``, ``wr_valid``, ``rtn_credit`` and ``prx_credit`` are 0, and ``rtn_valid``, ``prx_valid`` and ``req_credit`` are ignored. Descriptors in the queue and in the crossing are discarded, writes not yet reported performed are forgotten, and the chunk numbers of both peer streams restart at 0. The peer engine keeps its own numbers, as the section on the peer receive port describes.
+The fabric request port, read-return port, peer receive port and write port belong to ``clk``, and the router port and link layer attached to them must reset with ``rst_n`` (the integration rule). Each end synchronizes the release of ``rst_n`` on its own, so the router port and the link layer may leave reset up to 2 cycles before or after ``E2``. Credits are granted by the receiver, and only from the fourth cycle after its own release, so that the sender is out of reset whichever end is released first. The engine's first ``rtn_credit`` and ``prx_credit`` come no earlier than cycle ``E2 + 4``, and the fabric's first ``req_credit`` must come no earlier than the fourth cycle after the router port's release. The fabric then grants 16 request credits, and the engine grants 8 read-return credits and the peer credits of the chunks it maps. Reads outstanding and beats in flight at a core reset are discarded on both sides. While the engine is in reset, ``rtn_valid``, ``prx_valid`` and ``req_credit`` are ignored. ``req_valid``, ``wr_valid``, ``rtn_credit`` and ``prx_credit`` are 0 in every cycle from the first rising edge of ``clk`` at which ``rst_n`` is low up to ``E2``, and may still be 1 in the cycle in which ``rst_n`` falls. Descriptors in the queue and in the crossing are discarded, writes not yet reported performed are forgotten, and the chunk numbers of both peer streams restart at 0. The peer engine keeps its own numbers, as the section on the peer receive port describes.
 
 On the AHB side, ``STATUS.core_ready`` falls within 2 cycles of ``hclk`` after ``rst_n`` falls, and rises at the second rising edge of ``hclk`` at which ``rst_n`` is high. While it is 0, doorbells are refused, ``ISSUED`` is cleared and ``COMPLETED`` reads 0. A doorbell accepted in the 2 cycles of ``hclk`` before ``core_ready`` falls may be discarded with the crossing. A doorbell in the first cycle after ``core_ready`` rises is accepted.
 

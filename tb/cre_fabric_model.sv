@@ -331,6 +331,16 @@ module cre_fabric_model
     end
   end
 
+  // A read-return credit that the engine owes in the given cycle
+  function automatic bit return_credit_owed(int at_cycle);
+    foreach (return_credit_due[i]) begin
+      if (return_credit_due[i] == at_cycle) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // Outstanding work at the fabric, with every read-return credit back
   function automatic bit idle();
     return outstanding.size() == 0 && unreported.size() == 0 && return_credit_due.size() == 0;

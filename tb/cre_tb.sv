@@ -238,9 +238,11 @@ module cre_tb;
     hresetn = 1;
   endtask
 
-  // rst_n falls at any point of a cycle and rises just after an edge of clk
-  task automatic assert_core_reset();
+  // rst_n falls at any point of a cycle and rises just after an edge of clk.
+  // credit_owed tells whether rtn_credit was due in the cycle after the fall.
+  task automatic assert_core_reset(output bit credit_owed);
     #($urandom_range(800) * 1ps);
+    credit_owed = u_fabric.return_credit_owed(u_fabric.cycle + 2);
     rst_n = 0;
     core_epoch++;
     peer_override.delete();
@@ -1019,6 +1021,7 @@ module cre_tb;
     int requests_before;
     descriptor_t desc;
     int high_edges;
+    bit credit_owed;
 
     // Traffic in flight, with reads outstanding and return credits held by the fabric
     expect_submit(make_set_base(26'h15_5555));
@@ -1032,11 +1035,24 @@ module cre_tb;
     u_fabric.credit_hold = 1;
     u_fabric.return_hold = 0;
 
+    // rst_n falls in a cycle followed by one that owes rtn_credit for an
+    // earlier return beat. A reset that took hold an edge late would leave
+    // rtn_credit at 1 in that cycle.
+    @(posedge clk);
+    #(50ps);
+    for (int c = 0; c < 200 && !u_fabric.return_credit_owed(u_fabric.cycle + 2); c++) begin
+      @(posedge clk);
+      #(50ps);
+    end
+
     // The router's end leaves reset late and the link layer early, the
     // other way round from the first reset of this run
     u_fabric.release_skew = MAX_RELEASE_SKEW;
     u_peer.release_skew = -MAX_RELEASE_SKEW;
-    assert_core_reset();
+    assert_core_reset(credit_owed);
+    if (!credit_owed) begin
+      fail("core reset test: no rtn_credit due in the cycle after rst_n fell");
+    end
     requests_before = u_fabric.requests;
     repeat (3) @(posedge hclk);
     expect_register(REG_STATUS, 32'h0, 32'h1);

@@ -29,9 +29,10 @@ package cre_tb_pkg;
   // Drain latency from a chunk's ready cycle to its first write beat
   localparam int DRAIN_LATENCY = 12;
 
-  // Outputs may keep their value for two edges after rst_n falls, so they
-  // are checked for 0 from the third edge on.
-  localparam int RESET_QUIET_EDGE = 3;
+  // The core reset takes hold at the first edge after rst_n falls. The
+  // models sample ahead of each edge's update, so the quiet outputs are
+  // checked from the second edge on.
+  localparam int RESET_QUIET_EDGE = 2;
 
   // A receiver grants its first credit in the fourth cycle after its own
   // release, and each port end may leave reset 2 cycles either side of E2.
