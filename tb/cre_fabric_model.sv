@@ -23,6 +23,7 @@ module cre_fabric_model
   int credit_delay_min = 1;
   int credit_delay_max = 4;
   bit credit_hold = 0;
+  int grant_budget = -1;     // credits left to grant, -1 for no limit
   bit return_hold = 0;
   int return_latency_min = 4;
   int return_latency_max = 12;
@@ -265,9 +266,12 @@ module cre_fabric_model
       if (initial_left > 0) begin
         drive_credit = 1;
         initial_left--;
-      end else if (!credit_hold && returned_credits > 0) begin
+      end else if (!credit_hold && grant_budget != 0 && returned_credits > 0) begin
         drive_credit = 1;
         returned_credits--;
+        if (grant_budget > 0) begin
+          grant_budget--;
+        end
       end
 
       // Writes performed, reported in the order sent. A local write reaches

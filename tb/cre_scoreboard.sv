@@ -120,6 +120,13 @@ module cre_scoreboard
   bit wrote_history[HISTORY];
   bit credit_history[HISTORY];
 
+  // Replay buffer entries sent again after a drop, by beat. The n-th write
+  // since the core reset comes from entry n % 16.
+  int writes_since_reset = 0;
+  int previous_write = -1;
+  bit [3:0] replayed_beats[16];
+  int replays = 0;
+
   // Figures
   real last_done_ns = 0;
   bit measure = 0;
@@ -196,6 +203,8 @@ module cre_scoreboard
     last_peer_bound = -1;
     credit_position = 0;
     credits_left_in_chunk = 0;
+    writes_since_reset = 0;
+    previous_write = -1;
     for (int n = 0; n < 32; n++) begin
       number_owner[n] = -1;
     end
@@ -587,6 +596,16 @@ module cre_scoreboard
     if (beat == 0) begin
       check_drain_start(chunk);
     end
+    // The beats of a chunk are sent back to back, and a ready chunk follows
+    // the one before it at once. A gap before either was a write dropped for
+    // want of a request credit, and the beat came from the replay buffer.
+    if (previous_write >= 0 && cycle > previous_write + 1 &&
+        (beat > 0 || (chunks[chunk].ready >= 0 && chunks[chunk].ready + DRAIN_LATENCY <= previous_write + 1))) begin
+      replayed_beats[writes_since_reset % 16][beat] = 1;
+      replays++;
+    end
+    previous_write = cycle;
+    writes_since_reset++;
     chunks[chunk].written++;
     drain_starved = 0;
     drain_chunk = chunk;
@@ -710,6 +729,15 @@ module cre_scoreboard
       end
     end
     return local_expected.size() == 0 && peer_expected.size() == 0 && report_owner.size() == 0;
+  endfunction
+
+  function automatic int replay_cases();
+    int count;
+    count = 0;
+    foreach (replayed_beats[entry]) begin
+      count += $countones(replayed_beats[entry]);
+    end
+    return count;
   endfunction
 
   function automatic bit last_has_traffic();

@@ -811,6 +811,8 @@ module cre_tb;
     wait_done();
   endtask
 
+  bit replay_feed = 0;
+
   task automatic test_starve();
     int requests_before;
     bit accepted;
@@ -893,6 +895,50 @@ module cre_tb;
     fabric_defaults();
     feed(20, 12, 30, 30);
     wait_done(40000);
+
+    // Peer copies to local memory make writes alone, so the request credits
+    // decide where the write stream breaks. After each drop the fabric
+    // grants just enough credits for the next drop to fall on a replay
+    // buffer entry that has not yet been replayed with every beat.
+    replay_feed = 1;
+    fork
+      while (replay_feed) begin
+        if (u_sb.queued() - u_sb.completed_in_order() < 8) begin
+          expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 1 + $urandom_range(15)));
+        end else begin
+          @(posedge clk);
+        end
+      end
+    join_none
+    u_fabric.grant_budget = 0;
+    for (int round = 0; round < 400 && u_sb.replay_cases() < 64; round++) begin
+      int choices[$];
+      int waited;
+      waited = 0;
+      while ((u_fabric.grant_budget > 0 || u_sb.engine_credits > 0) && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      @(posedge clk);
+      choices.delete();
+      for (int k = 1; k <= 16; k++) begin
+        if (u_sb.replayed_beats[(u_sb.writes_since_reset + k) % 16] != 4'b1111) begin
+          choices.push_back(k);
+        end
+      end
+      choices.shuffle();
+      u_fabric.grant_budget = choices.size() > 0 ? choices[0] : 1;
+    end
+    replay_feed = 0;
+    wait (!submit_busy);
+    u_fabric.grant_budget = -1;
+    wait_done();
+    $display("writes replayed after a drop: %0d, covering %0d of 64 entry and beat pairs", u_sb.replays, u_sb.replay_cases());
+    for (int entry = 0; entry < 16; entry++) begin
+      if (u_sb.replayed_beats[entry] != 4'b1111) begin
+        fail($sformatf("replay buffer entry %0d never replayed with beats %b", entry, ~u_sb.replayed_beats[entry]));
+      end
+    end
   endtask
 
   task automatic test_order();
