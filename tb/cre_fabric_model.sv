@@ -23,6 +23,7 @@ module cre_fabric_model
   int credit_delay_min = 1;
   int credit_delay_max = 4;
   bit credit_hold = 0;
+  int grant_budget = -1;     // credits left to grant, -1 for no limit
   bit return_hold = 0;
   int return_latency_min = 4;
   int return_latency_max = 12;
@@ -265,9 +266,12 @@ module cre_fabric_model
       if (initial_left > 0) begin
         drive_credit = 1;
         initial_left--;
-      end else if (!credit_hold && returned_credits > 0) begin
+      end else if (!credit_hold && grant_budget != 0 && returned_credits > 0) begin
         drive_credit = 1;
         returned_credits--;
+        if (grant_budget > 0) begin
+          grant_budget--;
+        end
       end
 
       // Writes performed, reported in the order sent. A local write reaches
@@ -330,6 +334,16 @@ module cre_fabric_model
       rtn_tag = 7'(pick(0, 127));
     end
   end
+
+  // A read-return credit that the engine owes in the given cycle
+  function automatic bit return_credit_owed(int at_cycle);
+    foreach (return_credit_due[i]) begin
+      if (return_credit_due[i] == at_cycle) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   // Outstanding work at the fabric, with every read-return credit back
   function automatic bit idle();

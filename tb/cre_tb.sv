@@ -238,9 +238,11 @@ module cre_tb;
     hresetn = 1;
   endtask
 
-  // rst_n falls at any point of a cycle and rises just after an edge of clk
-  task automatic assert_core_reset();
+  // rst_n falls at any point of a cycle and rises just after an edge of clk.
+  // credit_owed tells whether rtn_credit was due in the cycle after the fall.
+  task automatic assert_core_reset(output bit credit_owed);
     #($urandom_range(800) * 1ps);
+    credit_owed = u_fabric.return_credit_owed(u_fabric.cycle + 2);
     rst_n = 0;
     core_epoch++;
     peer_override.delete();
@@ -809,6 +811,8 @@ module cre_tb;
     wait_done();
   endtask
 
+  bit replay_feed = 0;
+
   task automatic test_starve();
     int requests_before;
     bit accepted;
@@ -891,6 +895,50 @@ module cre_tb;
     fabric_defaults();
     feed(20, 12, 30, 30);
     wait_done(40000);
+
+    // Peer copies to local memory make writes alone, so the request credits
+    // decide where the write stream breaks. After each drop the fabric
+    // grants just enough credits for the next drop to fall on a replay
+    // buffer entry that has not yet been replayed with every beat.
+    replay_feed = 1;
+    fork
+      while (replay_feed) begin
+        if (u_sb.queued() - u_sb.completed_in_order() < 8) begin
+          expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 1 + $urandom_range(15)));
+        end else begin
+          @(posedge clk);
+        end
+      end
+    join_none
+    u_fabric.grant_budget = 0;
+    for (int round = 0; round < 400 && u_sb.replay_cases() < 64; round++) begin
+      int choices[$];
+      int waited;
+      waited = 0;
+      while ((u_fabric.grant_budget > 0 || u_sb.engine_credits > 0) && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      @(posedge clk);
+      choices.delete();
+      for (int k = 1; k <= 16; k++) begin
+        if (u_sb.replayed_beats[(u_sb.writes_since_reset + k) % 16] != 4'b1111) begin
+          choices.push_back(k);
+        end
+      end
+      choices.shuffle();
+      u_fabric.grant_budget = choices.size() > 0 ? choices[0] : 1;
+    end
+    replay_feed = 0;
+    wait (!submit_busy);
+    u_fabric.grant_budget = -1;
+    wait_done();
+    $display("writes replayed after a drop: %0d, covering %0d of 64 entry and beat pairs", u_sb.replays, u_sb.replay_cases());
+    for (int entry = 0; entry < 16; entry++) begin
+      if (u_sb.replayed_beats[entry] != 4'b1111) begin
+        fail($sformatf("replay buffer entry %0d never replayed with beats %b", entry, ~u_sb.replayed_beats[entry]));
+      end
+    end
   endtask
 
   task automatic test_order();
@@ -1019,6 +1067,7 @@ module cre_tb;
     int requests_before;
     descriptor_t desc;
     int high_edges;
+    bit credit_owed;
 
     // Traffic in flight, with reads outstanding and return credits held by the fabric
     expect_submit(make_set_base(26'h15_5555));
@@ -1032,11 +1081,24 @@ module cre_tb;
     u_fabric.credit_hold = 1;
     u_fabric.return_hold = 0;
 
+    // rst_n falls in a cycle followed by one that owes rtn_credit for an
+    // earlier return beat. A reset that took hold an edge late would leave
+    // rtn_credit at 1 in that cycle.
+    @(posedge clk);
+    #(50ps);
+    for (int c = 0; c < 200 && !u_fabric.return_credit_owed(u_fabric.cycle + 2); c++) begin
+      @(posedge clk);
+      #(50ps);
+    end
+
     // The router's end leaves reset late and the link layer early, the
     // other way round from the first reset of this run
     u_fabric.release_skew = MAX_RELEASE_SKEW;
     u_peer.release_skew = -MAX_RELEASE_SKEW;
-    assert_core_reset();
+    assert_core_reset(credit_owed);
+    if (!credit_owed) begin
+      fail("core reset test: no rtn_credit due in the cycle after rst_n fell");
+    end
     requests_before = u_fabric.requests;
     repeat (3) @(posedge hclk);
     expect_register(REG_STATUS, 32'h0, 32'h1);
