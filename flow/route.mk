@@ -15,7 +15,10 @@ route_empty :=
 route_space := $(route_empty) $(route_empty)
 route_list = $(subst $(route_space),$(route_comma),$(strip $(1)))
 
-# One level: $(1) level, $(2) GDS of its blocks
+# Wires compress less than cells, so a routed picture may take more bytes
+ROUTED_PICTURE_BYTES ?= 600000
+
+# One level: $(1) level, $(2) GDS of its blocks, $(3) their abstracts
 define route_level
 $(call pnr_stage,$(1),10_cts,build/$(1)/pnr/9_legalize.odb)
 $(call pnr_stage,$(1),11_global_route,build/$(1)/pnr/10_cts.odb)
@@ -48,7 +51,17 @@ build/$(1)/pnr/layers.map: $(KIT_TECH)
 	    found or sys.exit("no DEF layer map in " + sys.argv[1]); \
 	    print("\n".join(entry.strip(chr(39)) for entry in found.group(1).split(";")))' $$< > $$@
 
-.PHONY: cts-$(1) route-$(1) final-$(1)
+# Routed picture, drawn large and scaled down like the placed one
+runs/pictures/$(1)_routed.png: build/$(1)/final/$(1).def flow/picture.tcl flow/shrink_picture.py $(3)
+	@mkdir -p runs/pictures
+	DEF=$$< PICTURE=build/$(1)/final/routed_large.png WIDTH=$$$$(( 3 * $(PICTURE_WIDTH) )) BLOCK_LEFS="$(3)" \
+	    $(PICTURE_COMMAND) flow/picture.tcl > build/$(1)/pnr/logs/picture_routed.log 2>&1
+	python3 flow/shrink_picture.py --width $(PICTURE_WIDTH) --max-bytes $(ROUTED_PICTURE_BYTES) \
+	    build/$(1)/final/routed_large.png $$@
+
+.PHONY: cts-$(1) route-$(1) final-$(1) picture-routed-$(1)
+picture-routed-$(1): runs/pictures/$(1)_routed.png
+
 cts-$(1): build/$(1)/pnr/10_cts.odb
 
 route-$(1): build/$(1)/pnr/12_detail_route.odb
@@ -57,7 +70,7 @@ final-$(1): build/$(1)/final/$(1).gds build/$(1)/final/$(1).v
 endef
 
 $(eval $(call route_level,cre_slice,))
-$(eval $(call route_level,cre_top,build/cre_slice/final/cre_slice.gds))
+$(eval $(call route_level,cre_top,build/cre_slice/final/cre_slice.gds,$(SLICE_ABSTRACT)))
 
 # Flat timing of the routed levels with their extracted parasitics, one mode
 # and corner a session, as the sign-off times them. Each level is also timed
