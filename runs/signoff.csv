@@ -1,12 +1,13 @@
 name,figure,value
-cre_slice,bench_cycles,15923
-cre_slice,bench_fabric_requests_per_100_cycles,80
-cre_slice,bench_idle_end_ns,2993
-cre_slice,bench_idle_start_ns,263
+cre_slice,bench_cycles,15776
+cre_slice,bench_fabric_requests_per_100_cycles,81
+cre_slice,bench_idle_end_ns,2999
+cre_slice,bench_idle_start_ns,269
 cre_slice,bench_local_copy_beats_per_100_cycles,45
 cre_slice,bench_peer_copy_beats_per_100_cycles,92
-cre_slice,bench_peer_reduce_beats_per_100_cycles,45
-cre_slice,bench_staged_beats_per_100_cycles,95
+cre_slice,bench_peer_reduce_beats_per_100_cycles,44
+cre_slice,bench_staged_beats_in_peer_order_per_100_cycles,100
+cre_slice,bench_staged_beats_per_100_cycles,96
 cre_slice,cell_area_um2,2001.99
 cre_slice,core_area_um2,5485
 cre_slice,die_area_um2,5892.22
@@ -14,8 +15,30 @@ cre_slice,excepted_endpoints,0
 cre_slice,exceptions,1
 cre_slice,hold_slack_ns,0.003604
 cre_slice,period_ns,0.909
-cre_slice,power_mw,31.0176
+cre_slice,power_mw,30.7273
 cre_slice,setup_slack_ns,0.072181
 cre_slice,synth_cells,11575
 cre_slice,timed_endpoints,11632
 cre_slice,wire_length_um,79949.7
+cre_top,bench_cycles,15776
+cre_top,bench_fabric_requests_per_100_cycles,81
+cre_top,bench_idle_end_ns,2999
+cre_top,bench_idle_start_ns,269
+cre_top,bench_local_copy_beats_per_100_cycles,45
+cre_top,bench_peer_copy_beats_per_100_cycles,92
+cre_top,bench_peer_reduce_beats_per_100_cycles,44
+cre_top,bench_staged_beats_in_peer_order_per_100_cycles,100
+cre_top,bench_staged_beats_per_100_cycles,96
+cre_top,cell_area_um2,7248.64
+cre_top,core_area_um2,46477.5
+cre_top,die_area_um2,47831.9
+cre_top,excepted_endpoints,1120
+cre_top,exceptions,7
+cre_top,hold_slack_ns,0.004541
+cre_top,max_delays_ns,0.909
+cre_top,period_ns,0.909
+cre_top,power_mw,151.19
+cre_top,setup_slack_ns,0.053205
+cre_top,synth_cells,28478
+cre_top,timed_endpoints,47138
+cre_top,wire_length_um,275915
