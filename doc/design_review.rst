@@ -26,7 +26,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - high
      - The throughput figure counted the drain pipeline fill, so even a pre-staged burst gave 93 against the goal of 95.
      - A chunk's busy window opens ``L`` cycles after its last operand's credit. The fabric grants 16 request credits so that reserved write credits do not stall back-to-back drains.
-     - ``workload`` prints ``FIGURE staged_beats_per_100_cycles``, held to at least 95 in sign-off: 95
+     - ``workload`` prints ``FIGURE staged_beats_per_100_cycles``, held to at least 95 in sign-off: 95 at the freeze, 96 since the credit return was set at 8 cycles (R15), in the first clean-checkout sign-off
    * - R4
      - medium
      - Four peer credits over a 7 to 9 cycle link loop capped a copy from the peer at 0.44 to 0.57 beats per cycle.

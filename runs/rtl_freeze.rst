@@ -27,3 +27,18 @@ Change after the freeze
 -----------------------
 
 The second review of the plan (findings R11, R12 and R14 in the document *Design review*) gave the reason for one change to the top's control units, with the failing runs recorded in :doc:`review_2`: write-done reports on the new input ``req_done``, credit grants from the fourth edge after the core reset release, and op 3 as a peer restart. The slice's RTL is unchanged. With the testbench's 12 runs, coverage is 100% of lines (910 of 910) and 99.5% of branches (375 of 377, the same two ``else`` arms), and 26 of 30 mutants are caught in the full draw and 16 of 20 in the control draw (``--only mutants,coverage`` at ``cre_top`` on commit a0da8f2). The survivors are the seven listed above (the busy term is now the queue's ``done_pending``) and one more: bit 1 of replay entry 3's beat index inverted, which the starved runs never replay from that entry with a beat above 1.
+
+Testbench after the change
+--------------------------
+
+Two of the survivors now fail the testbench, which changed after the clean-checkout sign-off of commit 8f2f9fb and so was not part of it. The outputs are checked for 0 from the second edge after ``rst_n`` falls, in a reset that the test places where ``rtn_credit`` would still be owed, so the late core reset fails ``core_reset``. The ``starve`` run ends with a stream of peer copies and grants just enough request credits for each dropped write to land on a replay entry and beat it has not replayed yet, and it fails unless all 64 pairs were replayed. The interface's core reset paragraph states when the outputs must be 0.
+
+``--only mutants,coverage`` at ``cre_top`` on commit af4bed9 then caught 28 of 30 mutants in the full draw and 16 of 20 in the control draw, with the same draw and the same coverage (910 of 910 lines, 375 of 377 branches). The workload's figures are unchanged.
+
+Six survivors remain at the top:
+
+- bit 14 of the completion count's synchronizer stuck at 0, as above;
+- the compare that closes a peer chunk number's map entry held at 0. Only two assertions in the sequencer read the map's open bits, and the mutant model leaves assertions out, so nothing at the ports depends on the compare, and the prover timed out on it rather than proving it equivalent;
+- the four that only keep a clock running (``read_active`` and ``done_pending`` in the busy term, a slice gate's activity counter reset, slice 0's operand register loading every cycle).
+
+A weakness found while doing this: ``core_reset`` fails at seeds 9 and 11, before any of these changes, at its own check that reads are outstanding and return credits held when the reset comes. The test's setup does not guarantee that state for every seed. The sign-off bench runs seed 1, where it holds.
