@@ -41,4 +41,4 @@ Six survivors remain at the top:
 - the compare that closes a peer chunk number's map entry held at 0. Only two assertions in the sequencer read the map's open bits, and the mutant model leaves assertions out, so nothing at the ports depends on the compare, and the prover timed out on it rather than proving it equivalent;
 - the four that only keep a clock running (``read_active`` and ``done_pending`` in the busy term, a slice gate's activity counter reset, slice 0's operand register loading every cycle).
 
-A weakness found while doing this: ``core_reset`` fails at seeds 9 and 11, before any of these changes, at its own check that reads are outstanding and return credits held when the reset comes. The test's setup does not guarantee that state for every seed. The sign-off bench runs seed 1, where it holds.
+A weakness found while doing this: ``core_reset`` failed at seeds 9 and 11 of the simulator, on commit 8f2f9fb as well, at its own check that reads are outstanding and return credits held when the reset comes, because at those seeds no read was in flight at the fixed cycle where the test held the returns. The test now waits up to 2,000 cycles for that state, and passes at seeds 1 to 16. Seed 1, which the sign-off bench runs, reaches the state at once, so its run is unchanged.

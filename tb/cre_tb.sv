@@ -1072,9 +1072,14 @@ module cre_tb;
     // Traffic in flight, with reads outstanding and return credits held by the fabric
     expect_submit(make_set_base(26'h15_5555));
     feed(12, 32, 30, 30);
+    // Some seeds have no read in flight at a fixed cycle, so the returns are
+    // held until reads are outstanding and the fabric holds return credits
     repeat (150) @(posedge clk);
     u_fabric.return_hold = 1;
     repeat (30) @(posedge clk);
+    for (int c = 0; c < 2000 && (u_fabric.outstanding.size() == 0 || u_fabric.fabric_return_credits == 0); c++) begin
+      @(posedge clk);
+    end
     if (u_fabric.outstanding.size() == 0 || u_fabric.fabric_return_credits == 0) begin
       fail("core reset test found no reads outstanding or no return credits held");
     end
