@@ -2,35 +2,43 @@
 
 Yangqin-CRE is a collective copy and reduction engine for the scale-up endpoint of an AI training accelerator. It takes 128-bit descriptors over AHB-Lite, reads operands from local memory through a credit-based fabric port, takes operands pushed by a peer engine, adds them in FP32, FP16 or BF16 (or copies one), and writes one 64 B result beat per cycle to local or peer memory. Four identical slices, each a hardened partition with four staging SRAMs and four adder lanes, stand in a row above a control strip along the south edge. The block is built in ASAP7 for 1.10 GHz, with a later ECO revision planned at 1.15 GHz.
 
-![placed top: four slices above the strip](runs/pictures/cre_top_placed.png)
+![routed top: four slices above the strip](runs/pictures/cre_top_routed.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the protocol models in [doc/protocol_model.rst](doc/protocol_model.rst). Every run that decided something has a record in [runs/](runs/index.rst).
 
 ## Status
 
-**The design is not signed off.** The slice (`cre_slice`) is: `signoff run signoff/cre_slice.toml` gave SIGNOFF PASS on its routed layout ([runs/slice_signoff_1.rst](runs/slice_signoff_1.rst)). The whole sign-off of the top (`cre_top`) passed 29 checks and failed only the record of its main figures, because that run was made without `--record`; the row stands in [signoff/pending](signoff/pending) ([runs/top_signoff_2.rst](runs/top_signoff_2.rst)). `make signoff` has not yet been run from a clean checkout, so the figures below come from the separate runs named, all on the routed levels of commit 3c4ebe3. The RTL is frozen at commit e9b214f ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The 1.15 GHz ECO revision has not been started.
+**Both levels are signed off at 1.10 GHz.** `make signoff RECORD=1` on a clean checkout of commit 8f2f9fb rebuilt the slice (`cre_slice`) and the top (`cre_top`) from the RTL to GDS and gave `SIGNOFF PASS` at each, with every mode and corner, and all of the project's own target checks passed ([runs/make_signoff_1.rst](runs/make_signoff_1.rst)). The figures below come from that run. The 1.15 GHz ECO revision has not been started.
+
+The RTL was frozen at commit e9b214f and changed once after, for the second review of the plan ([runs/rtl_freeze.rst](runs/rtl_freeze.rst), [runs/review_2.rst](runs/review_2.rst)). The testbench changed after the run above (two more mutants caught, one test made independent of the seed); the RTL, constraints and flow did not.
 
 SRAM timing and power rest on typical-only views, so those figures are estimates.
 
-| target (specification) | limit | measured | run |
+| target (specification) | limit | measured | where |
 |---|---|---|---|
-| core clock, base revision | 0.909 ns at SS with 5% OCV | setup +72.2 ps (slice), +72.6 ps (top), +55.7 ps flat | [slice](runs/slice_signoff_1.rst), [top](runs/top_signoff_2.rst) sign-off; [flat](runs/own_checks_1.rst) |
-| hold | 0 ps after 8 ps uncertainty | +3.6 ps (slice), +6.3 ps (top), +7.5 ps flat, at FF | the same |
+| core clock, base revision | 0.909 ns at SS with 5% OCV | setup +72.2 ps (slice), +53.2 ps (top), +48.3 ps flat | sign-off of both levels; own flat timing |
+| hold | 0 ps after 8 ps uncertainty | +3.6 ps (slice), +4.5 ps (top), +4.3 ps flat, at FF | the same |
 | port budgets, uncertainty, derates | the limits files | sdc, constrained, exceptions pass | sign-off of both levels |
-| throughput, staged beats per 100 cycles | at least 95 | 95 | testbench, workload run |
-| clk insertion delay, flat at SS | at most 595 ps | 414.8 ps | [own checks](runs/own_checks_1.rst) |
-| clk skew, flat at SS | at most 100 ps | 51.6 ps | [own checks](runs/own_checks_1.rst) |
-| SLVT share of cells | at most 28% | 3.3% flat (slice 4.6%, top 1.8%) | [own checks](runs/own_checks_1.rst) |
-| idle standard-cell power | at most 15% of full load | 10.4% (slice alone 3.5%) | [idle power](runs/idle_power_1.rst) |
-| static IR drop per rail | 1.5% a level, 3% in all | slice 0.81%, top 1.07% | sign-off of both levels |
-| partition utilization | 54% | 54.6% | [own checks](runs/own_checks_1.rst) |
-| channels between partitions | at most 12 um | 11.99 um | [own checks](runs/own_checks_1.rst) |
+| throughput, staged beats per 100 cycles | at least 95 | 96, with every request credit returned after 8 cycles | testbench, workload run, in the top's sign-off |
+| clk insertion delay, flat at SS | at most 595 ps | 390.3 ps | own clock tree check |
+| clk skew, flat at SS | at most 100 ps | 31.5 ps | own clock tree check |
+| SLVT share of cells | at most 28% | 3.07% flat (slice 4.63%, top 1.28%) | own Vt check |
+| idle standard-cell power | at most 15% of full load | 10.74% (slices alone 3.6%) | own idle power check |
+| static IR drop per rail | 1.5% a level, 3% in all | slice 0.80%, top 1.06% | sign-off of both levels |
+| partition utilization | 54% | 54.6% | own floorplan check |
+| channels between partitions | at most 12 um | 11.99 um | own floorplan check |
 | DRC, LVS, routing | none beyond a stock block's | clean at both levels | sign-off of both levels |
+| coverage | at least 90% of lines and branches | top 100% and 99.5%, slice 100% and 100% | sign-off of both levels |
 | ECO revision at 1.15 GHz | signed off, at most 4% of instances | not started | |
 
-Outlines: slice 76.57 x 76.95 um, top 377.73 x 126.63 um (3:1). Cells as placed: slice 13,613, top 47,028 of its own.
+Outlines: slice 76.57 x 76.95 um (5,892 um2), top 377.73 x 126.63 um (47,832 um2, 3:1). Cells as placed, taps and fillers aside: slice 13,613, top 47,465 of its own, 101,917 flat.
 
-Open items: the top's figures record (pending), a clean-checkout `make signoff`, the ECO revision, the Murphi models (which still model the credit reservation that the drain replaced, finding R9 in the review table), and the surviving mutants listed in the freeze record. The throughput figure sits exactly at its limit (95; 93 to 96 over other seeds).
+Open items:
+
+- Two engines that each queue a whole send ahead of the matching receive still hang (finding R10 in the review table). The interface gives a usage rule that avoids it, `make exchange` runs two engines under that rule in CI, and `make exchange-plain` shows the hang and stands in [signoff/pending](signoff/pending). The hardware fix is not built.
+- The Murphi models still reserve write credits and complete a descriptor when its last write is sent. The RTL's replay of dropped writes and its wait for write-done reports are checked by the testbench alone.
+- Surviving mutants, each a known weakness of the testbench, are listed in the freeze record.
+- The 1.15 GHz ECO revision.
 
 ## Tools
 
@@ -41,7 +49,7 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, which CI runs through `.ci/run` |
-| `make signoff` | every level rebuilt to GDS, the sign-off of each, and the project's own target checks |
+| `make signoff` | every level rebuilt to GDS, the sign-off of each, and the project's own target checks (`RECORD=1` writes the figures to `runs/signoff.csv`) |
 | `make synth-slice`, `make synth-top` | synthesis of each level |
 | `make place-cre_slice`, `make final-cre_slice` | the slice through legal placement, or to GDS |
 | `make final-cre_top` | the top to GDS, with the slice's routed views |
@@ -49,6 +57,8 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | `make bench` | the testbench at both levels, through `signoff` |
 | `make flat-timing`, `make clock-tree-report` | flat timing of the placed levels, flat clock insertion delay and skew |
 | `make scan-shift-cre_top`, `make reset-xcheck`, `make vt-share-cre_top`, `make idle-power` | the project's own target checks |
+| `make exchange`, `make exchange-plain` | two engines exchanging under the usage rule, and the plain exchange that hangs |
+| `make picture-routed-cre_slice`, `make picture-routed-cre_top` | pictures of the routed levels in `runs/pictures` |
 | `make model` | the Murphi protocol models (outside CI) |
 
 A stage is rebuilt when the content of its inputs changes. Results go to `build/`, which can be a link to a cache folder.
