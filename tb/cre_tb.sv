@@ -598,6 +598,277 @@ module cre_tb;
            ref_add_bf16(16'h7F81, 16'h3F80) == 16'h7FC0;
   endfunction
 
+  // Kinds of element sum that the directed sums must reach in every lane
+  // and path. Kinds 0 to 7 are NaNs and infinities, and kind 8 + n is a
+  // finite sum whose adder counts n leading zeros (0 for a carry out).
+  localparam int SPECIAL_KINDS = 8;
+  localparam int SUM_KINDS = SPECIAL_KINDS + 26;
+
+  // By format (FP32, FP16, BF16), path (wide, narrow), slice, lane and kind
+  int sums_seen[3][2][4][4][SUM_KINDS];
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      0: return "NaN in A";
+      1: return "NaN in B";
+      2: return "+inf A and -inf B";
+      3: return "-inf A and +inf B";
+      4: return "+inf A, finite B";
+      5: return "-inf A, finite B";
+      6: return "finite A, +inf B";
+      7: return "finite A, -inf B";
+      default: return $sformatf("%0d leading zeros", kind - SPECIAL_KINDS);
+    endcase
+  endfunction
+
+  // A finite sum is counted only with a normal result, because a subnormal
+  // one takes its count from the exponent and not from the sum.
+  function automatic int sum_kind(bit [31:0] a, bit [31:0] b, int exp_bits, int frac_bits);
+    int max_exponent;
+    bit sign_a;
+    bit sign_b;
+    int exponent_a;
+    int exponent_b;
+    bit [31:0] fraction_a;
+    bit [31:0] fraction_b;
+    bit [63:0] larger;
+    bit [63:0] smaller;
+    int exponent_larger;
+    int distance;
+    bit [63:0] aligned;
+    bit [63:0] magnitude;
+    int shift;
+
+    max_exponent = (1 << exp_bits) - 1;
+    sign_a = a[exp_bits + frac_bits];
+    sign_b = b[exp_bits + frac_bits];
+    exponent_a = int'(a >> frac_bits) & max_exponent;
+    exponent_b = int'(b >> frac_bits) & max_exponent;
+    fraction_a = a & ((32'd1 << frac_bits) - 32'd1);
+    fraction_b = b & ((32'd1 << frac_bits) - 32'd1);
+
+    // NaNs and infinities
+    if (exponent_a == max_exponent && fraction_a != 0) return 0;
+    if (exponent_b == max_exponent && fraction_b != 0) return 1;
+    if (exponent_a == max_exponent && exponent_b == max_exponent) begin
+      return sign_a == sign_b ? -1 : (sign_a ? 3 : 2);
+    end
+    if (exponent_a == max_exponent) return sign_a ? 5 : 4;
+    if (exponent_b == max_exponent) return sign_b ? 7 : 6;
+
+    // Exact sum with the larger significand's hidden bit at frac_bits + 32
+    if (exponent_a == 0) exponent_a = 1;
+    else fraction_a[frac_bits] = 1'b1;
+    if (exponent_b == 0) exponent_b = 1;
+    else fraction_b[frac_bits] = 1'b1;
+    if (exponent_a > exponent_b || (exponent_a == exponent_b && fraction_a >= fraction_b)) begin
+      exponent_larger = exponent_a;
+      larger = 64'(fraction_a) << 32;
+      smaller = 64'(fraction_b) << 32;
+      distance = exponent_a - exponent_b;
+    end else begin
+      exponent_larger = exponent_b;
+      larger = 64'(fraction_b) << 32;
+      smaller = 64'(fraction_a) << 32;
+      distance = exponent_b - exponent_a;
+    end
+    aligned = distance > 63 ? 64'd1 : smaller >> distance;
+    if (distance <= 63 && (aligned << distance) != smaller) begin
+      aligned[0] = 1'b1;
+    end
+    magnitude = sign_a == sign_b ? larger + aligned : larger - aligned;
+    if (magnitude == 0) begin
+      return -1;
+    end
+    shift = frac_bits + 32 - leading_one(magnitude);
+    if (exponent_larger - shift < 1) begin
+      return -1;
+    end
+    return SPECIAL_KINDS + shift + 1;
+  endfunction
+
+  function automatic bit [31:0] pack_float(bit negative, int exponent, bit [31:0] fraction, int exp_bits,
+                                           int frac_bits);
+    return (32'(negative) << (exp_bits + frac_bits)) | (32'(exponent) << frac_bits) |
+           (fraction & ((32'd1 << frac_bits) - 32'd1));
+  endfunction
+
+  // Pairs of one format for every leading-zero count that a finite sum can
+  // give, infinities against finite values and each other, and NaNs. Each
+  // pair is also given with A and B swapped.
+  function automatic void special_pairs(int exp_bits, int frac_bits, ref bit [31:0] pairs_a[$],
+                                        ref bit [31:0] pairs_b[$]);
+    bit [31:0] sign;
+    bit [31:0] inf;
+    bit [31:0] qnan;
+    bit [31:0] snan;
+    bit [31:0] max_normal;
+    bit [31:0] one;
+    bit [31:0] ones;
+    int bias;
+    int size;
+
+    bias = (1 << (exp_bits - 1)) - 1;
+    sign = 32'(1) << (exp_bits + frac_bits);
+    inf = ((32'(1) << exp_bits) - 1) << frac_bits;
+    qnan = inf | (32'(1) << (frac_bits - 1));
+    snan = inf | 32'(1);
+    max_normal = inf - 1;
+    one = 32'(bias) << frac_bits;
+    ones = (32'd1 << frac_bits) - 32'd1;
+    pairs_a.delete();
+    pairs_b.delete();
+
+    // Finite sums for every count
+    for (int count = 0; count <= frac_bits + 2; count++) begin
+      int exponent;
+      bit negative;
+      bit [31:0] fraction_a;
+      bit [31:0] fraction_b;
+      bit [31:0] difference;
+      exponent = bias - 3 + $urandom_range(6);
+      negative = 1'($urandom_range(1));
+      // A carry out, then no shift
+      if (count == 0) begin
+        pairs_a.push_back(pack_float(negative, exponent, $urandom, exp_bits, frac_bits));
+        pairs_b.push_back(pack_float(negative, exponent, $urandom, exp_bits, frac_bits));
+      end else if (count == 1) begin
+        fraction_a = $urandom & (ones >> 1);
+        pairs_a.push_back(pack_float(negative, exponent, fraction_a, exp_bits, frac_bits));
+        pairs_b.push_back(pack_float(negative, exponent - 2 - $urandom_range(3), $urandom, exp_bits, frac_bits));
+
+      // Equal exponents that cancel down to the count
+      end else if (count <= frac_bits + 1) begin
+        difference = (32'd1 << (frac_bits + 1 - count)) | ($urandom & ((32'd1 << (frac_bits + 1 - count)) - 32'd1));
+        fraction_b = $urandom % ((32'd1 << frac_bits) - difference);
+        fraction_a = fraction_b + difference;
+        pairs_a.push_back(pack_float(negative, exponent, fraction_a, exp_bits, frac_bits));
+        pairs_b.push_back(pack_float(!negative, exponent, fraction_b, exp_bits, frac_bits));
+
+      // Half an ulp, from a power of two less the largest significand an exponent below
+      end else begin
+        pairs_a.push_back(pack_float(negative, exponent, 0, exp_bits, frac_bits));
+        pairs_b.push_back(pack_float(!negative, exponent - 1, ones, exp_bits, frac_bits));
+      end
+    end
+
+    // Infinities and NaNs
+    // An infinity is also paired with the largest finite value of the other
+    // sign, because that sum turns finite where the infinity is missed.
+    pairs_a = {pairs_a, inf, inf | sign, inf, inf | sign, inf, inf, inf | sign, qnan, snan, qnan | sign};
+    pairs_b = {pairs_b, max_normal | sign, max_normal, one, 32'(1), inf | sign, inf, inf | sign, one | sign,
+               inf | sign, snan};
+
+    size = pairs_a.size();
+    for (int n = 0; n < size; n++) begin
+      pairs_a.push_back(pairs_b[n]);
+      pairs_b.push_back(pairs_a[n]);
+    end
+  endfunction
+
+  // One descriptor a format, in which element position e of beat j holds
+  // pair (j + e) mod the pair count, so that every position gets every pair
+  task automatic special_sums();
+    descriptor_t descs[3];
+    beat_t a_beats[3][$];
+    beat_t b_beats[3][$];
+    bit [31:0] pairs_a[$];
+    bit [31:0] pairs_b[$];
+    int exp_bits[3] = '{8, 5, 8};
+    int frac_bits[3] = '{23, 10, 7};
+    int fmts[3] = '{FMT_FP32, FMT_FP16, FMT_BF16};
+    string names[3] = '{"fp32", "fp16", "bf16"};
+
+    for (int f = 0; f < 3; f++) begin
+      int width;
+      width = f == 0 ? 32 : 16;
+      special_pairs(exp_bits[f], frac_bits[f], pairs_a, pairs_b);
+      for (int j = 0; j < pairs_a.size(); j++) begin
+        beat_t a_beat;
+        beat_t b_beat;
+        for (int e = 0; e < 512 / width; e++) begin
+          int n;
+          n = (j + e) % pairs_a.size();
+          if (width == 16) begin
+            a_beat[16*e +: 16] = pairs_a[n][15:0];
+            b_beat[16*e +: 16] = pairs_b[n][15:0];
+          end else begin
+            a_beat[32*e +: 32] = pairs_a[n];
+            b_beat[32*e +: 32] = pairs_b[n];
+          end
+        end
+        a_beats[f].push_back(a_beat);
+        b_beats[f].push_back(b_beat);
+      end
+      descs[f] = make_descriptor(OP_REDUCE, fmts[f], 0, 0, a_beats[f].size());
+      for (int i = 0; i < a_beats[f].size(); i++) begin
+        memory_override[{26'd0, descs[f].a} + 58'(i)] = a_beats[f][i];
+        memory_override[{26'd0, descs[f].b} + 58'(i)] = b_beats[f][i];
+      end
+      expect_submit(descs[f]);
+    end
+    wait_done();
+
+    // Checked sums by slice, lane and path
+    for (int f = 0; f < 3; f++) begin
+      for (int i = 0; i < a_beats[f].size(); i++) begin
+        beat_t a_beat;
+        beat_t b_beat;
+        a_beat = memory_beat({26'd0, descs[f].a} + 58'(i));
+        b_beat = memory_beat({26'd0, descs[f].b} + 58'(i));
+        for (int word = 0; word < 16; word++) begin
+          for (int path = 0; path < (f == 0 ? 1 : 2); path++) begin
+            int kind;
+            if (f == 0) begin
+              kind = sum_kind(a_beat[32*word +: 32], b_beat[32*word +: 32], exp_bits[f], frac_bits[f]);
+            end else begin
+              kind = sum_kind({16'd0, a_beat[32*word + 16*path +: 16]}, {16'd0, b_beat[32*word + 16*path +: 16]},
+                              exp_bits[f], frac_bits[f]);
+            end
+            if (kind >= 0) begin
+              sums_seen[f][path][word / 4][word % 4][kind]++;
+            end
+          end
+        end
+      end
+    end
+
+    // Every kind in every slice, lane and path
+    for (int f = 0; f < 3; f++) begin
+      for (int path = 0; path < (f == 0 ? 1 : 2); path++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          int kinds;
+          int group[4];
+          int missing;
+          string first_missing;
+          kinds = SPECIAL_KINDS + frac_bits[f] + 3;
+          group = '{0, 0, 0, 0};
+          missing = 0;
+          for (int kind = 0; kind < kinds; kind++) begin
+            for (int slice = 0; slice < 4; slice++) begin
+              int seen;
+              seen = sums_seen[f][path][slice][lane][kind];
+              group[kind < 2 ? 3 : kind < 4 ? 2 : kind < SPECIAL_KINDS ? 1 : 0] += seen;
+              if (seen == 0) begin
+                if (missing == 0) begin
+                  first_missing = $sformatf("%s in slice %0d", kind_name(kind), slice);
+                end
+                missing++;
+              end
+            end
+          end
+          $display("special sums %s %s lane %0d: %0d finite over %0d leading-zero counts, %0d infinity and finite, %0d opposite infinities, %0d NaN",
+                   names[f], path == 0 ? "wide" : "narrow", lane, group[0], frac_bits[f] + 3, group[1], group[2],
+                   group[3]);
+          if (missing > 0) begin
+            fail($sformatf("special sums %s %s lane %0d: %0d kinds missed over the slices, first %s", names[f],
+                           path == 0 ? "wide" : "narrow", lane, missing, first_missing));
+          end
+        end
+      end
+    end
+  endtask
+
   // Runs
 
   task automatic test_workload();
@@ -684,6 +955,7 @@ module cre_tb;
       end
     end
     wait_done();
+    special_sums();
 
     // Ordinary data in every format
     for (int n = 0; n < 16; n++) begin
