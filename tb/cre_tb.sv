@@ -770,8 +770,6 @@ module cre_tb;
   // pair (j + e) mod the pair count, so that every position gets every pair
   task automatic special_sums();
     descriptor_t descs[3];
-    beat_t a_beats[3][$];
-    beat_t b_beats[3][$];
     bit [31:0] pairs_a[$];
     bit [31:0] pairs_b[$];
     int exp_bits[3] = '{8, 5, 8};
@@ -783,6 +781,7 @@ module cre_tb;
       int width;
       width = f == 0 ? 32 : 16;
       special_pairs(exp_bits[f], frac_bits[f], pairs_a, pairs_b);
+      descs[f] = make_descriptor(OP_REDUCE, fmts[f], 0, 0, pairs_a.size());
       for (int j = 0; j < pairs_a.size(); j++) begin
         beat_t a_beat;
         beat_t b_beat;
@@ -797,13 +796,8 @@ module cre_tb;
             b_beat[32*e +: 32] = pairs_b[n];
           end
         end
-        a_beats[f].push_back(a_beat);
-        b_beats[f].push_back(b_beat);
-      end
-      descs[f] = make_descriptor(OP_REDUCE, fmts[f], 0, 0, a_beats[f].size());
-      for (int i = 0; i < a_beats[f].size(); i++) begin
-        memory_override[{26'd0, descs[f].a} + 58'(i)] = a_beats[f][i];
-        memory_override[{26'd0, descs[f].b} + 58'(i)] = b_beats[f][i];
+        memory_override[{26'd0, descs[f].a} + 58'(j)] = a_beat;
+        memory_override[{26'd0, descs[f].b} + 58'(j)] = b_beat;
       end
       expect_submit(descs[f]);
     end
@@ -811,7 +805,7 @@ module cre_tb;
 
     // Checked sums by slice, lane and path
     for (int f = 0; f < 3; f++) begin
-      for (int i = 0; i < a_beats[f].size(); i++) begin
+      for (int i = 0; i < int'(descs[f].len); i++) begin
         beat_t a_beat;
         beat_t b_beat;
         a_beat = memory_beat({26'd0, descs[f].a} + 58'(i));
@@ -841,6 +835,8 @@ module cre_tb;
           int group[4];
           int missing;
           string first_missing;
+          string path_name;
+          path_name = path == 0 ? "wide" : "narrow";
           kinds = SPECIAL_KINDS + frac_bits[f] + 3;
           group = '{0, 0, 0, 0};
           missing = 0;
@@ -858,11 +854,10 @@ module cre_tb;
             end
           end
           $display("special sums %s %s lane %0d: %0d finite over %0d leading-zero counts, %0d infinity and finite, %0d opposite infinities, %0d NaN",
-                   names[f], path == 0 ? "wide" : "narrow", lane, group[0], frac_bits[f] + 3, group[1], group[2],
-                   group[3]);
+                   names[f], path_name, lane, group[0], frac_bits[f] + 3, group[1], group[2], group[3]);
           if (missing > 0) begin
             fail($sformatf("special sums %s %s lane %0d: %0d kinds missed over the slices, first %s", names[f],
-                           path == 0 ? "wide" : "narrow", lane, missing, first_missing));
+                           path_name, lane, missing, first_missing));
           end
         end
       end
