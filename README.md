@@ -10,7 +10,7 @@ The design is described in [doc/specification.rst](doc/specification.rst), its p
 
 **Both levels are signed off at 1.10 GHz.** `make signoff RECORD=1` on a clean checkout of commit 8f2f9fb rebuilt the slice (`cre_slice`) and the top (`cre_top`) from the RTL to GDS and gave `SIGNOFF PASS` at each, with every mode and corner, and all of the project's own target checks passed ([runs/make_signoff_1.rst](runs/make_signoff_1.rst)). The figures below come from that run. The 1.15 GHz ECO revision has not been started.
 
-The RTL was frozen at commit e9b214f and changed once after, for the second review of the plan ([runs/rtl_freeze.rst](runs/rtl_freeze.rst), [runs/review_2.rst](runs/review_2.rst)). The testbench changed after the run above (two more mutants caught, one test made independent of the seed); the RTL, constraints and flow did not.
+The RTL was frozen at commit e9b214f and changed once after, for the second review of the plan ([runs/rtl_freeze.rst](runs/rtl_freeze.rst), [runs/review_2.rst](runs/review_2.rst)). The testbench changed after the run above (directed lane adder sums, two more checks at the top, one test made independent of the seed), which catches eight more mutants; the RTL, constraints and flow did not change.
 
 SRAM timing and power rest on typical-only views, so those figures are estimates.
 
