@@ -37,6 +37,8 @@ Two of the survivors now fail the testbench, which changed after the clean-check
 
 The slice's own draw had six survivors in the clean-checkout sign-off, all in the lane adder: three on the leading-zero count of the wide path (counts of 12, 15 and 23 read wrong) and two on the infinity terms (an infinite A missed in the narrow path, an infinite B read as a NaN in the wide path), one of them in both draws. The ``formats`` run now adds one reduce a format whose sums give every leading-zero count that a finite sum can give with a normal result (0 to 25 for FP32, 0 to 12 for FP16, 0 to 9 for BF16), infinities of both signs against finite values and the largest finite value, infinities against each other and NaNs, in every slice, lane and path. It prints the kinds it met by lane and format and fails if one is missed. ``--only lock,design,bench,mutants,coverage`` at ``cre_slice`` on commit 1cf9410 then caught 30 of 30 in the full draw and 20 of 20 in the control draw, with the same draw, and coverage stayed at 100% of lines and branches. The top's figures did not change. Counts of 26 and 27 in the wide path come only from an exact zero sum, whose result is 0 whatever the count, so no test can show a fault there.
 
+The longer ``formats`` run also passes on the routed netlists: ``--only gatesim`` with the testbench of commit e4d1226, on the layouts of the clean-checkout sign-off, passed 22 of 22 items at ``cre_slice`` and 24 of 24 at ``cre_top``.
+
 Six survivors remain at the top:
 
 - bit 14 of the completion count's synchronizer stuck at 0, as above;
