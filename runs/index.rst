@@ -160,3 +160,21 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - \-
      - \-
      - \-
+   * - :doc:`make_signoff_2`
+     - ``cre_slice``
+     - clean-checkout sign-off, PASS
+     - +72.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 5,892 (die)
+   * - :doc:`make_signoff_2`
+     - ``cre_top``
+     - clean-checkout sign-off, PASS
+     - +53.2
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 47,832 (die)

@@ -8,9 +8,9 @@ The design is described in [doc/specification.rst](doc/specification.rst), its p
 
 ## Status
 
-**Both levels are signed off at 1.10 GHz.** `make signoff RECORD=1` on a clean checkout of commit 8f2f9fb rebuilt the slice (`cre_slice`) and the top (`cre_top`) from the RTL to GDS and gave `SIGNOFF PASS` at each, with every mode and corner, and all of the project's own target checks passed ([runs/make_signoff_1.rst](runs/make_signoff_1.rst)). The figures below come from that run. The 1.15 GHz ECO revision has not been started.
+**Both levels are signed off at 1.10 GHz.** `make signoff RECORD=1` on a clean checkout of commit ec7a98a rebuilt the slice (`cre_slice`) and the top (`cre_top`) from the RTL to GDS and gave `SIGNOFF PASS` at each, with every mode and corner, and all of the project's own target checks passed ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)). The figures below come from that run. It repeated every layout and timing figure of the first such run, on commit 8f2f9fb ([runs/make_signoff_1.rst](runs/make_signoff_1.rst)), and caught more mutants with the stronger testbench. The 1.15 GHz ECO revision has not been started.
 
-The RTL was frozen at commit e9b214f and changed once after, for the second review of the plan ([runs/rtl_freeze.rst](runs/rtl_freeze.rst), [runs/review_2.rst](runs/review_2.rst)). The testbench changed after the run above (directed lane adder sums, two more checks at the top, one test made independent of the seed), which catches eight more mutants; the RTL, constraints and flow did not change.
+The RTL was frozen at commit e9b214f and changed once after, for the second review of the plan ([runs/rtl_freeze.rst](runs/rtl_freeze.rst), [runs/review_2.rst](runs/review_2.rst)).
 
 SRAM timing and power rest on typical-only views, so those figures are estimates.
 
@@ -29,6 +29,7 @@ SRAM timing and power rest on typical-only views, so those figures are estimates
 | channels between partitions | at most 12 um | 11.99 um | own floorplan check |
 | DRC, LVS, routing | none beyond a stock block's | clean at both levels | sign-off of both levels |
 | coverage | at least 90% of lines and branches | top 100% and 99.5%, slice 100% and 100% | sign-off of both levels |
+| mutants caught | 85% of all, 70% of control logic | top 93% and 80%, slice 100% and 100% | sign-off of both levels |
 | ECO revision at 1.15 GHz | signed off, at most 4% of instances | not started | |
 
 Outlines: slice 76.57 x 76.95 um (5,892 um2), top 377.73 x 126.63 um (47,832 um2, 3:1). Cells as placed, taps and fillers aside: slice 13,613, top 47,465 of its own, 101,917 flat.
@@ -37,7 +38,7 @@ Open items:
 
 - Two engines that each queue a whole send ahead of the matching receive still hang (finding R10 in the review table). The interface gives a usage rule that avoids it, `make exchange` runs two engines under that rule in CI, and `make exchange-plain` shows the hang and stands in [signoff/pending](signoff/pending). The hardware fix is not built.
 - The Murphi models still reserve write credits and complete a descriptor when its last write is sent. The RTL's replay of dropped writes and its wait for write-done reports are checked by the testbench alone.
-- Six mutants survive at the top, each a known weakness of the testbench, listed in the freeze record. The slice's draw is caught in full since the testbench gained directed lane adder sums.
+- Six mutants survive at the top, each a known weakness of the testbench, listed in the freeze record. The slice's draw is caught in full.
 - The 1.15 GHz ECO revision.
 
 ## Tools
