@@ -29,3 +29,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 76.57 x 76.95 um, sized for 54% utilization
+max = 5900

@@ -85,3 +85,7 @@ input_pct = [0, 45]
 [[goal]]
 figure = "bench_staged_beats_per_100_cycles"   # FIGURE staged_beats_per_100_cycles, from the workload run
 min = 95
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 377.73 x 126.63 um (3:1), four slices over the strip
+max = 47900
