@@ -37,7 +37,30 @@ The block is 377.73 x 126.63 um. The south edge faces the network-on-chip and ca
 Clocks, resets and scan
 -----------------------
 
-``clk`` has a measured insertion delay of 363 to 415 ps from the pin to every register and SRAM clock pin at SS, to match the neighbouring routers' 595 ps. ``hclk`` has its own tree of about 140 ps. The two clocks are asynchronous and are never balanced against each other.
+``clk`` reaches every register and SRAM clock pin of the block through its own tree, the slices' trees included. The routers next to the engine see 595 ps of insertion delay at SS, so the chip's tree must add the difference ahead of the ``clk`` pin, as a delay that scales with the corner like a buffer chain. Measured flat on the routed layouts with ``make clock-tree-report clock-tree-corners`` (late arrivals, OCV derates included):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - insertion delay, min to max
+     - mean
+     - skew
+   * - SS
+     - 358.8 to 390.3 ps
+     - 373.2 ps
+     - 31.5 ps
+   * - TT
+     - 266.5 to 291.1 ps
+     - 277.2 ps
+     - 24.6 ps
+   * - FF
+     - 213.4 to 234.0 ps
+     - 222.5 ps
+     - 20.7 ps
+
+To balance with the routers at SS, the chip's tree adds about 595 - 373 = 222 ps ahead of the pin, taken against the mean arrival, which puts the block's latest register at 612 ps and its earliest at 581 ps. A buffer chain of that delay at SS gives about 165 ps at TT and 132 ps at FF if it scales like the block's own tree (373 to 277 to 223 ps). The routers' own figures at TT and FF decide the exact amounts. The figures above come from the layouts of commit ac635e4. ``hclk`` has its own tree of about 140 ps. The two clocks are asynchronous and are never balanced against each other.
 
 The fabric request, read-return, peer receive and write ports belong to ``clk`` and to its reset ``rst_n``. The router port and the link layer attached to them must reset with ``rst_n``, and must not send a credit or a beat before the first cycle after the engine's reset has ended, as the document *Interface* defines it. ``rst_n`` must stay low for at least 4 cycles of each clock, with both clocks running. ``hresetn`` is the AHB-Lite reset, synchronous to ``hclk``.
 

@@ -16,12 +16,21 @@ clock_tree_report = TOP_NETLIST=$(CLOCK_TREE_TOP_NETLIST) TOP_SPEF=$(1) \
 	SLICE_NETLIST=$(CLOCK_TREE_SLICE_NETLIST) SLICE_SPEF=$(2) SDC=constraints/cre_top.sdc REPORT=$(3) \
 	$(PNR) -exit scripts/clock_tree_report.tcl
 
-.PHONY: clock-tree-report clock-tree-report-fails
+.PHONY: clock-tree-report clock-tree-corners clock-tree-report-fails
 clock-tree-report: $(CLOCK_TREE_INPUTS) constraints/cre_top.sdc scripts/clock_tree_report.tcl
 	@mkdir -p $(CLOCK_TREE_DIR)
 	@$(call clock_tree_report,$(CLOCK_TREE_TOP_SPEF),$(CLOCK_TREE_SLICE_SPEF),$(CLOCK_TREE_DIR)/clock_tree.rpt) \
 	    > $(CLOCK_TREE_DIR)/clock_tree.log 2>&1 || { grep '^FAIL' $(CLOCK_TREE_DIR)/clock_tree.log; tail -5 $(CLOCK_TREE_DIR)/clock_tree.log; exit 1; }
 	@cat $(CLOCK_TREE_DIR)/clock_tree.rpt
+
+# The same at TT and FF, for the integration notes; no limit applies there
+clock-tree-corners: $(CLOCK_TREE_INPUTS) constraints/cre_top.sdc scripts/clock_tree_report.tcl
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@for corner in tt ff; do \
+	    CORNER=$$corner $(call clock_tree_report,$(CLOCK_TREE_TOP_SPEF),$(CLOCK_TREE_SLICE_SPEF),$(CLOCK_TREE_DIR)/clock_tree_$$corner.rpt) \
+	        > $(CLOCK_TREE_DIR)/clock_tree_$$corner.log 2>&1 || { grep '^FAIL' $(CLOCK_TREE_DIR)/clock_tree_$$corner.log; exit 1; }; \
+	    cat $(CLOCK_TREE_DIR)/clock_tree_$$corner.rpt; \
+	done
 
 # The report must fail on top wires of a thousand times their resistance, and
 # on a missing slice parasitics file

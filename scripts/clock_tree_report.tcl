@@ -1,4 +1,4 @@
-# Flat clock insertion delay and skew of the top with its four slices, at SS
+# Flat clock insertion delay and skew of the top with its four slices
 
 set max_insertion 595.0
 set max_skew 100.0
@@ -23,6 +23,29 @@ source $flow_dir/platform.tcl
 if {[llength [info commands set_thread_count]]} {
     set_thread_count 4
 }
+
+# The limits are stated at SS. Other corners are reported for integration.
+set corner SS
+if {[info exists ::env(CORNER)]} {
+    set corner [string toupper $::env(CORNER)]
+}
+if {$corner ni {SS TT FF}} {
+    puts "FAIL unknown corner $corner"
+    exit 1
+}
+set corner_files {}
+foreach lib $liberty_files {
+    if {$corner ne "SS" && [regexp {^(asap7sc7p5t_[A-Z]+_[A-Z]+)_SS_nldm_} [file tail $lib] -> family]} {
+        set matches [lsort [glob -nocomplain [file dirname $lib]/${family}_${corner}_nldm_*]]
+        if {[llength $matches] == 0} {
+            puts "FAIL no $corner view of $family"
+            exit 1
+        }
+        set lib [lindex $matches end]
+    }
+    lappend corner_files $lib
+}
+set liberty_files $corner_files
 
 # Both levels' netlists, linked flat
 foreach lib $liberty_files {
@@ -102,7 +125,7 @@ proc report {handle line} {
     puts $handle $line
 }
 
-report $handle "Flat clock tree of clk at SS, late arrivals in ps"
+report $handle "Flat clock tree of clk at $corner, late arrivals in ps"
 foreach level {top slice all} {
     set chosen {}
     foreach entry $arrivals {
@@ -129,6 +152,11 @@ report $handle "earliest $earliest_pin"
 report $handle "latest $latest_pin"
 
 set failed 0
+if {$corner ne "SS"} {
+    report $handle "limits are stated at SS, so none is applied at $corner"
+    close $handle
+    exit 0
+}
 if {$latest > $max_insertion} {
     report $handle [format "FAIL insertion delay %.1f ps is over %.0f ps" $latest $max_insertion]
     set failed 1
