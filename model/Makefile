@@ -12,7 +12,10 @@ TIME_LIMIT := 300
 # Each rule below is switched off in one copy of its model, which must fail.
 # Rules joined by + are switched off together in one copy.
 messages_RULES := PEER_RELEASE_IN_ORDER PORTS_RESET_WITH_CORE \
-                  ZERO_LENGTH_DONE_AT_DECODE PEER_MAP_AT_ALLOCATION
+                  ZERO_LENGTH_DONE_AT_DECODE PEER_MAP_AT_ALLOCATION \
+                  COMPLETION_AFTER_REPORTS WAIT_FOR_REPORTS \
+                  WRITES_BEHIND_MISS_DROPPED GRANTS_AFTER_RELEASE_SKEW \
+                  PEER_RESTART_WAITS
 pipeline_RULES := TAG_FREED_AFTER_READ COUNTER_UPDATED_AT_WRITE
 exchange_RULES := RECEIVE_QUEUED_FIRST PARTS_WITHIN_SLOTS \
                   RECEIVE_QUEUED_FIRST+PARTS_WITHIN_SLOTS
