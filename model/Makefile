@@ -16,7 +16,9 @@ messages_RULES := PEER_RELEASE_IN_ORDER PORTS_RESET_WITH_CORE \
                   COMPLETION_AFTER_REPORTS WAIT_FOR_REPORTS \
                   WRITES_BEHIND_MISS_DROPPED GRANTS_AFTER_RELEASE_SKEW \
                   PEER_RESTART_WAITS
-pipeline_RULES := TAG_FREED_AFTER_READ COUNTER_UPDATED_AT_WRITE
+pipeline_RULES := TAG_FREED_AFTER_READ COUNTER_UPDATED_AT_WRITE \
+                  WRITES_BEHIND_MISS_DROPPED SPARE_RESET_AT_DROP \
+                  SLOT_RETIRED_AFTER_LAST_WRITE
 exchange_RULES := RECEIVE_QUEUED_FIRST PARTS_WITHIN_SLOTS \
                   RECEIVE_QUEUED_FIRST+PARTS_WITHIN_SLOTS
 

@@ -9,11 +9,17 @@ const
   RTN_CREDITS: 2;
   CHUNKS: 3;
   FILL_STAGES: 5;
+  LINE_STAGES: 3;
+  REPLAY: 4;
+  WRITES: CHUNKS*CHUNK_BEATS;
 
   -- Pipeline rules. The Makefile also checks a copy of the model with
   -- each rule switched off, which must fail.
   TAG_FREED_AFTER_READ: true;
   COUNTER_UPDATED_AT_WRITE: true;
+  WRITES_BEHIND_MISS_DROPPED: true;
+  SPARE_RESET_AT_DROP: true;
+  SLOT_RETIRED_AFTER_LAST_WRITE: true;
 
 type
   slot_t: 0..SLOTS-1;
@@ -28,7 +34,12 @@ type
   chunk_t: 0..CHUNKS-1;
   chunk_count_t: 0..CHUNKS;
   stage_t: 0..FILL_STAGES-1;
+  line_t: 0..LINE_STAGES-1;
+  replay_t: 0..REPLAY-1;
+  replay_count_t: 0..REPLAY;
+  write_count_t: 0..WRITES;
   req_credit_t: 0..REQ_CREDITS;
+  spare_t: -2*REPLAY..REQ_CREDITS;
   rtn_credit_t: 0..RTN_CREDITS;
   prx_credit_t: 0..SLOTS*CHUNK_BEATS;
   workload_t: 0..1;
@@ -36,6 +47,7 @@ type
   operand_t: enum { OperandA, OperandB };
   source_t: enum { LocalB, PeerB };
   dest_t: enum { ToLocal, ToPeer };
+  completion_t: enum { Open, Waiting, Done };
 
   entry_t: record
     valid: boolean;
@@ -55,6 +67,7 @@ type
     a_count: beats_t;
     b_count: beats_t;
     released: boolean;
+    written: beats_t;
     drained: boolean;
   end;
 
@@ -89,6 +102,11 @@ type
     slot: slot_t;
   end;
 
+  replay_entry_t: record
+    slot: slot_t;
+    beat: beat_t;
+  end;
+
 var
   -- workload, one descriptor split into chunks
   length: 0..CHUNKS*CHUNK_BEATS;
@@ -120,24 +138,41 @@ var
   rtn_credit_reg: boolean;
   prx_credit_owed: prx_credit_t;
 
-  -- release and drain
+  -- release queue
   release_queue: array [slot_t] of slot_t;
   release_head: slot_t;
   release_count: slot_count_t;
   peer_out_release: chunk_count_t;
   peer_out_written: chunk_count_t;
+
+  -- drain, replay buffer and the line to the port. Entries below sent are
+  -- in the line in order, the oldest at the port, and the rest wait to be
+  -- sent again. The last line stage is the write at the port.
   drain_busy: boolean;
   drain_slot: slot_t;
   drain_beat: beats_t;
+  replay: array [replay_t] of replay_entry_t;
+  replay_count: replay_count_t;
+  sent: replay_count_t;
+  line: array [line_t] of boolean;
+  kill: boolean;
+  stall: boolean;
 
-  -- request credits
+  -- request credits, and those left after the writes in the line
   req_credits: req_credit_t;
-  drain_reserved: req_credit_t;
+  spare: spare_t;
+
+  -- write reports and completion of the descriptor
+  writes_sent: write_count_t;
+  writes_done: write_count_t;
+  completion: completion_t;
+  completion_sent: write_count_t;
 
   -- fabric and peer sender
   fabric_reads: array [tag_t] of fabric_read_t;
   fabric_rtn_credits: rtn_credit_t;
   fabric_req_owed: req_credit_t;
+  fabric_done_owed: write_count_t;
   peer_credits: prx_credit_t;
   peer_send_index: chunk_count_t;
   peer_sent: array [beat_t] of boolean;
@@ -178,7 +213,18 @@ end;
 
 function all_done(): boolean;
 begin
-  return next_chunk = chunk_count() & forall s: slot_t do !slots[s].held endforall;
+  return next_chunk = chunk_count() & forall s: slot_t do !slots[s].held endforall
+       & completion = Done;
+end;
+
+function line_beats(): 0..LINE_STAGES;
+var n: 0..LINE_STAGES;
+begin
+  n := 0;
+  for i: line_t do
+    if line[i] then n := n + 1; endif;
+  endfor;
+  return n;
 end;
 
 function entries_written(s: slot_t; o: operand_t): beats_t;
@@ -327,12 +373,24 @@ ruleset w: workload_t do
     drain_busy := false;
     undefine drain_slot;
     undefine drain_beat;
+    undefine replay;
+    replay_count := 0;
+    sent := 0;
+    for i: line_t do line[i] := false; endfor;
+    kill := false;
+    stall := false;
+
+    writes_sent := 0;
+    writes_done := 0;
+    completion := Open;
+    undefine completion_sent;
 
     -- credits as granted after reset release
     req_credits := REQ_CREDITS;
-    drain_reserved := 0;
+    spare := REQ_CREDITS;
     fabric_rtn_credits := RTN_CREDITS;
     fabric_req_owed := 0;
+    fabric_done_owed := 0;
     peer_credits := 0;
     peer_send_index := 0;
     for b: beat_t do peer_sent[b] := false; endfor;
@@ -342,20 +400,38 @@ end;
 
 -- One core clock. The fabric picks a tag to return (TAGS for none), the
 -- peer picks a beat of its current chunk (CHUNK_BEATS for none), and the
--- fabric may return one request credit.
+-- fabric may return one request credit and report one write.
 
-ruleset rtn_pick: tag_pick_t; prx_pick: beat_pick_t; req_back: boolean do
+ruleset rtn_pick: tag_pick_t; prx_pick: beat_pick_t; req_back: boolean; done_back: boolean do
   rule "clock"
     (rtn_pick = TAGS | (fabric_reads[rtn_pick].valid & fabric_rtn_credits > 0))
     & (prx_pick = CHUNK_BEATS
        | (peer_credits > 0 & peer_send_index < peer_count
           & prx_pick < peer_sizes[peer_send_index] & !peer_sent[prx_pick]))
     & (!req_back | fabric_req_owed > 0)
+    & (!done_back | fabric_done_owed > 0)
     & !all_done()
   ==>
   var
-    write_now: boolean;
-    reserve_now: boolean;
+    write_valid: boolean;
+    write_issue: boolean;
+    write_miss: boolean;
+    replaying: boolean;
+    send: boolean;
+    send_new: boolean;
+    send_slot: slot_t;
+    send_beat: beat_t;
+    write_want: boolean;
+    read_credit: boolean;
+    read_valid: boolean;
+    credits_next: req_credit_t;
+    write_done: boolean;
+    done_slot: slot_t;
+    retire_now: boolean;
+    sent_before: write_count_t;
+    done_before: write_count_t;
+    missed: replay_entry_t;
+    req_credits_was_zero: boolean;
     read_now: boolean;
     read_slot: slot_t;
     read_tag: tag_t;
@@ -369,19 +445,47 @@ ruleset rtn_pick: tag_pick_t; prx_pick: beat_pick_t; req_back: boolean do
     prx_write: fill_t;
     done: boolean;
   begin
-    -- Drain writes first on the request port, then a reservation, then reads
-    write_now := drain_busy;
-    reserve_now := !drain_busy & release_count > 0
-                   & req_credits >= slots[release_queue[release_head]].beats;
-    read_now := false;
-    if !drain_busy & release_count = 0 & req_credits > 0 & free_count > 0 then
+    -- The write at the port takes a credit in hand or one arriving now.
+    -- After a miss the line is cleared in the next cycle (kill), and the
+    -- drain then waits for a credit in hand.
+    write_valid := line[LINE_STAGES-1] & !kill;
+    write_issue := write_valid & (req_credits > 0 | req_back);
+    write_miss := write_valid & !(req_credits > 0 | req_back);
+    replaying := sent < replay_count;
+    send := !kill & (!stall | req_credits > 0) & (replaying | drain_busy | release_count > 0);
+    send_new := send & !replaying;
+    write_want := replaying | drain_busy | release_count > 0 | kill;
+    sent_before := writes_sent;
+    done_before := writes_done;
+    req_credits_was_zero := req_credits = 0;
+
+    -- A read needs a credit left over after the writes in the line, and
+    -- one more while the drain wants to send. Writes take the port first.
+    read_valid := false;
+    if free_count > 0 then
       for i: slot_t do
-        if !read_now & reads_left(i)
+        if !read_valid & reads_left(i)
            & !exists o: slot_t do o != i & reads_left(o) & slots[o].chunk < slots[i].chunk endexists then
-          read_now := true;
+          read_valid := true;
           read_slot := i;
         endif;
       endfor;
+    endif;
+    if write_want then
+      read_credit := spare > 1 | (spare = 1 & req_back);
+    else
+      read_credit := spare > 0 | (spare = 0 & req_back);
+    endif;
+    read_now := read_valid & !write_valid & read_credit;
+    if req_back then fabric_req_owed := fabric_req_owed - 1; endif;
+    if read_valid & !write_valid then
+      if read_now then
+        assert req_credits + (req_back ? 1 : 0) - 1 >= line_beats() + (write_want ? 1 : 0)
+               "read takes a credit that a write in the line needs";
+      else
+        assert req_credits + (req_back ? 1 : 0) - 1 < line_beats() + (write_want ? 1 : 0)
+               "read held back with a credit to spare";
+      endif;
     endif;
     pulse_rtn := rtn_credit_reg;
     pulse_prx := prx_credit_owed > 0;
@@ -512,42 +616,105 @@ ruleset rtn_pick: tag_pick_t; prx_pick: beat_pick_t; req_back: boolean do
       fabric_req_owed := fabric_req_owed + 1;
     endif;
 
-    -- Drain, one write a cycle from reserved credits
-    if write_now then
-      s := drain_slot;
-      drain_read(s, drain_beat);
+    -- Drain send: a beat to replay, or the next beat of the current
+    -- chunk, or the first beat of the next released chunk. Staging is read
+    -- again on every send.
+    if send then
+      if replaying then
+        send_slot := replay[sent].slot;
+        send_beat := replay[sent].beat;
+      else
+        if !drain_busy then
+          drain_slot := release_queue[release_head];
+          undefine release_queue[release_head];
+          release_head := next_slot(release_head);
+          release_count := release_count - 1;
+          drain_busy := true;
+          drain_beat := 0;
+        endif;
+        send_slot := drain_slot;
+        send_beat := drain_beat;
+        assert replay_count < REPLAY "replay buffer full";
+        replay[replay_count].slot := send_slot;
+        replay[replay_count].beat := send_beat;
+        replay_count := replay_count + 1;
+        drain_beat := drain_beat + 1;
+        if drain_beat = slots[send_slot].beats then
+          drain_busy := false;
+          undefine drain_slot;
+          undefine drain_beat;
+        endif;
+      endif;
+      drain_read(send_slot, send_beat);
+      sent := sent + 1;
+    endif;
+
+    -- Write at the port
+    write_done := false;
+    done_slot := 0;
+    if write_issue then
+      s := replay[0].slot;
+      assert replay[0].beat = slots[s].written "write out of beat order";
       if dest = ToPeer then
         assert slots[s].out_index = peer_out_written "peer write out of sequence order";
       endif;
-      drain_reserved := drain_reserved - 1;
-      fabric_req_owed := fabric_req_owed + 1;
-      drain_beat := drain_beat + 1;
-      if drain_beat = slots[s].beats then
+      slots[s].written := slots[s].written + 1;
+      if slots[s].written = slots[s].beats then
         if dest = ToPeer then peer_out_written := peer_out_written + 1; endif;
-        slots[s].drained := true;
-        drain_busy := false;
-        undefine drain_slot;
-        undefine drain_beat;
+        write_done := true;
+        done_slot := s;
       endif;
-    endif;
-    if reserve_now then
-      s := release_queue[release_head];
-      undefine release_queue[release_head];
-      release_head := next_slot(release_head);
-      release_count := release_count - 1;
-      drain_busy := true;
-      drain_slot := s;
-      drain_beat := 0;
-      drain_reserved := slots[s].beats;
+      for i: replay_t do
+        if i + 1 < replay_count then replay[i] := replay[i + 1]; endif;
+      endfor;
+      undefine replay[replay_count - 1];
+      replay_count := replay_count - 1;
+      sent := sent - 1;
+      writes_sent := writes_sent + 1;
+      fabric_req_owed := fabric_req_owed + 1;
+      fabric_done_owed := fabric_done_owed + 1;
     endif;
 
-    -- Request credit counter takes the issue, the reservation and a
-    -- returned credit in the same cycle.
-    req_credits := req_credits
-                   - (read_now ? 1 : 0)
-                   - (reserve_now ? slots[drain_slot].beats : 0)
-                   + (req_back ? 1 : 0);
-    if req_back then fabric_req_owed := fabric_req_owed - 1; endif;
+    -- A miss drops the line at the next edge and the drain sends again from
+    -- the oldest write. With the rule off the missed write alone goes back
+    -- behind the writes in the line.
+    if write_miss & !WRITES_BEHIND_MISS_DROPPED then
+      missed := replay[0];
+      for i: replay_t do
+        if i + 1 < sent then replay[i] := replay[i + 1]; endif;
+      endfor;
+      replay[sent - 1] := missed;
+      sent := sent - 1;
+    endif;
+    if kill then
+      sent := 0;
+    endif;
+
+    -- Request credits, and the count left after the writes in the line,
+    -- which a drop starts again from the credits
+    credits_next := req_credits + (req_back ? 1 : 0) - (write_issue ? 1 : 0) - (read_now ? 1 : 0);
+    if kill & SPARE_RESET_AT_DROP then
+      spare := credits_next;
+    else
+      spare := spare + (req_back ? 1 : 0) + (write_miss ? 1 : 0) - (send ? 1 : 0) - (read_now ? 1 : 0);
+    endif;
+    req_credits := credits_next;
+
+    -- Line to the port, cleared by a kill
+    for i: line_t do
+      if i < LINE_STAGES - 1 then
+        line[LINE_STAGES - 1 - i] := !kill & line[LINE_STAGES - 2 - i];
+      endif;
+    endfor;
+    line[0] := send;
+    stall := kill | (write_miss & !WRITES_BEHIND_MISS_DROPPED) | (stall & req_credits_was_zero);
+    kill := write_miss & WRITES_BEHIND_MISS_DROPPED;
+
+    -- Write reports, in order, one a cycle
+    if done_back then
+      fabric_done_owed := fabric_done_owed - 1;
+      writes_done := writes_done + 1;
+    endif;
 
     -- Credits to the fabric and the peer
     if pulse_rtn then fabric_rtn_credits := fabric_rtn_credits + 1; endif;
@@ -572,10 +739,30 @@ ruleset rtn_pick: tag_pick_t; prx_pick: beat_pick_t; req_back: boolean do
       if dest = ToPeer then peer_out_release := peer_out_release + 1; endif;
     endif;
 
-    -- Retire the oldest slot once drained
-    if slots[retire_ptr].held & slots[retire_ptr].drained then
+    -- Retire the oldest slot once drained, from the flag set by its last
+    -- write. The completion of the descriptor at its last slot waits for
+    -- the reports of the writes sent up to then, or passes at once when
+    -- every write sent has been reported.
+    retire_now := slots[retire_ptr].held
+                  & (slots[retire_ptr].drained
+                     | (!SLOT_RETIRED_AFTER_LAST_WRITE & write_done & done_slot = retire_ptr));
+    if retire_now then
+      if slots[retire_ptr].chunk = chunk_count() - 1 then
+        if sent_before = done_before then
+          completion := Done;
+        else
+          completion := Waiting;
+          completion_sent := sent_before;
+        endif;
+      endif;
       clear_slot(retire_ptr);
       retire_ptr := next_slot(retire_ptr);
+    elsif completion = Waiting & done_before >= completion_sent then
+      completion := Done;
+      undefine completion_sent;
+    endif;
+    if write_done & slots[done_slot].held then
+      slots[done_slot].drained := true;
     endif;
 
     -- Allocate the next chunk in ring order
@@ -596,6 +783,7 @@ ruleset rtn_pick: tag_pick_t; prx_pick: beat_pick_t; req_back: boolean do
       slots[s].a_count := 0;
       slots[s].b_count := 0;
       slots[s].released := false;
+      slots[s].written := 0;
       slots[s].drained := false;
       if b_source = PeerB then
         number_map[peer_in_next % NUMBERS].open := true;
@@ -636,7 +824,13 @@ invariant "tag owned by free list or one read"
   endforall;
 
 invariant "request credits conserved"
-  req_credits + drain_reserved + fabric_req_owed = REQ_CREDITS;
+  req_credits + fabric_req_owed = REQ_CREDITS;
+
+invariant "reports match writes"
+  writes_sent = writes_done + fabric_done_owed;
+
+invariant "completed only with every write reported"
+  completion = Done -> writes_done = length;
 
 function returns_in_fill(): 0..FILL_STAGES;
 var n: 0..FILL_STAGES;
