@@ -1298,6 +1298,32 @@ module cre_tb;
     end
   endtask
 
+  // The only write of a descriptor is sent with every earlier write
+  // reported, so its slot retires with nothing outstanding but this write.
+  task automatic test_last_write();
+    int k;
+    u_fabric.done_hold = 1;
+    k = u_sb.queued();
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 1));
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 1, 1, 0));
+    check_held_reports(k, k + 1);
+    wait_done();
+  endtask
+
+  // Two drops with the drain line full behind the missed write, then a
+  // reduce whose reads need the request credits that come back
+  task automatic test_read_after_drop();
+    u_fabric.credit_hold = 1;
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 48));
+    repeat (200) @(posedge clk);
+    u_fabric.grant_budget = 1;
+    u_fabric.credit_hold = 0;
+    repeat (200) @(posedge clk);
+    u_fabric.grant_budget = -1;
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP32, 0, 0, 16));
+    wait_done();
+  endtask
+
   task automatic test_setbase();
     descriptor_t desc;
     u_fabric.credit_hold = 1;
@@ -1490,6 +1516,8 @@ module cre_tb;
       "peer_restart": test_peer_restart();
       "starve": test_starve();
       "order": test_order();
+      "last_write": test_last_write();
+      "read_after_drop": test_read_after_drop();
       "setbase": test_setbase();
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
