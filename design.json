@@ -53,8 +53,6 @@
       "+test=peer_restart",
       "+test=starve",
       "+test=order",
-      "+test=last_write",
-      "+test=read_after_drop",
       "+test=setbase",
       "+test=core_reset",
       "+test=ahb_reset",

@@ -58,8 +58,6 @@
       "+test=peer_copy",
       "+test=starve",
       "+test=order",
-      "+test=last_write",
-      "+test=read_after_drop",
       "+test=setbase",
       "+test=core_reset",
       "+test=ahb_reset",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it by hand. Each fault below was shown with a failing case, and the plan was fixed for it. The last column names the testbench run (``+test=NAME``) or the model that covers the fault, and its result in the testbench runs of the sign-off of both levels (12 runs, all passing).
+The plan was reviewed before design work by reading it against the requirements alone and working concrete cases through it by hand. Each fault below was shown with a failing case, and the plan was fixed for it. The last column names the testbench run (``+test=NAME``) or the model that covers the fault, and its result in the testbench runs of the sign-off of both levels (12 runs at the top and 11 at the slice, all passing in the bench check of the commit that added the last parts of ``order`` and ``starve``).
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ Finding R9 came later, from the first runs of the testbench against the RTL, and
      - high
      - The drain reserved one request credit per beat 12 cycles before the write reached the port. With the fabric taking 2 to 8 cycles to return a credit, back-to-back drains needed 14 to 20 credits against 16, so the drain stalled with 8 to 11 credits at the port and reads slipped between a chunk's beats. The throughput figure stayed at 90.
      - The drain sends without reserving and keeps each beat in a 16-entry replay buffer. A write takes its credit at the port, reads leave a credit for every write in the drain, and a write that finds none is dropped and sent again in order.
-     - ``starve``, ``setbase`` and ``core_reset`` exercise the replay and pass; ``workload`` prints 95; ``read_after_drop`` (two drops with a full drain line, then reads) passes. The Murphi message and pipeline models check the replay.
+     - ``starve``, ``setbase`` and ``core_reset`` exercise the replay and pass; ``workload`` prints 95; the last part of ``starve`` (two drops with a full drain line, then reads) passes. The Murphi message and pipeline models check the replay.
 
 A second reading of the plan, again against the requirements alone, worked six more cases by hand. Each case was then given a test and run on the design as it stood, and the runs named below failed there wherever the case held. The fixes changed the interface (a new input ``req_done``, op 3 as peer restart) and three top units, and the slice is unchanged.
 
@@ -90,7 +90,7 @@ A second reading of the plan, again against the requirements alone, worked six m
      - high
      - A descriptor completed when its last write was sent. A later descriptor with ``wait`` could then read the address before the fabric had performed the write, and software could see ``COMPLETED`` before the data.
      - The fabric reports every write performed on ``req_done``, in order. Completion, ``wait``, ``fence`` and ``COMPLETED`` wait for the reports.
-     - ``order`` with a fabric memory that changes only at the report: failed before the fix (a waiting descriptor started with its predecessor's writes unreported, and ``COMPLETED`` ran ahead), passes after; ``last_write`` (a 1 beat copy whose report is held) passes
+     - ``order`` with a fabric memory that changes only at the report: failed before the fix (a waiting descriptor started with its predecessor's writes unreported, and ``COMPLETED`` ran ahead), passes after; the last part of ``order`` (a 1 beat copy whose report is held) passes
    * - R12
      - medium
      - Each end of a port synchronizes the release of ``rst_n`` on its own. The engine granted read-return credits in the cycle after its release, so a router port released two cycles later lost them, and the write rate dropped for good.

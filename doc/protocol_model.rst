@@ -206,8 +206,8 @@ put each fault back into a throw-away copy of the RTL (one copy serves
 the rule that both models share) and ran the named run on it in the
 simulator. Each of those runs failed, and passes on the RTL as built. The
 runs for the six earlier rules are those of the document *Design review*
-and were not run again on a faulty copy. ``last_write`` and
-``read_after_drop`` are new, because no earlier run caught their faults
+and were not run again on a faulty copy. The last parts of
+``order`` and ``starve`` are new, because no earlier run caught their faults
 reliably. A slot retired with its last write was caught in ``workload``
 only through the timing of a random read of ``COMPLETED``, and a read
 credit count kept across a drop passed ``starve``, ``setbase`` and
@@ -228,8 +228,8 @@ copy                               model     error                              
 ``TAG_FREED_AFTER_READ``           pipeline  tag table read and written in one cycle                 ``starve``
 ``COUNTER_UPDATED_AT_WRITE``       pipeline  counters match staging                                  ``peer_copy``
 ``WRITES_BEHIND_MISS_DROPPED``     pipeline  write out of beat order                                 ``starve``
-``SPARE_RESET_AT_DROP``            pipeline  read held back with a credit to spare                   ``read_after_drop``
-``SLOT_RETIRED_AFTER_LAST_WRITE``  pipeline  completed only with every write reported                ``last_write``
+``SPARE_RESET_AT_DROP``            pipeline  read held back with a credit to spare                   ``starve``
+``SLOT_RETIRED_AFTER_LAST_WRITE``  pipeline  completed only with every write reported                ``order``
 =================================  ========  ======================================================  ===================
 
 **Peer writes released in completion order** (message model, rule
@@ -413,8 +413,8 @@ Test: ``starve``.
 Starting the count again from the credits at a kill is the fix. Without
 the check on held-back reads, the copy ran on until the count fell below
 zero after several drops and no read was issued again (the liveness
-property failed after 1,583,779 states in 229 s). Test:
-``read_after_drop``, in which two drops with a full line behind the
+property failed after 1,583,779 states in 229 s). Test: the
+last part of ``starve``, in which two drops with a full line behind the
 missed write are followed by a reduce whose reads need the credits. On
 the faulty RTL the reduce never issues a read.
 
@@ -429,7 +429,7 @@ the faulty RTL the reduce never issues a read.
    reports, so the descriptor completes with its last write unreported.
 
 Marking a slot drained with its last write and retiring it from the next
-cycle is the fix. Test: ``last_write``, a 1 beat copy with the reports
+cycle is the fix. Test: the last part of ``order``, a 1 beat copy with the reports
 held, after which ``COMPLETED`` must stay short of it.
 
 Exchange model

@@ -1514,10 +1514,14 @@ module cre_tb;
       "peer_long": test_peer_long();
       "peer_copy": test_peer_copy();
       "peer_restart": test_peer_restart();
-      "starve": test_starve();
-      "order": test_order();
-      "last_write": test_last_write();
-      "read_after_drop": test_read_after_drop();
+      "starve": begin
+        test_starve();
+        test_read_after_drop();
+      end
+      "order": begin
+        test_order();
+        test_last_write();
+      end
       "setbase": test_setbase();
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
