@@ -10,11 +10,15 @@ if {$mode ni {func shift}} {
     error "no constraints for mode $mode"
 }
 
-# Core clock
+# Core clock, at the ECO revision's period where its constraints give one
+set core_period 909
+if {[info exists ::eco_core_period]} {
+    set core_period $::eco_core_period
+}
 if {$mode eq "shift"} {
     set clk_period 10000
 } else {
-    set clk_period 909
+    set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]

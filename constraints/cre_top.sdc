@@ -10,12 +10,16 @@ if {$mode ni {func shift}} {
     error "no constraints for mode $mode"
 }
 
-# Clocks
+# Clocks, the core clock at the ECO revision's period where its constraints give one
+set core_period 909
+if {[info exists ::eco_core_period]} {
+    set core_period $::eco_core_period
+}
 if {$mode eq "shift"} {
     set clk_period 10000
     set hclk_period 10000
 } else {
-    set clk_period 909
+    set clk_period $core_period
     set hclk_period 2000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -93,14 +97,14 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[11]}]
 # Core reset
 set_input_delay {*}$core 0 [get_ports rst_n]
 # rst_n is asynchronous at the pin and only reaches reset synchronizers, so its paths are bounded to one core period instead of clocked.
-set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 # The synchronizers take rst_n at any time, so the asynchronous pin has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between clk and hclk
 # The clocks are asynchronous and every crossing ends in a synchronizer or a Gray-coded pointer, so each path is bounded to one core period instead of timed.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no fixed edge to check against, and the synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
