@@ -33,6 +33,7 @@ include tools/tools.mk
 include tools/checks_tools.mk
 include flow/flow.mk
 include flow/route.mk
+include eco/eco.mk
 include scripts/checks.mk
 include scripts/clock_tree_report.mk
 include scripts/idle_power.mk

@@ -1,0 +1,12 @@
+# Top ECO settings
+
+# The four placements are timed with the slice's ECO views
+set block_views [file join [file dirname $base_dir] cre_slice eco views]
+set block_lefs [list [file join $block_views cre_slice.lef]]
+set block_liberty_files [list [file join $block_views cre_slice_ss.lib]]
+
+set setup_margin 10
+set hold_margin 2
+
+set slvt_limit 28
+set touched_limit 4
