@@ -109,3 +109,20 @@ vt-share-fails: scripts/vt_share.py tests/cases/vt_slvt_heavy.def
 	    > $(CHECKS_DIR)/vt_bad.log 2>&1
 	@grep '^FAIL cre_slice: SLVT share 30.00% above the limit' $(CHECKS_DIR)/vt_bad.log
 	@echo "Vt share failed on the SLVT-heavy case, as it must"
+
+# Instances touched by the ECO round, against the base's routed layout
+.PHONY: eco-touched-cre_slice eco-touched-cre_top eco-touched-fails
+ECO_TOUCHED_LIMIT := 4
+
+define eco_touched
+eco-touched-$(1): build/$(1)/final/$(1).def build/$(1)/eco/$(1).def scripts/eco_touched.py
+	@python3 scripts/eco_touched.py --base build/$(1)/final/$(1).def --eco build/$(1)/eco/$(1).def --limit $(ECO_TOUCHED_LIMIT)
+endef
+$(foreach level,cre_slice cre_top,$(eval $(call eco_touched,$(level))))
+
+eco-touched-fails: scripts/eco_touched.py tests/cases/eco_touched_base.def tests/cases/eco_touched_over.def
+	@mkdir -p $(CHECKS_DIR)
+	@! python3 scripts/eco_touched.py --base tests/cases/eco_touched_base.def --eco tests/cases/eco_touched_over.def \
+	    --limit $(ECO_TOUCHED_LIMIT) > $(CHECKS_DIR)/eco_touched_bad.log 2>&1
+	@grep '^FAIL cre_slice: touched share 9.38% above the limit' $(CHECKS_DIR)/eco_touched_bad.log
+	@echo "touched count failed on the round over 4%, as it must"
