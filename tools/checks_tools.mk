@@ -6,3 +6,45 @@ CHECK_NETLIST_SIM = $(SIM) sim -nospecify --timescale 1ns/1ps --threads 4 --top 
 
 # RTL in four states, every variable unknown at the start
 CHECK_RTL_SIM = $(SIM) sim --timescale 1ns/1ps --threads 2 --top $(1) -f $(2)
+
+# Equivalence of each level's ECO netlist with the base's routed netlist, in
+# all three threshold voltages since the ECO may swap them. A hardened block
+# is a box given by its ECO view and proved at its own level.
+ECO_EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
+                  $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeram7_128x64.lib
+
+# $(1) level, $(2) clocks, $(3) views of its blocks
+define eco_equiv
+build/$(1)/eco/equiv/pass: build/$(1)/eco/$(1).v build/$(1)/final/$(1).v $(3) tools/eqcheck_eco.yaml tools/checks_tools.mk
+	@echo "equivalence: build/$(1)/eco/$(1).v against build/$(1)/final/$(1).v"
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)/in/base $$(@D)/in/eco
+	@cp build/$(1)/final/$(1).v $$(@D)/in/base/
+	@cp build/$(1)/eco/$(1).v $$(@D)/in/eco/
+	@sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(2),'$(clock)'))|" \
+	    -e 's|@LIBERTY@|$$(subst $$(space),$$(comma) ,$$(strip $$(abspath $(ECO_EQUIV_LIBS) $(3))))|' \
+	    tools/eqcheck_eco.yaml > $$(@D)/job.yaml
+	@cd $$$$(realpath $$(@D)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$$$?; \
+	    grep -o 'Verdict: [A-Z-]* (exit [0-9])' run.log; test $$$$status -eq 0
+	@touch $$@
+
+.PHONY: eco-equiv-$(1)
+eco-equiv-$(1): build/$(1)/eco/equiv/pass
+endef
+
+$(eval $(call eco_equiv,cre_slice,clk,))
+$(eval $(call eco_equiv,cre_top,clk hclk,build/cre_slice/eco/views/cre_slice_ss.lib))
+
+# The same proof must fail on a copy of the slice's ECO netlist with one NAND2 turned into a NOR2
+.PHONY: eco-equiv-fails
+eco-equiv-fails: build/cre_slice/eco/equiv/pass
+	@rm -rf build/checks/eco_equiv_bad
+	@mkdir -p build/checks/eco_equiv_bad/in/base build/checks/eco_equiv_bad/in/eco
+	@cp build/cre_slice/eco/equiv/in/base/cre_slice.v build/checks/eco_equiv_bad/in/base/
+	@sed '0,/ NAND2x1_ASAP7_75t_R /s// NOR2x1_ASAP7_75t_R /' build/cre_slice/eco/equiv/in/eco/cre_slice.v \
+	    > build/checks/eco_equiv_bad/in/eco/cre_slice.v
+	@! cmp -s build/cre_slice/eco/equiv/in/eco/cre_slice.v build/checks/eco_equiv_bad/in/eco/cre_slice.v
+	@cp build/cre_slice/eco/equiv/job.yaml build/checks/eco_equiv_bad/
+	@cd $$(realpath build/checks/eco_equiv_bad) && $(EQUIV) --config job.yaml > run.log 2>&1; test $$? -eq 1
+	@grep -o 'Verdict: NOT-EQUIVALENT (exit 1)' build/checks/eco_equiv_bad/run.log
+	@echo "equivalence failed on the changed gate, as it must"
