@@ -5,5 +5,10 @@
 set setup_margin 10
 set hold_margin 2
 
+# Ends that meet hold narrowly are padded as well (the repair's default). The
+# slice's inputs face the strip's registers, and hold across the boundary reads
+# a few ps worse in flat timing than at the slice alone.
+set hold_options {}
+
 set slvt_limit 28
 set touched_limit 4

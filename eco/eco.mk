@@ -13,7 +13,7 @@ build/$(1)/eco/$(1).inputs: build/$(1)/pnr/13_finish.odb build/$(1)/final/$(1).s
 
 build/$(1)/eco/$(1).odb: build/$(1)/eco/$(1).inputs
 	@mkdir -p build/$(1)/eco/logs
-	LEVEL=$(1) BASE_DIR=build/$(1) ECO_DIR=build/$(1)/eco SDC=constraints/$(1)_eco.sdc \
+	LEVEL=$(1) PNR_DIR=build/$(1)/pnr BASE_DIR=build/$(1) ECO_DIR=build/$(1)/eco SDC=constraints/$(1)_eco.sdc \
 	    $(PNR) -exit eco/eco.tcl > build/$(1)/eco/logs/eco.log 2>&1 \
 	    || { tail -20 build/$(1)/eco/logs/eco.log; exit 1; }
 
@@ -43,7 +43,7 @@ build/$(1)/eco/views/%.sdc: constraints/%.sdc
 
 build/$(1)/eco/views/$(1)_%.lib: build/$(1)/eco/$(1).odb build/$(1)/eco/views/$(1).sdc build/$(1)/eco/views/$(1)_eco.sdc \
     eco/views.tcl eco/$(1).tcl $(FLOW_COMMON) $(2)
-	LEVEL=$(1) BASE_DIR=build/$(1) ECO_DIR=build/$(1)/eco SDC=build/$(1)/eco/views/$(1)_eco.sdc CORNER=$$* VIEW=$$@ \
+	LEVEL=$(1) PNR_DIR=build/$(1)/pnr BASE_DIR=build/$(1) ECO_DIR=build/$(1)/eco SDC=build/$(1)/eco/views/$(1)_eco.sdc CORNER=$$* VIEW=$$@ \
 	    $(PNR) -exit eco/views.tcl > build/$(1)/eco/logs/views_$$*.log 2>&1 \
 	    || { tail -20 build/$(1)/eco/logs/views_$$*.log; exit 1; }
 

@@ -136,7 +136,7 @@ set_dont_touch [get_cells [lsort -unique $clock_cells]]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 unset_dont_touch [get_nets $clock_nets]
 unset_dont_touch [get_cells [lsort -unique $clock_cells]]
 
