@@ -43,6 +43,7 @@ step "slice placement" make place-cre_slice
 step "constraint check, slice" make constraint-check-cre_slice
 step "floorplan check, slice" make floorplan-check-cre_slice
 step "floorplan check fails on a bad input" make floorplan-check-fails
+step "ECO touched count fails on a round over 4%" make eco-touched-fails
 step "slice equivalence" make equiv-slice
 step "early sign-off, slice" signoff_verdict signoff/cre_slice.toml --early build/cre_slice/pnr/9_legalize.def
 step "top synthesis" make synth-top

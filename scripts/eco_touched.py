@@ -126,7 +126,7 @@ def main():
         return 1
 
     print(f"{'':<17}  {'base':>7}  {'added':>6}  {'removed':>7}  {'resized':>7}  {'Vt swap':>7}  {'moved':>6}  {'touched':>7}")
-    for kind, label in (("cells", "cells"), ("physical", "taps and fillers")):
+    for kind, label in (("cells", "cells and macros"), ("physical", "taps and fillers")):
         row = counts[kind]
         print(f"{label:<17}  {row['base']:>7}  {row['added']:>6}  {row['removed']:>7}  {row['resized']:>7}  "
               f"{row['vt_swapped']:>7}  {row['moved']:>6}  {touched(row):>7}")
@@ -136,7 +136,7 @@ def main():
     all_share = 100.0 * (touched(counts["cells"]) + touched(counts["physical"])) / (
         counts["cells"]["base"] + counts["physical"]["base"])
     share = max(cells_share, all_share)
-    print(f"{base_design}: touched {cells_share:.2f}% of cells, {all_share:.2f}% of all instances")
+    print(f"{base_design}: touched {cells_share:.2f}% of cells and macros, {all_share:.2f}% of all instances")
     if share > arguments.limit:
         print(f"FAIL {base_design}: touched share {share:.2f}% above the limit of {arguments.limit:g}%")
         return 1
