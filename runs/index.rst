@@ -178,3 +178,21 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - 0
      - 0
      - 47,832 (die)
+   * - :doc:`eco_slice_1`
+     - ``cre_slice``
+     - ECO at 0.869 ns, sign-off PASS
+     - +32.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,892 (die)
+   * - :doc:`eco_slice_1`
+     - ``cre_top``
+     - ECO trial at 0.869 ns, no sign-off
+     - +18.7
+     - 0
+     - +4.3
+     - \-
+     - 0
+     - \-

@@ -20,6 +20,27 @@ cre_slice,setup_slack_ns,0.072181
 cre_slice,synth_cells,11575
 cre_slice,timed_endpoints,11632
 cre_slice,wire_length_um,79949.7
+cre_slice_eco,bench_cycles,17069
+cre_slice_eco,bench_fabric_requests_per_100_cycles,79
+cre_slice_eco,bench_idle_end_ns,2886
+cre_slice_eco,bench_idle_start_ns,276
+cre_slice_eco,bench_local_copy_beats_per_100_cycles,45
+cre_slice_eco,bench_peer_copy_beats_per_100_cycles,92
+cre_slice_eco,bench_peer_reduce_beats_per_100_cycles,44
+cre_slice_eco,bench_staged_beats_in_peer_order_per_100_cycles,100
+cre_slice_eco,bench_staged_beats_per_100_cycles,96
+cre_slice_eco,cell_area_um2,2006.91
+cre_slice_eco,core_area_um2,5485
+cre_slice_eco,die_area_um2,5892.22
+cre_slice_eco,excepted_endpoints,0
+cre_slice_eco,exceptions,1
+cre_slice_eco,hold_slack_ns,0.009221
+cre_slice_eco,period_ns,0.869
+cre_slice_eco,power_mw,32.204
+cre_slice_eco,setup_slack_ns,0.032229
+cre_slice_eco,synth_cells,11575
+cre_slice_eco,timed_endpoints,11632
+cre_slice_eco,wire_length_um,79996.3
 cre_top,bench_cycles,15776
 cre_top,bench_fabric_requests_per_100_cycles,81
 cre_top,bench_idle_end_ns,2999

@@ -8,7 +8,9 @@ The design is described in [doc/specification.rst](doc/specification.rst), its p
 
 ## Status
 
-**Both levels are signed off at 1.10 GHz.** `make signoff RECORD=1` on a clean checkout of commit ec7a98a rebuilt the slice (`cre_slice`) and the top (`cre_top`) from the RTL to GDS and gave `SIGNOFF PASS` at each, with every mode and corner, and all of the project's own target checks passed ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)). The figures below come from that run. It repeated every layout and timing figure of the first such run, on commit 8f2f9fb ([runs/make_signoff_1.rst](runs/make_signoff_1.rst)), and caught more mutants with the stronger testbench. The 1.15 GHz ECO revision has not been started.
+**Both levels are signed off at 1.10 GHz.** `make signoff RECORD=1` on a clean checkout of commit ec7a98a rebuilt the slice (`cre_slice`) and the top (`cre_top`) from the RTL to GDS and gave `SIGNOFF PASS` at each, with every mode and corner, and all of the project's own target checks passed ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)). The figures below come from that run. It repeated every layout and timing figure of the first such run, on commit 8f2f9fb ([runs/make_signoff_1.rst](runs/make_signoff_1.rst)), and caught more mutants with the stronger testbench.
+
+**The slice's 1.15 GHz ECO round is signed off.** `signoff run signoff/cre_slice_eco.toml` gave `SIGNOFF PASS` at 0.869 ns on the round of `make eco-cre_slice`, which touched 1.17% of the slice's instances and was proved equal to the base netlist ([runs/eco_slice_1.rst](runs/eco_slice_1.rst)). The top's round was tried on the current top and waits for its final base.
 
 The RTL was frozen at commit e9b214f and changed once after, for the second review of the plan ([runs/rtl_freeze.rst](runs/rtl_freeze.rst), [runs/review_2.rst](runs/review_2.rst)).
 
@@ -30,7 +32,7 @@ SRAM timing and power rest on typical-only views, so those figures are estimates
 | DRC, LVS, routing | none beyond a stock block's | clean at both levels | sign-off of both levels |
 | coverage | at least 90% of lines and branches | top 100% and 99.5%, slice 100% and 100% | sign-off of both levels |
 | mutants caught | 85% of all, 70% of control logic | top 93% and 80%, slice 100% and 100% | sign-off of both levels |
-| ECO revision at 1.15 GHz | signed off, at most 4% of instances | not started | |
+| ECO revision at 1.15 GHz | signed off, at most 4% of instances | slice PASS at 0.869 ns (setup +32.2 ps, hold +9.2 ps), 1.17% touched; top not yet | ECO sign-off of the slice; own touched count |
 
 Outlines: slice 76.57 x 76.95 um (5,892 um2), top 377.73 x 126.63 um (47,832 um2, 3:1). Cells as placed, taps and fillers aside: slice 13,613, top 47,465 of its own, 101,917 flat.
 
@@ -39,7 +41,7 @@ Open items:
 - Two engines that each queue a whole send ahead of the matching receive still hang (finding R10 in the review table). The interface gives a usage rule that avoids it, `make exchange` runs two engines under that rule in CI, and `make exchange-plain` shows the hang and stands in [signoff/pending](signoff/pending). The hardware fix is not built.
 - The Murphi models still reserve write credits and complete a descriptor when its last write is sent. The RTL's replay of dropped writes and its wait for write-done reports are checked by the testbench alone.
 - Six mutants survive at the top, each a known weakness of the testbench, listed in the freeze record. The slice's draw is caught in full.
-- The 1.15 GHz ECO revision.
+- The top's 1.15 GHz ECO round, to be run and signed off (`signoff/cre_top_eco.toml`) once the top's base is final.
 
 ## Tools
 
@@ -61,5 +63,8 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | `make exchange`, `make exchange-plain` | two engines exchanging under the usage rule, and the plain exchange that hangs |
 | `make picture-routed-cre_slice`, `make picture-routed-cre_top` | pictures of the routed levels in `runs/pictures` |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make eco-cre_slice`, `make eco-cre_top` | the 1.15 GHz ECO round on each level's routed layout, to GDS and views in `build/LEVEL/eco` |
+| `make eco-touched-cre_slice`, `make eco-equiv-cre_slice` | the round's touched share against 4%, and its proof against the base netlist (also for `cre_top`) |
+| `signoff run signoff/cre_slice_eco.toml` | the sign-off of the ECO revision (`cre_top_eco` for the top) |
 
 A stage is rebuilt when the content of its inputs changes. Results go to `build/`, which can be a link to a cache folder.
