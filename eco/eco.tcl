@@ -36,7 +36,6 @@ read_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Timing figures and the paths under a slack, by where they start and end
 proc pin_kind {pin} {
@@ -54,7 +53,7 @@ proc pin_kind {pin} {
     return register
 }
 
-proc report_timing {report title limits} {
+proc report_slack_classes {report title limits} {
     set fh [open $report a]
     puts $fh "== $title"
     foreach scene {ss ff} {
@@ -90,12 +89,12 @@ proc report_timing {report title limits} {
 
 set report $eco_dir/reports/eco.rpt
 file delete $report
-report_timing $report "before the round, base parasitics" [list 0 $setup_margin]
+report_slack_classes $report "before the round, base parasitics" [list 0 $setup_margin]
 report_checks -path_delay max -scenes ss -fields {slew cap fanout} >> $report
 report_checks -path_delay min -scenes ff -fields {slew cap fanout} >> $report
 
-# Every cell and net as the base has them, taps and fillers aside. Fillers are
-# placed anew after the round under new names.
+# Every cell and net as the base has them, taps and fillers aside, since the
+# fillers are taken out for the round and placed again after it
 proc is_physical {inst} {
     return [regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]]
 }
@@ -114,7 +113,7 @@ foreach net [$block getNets] {
     dict set base_nets [$net getName] [net_pins $net]
 }
 
-# The clock tree is frozen: its nets and the cells that drive them stay as built
+# Clock nets and the cells that drive them stay as built, since the clock tree is frozen
 set clock_nets {}
 set clock_cells {}
 foreach net [$block getNets] {
@@ -289,7 +288,7 @@ write_abstract_lef -bloat_occupied_layers $eco_dir/views/$level.lef
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/$level.spef
-report_timing $report "after the round, extracted" [list 0]
+report_slack_classes $report "after the round, extracted" [list 0]
 report_checks -path_delay max -scenes ss -fields {slew cap fanout} >> $report
 report_checks -path_delay min -scenes ff -fields {slew cap fanout} >> $report
 puts [exec grep -E {^(==|ss|ff|added|touched|nets|cells|router|antenna|wiring)} $report]
