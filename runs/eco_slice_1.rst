@@ -96,9 +96,21 @@ Trial at the top
     cre_top: touched 3.93% of cells and macros, 5.10% of all instances
     FAIL cre_top: touched share 5.10% above the limit of 4%
 
-With only missed ends repaired, the round changed nothing: setup at SS was +18.7 ps and hold at FF +4.3 ps by the layout's own extraction, both before and after, and ``make eco-equiv-cre_top`` proved the netlists equal.
+With only missed ends repaired, the round changed nothing: setup at SS was +18.7 ps and hold at FF +4.3 ps by the layout's own extraction, both before and after, and ``make eco-equiv-cre_top`` proved the netlists equal. ``signoff run signoff/cre_top_eco.toml --only slack,frozen,equiv`` then timed the unchanged top at 0.869 ns with the slice's ECO views:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 150 s
+    PASS  slack        42 of 42 items passed, 276 s
+    ERROR frozen       0 of 1 items passed, 11 s
+            error run: frozen.start is the final layout itself
+    figures: period_ns=0.869 setup_slack_ns=0.029205 hold_slack_ns=0.004541
+
+The frozen check refuses a layout that equals its start, which a round that changes nothing gives. The top's real round will need at least one change, or the check stays open.
 
 Not checked
 -----------
 
 The lock check is not applicable from our worktree, which has no ``../shared/lock`` beside it, so the locked limits were included but not compared with the shared copy. DRC ran on 36 of the slice's 64 windows, as the command draws them, and the SRAMs' typical-only views make paths through them, power and the IR drop estimates. Flat timing of the top with the ECO slice, and the scan shift, clock tree and idle power checks, were not run on the ECO layouts. The top's sign-off waits for its final base.
+
+After the sign-off we tidied comments and names in the round's script and ran both rounds again. The DEFs came out byte-identical, and the slice's GDS differs from the signed-off one only in the time stamps of its records.

@@ -189,10 +189,10 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - 5,892 (die)
    * - :doc:`eco_slice_1`
      - ``cre_top``
-     - ECO trial at 0.869 ns, no sign-off
-     - +18.7
+     - ECO trial at 0.869 ns, slack only
+     - +29.2
      - 0
-     - +4.3
+     - +4.5
      - \-
      - 0
      - \-
