@@ -179,12 +179,12 @@ At SS the period of 909 ps loses 25 ps to uncertainty, about 20 ps to setup and 
 
 Every top-to-slice signal leaves a register in the strip and enters a register in the slice, so a boundary path is one repeated wire of at most 120 um. Crossings between ``clk`` and ``hclk`` are bounded to one core period, without hold checks, and go through the crossing's synchronizers only.
 
-In the ECO revision the core period is 869 ps, and every port budget keeps its share of it: 348 ps outside for the fabric request, read return and write ports, 435 ps for peer receive and 174 ps for the core clock's scan pins. AHB-Lite stays on its 2.0 ns clock and shift mode at 100 MHz, so their budgets do not move. Crossings and ``rst_n`` are bounded to the new period. At the slice boundary the 60% outside is 521 ps for the strip's register and the repeated wire, and the 40% inside is 348 ps for the pin buffer, the wire to the input register and its setup (545 and 364 ps in the base). The routed base slice, timed at 869 ps, keeps 121 ps on its worst input path and 93 ps on its worst output path, so the split stays at 60% and 40%.
+In the ECO revision the core period is 869 ps, and every port budget keeps its share of it: 348 ps outside for the fabric request, read return and write ports, 435 ps for peer receive and 174 ps for the core clock's scan pins. AHB-Lite stays on its 2.0 ns clock and shift mode at 100 MHz, so their budgets do not move. Crossings and ``rst_n`` are bounded to the new period. At the slice boundary the 60% outside is 521 ps for the strip's register and the repeated wire, and the 40% inside is 348 ps from the pin through its buffer to the input register's setup, or from the output register to the pin (545 and 364 ps in the base). The routed base slice, timed at 869 ps, keeps 121 ps on its worst input path and 93 ps on its worst output path, so the split stays at 60% and 40%.
 
 ECO revision
 ------------
 
-An ECO round works on a level's routed database after the netlist freeze. It may resize cells, swap their Vt within the SLVT limit, add buffers and move cells, while the RTL, floorplan, pins, macros, power grid and clock tree stay as they are. One slice round serves all four placements, and the top's round times them with the slice's ECO views. A round may touch at most 4% of the level's instances. We count every instance that was added, removed, resized, swapped in Vt or moved, against the base's routed layout, in two readings: cells and macros alone, and with taps and fillers as well. Fillers are matched by cell and place, since refilling names them anew, and the larger of the two shares is held to the 4%. For example, the slice's hold buffers and resized cells make 74 touched of 13,617 cells and macros (0.54%), but with the 927 fillers that changed around them the share is 1.17%, and 1.17% is the figure judged.
+An ECO round works on a level's routed database after the netlist freeze. It may resize cells, swap their Vt within the SLVT limit, add buffers and move cells, while the RTL, floorplan, pins, macros, power grid and clock tree stay as they are. One slice round serves all four placements, and the top's round times them with the slice's ECO views. A round may touch at most 4% of the level's instances. We count every instance that was added, removed, resized, swapped in Vt or moved, against the base's routed layout, in two readings: cells and macros alone, and with taps and fillers as well. Fillers are matched by cell and place, since a refill may give them other names, and the larger of the two shares is held to the 4%. For example, the slice's hold buffers and resized cells make 74 touched of 13,617 cells and macros (0.54%), but with the 927 fillers that changed around them the share is 1.17%, and 1.17% is the figure judged.
 
 Every round is proved equivalent to the base netlist and is signed off with its own configuration, which has the base's limits and checks that ports, pins, pin order, outline, logic and the clock tree are unchanged.
 
