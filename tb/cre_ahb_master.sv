@@ -195,4 +195,17 @@ module cre_ahb_master
     accepted = !error;
   endtask
 
+  // Doorbells in consecutive cycles, with the descriptor words already written
+  task automatic ring_burst(input int count, output bit accepted[$]);
+    transfer_t list[$];
+    for (int n = 0; n < count; n++) begin
+      list.push_back('{write: 1, addr: REG_DOORBELL, size: 3'd2, wdata: 32'h1, rdata: 0, error: 0});
+    end
+    run(list);
+    accepted.delete();
+    foreach (list[n]) begin
+      accepted.push_back(!list[n].error);
+    end
+  endtask
+
 endmodule

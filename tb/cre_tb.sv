@@ -214,6 +214,10 @@ module cre_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    // The completion count takes about 35 us of doorbells
+    if (test_name == "peer_restart") begin
+      watchdog_us = 80.0;
+    end
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1us);
     fail($sformatf("watchdog: run still going after %0.1f us", watchdog_us));
@@ -1046,6 +1050,51 @@ module cre_tb;
     wait_done();
   endtask
 
+  // COMPLETED counted up to total on zero-length descriptors, rung in
+  // bursts with the descriptor words written once. Every reading must
+  // step forward from the one before by no more than the doorbells
+  // accepted since, so a wrong bit of the count shows as a step back or a
+  // jump past the doorbells.
+  task automatic count_completions(int total);
+    descriptor_t desc;
+    bit accepted[$];
+    bit [31:0] data;
+    int seen;
+    int bound;
+    int readings;
+
+    desc = make_descriptor(OP_COPY, 0, 0, 0, 0);
+    reg_write(REG_DESC0, control_word(desc));
+    reg_write(REG_DESC1, desc.a);
+    reg_write(REG_DESC2, desc.b);
+    reg_write(REG_DESC3, desc.d);
+    seen = u_sb.queued() - completed_offset;
+    readings = 0;
+    while (u_sb.queued() - completed_offset < total) begin
+      u_ahb.ring_burst(256, accepted);
+      foreach (accepted[n]) begin
+        if (accepted[n]) begin
+          register_descriptor(desc);
+        end else begin
+          fail($sformatf("doorbell refused in a burst, with %0d descriptors accepted",
+                         u_sb.queued() - completed_offset));
+          return;
+        end
+      end
+
+      reg_read(REG_COMPLETED, data);
+      readings++;
+      bound = u_sb.queued() - completed_offset;
+      seen += (int'(data[15:0]) - seen) & 32'hFFFF;
+      if (seen > bound) begin
+        fail($sformatf("COMPLETED reads %0d, taken as %0d, with %0d descriptors accepted", data[15:0], seen, bound));
+        return;
+      end
+    end
+    $display("completion count: %0d descriptors, %0d readings, the last %0d", u_sb.queued() - completed_offset,
+             readings, seen);
+  endtask
+
   // Peer restarts at the start, after 13 chunks pushed out, and after 13
   // chunks pushed in. The reports are held so that each restart must wait.
   task automatic test_peer_restart();
@@ -1075,6 +1124,10 @@ module cre_tb;
       expect_submit(make_descriptor(OP_PEER_RESTART, n, n % 2, 1, 4 * n));
     end
     feed(8, 16, 40, 40);
+    wait_done();
+
+    // The completion count past 16,384, with four readings above it
+    count_completions(17408);
     wait_done();
   endtask
 
