@@ -46,3 +46,40 @@ Six survivors remain at the top:
 - the four that only keep a clock running (``read_active`` and ``done_pending`` in the busy term, a slice gate's activity counter reset, slice 0's operand register loading every cycle).
 
 A weakness found while doing this: ``core_reset`` failed at seeds 9 and 11 of the simulator, on commit 8f2f9fb as well, at its own check that reads are outstanding and return credits held when the reset comes, because at those seeds no read was in flight at the fixed cycle where the test held the returns. The test now waits up to 2,000 cycles for that state, and passes at seeds 1 to 16. Seed 1, which the sign-off bench runs, reaches the state at once, so its run is unchanged.
+
+Completion count and the peer number map
+----------------------------------------
+
+The ``peer_restart`` run now ends by counting ``COMPLETED`` past 16,384. It writes ``DESC0`` to ``DESC3`` once with a zero-length copy and then rings the doorbell in bursts of 256 transfers, one per ``hclk`` cycle, until 17,408 descriptors have been accepted. A zero-length descriptor completes at decode, so the count follows the doorbells by a few cycles. ``COMPLETED`` is read after each burst, and every reading must move forward from the one before by no more than the doorbells accepted since. A wrong bit of the count then shows as a step back or as a jump past the doorbells. Fewer than 132 descriptors are ever outstanding, so a refused doorbell also fails the run. The usual end of the run then checks ``ISSUED`` and the exact ``COMPLETED``.
+
+We put the count into ``peer_restart`` because the bench already has 12 runs, the most that the sign-off takes, and because it is the one run that the slice's bench does not repeat. The bursts make the run 37 us long instead of 2 us, so its watchdog is 80 us.
+
+With bit 14 of the count's synchronizer stuck at 0, bits 14 to 0 of the count read inverted once it reaches 16,384. The first reading above that gave 16,089 at 16,683 descriptors accepted, and the run failed:
+
+.. code-block:: text
+
+   ERROR 35763.570 ns: COMPLETED reads 16089, taken as 81625, with 16683 descriptors accepted
+   BENCH FAIL peer_restart: 2 errors, first: COMPLETED reads 16089, taken as 81625, with 16683 descriptors accepted
+
+The refusal check was seen to fail once on a bench edit that queued 140 four-beat copies with the request credits held ahead of the bursts (``doorbell refused in a burst, with 183 descriptors accepted``). That edit was not kept.
+
+The wrap of the count at 65,536 is not tested. It would need 65,536 doorbells, about 131 us of simulation, which is three times as long as all the other runs together and which gate simulation repeats eight times at the top.
+
+The compare that closes a peer chunk number (``b_count_written == slot_beats[b_written_slot]`` in the chunk counters, which sets ``close_valid``) cannot be caught by any test. The mutant model is read without assertions, and the only reader of the map's open bits is a pair of assertions in the sequencer, so synthesis of that model removes the open bits and the close inputs of the fill unit. What remains of ``close_valid`` in the model has one reader, the chunk counters' busy term ``(held != 32'd0) | close_valid``. ``close_valid`` is 1 only in the cycle after the last B beat of a peer chunk is written to staging, and that chunk's slot is still held then, because a slot is freed only after its chunk's last write has been sent. The term is therefore redundant, and the mutant changes no output for any input that the interface allows. The equivalence proof of the sign-off gave no answer within its time limit, so the mutant counts as a survivor.
+
+A check in the bench that reads the map cannot stand in for this. The sign-off's design check fails a bench that reaches inside the design (item ``bench/inside``), and the mutant model is a single flattened module with the synthesis tool's internal names, in which only the RAM instances keep theirs, so a hierarchical name such as ``dut.u_fill.map_open`` would not even compile in the mutant runs.
+
+======================  ================  ================
+figure                  before (ac635e4)  after (4e2885a)
+======================  ================  ================
+mutants, all            28 of 30          29 of 30
+mutants, control        16 of 20          16 of 20
+line coverage           910 of 910        910 of 910
+branch coverage         375 of 377        375 of 377
+simulation of the runs  0.74 s            1.09 s
+``peer_restart`` alone  2 us in 0.06 s    37 us in 0.39 s
+======================  ================  ================
+
+Both columns come from ``signoff run signoff/cre_top.toml --only lock,design,bench,mutants,coverage``, before on commit ac635e4 and after on commit 4e2885a. The draw was the same 55 mutants, and the only verdict that changed is the completion count's bit, now caught by ``peer_restart``. The simulation time is the sign-off's ``rtl_simulation_s``, the wall time of the 12 runs together. Gate simulation was not run with the longer ``peer_restart``, so its cost at the gate level is not known.
+
+Five survivors remain at the top. The close compare above only removes a redundant term of a clock gate's busy signal, like the four that keep a clock running longer (``read_active`` and ``done_pending`` in the sequencer's busy term, a slice gate's activity counter reset to 1, and slice 0's operand register loading every cycle). These show in power and not at the ports.
