@@ -38,7 +38,7 @@ Open items:
 
 - Two engines that each queue a whole send ahead of the matching receive still hang (finding R10 in the review table). The interface gives a usage rule that avoids it, `make exchange` runs two engines under that rule in CI, and `make exchange-plain` shows the hang and stands in [signoff/pending](signoff/pending). The hardware fix is not built.
 - The Murphi models still reserve write credits and complete a descriptor when its last write is sent. The RTL's replay of dropped writes and its wait for write-done reports are checked by the testbench alone.
-- Six mutants survive at the top, each a known weakness of the testbench, listed in the freeze record. The slice's draw is caught in full.
+- Five mutants survive at the top, listed in the freeze record. Each changes only when a clock runs or a register loads, so it can show in power but not at the ports. The slice's draw is caught in full.
 - The 1.15 GHz ECO revision.
 
 ## Tools
