@@ -162,10 +162,61 @@ foreach gate $group_gates {
         [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
 }
 
+# Port registers: those whose data input a clocked input port drives, alone
+# or through its port buffer, hang on a branch of their own with their
+# clock gates, so that they can be clocked ahead of the mean
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [input_loads $net]
+    if {[llength $loads] == 1 && [string match *_port_buffer [[[lindex $loads 0] getInst] getName]]} {
+        set loads [input_loads [[[[lindex $loads 0] getInst] findITerm Y] getNet]]
+    }
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+            lappend port_registers [$iterm getInst]
+        }
+    }
+}
+set port_sinks {}
+foreach inst [lsort -unique $port_registers] {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL"} {
+        continue
+    }
+    set driver [net_driver [$clock_iterm getNet]]
+    if {$driver ne "" && [is_clock_gate [$driver getInst]]} {
+        set clock_iterm [[$driver getInst] findITerm CLK]
+    }
+    if {$clock_iterm in $strip_sinks && $clock_iterm ni $port_sinks} {
+        lappend port_sinks $clock_iterm
+    }
+}
+set port_net [add_buffer $trunk_buffer clk_port_root $centre_net $centre_x $trunk_y]
+foreach iterm $port_sinks {
+    $iterm connect $port_net
+}
+puts "[llength [lsort -unique $port_registers]] port registers below [llength $port_sinks] clock pins on their own branch"
+
 # The rest of the strip
 set strip_net [add_buffer $trunk_buffer clk_strip_root $centre_net $centre_x $trunk_y]
 foreach iterm $strip_sinks {
-    $iterm connect $strip_net
+    if {$iterm ni $port_sinks} {
+        $iterm connect $strip_net
+    }
 }
 detailed_placement
 
@@ -198,7 +249,7 @@ clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf BU
     -max_skew 30 -no_inverters -no_gate_clones
 
 # Trees below the strip root, the group gates and hclk
-set tree_nets [list [$strip_net getName] [[[$block findBTerm hclk] getNet] getName]]
+set tree_nets [list [$strip_net getName] [$port_net getName] [[[$block findBTerm hclk] getNet] getName]]
 foreach gate $group_gates {
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
@@ -241,25 +292,39 @@ proc mean_arrival {pins} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
-# Branches as {input pin, sinks, latency beyond the sinks}
-set branches [list [list clk_slice_root/A [sinks_below $slice_root] $slice_latency] \
-    [list clk_strip_root/A [sinks_below $strip_net] 0.0]]
+# Branches as {input pin, sinks, latency beyond the sinks, lead on the others}
+set branches [list [list clk_slice_root/A [sinks_below $slice_root] $slice_latency 0.0] \
+    [list clk_strip_root/A [sinks_below $strip_net] 0.0 0.0] \
+    [list clk_port_root/A [sinks_below $port_net] 0.0 $port_lead]]
 foreach gate $group_gates {
-    lappend branches [list [$gate getName]/CLK [sinks_below [[$gate findITerm GCLK] getNet]] 0.0]
+    set lead [expr {[$gate getName] in $leading_gates ? $gate_lead : 0.0}]
+    lappend branches [list [$gate getName]/CLK [sinks_below [[$gate findITerm GCLK] getNet]] 0.0 $lead]
 }
 
 # Balance: delay buffers at the input of each branch that comes early against
-# the latest, until it is within about half the delay of one buffer
+# the latest, then the last one of each sized to come closest
 set delay_buffer BUFx4_ASAP7_75t_L
-set balance_tolerance 10.0
+set trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+    BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set balance_tolerance 8.0
 estimate_parasitics -placement
+
+# Arrival of a branch less its lead, so that every branch aims at the same time
+proc branch_arrival {branch} {
+    lassign $branch input sinks extra lead
+    return [expr {[mean_arrival $sinks] + $extra + $lead}]
+}
+
 proc branch_arrivals {branches} {
-    set arrivals {}
-    foreach branch $branches {
-        lassign $branch input sinks extra
-        lappend arrivals [expr {[mean_arrival $sinks] + $extra}]
-    }
-    return $arrivals
+    return [lmap branch $branches {branch_arrival $branch}]
+}
+
+proc input_driver {branch} {
+    global block
+    set pin [get_pins [lindex $branch 0]]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    return [[net_driver [$iterm getNet]] getInst]
 }
 
 set aim [tcl::mathfunc::max {*}[branch_arrivals $branches]]
@@ -284,8 +349,28 @@ for {set round 0} {$round < 40} {incr round} {
     }
     estimate_parasitics -placement
 }
+
+foreach branch $branches {
+    set buffer [input_driver $branch]
+    if {![string match clk_delay* [$buffer getName]]} {
+        continue
+    }
+    set best ""
+    foreach master $trim_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set miss [expr {abs([branch_arrival $branch] - $aim)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $master
+            set best_miss $miss
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+}
+estimate_parasitics -placement
 foreach branch $branches arrival [branch_arrivals $branches] {
-    puts [format "branch at %-28s %5d sinks, %.1f ps" [lindex $branch 0] [llength [lindex $branch 1]] $arrival]
+    puts [format "branch at %-28s %5d sinks, %.1f ps, lead %.1f ps" [lindex $branch 0] [llength [lindex $branch 1]] \
+        [expr {$arrival - [lindex $branch 3]}] [lindex $branch 3]]
 }
 detailed_placement
 

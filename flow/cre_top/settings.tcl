@@ -50,6 +50,15 @@ set slice_grid_halo 0.54
 # Taps
 set tap_distance 24
 
+# Clock tree. The registers behind the data ports clock ahead of the mean,
+# within the port skew rule, since their inputs come at the mean with no
+# minimum delay. The gates of the data stages behind them clock earlier
+# still: each stage captures the one before with no logic between, so a
+# stage clocked later than the one before costs a hold buffer a bit.
+set port_lead 30.0
+set leading_gates {u_return_gate.u_cell u_peer_gate.u_cell u_fill_gate.u_cell}
+set gate_lead 40.0
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
