@@ -1,5 +1,5 @@
 # Scan stitch by location: the flops of each clock are split into chains of
-# equal length by x, and each chain takes its flops clock gate by clock gate
+# equal length, each chain runs north on its west half and back south on its east half
 
 source [file join [file dirname [info script]] open.tcl]
 load_stage 6_place_first
@@ -33,39 +33,6 @@ proc serpentine {flops band_height northward} {
         lappend result [lindex $entry 2]
     }
     return $result
-}
-
-# Flops that share a clock gate share its clock tree down to a leaf or near
-# it. Between two gates the clock paths part near the root, and the
-# derates on the rest cost a hold buffer on almost every link, so each chain
-# takes the flops of one gate before it moves on to the next.
-proc clock_domain {flop} {
-    set net [[$flop findITerm CLK] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getName]
-        }
-    }
-    return [$net getName]
-}
-
-proc by_domain {flops band_height} {
-    set groups [dict create]
-    foreach flop $flops {
-        dict lappend groups [clock_domain $flop] $flop
-    }
-    set keyed {}
-    dict for {domain members} $groups {
-        set xs [lmap flop $members {lindex [location $flop] 0}]
-        lappend keyed [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $domain]
-    }
-    set order {}
-    set northward 1
-    foreach entry [lsort -real -index 0 $keyed] {
-        lappend order {*}[serpentine [dict get $groups [lindex $entry 1]] $band_height $northward]
-        set northward [expr {!$northward}]
-    }
-    return $order
 }
 
 proc sort_by_x {flops} {
@@ -150,7 +117,10 @@ dict for {clock indexes} $chains_of_clock {
         set last [expr {$total * $position / $count - 1}]
         set members [lrange $flops $first $last]
         set first [expr {$last + 1}]
-        set order [by_domain $members $band_height]
+        set middle [expr {[llength $members] / 2}]
+        set order [concat \
+            [serpentine [lrange $members 0 [expr {$middle - 1}]] $band_height 1] \
+            [serpentine [lrange $members $middle end] $band_height 0]]
 
         # A chain never ends on a synchronizer's first stage
         set end [expr {[llength $order] - 1}]
@@ -179,13 +149,7 @@ dict for {clock indexes} $chains_of_clock {
         set buffer [odb::dbInst_create $block $buffer_master scan_out_${index}_buffer]
         [$buffer findITerm A] connect $previous_net
         [$buffer findITerm Y] connect $out_net
-        set changes 0
-        foreach flop [lrange $order 1 end] previous [lrange $order 0 end-1] {
-            if {[clock_domain $flop] ne [clock_domain $previous]} {
-                incr changes
-            }
-        }
-        puts "chain $index on $clock: [llength $order] flops, $changes changes of clock gate"
+        puts "chain $index on $clock: [llength $order] flops"
     }
 }
 global_connect

@@ -35,8 +35,133 @@ proc net_driver {net} {
     return ""
 }
 
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
 proc is_clock_gate {inst} {
     return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Scan chains again, clock gate by clock gate. The stitch runs by location
+# alone and changes gate at almost every link. Between two gates the clock
+# paths part at the end of the trunk, and the derates on the rest cost a hold
+# buffer on most such links. Each chain keeps its flops, and takes them one
+# gate at a time, each gate's in bands as the stitch does.
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return [$net getName]
+    }
+    return [[$driver getInst] getName]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc in_bands {flops band northward} {
+    set keyed {}
+    foreach flop $flops {
+        lassign [centre_of $flop] x y
+        set row [expr {int($y / $band)}]
+        if {!$northward} {
+            set row [expr {-$row}]
+        }
+        lappend keyed [list $row [expr {($row % 2) ? -$x : $x}] $flop]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+}
+
+set band [expr {5.4 * $dbu}]
+set scan_buffers {}
+set chains_of_clock [dict create]
+foreach chain $scan_chains {
+    lassign $chain index clock
+    dict lappend chains_of_clock $clock $index
+}
+dict for {clock indexes} $chains_of_clock {
+    set flops {}
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[$inst findITerm SI] ne "NULL" && [[$inst findITerm SI] getNet] ne "NULL"} {
+            lappend flops [list [lindex [centre_of $inst] 0] $inst]
+        }
+    }
+    set flops [lmap entry [lsort -real -index 0 $flops] {lindex $entry 1}]
+    set first 0
+    set position 0
+    foreach index $indexes {
+        incr position
+        set last [expr {[llength $flops] * $position / [llength $indexes] - 1}]
+        set members [lrange $flops $first $last]
+        set first [expr {$last + 1}]
+
+        set groups [dict create]
+        foreach flop $members {
+            dict lappend groups [clock_domain $flop] $flop
+        }
+        set keyed {}
+        dict for {domain group} $groups {
+            set xs [lmap flop $group {lindex [centre_of $flop] 0}]
+            lappend keyed [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $domain]
+        }
+        set order {}
+        set northward 1
+        foreach entry [lsort -real -index 0 $keyed] {
+            lappend order {*}[in_bands [dict get $groups [lindex $entry 1]] $band $northward]
+            set northward [expr {!$northward}]
+        }
+
+        # A chain never ends on a synchronizer's first stage
+        while {[llength $order] > 1 && [string match $sync_first_stage [[lindex $order end] getName]]} {
+            set tail [lindex $order end]
+            set order [linsert [lreplace $order end end] end-1 $tail]
+        }
+
+        set previous_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set loads [input_loads $previous_net]
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            set previous_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        }
+        set changes 0
+        foreach flop $order {
+            set si [$flop findITerm SI]
+            set driver [net_driver [$si getNet]]
+            if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                lappend scan_buffers [$driver getInst]
+            }
+            $si disconnect
+            $si connect $previous_net
+            set previous_net [[$flop findITerm QN] getNet]
+        }
+        foreach flop [lrange $order 1 end] previous [lrange $order 0 end-1] {
+            if {[clock_domain $flop] ne [clock_domain $previous]} {
+                incr changes
+            }
+        }
+        set out_buffer [$block findInst scan_out_${index}_buffer]
+        [$out_buffer findITerm A] disconnect
+        [$out_buffer findITerm A] connect $previous_net
+        puts "chain $index on $clock: [llength $order] flops, $changes changes of clock gate"
+    }
+}
+
+# Buffers that fed scan inputs alone are left with no load
+foreach buffer [lsort -unique $scan_buffers] {
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [input_loads $output]] == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
 }
 
 # Root gates
@@ -165,16 +290,6 @@ foreach gate $group_gates {
 # Port registers: those whose data input a clocked input port drives, alone
 # or through its port buffer, hang on a branch of their own with their
 # clock gates, so that they can be clocked ahead of the mean
-proc input_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
 set port_registers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
