@@ -206,10 +206,7 @@ foreach hanging $hangings {
 global_connect
 detailed_placement
 
-# Port budgets count from the mean register arrival once the tree stands.
-# The constraints take the register nearest the mean as they are read, so
-# the tree's wires are estimated first.
-estimate_parasitics -placement
+# Port budgets count from the mean register arrival once the tree stands
 set ::clock_tree_built 1
 load_constraints
 set_wire_rc -clock -layer M5

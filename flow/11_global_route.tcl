@@ -20,12 +20,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_route -verbose -congestion_report_file $build_dir/reports/11_congestion.rpt
 
-# The constraints take the register nearest the mean clock arrival for the
-# port budgets as they are read. Read before any wires were estimated, they
-# took one 4 ps early at FF, so they are read again on the routes.
-estimate_parasitics -global_routing
-load_constraints
-
 # Repair on the routes, to the faster revision's period as after the tree, then
 # route the changed nets again
 estimate_parasitics -global_routing
