@@ -81,78 +81,93 @@ proc in_bands {flops band northward} {
     return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# The flop or port net that feeds a scan input, through buffers
+proc scan_source {net} {
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+set next_flop [dict create]
+foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL"} {
+        continue
+    }
+    set source [scan_source [$si getNet]]
+    if {[dict exists $next_flop $source]} {
+        error "$source feeds two scan inputs"
+    }
+    dict set next_flop $source $inst
+}
+
+# Repair may have hung logic on a scan output buffer, whose input is the
+# last flop's output too, so each chain keeps its last flop and its buffer
 set band [expr {5.4 * $dbu}]
 set scan_buffers {}
-set chains_of_clock [dict create]
 foreach chain $scan_chains {
     lassign $chain index clock
-    dict lappend chains_of_clock $clock $index
-}
-dict for {clock indexes} $chains_of_clock {
-    set flops {}
-    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
-        set inst [$block findInst [get_full_name $cell]]
-        if {[$inst findITerm SI] ne "NULL" && [[$inst findITerm SI] getNet] ne "NULL"} {
-            lappend flops [list [lindex [centre_of $inst] 0] $inst]
+    set head_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set members {}
+    set source [$head_net getName]
+    while {[dict exists $next_flop $source]} {
+        set flop [dict get $next_flop $source]
+        lappend members $flop
+        set source [$flop getName]
+    }
+    set out_buffer [$block findInst scan_out_${index}_buffer]
+    if {![llength $members] || $source ne [scan_source [[$out_buffer findITerm A] getNet]]} {
+        error "scan chain $index does not run from scan_in\[$index\] to its output buffer"
+    }
+    set tail [lindex $members end]
+
+    set groups [dict create]
+    foreach flop [lrange $members 0 end-1] {
+        dict lappend groups [clock_domain $flop] $flop
+    }
+    set keyed {}
+    dict for {domain group} $groups {
+        set xs [lmap flop $group {lindex [centre_of $flop] 0}]
+        lappend keyed [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $domain]
+    }
+    set order {}
+    set northward 1
+    foreach entry [lsort -real -index 0 $keyed] {
+        lappend order {*}[in_bands [dict get $groups [lindex $entry 1]] $band $northward]
+        set northward [expr {!$northward}]
+    }
+    lappend order $tail
+
+    set previous_net $head_net
+    set loads [input_loads $head_net]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set previous_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    foreach flop $order {
+        set si [$flop findITerm SI]
+        set driver [net_driver [$si getNet]]
+        if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend scan_buffers [$driver getInst]
+        }
+        $si disconnect
+        $si connect $previous_net
+        set previous_net [[$flop findITerm QN] getNet]
+    }
+    set changes 0
+    foreach flop [lrange $order 1 end] previous [lrange $order 0 end-1] {
+        if {[clock_domain $flop] ne [clock_domain $previous]} {
+            incr changes
         }
     }
-    set flops [lmap entry [lsort -real -index 0 $flops] {lindex $entry 1}]
-    set first 0
-    set position 0
-    foreach index $indexes {
-        incr position
-        set last [expr {[llength $flops] * $position / [llength $indexes] - 1}]
-        set members [lrange $flops $first $last]
-        set first [expr {$last + 1}]
-
-        set groups [dict create]
-        foreach flop $members {
-            dict lappend groups [clock_domain $flop] $flop
-        }
-        set keyed {}
-        dict for {domain group} $groups {
-            set xs [lmap flop $group {lindex [centre_of $flop] 0}]
-            lappend keyed [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $domain]
-        }
-        set order {}
-        set northward 1
-        foreach entry [lsort -real -index 0 $keyed] {
-            lappend order {*}[in_bands [dict get $groups [lindex $entry 1]] $band $northward]
-            set northward [expr {!$northward}]
-        }
-
-        # A chain never ends on a synchronizer's first stage
-        while {[llength $order] > 1 && [string match $sync_first_stage [[lindex $order end] getName]]} {
-            set tail [lindex $order end]
-            set order [linsert [lreplace $order end end] end-1 $tail]
-        }
-
-        set previous_net [[$block findBTerm "scan_in\[$index\]"] getNet]
-        set loads [input_loads $previous_net]
-        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-            set previous_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-        }
-        set changes 0
-        foreach flop $order {
-            set si [$flop findITerm SI]
-            set driver [net_driver [$si getNet]]
-            if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-                lappend scan_buffers [$driver getInst]
-            }
-            $si disconnect
-            $si connect $previous_net
-            set previous_net [[$flop findITerm QN] getNet]
-        }
-        foreach flop [lrange $order 1 end] previous [lrange $order 0 end-1] {
-            if {[clock_domain $flop] ne [clock_domain $previous]} {
-                incr changes
-            }
-        }
-        set out_buffer [$block findInst scan_out_${index}_buffer]
-        [$out_buffer findITerm A] disconnect
-        [$out_buffer findITerm A] connect $previous_net
-        puts "chain $index on $clock: [llength $order] flops, $changes changes of clock gate"
-    }
+    puts "chain $index on $clock: [llength $order] flops, $changes changes of clock gate"
 }
 
 # Buffers that fed scan inputs alone are left with no load
