@@ -55,9 +55,9 @@ set tap_distance 24
 # minimum delay. The gates of the data stages behind them clock earlier
 # still: each stage captures the one before with no logic between, so a
 # stage clocked later than the one before costs a hold buffer a bit.
-set port_lead 33.0
+set port_lead 26.0
 set leading_gates {u_return_gate.u_cell u_peer_gate.u_cell u_fill_gate.u_cell}
-set gate_lead 40.0
+set gate_lead 30.0
 
 # Routing
 set signal_layers M2-M7
