@@ -178,3 +178,12 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - 0
      - 0
      - 47,832 (die)
+   * - :doc:`top_hold_1`
+     - ``cre_top``
+     - GDS, hold buffers 5,286 (9,550)
+     - +57.2
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 31,616
