@@ -14,8 +14,7 @@ TIME_LIMIT := 300
 messages_RULES := PEER_RELEASE_IN_ORDER PORTS_RESET_WITH_CORE \
                   ZERO_LENGTH_DONE_AT_DECODE PEER_MAP_AT_ALLOCATION
 pipeline_RULES := TAG_FREED_AFTER_READ COUNTER_UPDATED_AT_WRITE
-exchange_RULES := RECEIVE_QUEUED_FIRST PARTS_WITHIN_SLOTS \
-                  RECEIVE_QUEUED_FIRST+PARTS_WITHIN_SLOTS
+exchange_RULES := PUSH_CREDITS SEPARATE_RINGS SECOND_DESCRIPTOR
 
 FAULTS := $(foreach m,$(MODELS),$(foreach r,$($(m)_RULES),$(m)-$(r)))
 
