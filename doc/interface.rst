@@ -125,6 +125,11 @@ Ports
      - 1
      - ``clk``
      - one peer credit granted to the link layer
+   * - ``prx_push_credit``
+     - in
+     - 1
+     - ``clk``
+     - one push credit returned by the link layer: the peer engine has granted a credit for one beat of this engine's outgoing stream
    * - ``ahb_sel`` ... ``ahb_ready``
      - in
      -
@@ -280,7 +285,7 @@ A doorbell is accepted with an OKAY response, or refused with an ERROR response 
 Fabric request port
 -------------------
 
-The engine sends at most one request per cycle, and only with a request credit. The fabric grants 16 credits after each reset, one per cycle with ``req_credit``, and returns one credit for each request it has taken, at most 8 cycles after the request (a request in cycle ``t`` has its credit back by cycle ``t+8``). A push holds its credit until the link layer takes it, which needs a credit of the peer's receive port, and the 8 cycles count from then. The engine never holds more than 16 credits, and the fabric must never grant more. Reads and writes share the credits. Request issue and the credit count close in one cycle: a credit that arrives in cycle ``t`` can be used by a request in cycle ``t+1``. A write takes its credit when it reaches the port. If a write finds no credit there, it and the writes behind it are not sent, and they are sent again in the same order, the first of them 13 cycles after the next credit arrives.
+The engine sends at most one request per cycle, and only with a request credit. The fabric grants 16 credits after each reset, one per cycle with ``req_credit``, and returns one credit for each request it has taken, at most 8 cycles after the request (a request in cycle ``t`` has its credit back by cycle ``t+8``). This holds for pushes too, because the engine sends a push only with a push credit of the peer and the link layer takes every push at once. The engine never holds more than 16 credits, and the fabric must never grant more. Reads and writes share the credits. Request issue and the credit count close in one cycle: a credit that arrives in cycle ``t`` can be used by a request in cycle ``t+1``. A write takes its credit when it reaches the port. If a write finds no credit there, it and the writes behind it are not sent, and they are sent again in the same order, the first of them 13 cycles after the next credit arrives.
 
 Reads carry a tag in ``req_tag``. The engine never has two reads outstanding with the same tag. A tag can be given to a new read once the return beat of its previous read has been taken at the port, at the earliest two cycles later. Which free tag a read takes is not specified.
 
@@ -292,7 +297,7 @@ Order of requests:
 
 - A descriptor's reads are sent chunk by chunk in order. Within a chunk the A reads go first in beat order, then the B reads in beat order.
 - The beats of a chunk are written in beat order, in consecutive cycles unless the engine runs out of request credits.
-- Chunks whose result goes to the peer are written in chunk number order, and all of one chunk's beats before any beat of the next, so the peer receives its stream in sequence order.
+- Chunks whose result goes to the peer are written in chunk number order, and all of one chunk's beats before any beat of the next, so the peer receives its stream in sequence order. Such a chunk is written only once the engine holds a push credit for each of its beats.
 - Chunks whose result goes to local memory are written in the order in which their operands complete, so they may pass each other and peer-bound chunks. The order among chunks that complete in the same cycle is free.
 - Writes take the port ahead of reads. A read is sent only when a credit is left over beyond every write already on its way through the drain, plus one more while the drain has a beat to send.
 
@@ -308,21 +313,27 @@ The incoming peer stream is the sequence of chunks of the descriptors that take 
 
 The outgoing peer stream is the sequence of chunks of the descriptors whose result is pushed (``d_peer`` 1), in the order in which they are written, numbered the same way.
 
-Credits are slot grants. When the engine gives a chunk of the stream its staging slot, it grants one ``prx_credit`` for each beat of that chunk, at most one per cycle. The link layer sends a peer beat only with a credit, at most one per cycle. A beat at the port in cycle ``t`` is written to staging at the end of cycle ``t+5``. The engine does not grant a number's credits again until every beat of the chunk that last used it has arrived, so a number is never in use twice.
+Credits are slot grants. When the engine gives a chunk of the stream its staging slot, it grants one ``prx_credit`` for each beat of that chunk, at most one per cycle. The incoming stream has 16 slots of its own, so at most 64 credits are granted and not yet used. The link layer sends a peer beat only with a credit, at most one per cycle. A beat at the port in cycle ``t`` is written to staging at the end of cycle ``t+5``. The engine does not grant a number's credits again until every beat of the chunk that last used it has arrived, so a number is never in use twice.
 
-Local reads of operand B and peer chunks are never in flight together. Before it starts a descriptor whose operand B is of the other kind, the engine waits until every B beat of the kind in flight has been written to staging (peer credits granted but not yet used count as in flight).
+The link layer passes every ``prx_credit`` of the receiving engine to the sending engine as one ``prx_push_credit``, at most one per cycle and with any latency, and it never drops, merges or invents one. It takes every push from the fabric at once and holds up to 64 beats for each direction, which is all that the receiver can have granted. The sending engine counts its push credits (at most 64) and releases a chunk whose result goes to the peer only when it holds one credit for each of the chunk's beats. It takes them all at the release. A push therefore never waits in the fabric, and its request credit comes back within 8 cycles like that of any other request.
 
-A peer restart descriptor (``op`` 3) sets the chunk numbers of both peer streams to 0. It waits like a descriptor with ``wait``, so every earlier chunk has been pushed and received, and then completes at decode. Its other fields are ignored. The two engines of a pair count the stream between them from 0 again after a core reset of one of them in this way:
+Local reads of operand B and peer chunks are never in flight together, because both are written through the B staging port. Before it gives a slot to a chunk whose operand B is of the other kind, the engine waits until every B beat of the kind in flight has been written to staging (peer credits granted but not yet used count as in flight). When the two active descriptors (see the section on descriptor order) need operand B of different kinds, the younger one starts only after the older one has given a slot to its last chunk.
 
-- If the stream had no chunk in flight, the engine that was reset already counts from 0, and software queues a peer restart on the other engine ahead of any new peer work.
+A peer restart descriptor (``op`` 3) sets the chunk numbers of both peer streams to 0. It waits like a descriptor with ``wait``, so every earlier chunk has been pushed and received, and then completes at decode. It leaves the push credits as they are, because the peer may already have granted credits for the restarted stream. Its other fields are ignored. The two engines of a pair count the stream between them from 0 again after a core reset of one of them in this way:
+
+- If the stream had no chunk in flight, the engine that was reset already counts from 0, and software queues a peer restart on the other engine ahead of any new peer work, after the reset. A chunk is in flight from the grant of its first credit to the arrival of its last beat, so the streams are empty when both engines have completed every descriptor that exchanges data.
 - If the stream had chunks in flight, they are lost with the reset, and the other engine can wait for them forever, so both engines must be reset.
 
-Two engines that exchange data must not wait on each other through their staging slots. Each engine gives slots in queue order, and a peer's pushes are granted only when the receiving descriptor has its slots. Software therefore splits an exchange into parts and queues, on each engine, receiving part ``k`` ahead of sending part ``k``, with at most 32 chunks (128 beats) in the two together. This bound is safe for any timing of the fabric and the link. Parts of 16 chunks keep both engines busy. The document *Design review* lists the hang that other orders can cause.
+Two engines can exchange data in any order of sends and receives and with descriptors of any length. The receiving chunks have their own slots, a second descriptor is active beside the sending one, and a push waits for its credits in the engine rather than in the fabric, so the two engines never wait on each other through their slots or request credits. The usual order, in which each engine queues its send ahead of its receive, completes.
+
+One case is left to software. A send that reads operand B locally (a reduce with ``b_peer`` 0 and ``d_peer`` 1) cannot have B reads in flight while a receive waits for peer beats, and the rule above lets it start only once the older descriptor has all its slots. Software therefore splits such an exchange into parts of at most 16 chunks (64 beats), and queues on each engine send part ``k`` ahead of receive part ``k``, where receive part ``k`` takes exactly the chunks of the peer's send part ``k``. Other orders can hang both engines.
+
+A chunk that receives from the peer and pushes to it (``b_peer`` 1 and ``d_peer`` 1) is written only after its peer beats have arrived, so chunk ``j`` of the engine's outgoing stream depends on chunk ``j`` of its incoming stream. The peer must produce that incoming stream without waiting for the forwarded one, for example from a send of its own data. If both engines forward each other's streams, neither stream ever starts.
 
 Staging, release and drain
 --------------------------
 
-Staging holds 32 chunk slots, which are given to chunks in order and freed in order. A chunk is complete once every beat that it needs of each operand has been written to staging. A complete chunk whose result goes to local memory is released at once, and one whose result goes to the peer once every earlier peer-bound chunk has been released. The engine drains one beat per cycle, and releases the next chunk in time to follow the last beat of the current one with no gap.
+Staging holds 32 chunk slots in two rings. Slots 16 to 31 hold the chunks whose operand B comes from the peer (``b_peer`` 1), and slots 0 to 15 every other chunk. Each ring gives its slots to chunks in order and frees them in order, independently of the other. A chunk is complete once every beat that it needs of each operand has been written to staging. A complete chunk whose result goes to local memory is released at once, and one whose result goes to the peer once every earlier peer-bound chunk has been released and the engine holds a push credit for each of its beats. The engine drains one beat per cycle, and releases the next chunk in time to follow the last beat of the current one with no gap.
 
 The drain latency is fixed. When the drain is idle and has request credits, the first write beat of a chunk is at the port 12 cycles after the ``rtn_credit`` of the chunk's last operand beat (``L`` = 12). For a chunk whose last operand beat came from the peer in cycle ``t``, the first write beat is in cycle ``t+18``, the same as for a return beat.
 
@@ -351,7 +362,11 @@ Once operands are staged, the engine writes one 64 B beat per cycle, so a 256 B 
 Descriptor order, wait and fence
 --------------------------------
 
-Descriptors start in queue order. A descriptor starts when its first request is sent or its first peer credit is granted. A descriptor with ``wait`` starts only after every earlier descriptor has completed, that is after every earlier write has been reported performed. After a descriptor with ``fence``, no later descriptor starts until it has completed.
+Up to two descriptors are active at a time, one whose chunks take the incoming ring (``b_peer`` 1) and one of every other kind. Descriptors are taken from the queue in order, each into the place of its kind. When that place is busy, the queue waits, and no later descriptor passes the one at its head. A descriptor stays active until its last chunk has a slot, or until it completes at decode.
+
+Descriptors start in queue order. A descriptor starts when its first chunk is given a slot, which comes before its first request or peer credit, so a younger active descriptor starts only after the older one. Once both have started, their chunks take slots, reads and the drain in any mix. A descriptor with ``wait`` and a peer restart start only when no older descriptor is active, no slot of either ring is held and every earlier write has been reported performed, so every earlier descriptor has completed. After a descriptor with ``fence``, no later descriptor starts until it has completed.
+
+Completions are counted in queue order whatever the ring. A descriptor whose last slot is freed before that of an older one is counted together with it.
 
 Example: ``D1`` copies new data to ``P`` and ``D2``, with ``wait``, reads ``P``. ``D2``'s first read is sent only after the ``req_done`` of ``D1``'s last write, so it returns the new data even when the fabric serves reads and writes out of order. Without ``wait`` or ``fence``, ``D2``'s reads can pass ``D1``'s writes, and which data it reads is not specified. A zero-length descriptor completes at decode, so a fenced one holds nothing back. Set-base descriptors take effect in queue order: a descriptor uses the base of the latest set-base ahead of it, even when a new set-base is queued behind it.
 
@@ -362,7 +377,7 @@ The two domains reset separately.
 
 ``rst_n`` resets everything on ``clk``: the queue, the sequencer, tags, credits, staging, the peer number map, the base and ``COMPLETED``. It is asserted asynchronously and released on ``clk``. Let ``E1`` be the first rising edge of ``clk`` at which ``rst_n`` is high and ``E2`` the next. The engine is in reset until ``E2``, and the cycle after ``E2`` is the first in which it takes transfers. ``rst_n`` must be held low for at least 4 cycles of ``clk`` and 4 cycles of ``hclk``, with both clocks running.
 
-The fabric request port, read-return port, peer receive port and write port belong to ``clk``, and the router port and link layer attached to them must reset with ``rst_n`` (the integration rule). Each end synchronizes the release of ``rst_n`` on its own, so the router port and the link layer may leave reset up to 2 cycles before or after ``E2``. Credits are granted by the receiver, and only from the fourth cycle after its own release, so that the sender is out of reset whichever end is released first. The engine's first ``rtn_credit`` and ``prx_credit`` come no earlier than cycle ``E2 + 4``, and the fabric's first ``req_credit`` must come no earlier than the fourth cycle after the router port's release. The fabric then grants 16 request credits, and the engine grants 8 read-return credits and the peer credits of the chunks it maps. Reads outstanding and beats in flight at a core reset are discarded on both sides. While the engine is in reset, ``rtn_valid``, ``prx_valid`` and ``req_credit`` are ignored. ``req_valid``, ``wr_valid``, ``rtn_credit`` and ``prx_credit`` are 0 in every cycle from the first rising edge of ``clk`` at which ``rst_n`` is low up to ``E2``, and may still be 1 in the cycle in which ``rst_n`` falls. Descriptors in the queue and in the crossing are discarded, writes not yet reported performed are forgotten, and the chunk numbers of both peer streams restart at 0. The peer engine keeps its own numbers, as the section on the peer receive port describes.
+The fabric request port, read-return port, peer receive port and write port belong to ``clk``, and the router port and link layer attached to them must reset with ``rst_n`` (the integration rule). Each end synchronizes the release of ``rst_n`` on its own, so the router port and the link layer may leave reset up to 2 cycles before or after ``E2``. Credits are granted by the receiver, and only from the fourth cycle after its own release, so that the sender is out of reset whichever end is released first. The engine's first ``rtn_credit`` and ``prx_credit`` come no earlier than cycle ``E2 + 4``, and the fabric's first ``req_credit`` must come no earlier than the fourth cycle after the router port's release. The fabric then grants 16 request credits, and the engine grants 8 read-return credits and the peer credits of the chunks it maps. Reads outstanding and beats in flight at a core reset are discarded on both sides. While the engine is in reset, ``rtn_valid``, ``prx_valid``, ``prx_push_credit`` and ``req_credit`` are ignored. ``req_valid``, ``wr_valid``, ``rtn_credit`` and ``prx_credit`` are 0 in every cycle from the first rising edge of ``clk`` at which ``rst_n`` is low up to ``E2``, and may still be 1 in the cycle in which ``rst_n`` falls. Descriptors in the queue and in the crossing are discarded, writes not yet reported performed are forgotten, push credits are cleared, and the chunk numbers of both peer streams restart at 0. The link layer discards the credits and beats that it holds for either direction. The peer engine keeps its own numbers and push credits, as the section on the peer receive port describes.
 
 On the AHB side, ``STATUS.core_ready`` falls within 2 cycles of ``hclk`` after ``rst_n`` falls, and rises at the second rising edge of ``hclk`` at which ``rst_n`` is high. While it is 0, doorbells are refused, ``ISSUED`` is cleared and ``COMPLETED`` reads 0. A doorbell accepted in the 2 cycles of ``hclk`` before ``core_ready`` falls may be discarded with the crossing. A doorbell in the first cycle after ``core_ready`` rises is accepted.
 
@@ -382,9 +397,11 @@ Where requests meet
    * - staging write ports
      - a return beat of operand A and a peer beat can be written in the same cycle; a return beat of operand B and a peer beat never meet, because local B reads and peer chunks are never in flight together
    * - chunk slots
-     - given and freed in order; a slot is freed once its chunk's last write has been sent and every older slot is free
+     - given and freed in order within each ring; a slot is freed once its chunk's last write has been sent and every older slot of its ring is free
+   * - push credits
+     - a chunk bound for the peer is released only with a push credit for each of its beats, and takes them at its release; a local chunk passes it meanwhile
    * - chunk numbers
-     - a number is mapped again only after every beat of its previous chunk has arrived, and only to a later chunk
+     - a number is mapped again only after every beat of its previous chunk has arrived, and only to a later chunk; at most 16 numbers are open, one for each slot of the incoming ring
    * - request credits
      - a write takes the port ahead of a read, and reads leave a credit for every write on its way through the drain; a write with no credit is sent again later in order
    * - a write and a later read of one address

@@ -10,8 +10,8 @@ models before writing the control RTL of the top. The message model
 exchanging messages. The pipeline model (``model/pipeline.m``) follows
 the issue and fill paths of the engine cycle by cycle, with every table
 they read and write. The exchange model (``model/exchange.m``) has two
-engines pushing data to each other, and checks the order in which
-software must queue such an exchange.
+engines pushing data to each other through their slot rings and push
+credits.
 
 All three models are run by ``make model``, which is not part of CI. It
 needs the Rumur model checker (Debian package ``rumur``). The generated
@@ -115,14 +115,14 @@ their range, and that the work always completes.
 Results
 -------
 
-All three models pass. These are the figures of one ``make model`` run.
+All three models pass. These are the figures of one ``make model`` run, except that of the exchange model, which is from its own run with the same settings after the exchange change.
 
 =========  ==========  ============  ========
 model      states      rules fired   run time
 =========  ==========  ============  ========
 messages   13,936      54,330        0.2 s
 pipeline   503,383     1,853,498     40 s
-exchange   213,520     999,521       7.6 s
+exchange   20,911,003  127,261,090   219 s
 =========  ==========  ============  ========
 
 We also ran the message model once with 3 slots, 3 tags and 3 numbers,
@@ -230,117 +230,131 @@ Exchange model
 --------------
 
 Two engines that exchange data can wait on each other through their
-staging slots. Each engine gives slots to chunks in queue order and
-frees them in ring order, and it grants the peer's link credits for an
-incoming chunk only when that chunk gets its slot. A push therefore
-waits in the fabric, holding its request credit, until the peer has
-given a slot to the chunk that receives it, and an engine whose slots
-and credits are all taken by such work stops. The document *Interface*,
-section "Peer receive port", gives the rule that software follows to
-avoid the hang: on each engine the descriptor that receives a part of
-the exchange is queued ahead of the one that sends the matching part,
-and the two together hold at most 32 chunks. The exchange model checks
-this rule.
+slots and request credits. The engine keeps this from happening with
+three parts, which the specification describes in section "Exchange":
+push credits returned by the link, so a push never waits in the fabric;
+a separate ring of slots for chunks with operand B from the peer; and a
+second active descriptor, so a receive queued behind a long send gets
+slots and grants credits. The exchange model (``model/exchange.m``)
+checks that the three together let two engines finish in the order that
+software normally uses, and that each is needed.
 
-The model has two engines, X and Y, with the same queue. A send
-descriptor copies local data to the peer. A receive descriptor adds
-operand B from the peer to a local operand A and writes the sum to
-local memory. Each engine sends 5 beats to the other, in chunks of 2, 2
-and 1 beats, and chunk ``j`` of one engine's send is chunk ``j`` of the
-other's receive. With 2 slots the rule allows parts of one chunk each
-way, so both engines queue R0, S0, R1, S1, R2, S2 (R for the receive
-part, S for the send part, numbered by part).
+The model has two engines, X and Y. A send copies local data to the
+peer. A receive adds operand B from the peer to a local operand A and
+writes the sum to local memory. Each engine queues its send ahead of its
+receive. The first exchange sends 5 beats each way in chunks of 2, 2 and
+1 beats, so a part has more chunks than a ring holds, and chunk ``j`` of
+one engine's send is chunk ``j`` of the other's receive. A second
+exchange of one beat each way follows, after one of two events, chosen
+at the start:
+
+* both engines queue a peer restart between the exchanges, or
+* X takes a core reset alone once it has completed the first exchange.
+  Software then queues the second exchange on X, and a peer restart and
+  the second exchange on Y.
 
 =====================  ==========  =================
 item                   model       design
 =====================  ==========  =================
-chunk slots            2           32
-chunks each way        3           any
+slots in each ring     1           16
+peer chunk numbers     2           32
+chunks each way        3, then 1   any
 beats per chunk        1 or 2      1 to 4
 request credits        2           16
 reads in the fabric    2           128
-link buffer            1 beat      link layer
+link buffer            4 beats     64 beats
 =====================  ==========  =================
 
-A chunk reads its A beats in chunk order, and each read takes a request
-credit that the fabric returns once it has taken the read. Reads keep
-the rule of section "Fabric request port" of the document *Interface*,
-so a read needs a credit left over beyond the writes still in the
-drain, plus one while the drain has a beat to send. The drain takes one
-complete chunk at a time, pushes in stream order and local results in
-any order, and writes one beat a step, each with a request credit. A
-local write returns its credit at once. A push stays in the fabric with
-its request credit until the link holds a credit from the peer and its
-buffer is free, and the peer's receive port then writes the beat into
-the slot of its chunk. A slot is freed, in ring order, once the last
-write of its chunk has been sent. The fabric returns read data in any
-order.
+Reads take a request credit and keep the read rule of the document
+*Interface*, section "Fabric request port". The read jobs of both
+descriptors are served in allocation order. The drain takes one complete
+chunk at a time, pushes in stream order and local results in any order,
+and writes one beat a step, each with a request credit. A local write
+returns its credit at any later step, and a push returns it when the
+link takes it. A peer-bound chunk is released only with a push credit
+for each beat, and the link takes every push at once. The receiving
+port finds the slot of a beat by its chunk number. A slot is freed in
+the order of its ring once the last write of its chunk has been sent,
+and ``COMPLETED`` counts a descriptor in queue order once its slots are
+freed and its pushes have reached the peer's port.
 
-Data is again the number of the chunk it belongs to, and a push carries
-the number read from the sender's staging. These properties are
-checked.
+Data is the engine and the chunk it was read from, and a push carries it
+from the sender's staging. These properties are checked.
 
-* Data. A staging entry is written once per use and only for the chunk
-  that holds its slot. The drain reads operand A of the right local
-  chunk and operand B of the peer's chunk with the same number.
-* Order. Pushes leave in stream order, and a peer beat arrives only for
-  a chunk that has its slot.
+* Data and order. A staging entry is written once per use and only for
+  the chunk that holds its slot. A peer beat arrives only for a mapped
+  number, and carries the chunk that the receiving slot expects, so a
+  push out of stream order is caught at the receiver. The drain reads
+  operand A of the engine's own chunk and operand B of the peer's chunk
+  with the same index.
+* Numbers. A number is never open in two slots.
 * Credits. On each engine the request credits held, owed by the fabric
-  and held by waiting pushes always add up to 2. The credits the link
-  holds, with the beat in its buffer, equal those the peer has granted.
-* Progress. No state is without a next step, and from every state both
-  engines can finish their queues. At the end each engine has pushed
-  and received all three chunks.
+  and held by pushes in the fabric add up to 2. The credits granted by
+  the peer equal those still held by the sender or the link, plus the
+  beats released and not yet taken by the peer's port. The link never
+  overflows.
+* Completion. A descriptor is counted only after it and every older one
+  have finished. A peer restart finds every older descriptor finished
+  and no beat in flight. The core reset finds no beat, grant or push
+  credit in flight in either direction.
+* Progress. No state is without a next step, so both engines finish
+  both exchanges on every path.
 
-The queue of the usage rule passes (see the table of results). Three
-copies break the rule, and each stops in a state with no next step (the
-verifier's trace ends in ``deadlock``). In the ``make model`` run they
-stopped after 1,462,860, 14,195 and 45,210 states, in the order below.
-These counts change a little from run to run, because 4 threads share
-the search.
+The model has no liveness property. No rule returns the model to an
+earlier state (every step advances a count of reads, beats, writes or
+descriptors), so the state graph has no cycle apart from the final idle
+step, and a path that cannot end in a deadlock ends with both queues
+completed. Rumur's check of the liveness property took more than the
+time limit for the 20.9 million states.
 
-**Send part queued first** (rule ``RECEIVE_QUEUED_FIRST``, queue S0, R0,
-S1, R1, S2, R2).
+The model passes (see the table of results). Three copies each switch
+off one part of the fix, and each stops in a state with no next step
+(the verifier's trace ends in ``deadlock``). The figures of the copies
+come from one run of their targets and change a little from run to run,
+because 4 threads share the search.
 
-#. Each engine pushes S0, and S1 takes slot 0 while R0 still holds
-   slot 1 and waits for an A beat.
-#. S1 completes first and is pushed. Both beats wait in the fabric with
-   both request credits, because the peer's R1 has no slot yet.
-#. R0 completes, but its result write finds no request credit, so
-   slot 1 is never freed and neither engine's R1 gets a slot.
+**Without push credits** (rule ``PUSH_CREDITS``, 6,173,536 states, 53 s).
+A push then waits in the fabric with its request credit until the link
+holds a credit of the peer.
 
-**Parts larger than the slots** (rule ``PARTS_WITHIN_SLOTS``, queue R,
-S of 3 chunks each).
+#. On each engine the send's chunk 0 is pushed with the peer's credits,
+   the receive's chunk 0 takes the incoming slot and gets its beats, and
+   the send's chunk 1 takes the local slot.
+#. Chunk 1 of the send is released first. Its two pushes wait in the
+   fabric with both request credits, because the peer's receive chunk 1
+   has no slot yet.
+#. The receive's chunk 0 finds no request credit for its result write,
+   so the incoming slot is never freed on either engine.
 
-#. R's chunks 0 and 1 take both slots on each engine and grant their
-   credits to the peer.
-#. S's chunk 0 waits for slot 0, which R's chunk 0 frees only after the
-   peer's S has pushed it, and the peer's S waits in the same way.
+**One slot ring** (rule ``SEPARATE_RINGS``, 450,757 states, 3 s). Both
+slots form one ring, given and freed in one order.
 
-**Send first with the whole exchange** (both rules, queue S, R of 3
-chunks each).
+#. On each engine the send's chunks 0 and 1 take both slots.
+#. The receive is active but has no slot, so neither engine grants a
+   credit, and both sends wait for push credits forever.
 
-#. S's chunks 0 and 1 take both slots on each engine. Chunk 0 is
-   pushed, and both beats wait in the fabric with both request credits,
-   because the peer's R has no slot.
-#. Chunk 0's slot is freed and goes to S's chunk 2, so R never gets a
-   slot on either engine, and S's chunk 1 has no credit for its reads.
+**One active descriptor** (rule ``SECOND_DESCRIPTOR``, 494 states,
+under 1 s). The queue head is decoded only when no descriptor is active.
 
-The last copy is the hang that the usage rule is written against. These
-are faults of the queue, not of the engine, so they become rules for
-software rather than testbench cases.
+#. On each engine the send's chunk 0 takes the local slot, and its reads
+   return.
+#. The send still has chunks to allocate, so the receive behind it is
+   never decoded and grants no credit, and chunk 0 waits for push
+   credits forever.
 
-We also ran two of the copies once more with a fabric that returns a
-push's request credit as soon as it takes the push, and keeps every push
-until the link has a credit. With the send part first and parts within
-the slots, the copy then passes with 5,058,996 states in 214 s. With the
-receive part first and the whole exchange, it still stops. The order
-half of the usage rule is therefore needed only because a waiting push
-keeps its request credit, while the size half is needed whatever the
-fabric does. The document *Interface* has the fabric return every
-request credit within 8 cycles, which a fabric can do for a push only by
-buffering it without a link credit. The model takes the fabric that
-keeps the push with its credit, so the rule holds for either kind.
+These become testbench cases once the change is built: ``make
+exchange-plain`` with the send first and parts of 64 chunks, the same
+with a fabric that holds the first read of a receive chunk back, and a
+core reset of one engine between two exchanges.
+
+The model leaves out the switch between local and peer operand B, so the
+usage rule that remains for a send that reads operand B locally rests on
+the reasoning in the specification alone. Forwarding chunks (operand B
+from the peer and the result to the peer), ``wait``, ``fence``, set-base
+and zero-length descriptors are not in it either. With one slot in each
+ring the order within a ring is trivial, and the run with 2 slots in each
+ring was not made, because the copy without separate rings would then
+need parts of 5 chunks to fail.
 
 What the models leave out
 -------------------------
@@ -357,16 +371,10 @@ on peer writes. Address generation, set-base descriptors, the AHB side
 and the four slices are not modelled, and staging is one SRAM pair per
 operand.
 
-The exchange model has both receiving sides, but with 2 slots and parts
-of one chunk only one send chunk holds a slot at a time, so it does not
-check finding R1 again. A run with 4 slots and 4 chunks each way was
-stopped at the five minute limit, and the model stays at 2 slots and 3
-chunks. It has no tags, return credits, number map, reset, peer restart,
-``wait`` or ``fence``. Its sends are copies without operand B, so the
-switch between local and peer B, which holds back a descriptor until
-the peer's beats in flight have arrived, is not in it. Its drain takes
-a credit for each write as the RTL does, but waits for one instead of
-replaying, and both engines queue the same work.
+The exchange model has both receiving sides and push credits, but no
+tags, return credits or replay. Its drain takes a credit for each write
+as the RTL does, but waits for one instead of replaying, and both
+engines queue the same work.
 
 Decisions for the specification
 -------------------------------
@@ -417,12 +425,10 @@ state.
        release. Nothing held before the reset is returned or granted
        again.
    * - exchange order
-     - Both halves of the usage rule are needed while a push that waits
-       for a link credit keeps its request credit. A receive part with
-       more chunks than the slots hangs even when it is queued first.
-       With the send part first, the pushes of the next part can take
-       every request credit while an older receiving chunk waits for
-       one to write its result.
+     - With push credits, separate rings for the incoming stream and a
+       second active descriptor, a send queued ahead of its receive
+       completes with parts larger than a ring. Without any one of the
+       three the same queue hangs.
    * - descriptor completion
      - A descriptor completes when the last write of its last chunk has
        been issued, in whatever order its local-bound chunks drained. A

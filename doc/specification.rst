@@ -28,7 +28,7 @@ The design has two levels. ``cre_slice`` is a hardened partition, one layout pla
      - 128 descriptors in two single-port 128x64 SRAMs, one descriptor prefetched into flops
    * - ``cre_seq``
      - top
-     - decode, set-base, wait and fence, chunk slot allocation, peer number map and credits, read address generation
+     - decode of two active descriptors, set-base, wait and fence, slot allocation in two rings, peer number map, peer and push credits, completion order, read address generation
    * - ``cre_tag``
      - top
      - 128 read tags and the tag table in one 128x64 two-port SRAM
@@ -40,7 +40,7 @@ The design has two levels. ``cre_slice`` is a hardened partition, one layout pla
      - read-return and peer-receive port registers, tag and chunk lookup, staging write commands, read-return credits
    * - ``cre_chunk``
      - top
-     - 32 chunk counters, release selection and slot retirement
+     - 32 chunk counters, release selection and slot retirement in each ring
    * - ``cre_drain``
      - top
      - one drain beat per cycle to all slices in lockstep, replay of writes that find no credit, write request alignment
@@ -79,7 +79,7 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz wi
 Data flow
 ---------
 
-A descriptor is split into chunks of up to four beats. Each chunk takes one of 32 staging slots, given out and freed in ring order, and a staging entry's address is ``{slot[4:0], beat[1:0]}``, so every staging SRAM is 128 entries deep. In each slice operand A uses one pair of 128x64 two-port SRAMs (the low and high 64 bits of the slice's 16 bytes) and operand B the other pair. One write and one read per operand per cycle are therefore possible in every slice.
+A descriptor is split into chunks of up to four beats. Each chunk takes one of 32 staging slots, and a staging entry's address is ``{slot[4:0], beat[1:0]}``, so every staging SRAM is 128 entries deep. The slots form two rings of 16. Slots 16 to 31 take the chunks whose operand B comes from the peer, and slots 0 to 15 every other chunk. Each ring gives out and frees its slots in its own order, so a receiving chunk never waits behind a send that waits for the peer. In each slice operand A uses one pair of 128x64 two-port SRAMs (the low and high 64 bits of the slice's 16 bytes) and operand B the other pair. One write and one read per operand per cycle are therefore possible in every slice.
 
 The sequencer issues the local reads of a chunk, each with a tag from the free set. The tag table entry written at issue holds the operand, slot and beat. A read-return beat is captured in the port registers (data below its slices, tag in the centre), looks up its tag, and is written to staging five cycles later. A peer beat takes the same path, with the slot looked up from its chunk number in the peer number map. The chunk counters count the beats of each operand. A complete chunk is released to the drain, which reads one entry per cycle from all four slices in lockstep. The lanes add the operands or pass one through, and the result beat leaves as a write request with its data.
 
@@ -88,6 +88,25 @@ Example: a reduce of 10 beats with operand B local makes three chunks of 4, 4 an
 A descriptor has completed once the fabric has reported every one of its writes performed with ``req_done``, which comes in the order of the writes. The request port counts the writes sent and the reports taken. A completion, at the retirement of a descriptor's last slot or at decode, waits in a four-entry queue with the count of writes sent at that moment, and is passed on to ``COMPLETED`` once the reports have reached that count. When the queue is full, a new completion is merged into its youngest entry with the newer count, which can only delay the earlier ones. A descriptor with ``wait``, every descriptor behind a ``fence`` and a peer restart are held at decode until no slot is held and no write is outstanding, so a read that follows a write to the same address returns the new data.
 
 Every write with ``req_peer`` is a push into the peer engine's incoming stream. The engine never writes the peer's memory itself, and data meant for it is placed there by the peer's own copy from its incoming stream. A peer restart descriptor sets the chunk numbers of both streams to 0, so that two engines count from 0 again after one of them has been reset alone.
+
+Exchange
+--------
+
+Two engines that exchange data each queue a send (``d_peer`` 1) and a receive (``b_peer`` 1), usually the send first and often longer than the slots. Three parts of the design keep such a pair from waiting on each other.
+
+Push credits. The link layer returns each ``prx_credit`` of the receiving engine to the sender as a ``prx_push_credit``. The sequencer counts them (0 to 64, because the peer's incoming ring grants at most 16 chunks of 4 beats), and ``cre_chunk`` releases a peer-bound chunk only when the count covers all of its beats, taking them at the release. The link takes a push at once, so every request credit, a push's included, is back within 8 cycles, and local writes and reads never queue behind a push in the drain's replay. Before this change a push held its request credit in the fabric until the link had a peer credit, and 16 such pushes stopped the receive's own result writes.
+
+Two slot rings. The incoming ring (slots 16 to 31) takes every chunk with ``b_peer`` 1 and the local ring (slots 0 to 15) the rest. A ring allocates at its own pointer and retires at its own pointer, and ``cre_chunk`` retires at most one slot per ring per cycle. A number of the incoming stream is mapped only to a slot of the incoming ring, so at most 16 numbers are open and a number is always closed 16 chunks before it comes round again.
+
+Two active descriptors. The sequencer has one decode register per ring. The queue head is popped into the register of its class when that register is free, and otherwise the queue waits (set-base, peer restart and every descriptor with ``b_peer`` 0 belong to the local class). The younger register allocates only once the older has given its first chunk a slot, so descriptors start in queue order. One chunk gets a slot per cycle, alternating between the registers when both can allocate. The read stage takes the read jobs of both in allocation order, as before.
+
+For the order of completions, the sequencer keeps a list of the descriptors that have started and not yet been counted, in queue order, each with its ring. A ring frees its slots in order, so the descriptors of one ring complete in order, and the list merges the two rings back into queue order: the head is counted once its last slot has been freed, and a younger descriptor that has finished first waits behind it. A descriptor that completes at decode is added to the youngest entry, as before. Consecutive entries of one ring are merged into a count, so the list holds runs of alternating ring, and 8 runs of 16-bit counts are enough for an exchange of any part size. When the list is full the queue waits. A ``wait``, a peer restart and every descriptor behind a ``fence`` start only when no older descriptor is active, no slot of either ring is held and no write is outstanding.
+
+Operand B from local reads and from the peer share the B staging write port, and the two kinds are still never in flight together. A chunk of the other kind gets its slot only when every B beat in flight has been written, and when the two active descriptors need B of different kinds the younger one starts only after the older has given its last chunk a slot. Without the second condition, a receive that has slots can keep peer beats in flight until the peer's send has pushed, while that send waits for the peer's receive in the same way. A send that reads operand B locally (a reduce of two local operands to the peer) therefore still needs a usage rule, given in the document *Interface*, section "Peer receive port": parts of at most 16 chunks, each send part queued ahead of its receive part.
+
+A chunk that receives from the peer and pushes back (``b_peer`` 1 and ``d_peer`` 1) holds its incoming slot until both its peer beats and its push credits have come. Its outgoing chunk ``j`` depends on incoming chunk ``j``, so the peer must produce that stream without waiting for the forwarded one.
+
+The exchange is model-checked, with a copy of the model for each of the three parts, as the document *Protocol models* describes in section "Exchange model".
 
 Fixed latencies
 ---------------
@@ -166,7 +185,7 @@ At SS the period of 909 ps loses 25 ps to uncertainty, about 20 ps to setup and 
      - 364 ps
      - about 520 ps
      - registered at the pins
-   * - peer receive
+   * - peer receive, ``prx_push_credit``
      - 50%
      - 455 ps
      - about 430 ps
