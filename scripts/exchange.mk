@@ -4,7 +4,7 @@ ifndef CHECK_RTL_SIM
 $(error CHECK_RTL_SIM is not set: include tools/checks_tools.mk ahead of scripts/exchange.mk)
 endif
 
-.PHONY: exchange exchange-plain exchange-fails
+.PHONY: exchange exchange-plain exchange-parts exchange-restart exchange-reset exchange-local-b exchange-fails
 
 EXCHANGE_DIR := build/exchange
 EXCHANGE_SOURCES := macros/fakeram7_128x64.v macros/fakeregfile_128x64.v $(call design_files,design.json) \
@@ -18,15 +18,30 @@ exchange_run = rm -rf $(1) && mkdir -p $(1) \
 	    grep -E '^(WATCHDOG|FIGURE|BENCH)' $(1)/sim.log; \
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/sim.log || { echo "see $(1)/sim.log"; false; }; }
 
-# Each receiving part queued ahead of its sending part, as the usage rule asks
+# Each receiving part of 16 chunks queued ahead of its sending part
 exchange: $(EXCHANGE_SOURCES)
 	@$(call exchange_run,$(EXCHANGE_DIR)/split,+test=exchange_split)
 
-# Open item: the whole exchange as one copy and one reduce per engine hangs on
-# the current design, because each engine maps the peer's chunks only for its
-# second descriptor.
+# The whole exchange as one send of 64 chunks ahead of one receive on each engine
 exchange-plain: $(EXCHANGE_SOURCES)
 	@$(call exchange_run,$(EXCHANGE_DIR)/plain,+test=exchange_plain)
+
+# Three send parts each ahead of its receive part, 21 and 18 chunks a part,
+# with push credits forwarded up to 40 cycles late
+exchange-parts: $(EXCHANGE_SOURCES)
+	@$(call exchange_run,$(EXCHANGE_DIR)/parts,+test=exchange_parts +push_credit_latency=40)
+
+# Two exchanges with a peer restart queued on both engines between them
+exchange-restart: $(EXCHANGE_SOURCES)
+	@$(call exchange_run,$(EXCHANGE_DIR)/restart,+test=exchange_restart)
+
+# A core reset of engine_x between two exchanges, and a peer restart on engine_y
+exchange-reset: $(EXCHANGE_SOURCES)
+	@$(call exchange_run,$(EXCHANGE_DIR)/reset,+test=exchange_reset)
+
+# Reduces of two local operands pushed in parts of at most 16 chunks
+exchange-local-b: $(EXCHANGE_SOURCES)
+	@$(call exchange_run,$(EXCHANGE_DIR)/local_b,+test=exchange_local_b)
 
 # One bit flipped in one read return of engine_x must fail the result check
 exchange-fails: $(EXCHANGE_SOURCES)

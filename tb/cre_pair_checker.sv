@@ -14,8 +14,11 @@ module cre_pair_checker
   input  logic [6:0]   req_tag,
   input  logic [511:0] wr_data,
   input  logic         req_done,
-  input  logic         prx_valid
+  input  logic         prx_valid,
+  input  logic         prx_push_credit
 );
+
+  localparam int HISTORY = 1 << 16;
 
   beat_t expected_local[beat_addr_t];
   int local_owner[beat_addr_t];
@@ -23,9 +26,17 @@ module cre_pair_checker
   push_t expected_push[$];
   int push_owner[$];
 
-  // Writes of each descriptor not yet reported performed, in queue order
+  // Writes of each descriptor not yet reported performed, in queue order.
+  // COMPLETED counts from count_floor, the first descriptor after the last core reset.
   int unreported[$];
   int sent_owner[$];
+  int count_floor = 0;
+
+  // Push credits and pushes since the last core reset, and the credit count by cycle
+  int push_credits = 0;
+  int pushes = 0;
+  int credits_by_cycle[HISTORY];
+  int high_edges = 0;
 
   int local_beats = 0;
   int push_beats = 0;
@@ -61,11 +72,56 @@ module cre_pair_checker
   function automatic int completed_bound();
     int count;
     count = 0;
-    while (count < unreported.size() && unreported[count] == 0) begin
+    while (count_floor + count < unreported.size() && unreported[count_floor + count] == 0) begin
       count++;
     end
     return count;
   endfunction
+
+  // After a core reset, with every earlier descriptor completed
+  function automatic void restart_count();
+    count_floor = unreported.size();
+    sent_owner.delete();
+  endfunction
+
+  function automatic int push_credits_held();
+    return push_credits - pushes;
+  endfunction
+
+  // Beats of the outgoing chunk that starts at push index first
+  function automatic int chunk_beats_at(int first);
+    int beats;
+    beats = 1;
+    while (first + beats < expected_push.size() && beats < 4 &&
+           expected_push[first + beats].tag[6:2] == expected_push[first].tag[6:2] &&
+           expected_push[first + beats].tag[1:0] != 0) begin
+      beats++;
+    end
+    return beats;
+  endfunction
+
+  // A chunk is released at least DRAIN_LATENCY cycles ahead of its first
+  // beat, and only with a push credit for each of its beats by then.
+  function automatic void check_push_credits();
+    int released_by;
+    int beats;
+    if (pushes >= push_credits) begin
+      fail($sformatf("push %0d sent with %0d push credits received", pushes + 1, push_credits));
+    end
+    if (req_tag[1:0] == 0 && push_beats < expected_push.size()) begin
+      beats = chunk_beats_at(push_beats);
+      released_by = cycle - DRAIN_LATENCY;
+      if (released_by > 0 && credits_by_cycle[released_by % HISTORY] < pushes + beats) begin
+        fail($sformatf("chunk %0d of %0d beats written in cycle %0d with %0d of its push credits by cycle %0d",
+                       req_tag[6:2], beats, cycle, credits_by_cycle[released_by % HISTORY] - pushes, released_by));
+      end
+    end
+  endfunction
+
+  always @(negedge rst_n) begin
+    push_credits = 0;
+    pushes = 0;
+  end
 
   function automatic int local_expected();
     return expected_local.size();
@@ -93,6 +149,7 @@ module cre_pair_checker
     beat_addr_t addr;
 
     cycle++;
+    high_edges = rst_n ? high_edges + 1 : 0;
     if (rst_n) begin
       if (prx_valid === 1'b1) begin
         peer_beats_in++;
@@ -106,6 +163,8 @@ module cre_pair_checker
       end
       if (req_valid === 1'b1 && req_write === 1'b1) begin
         if (req_peer) begin
+          check_push_credits();
+          pushes++;
           if (push_beats >= expected_push.size()) begin
             fail($sformatf("push with tag 0x%02h beyond the outgoing stream", req_tag));
           end else begin
@@ -137,7 +196,13 @@ module cre_pair_checker
           end
         end
       end
+
+      // Taken from the cycle after E2, and used from the cycle after that
+      if (high_edges > 2 && prx_push_credit === 1'b1) begin
+        push_credits++;
+      end
     end
+    credits_by_cycle[cycle % HISTORY] = push_credits;
   end
 
 endmodule

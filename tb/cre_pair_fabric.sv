@@ -1,4 +1,4 @@
-// Fabric model of one engine of the pair, with local memory and the hand-off of pushes to the link
+// Fabric model of one engine of the pair, with local memory and pushes passed on to the link
 module cre_pair_fabric
   import cre_tb_pkg::*;
   import cre_pair_pkg::*;
@@ -23,7 +23,7 @@ module cre_pair_fabric
   output logic         push_valid,
   output logic [6:0]   push_tag,
   output logic [511:0] push_data,
-  input  logic         push_take
+  input  logic         push_delivered
 );
 
   localparam int REQUEST_CREDITS = 16;
@@ -48,8 +48,7 @@ module cre_pair_fabric
   int reads = 0;
   int local_writes = 0;
   int pushes = 0;
-  int pushes_taken = 0;
-  int most_pushes_waiting = 0;
+  int most_pushes_undelivered = 0;
   int dones = 0;
   int last_done_cycle = 0;
 
@@ -62,12 +61,6 @@ module cre_pair_fabric
     int ready;
   } read_t;
 
-  typedef struct {
-    bit [6:0] tag;
-    beat_t data;
-    int serial;
-  } held_push_t;
-
   int cycle = 0;
   int high_edges = 0;
   int engine_credits = 0;
@@ -76,7 +69,9 @@ module cre_pair_fabric
   int return_credits = 0;
   read_t outstanding[$];
   bit tag_busy[128];
-  held_push_t push_queue[$];
+  int push_serials[$];
+  bit push_next = 0;
+  push_t push_out;
   int done_queue[$];
   int done_ready[int];
   int write_serial = 0;
@@ -113,7 +108,8 @@ module cre_pair_fabric
     for (int t = 0; t < 128; t++) begin
       tag_busy[t] = 0;
     end
-    push_queue.delete();
+    push_serials.delete();
+    push_next = 0;
     done_queue.delete();
     done_ready.delete();
   endfunction
@@ -147,17 +143,16 @@ module cre_pair_fabric
     drive_credit = 0;
     drive_done = 0;
     drive_return = 0;
+    push_next = 0;
 
     if (live) begin
-      // A push keeps its request credit and its report until the link takes it.
-      // This breaks the 8-cycle credit bound on purpose, as a router does when
-      // the link has no peer credit, so that the engines can block each other.
-      if (push_valid && push_take === 1'b1) begin
-        held_push_t taken;
-        taken = push_queue.pop_front();
-        done_ready[taken.serial] = cycle + 1;
-        credit_due.push_back(cycle + 1);
-        pushes_taken++;
+      // A push is performed once the link has handed it to the peer's port
+      if (push_delivered === 1'b1) begin
+        if (push_serials.size() == 0) begin
+          fail("link delivered a push that was never sent");
+        end else begin
+          done_ready[push_serials.pop_front()] = cycle + 1;
+        end
       end
 
       // New request
@@ -177,12 +172,15 @@ module cre_pair_fabric
           if (done_queue.size() > MAX_UNREPORTED) begin
             fail($sformatf("%0d writes sent and not reported", done_queue.size()));
           end
+          credit_due.push_back(cycle + pick(credit_delay_min, credit_delay_max));
           if (req_peer) begin
-            push_queue.push_back('{tag: req_tag, data: wr_data, serial: write_serial});
+            push_next = 1;
+            push_out = '{tag: req_tag, data: wr_data};
+            push_serials.push_back(write_serial);
             done_ready[write_serial] = -1;
             pushes++;
-            if (push_queue.size() > most_pushes_waiting) begin
-              most_pushes_waiting = push_queue.size();
+            if (push_serials.size() > most_pushes_undelivered) begin
+              most_pushes_undelivered = push_serials.size();
             end
           end else begin
             if (req_tag != 0) begin
@@ -190,7 +188,6 @@ module cre_pair_fabric
             end
             memory[req_addr[63:6]] = wr_data;
             done_ready[write_serial] = cycle + pick(done_delay_min, done_delay_max);
-            credit_due.push_back(cycle + pick(credit_delay_min, credit_delay_max));
             local_writes++;
           end
           write_serial++;
@@ -290,15 +287,15 @@ module cre_pair_fabric
         rtn_data[0] = ~rtn_data[0];
       end
     end
-    push_valid = push_queue.size() > 0;
-    if (push_valid) begin
-      push_tag = push_queue[0].tag;
-      push_data = push_queue[0].data;
+    push_valid = push_next;
+    if (push_next) begin
+      push_tag = push_out.tag;
+      push_data = push_out.data;
     end
   end
 
   function automatic bit idle();
-    return outstanding.size() == 0 && done_queue.size() == 0 && push_queue.size() == 0;
+    return outstanding.size() == 0 && done_queue.size() == 0 && push_serials.size() == 0;
   endfunction
 
   function automatic int credits_due();

@@ -7,7 +7,7 @@ module cre_pair_tb;
   // Clocks and resets
   logic clk = 0;
   logic hclk = 0;
-  logic rst_n = 1;
+  logic [1:0] rst_n = 2'b11;
   logic hresetn = 1;
 
   initial begin
@@ -48,10 +48,11 @@ module cre_pair_tb;
   logic [1:0]   prx_beat [2];
   logic [511:0] prx_data [2];
   logic [1:0]   prx_credit;
+  logic [1:0]   prx_push_credit;
   logic [1:0]   push_valid;
   logic [6:0]   push_tag [2];
   logic [511:0] push_data [2];
-  logic [1:0]   push_take;
+  logic [1:0]   push_delivered;
   logic [1:0]   ahb_sel;
   logic [11:0]  ahb_addr [2];
   logic [1:0]   ahb_trans [2];
@@ -65,79 +66,81 @@ module cre_pair_tb;
 
   // Engines, each the only slave on its AHB-Lite bus, so HREADY is its own HREADYOUT
   cre_top engine_x (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .hclk         (hclk),
-    .hresetn      (hresetn),
-    .req_valid    (req_valid[ENGINE_X]),
-    .req_write    (req_write[ENGINE_X]),
-    .req_peer     (req_peer[ENGINE_X]),
-    .req_addr     (req_addr[ENGINE_X]),
-    .req_tag      (req_tag[ENGINE_X]),
-    .req_credit   (req_credit[ENGINE_X]),
-    .req_done     (req_done[ENGINE_X]),
-    .wr_valid     (wr_valid[ENGINE_X]),
-    .wr_data      (wr_data[ENGINE_X]),
-    .rtn_valid    (rtn_valid[ENGINE_X]),
-    .rtn_tag      (rtn_tag[ENGINE_X]),
-    .rtn_data     (rtn_data[ENGINE_X]),
-    .rtn_credit   (rtn_credit[ENGINE_X]),
-    .prx_valid    (prx_valid[ENGINE_X]),
-    .prx_chunk    (prx_chunk[ENGINE_X]),
-    .prx_beat     (prx_beat[ENGINE_X]),
-    .prx_data     (prx_data[ENGINE_X]),
-    .prx_credit   (prx_credit[ENGINE_X]),
-    .ahb_sel      (ahb_sel[ENGINE_X]),
-    .ahb_addr     (ahb_addr[ENGINE_X]),
-    .ahb_trans    (ahb_trans[ENGINE_X]),
-    .ahb_write    (ahb_write[ENGINE_X]),
-    .ahb_size     (ahb_size[ENGINE_X]),
-    .ahb_wdata    (ahb_wdata[ENGINE_X]),
-    .ahb_ready    (ahb_readyout[ENGINE_X]),
-    .ahb_rdata    (ahb_rdata[ENGINE_X]),
-    .ahb_readyout (ahb_readyout[ENGINE_X]),
-    .ahb_resp     (ahb_resp[ENGINE_X]),
-    .scan_en      (1'b0),
-    .scan_in      (12'd0),
-    .scan_out     (scan_out[ENGINE_X])
+    .clk             (clk),
+    .rst_n           (rst_n[ENGINE_X]),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .req_valid       (req_valid[ENGINE_X]),
+    .req_write       (req_write[ENGINE_X]),
+    .req_peer        (req_peer[ENGINE_X]),
+    .req_addr        (req_addr[ENGINE_X]),
+    .req_tag         (req_tag[ENGINE_X]),
+    .req_credit      (req_credit[ENGINE_X]),
+    .req_done        (req_done[ENGINE_X]),
+    .wr_valid        (wr_valid[ENGINE_X]),
+    .wr_data         (wr_data[ENGINE_X]),
+    .rtn_valid       (rtn_valid[ENGINE_X]),
+    .rtn_tag         (rtn_tag[ENGINE_X]),
+    .rtn_data        (rtn_data[ENGINE_X]),
+    .rtn_credit      (rtn_credit[ENGINE_X]),
+    .prx_valid       (prx_valid[ENGINE_X]),
+    .prx_chunk       (prx_chunk[ENGINE_X]),
+    .prx_beat        (prx_beat[ENGINE_X]),
+    .prx_data        (prx_data[ENGINE_X]),
+    .prx_credit      (prx_credit[ENGINE_X]),
+    .prx_push_credit (prx_push_credit[ENGINE_X]),
+    .ahb_sel         (ahb_sel[ENGINE_X]),
+    .ahb_addr        (ahb_addr[ENGINE_X]),
+    .ahb_trans       (ahb_trans[ENGINE_X]),
+    .ahb_write       (ahb_write[ENGINE_X]),
+    .ahb_size        (ahb_size[ENGINE_X]),
+    .ahb_wdata       (ahb_wdata[ENGINE_X]),
+    .ahb_ready       (ahb_readyout[ENGINE_X]),
+    .ahb_rdata       (ahb_rdata[ENGINE_X]),
+    .ahb_readyout    (ahb_readyout[ENGINE_X]),
+    .ahb_resp        (ahb_resp[ENGINE_X]),
+    .scan_en         (1'b0),
+    .scan_in         (12'd0),
+    .scan_out        (scan_out[ENGINE_X])
   );
 
   cre_top engine_y (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .hclk         (hclk),
-    .hresetn      (hresetn),
-    .req_valid    (req_valid[ENGINE_Y]),
-    .req_write    (req_write[ENGINE_Y]),
-    .req_peer     (req_peer[ENGINE_Y]),
-    .req_addr     (req_addr[ENGINE_Y]),
-    .req_tag      (req_tag[ENGINE_Y]),
-    .req_credit   (req_credit[ENGINE_Y]),
-    .req_done     (req_done[ENGINE_Y]),
-    .wr_valid     (wr_valid[ENGINE_Y]),
-    .wr_data      (wr_data[ENGINE_Y]),
-    .rtn_valid    (rtn_valid[ENGINE_Y]),
-    .rtn_tag      (rtn_tag[ENGINE_Y]),
-    .rtn_data     (rtn_data[ENGINE_Y]),
-    .rtn_credit   (rtn_credit[ENGINE_Y]),
-    .prx_valid    (prx_valid[ENGINE_Y]),
-    .prx_chunk    (prx_chunk[ENGINE_Y]),
-    .prx_beat     (prx_beat[ENGINE_Y]),
-    .prx_data     (prx_data[ENGINE_Y]),
-    .prx_credit   (prx_credit[ENGINE_Y]),
-    .ahb_sel      (ahb_sel[ENGINE_Y]),
-    .ahb_addr     (ahb_addr[ENGINE_Y]),
-    .ahb_trans    (ahb_trans[ENGINE_Y]),
-    .ahb_write    (ahb_write[ENGINE_Y]),
-    .ahb_size     (ahb_size[ENGINE_Y]),
-    .ahb_wdata    (ahb_wdata[ENGINE_Y]),
-    .ahb_ready    (ahb_readyout[ENGINE_Y]),
-    .ahb_rdata    (ahb_rdata[ENGINE_Y]),
-    .ahb_readyout (ahb_readyout[ENGINE_Y]),
-    .ahb_resp     (ahb_resp[ENGINE_Y]),
-    .scan_en      (1'b0),
-    .scan_in      (12'd0),
-    .scan_out     (scan_out[ENGINE_Y])
+    .clk             (clk),
+    .rst_n           (rst_n[ENGINE_Y]),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .req_valid       (req_valid[ENGINE_Y]),
+    .req_write       (req_write[ENGINE_Y]),
+    .req_peer        (req_peer[ENGINE_Y]),
+    .req_addr        (req_addr[ENGINE_Y]),
+    .req_tag         (req_tag[ENGINE_Y]),
+    .req_credit      (req_credit[ENGINE_Y]),
+    .req_done        (req_done[ENGINE_Y]),
+    .wr_valid        (wr_valid[ENGINE_Y]),
+    .wr_data         (wr_data[ENGINE_Y]),
+    .rtn_valid       (rtn_valid[ENGINE_Y]),
+    .rtn_tag         (rtn_tag[ENGINE_Y]),
+    .rtn_data        (rtn_data[ENGINE_Y]),
+    .rtn_credit      (rtn_credit[ENGINE_Y]),
+    .prx_valid       (prx_valid[ENGINE_Y]),
+    .prx_chunk       (prx_chunk[ENGINE_Y]),
+    .prx_beat        (prx_beat[ENGINE_Y]),
+    .prx_data        (prx_data[ENGINE_Y]),
+    .prx_credit      (prx_credit[ENGINE_Y]),
+    .prx_push_credit (prx_push_credit[ENGINE_Y]),
+    .ahb_sel         (ahb_sel[ENGINE_Y]),
+    .ahb_addr        (ahb_addr[ENGINE_Y]),
+    .ahb_trans       (ahb_trans[ENGINE_Y]),
+    .ahb_write       (ahb_write[ENGINE_Y]),
+    .ahb_size        (ahb_size[ENGINE_Y]),
+    .ahb_wdata       (ahb_wdata[ENGINE_Y]),
+    .ahb_ready       (ahb_readyout[ENGINE_Y]),
+    .ahb_rdata       (ahb_rdata[ENGINE_Y]),
+    .ahb_readyout    (ahb_readyout[ENGINE_Y]),
+    .ahb_resp        (ahb_resp[ENGINE_Y]),
+    .scan_en         (1'b0),
+    .scan_in         (12'd0),
+    .scan_out        (scan_out[ENGINE_Y])
   );
 
   // Register ports
@@ -170,7 +173,7 @@ module cre_pair_tb;
   // Fabrics
   cre_pair_fabric #(.ENGINE(ENGINE_X)) u_fabric_x (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n[ENGINE_X]),
     .req_valid  (req_valid[ENGINE_X]),
     .req_write  (req_write[ENGINE_X]),
     .req_peer   (req_peer[ENGINE_X]),
@@ -187,12 +190,12 @@ module cre_pair_tb;
     .push_valid (push_valid[ENGINE_X]),
     .push_tag   (push_tag[ENGINE_X]),
     .push_data  (push_data[ENGINE_X]),
-    .push_take  (push_take[ENGINE_X])
+    .push_delivered (push_delivered[ENGINE_X])
   );
 
   cre_pair_fabric #(.ENGINE(ENGINE_Y)) u_fabric_y (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n[ENGINE_Y]),
     .req_valid  (req_valid[ENGINE_Y]),
     .req_write  (req_write[ENGINE_Y]),
     .req_peer   (req_peer[ENGINE_Y]),
@@ -209,63 +212,69 @@ module cre_pair_tb;
     .push_valid (push_valid[ENGINE_Y]),
     .push_tag   (push_tag[ENGINE_Y]),
     .push_data  (push_data[ENGINE_Y]),
-    .push_take  (push_take[ENGINE_Y])
+    .push_delivered (push_delivered[ENGINE_Y])
   );
 
   // Links, each from one engine's pushes to the other's peer receive port
   cre_pair_link #(.SENDER(ENGINE_X)) u_link_xy (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push_valid (push_valid[ENGINE_X]),
-    .push_tag   (push_tag[ENGINE_X]),
-    .push_data  (push_data[ENGINE_X]),
-    .push_take  (push_take[ENGINE_X]),
-    .prx_valid  (prx_valid[ENGINE_Y]),
-    .prx_chunk  (prx_chunk[ENGINE_Y]),
-    .prx_beat   (prx_beat[ENGINE_Y]),
-    .prx_data   (prx_data[ENGINE_Y]),
-    .prx_credit (prx_credit[ENGINE_Y])
+    .clk            (clk),
+    .sender_rst_n   (rst_n[ENGINE_X]),
+    .receiver_rst_n (rst_n[ENGINE_Y]),
+    .push_valid     (push_valid[ENGINE_X]),
+    .push_tag       (push_tag[ENGINE_X]),
+    .push_data      (push_data[ENGINE_X]),
+    .push_delivered (push_delivered[ENGINE_X]),
+    .push_credit    (prx_push_credit[ENGINE_X]),
+    .prx_valid      (prx_valid[ENGINE_Y]),
+    .prx_chunk      (prx_chunk[ENGINE_Y]),
+    .prx_beat       (prx_beat[ENGINE_Y]),
+    .prx_data       (prx_data[ENGINE_Y]),
+    .prx_credit     (prx_credit[ENGINE_Y])
   );
 
   cre_pair_link #(.SENDER(ENGINE_Y)) u_link_yx (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push_valid (push_valid[ENGINE_Y]),
-    .push_tag   (push_tag[ENGINE_Y]),
-    .push_data  (push_data[ENGINE_Y]),
-    .push_take  (push_take[ENGINE_Y]),
-    .prx_valid  (prx_valid[ENGINE_X]),
-    .prx_chunk  (prx_chunk[ENGINE_X]),
-    .prx_beat   (prx_beat[ENGINE_X]),
-    .prx_data   (prx_data[ENGINE_X]),
-    .prx_credit (prx_credit[ENGINE_X])
+    .clk            (clk),
+    .sender_rst_n   (rst_n[ENGINE_Y]),
+    .receiver_rst_n (rst_n[ENGINE_X]),
+    .push_valid     (push_valid[ENGINE_Y]),
+    .push_tag       (push_tag[ENGINE_Y]),
+    .push_data      (push_data[ENGINE_Y]),
+    .push_delivered (push_delivered[ENGINE_Y]),
+    .push_credit    (prx_push_credit[ENGINE_Y]),
+    .prx_valid      (prx_valid[ENGINE_X]),
+    .prx_chunk      (prx_chunk[ENGINE_X]),
+    .prx_beat       (prx_beat[ENGINE_X]),
+    .prx_data       (prx_data[ENGINE_X]),
+    .prx_credit     (prx_credit[ENGINE_X])
   );
 
   // Result checks
   cre_pair_checker #(.ENGINE(ENGINE_X)) u_check_x (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .req_valid (req_valid[ENGINE_X]),
-    .req_write (req_write[ENGINE_X]),
-    .req_peer  (req_peer[ENGINE_X]),
-    .req_addr  (req_addr[ENGINE_X]),
-    .req_tag   (req_tag[ENGINE_X]),
-    .wr_data   (wr_data[ENGINE_X]),
-    .req_done  (req_done[ENGINE_X]),
-    .prx_valid (prx_valid[ENGINE_X])
+    .clk             (clk),
+    .rst_n           (rst_n[ENGINE_X]),
+    .req_valid       (req_valid[ENGINE_X]),
+    .req_write       (req_write[ENGINE_X]),
+    .req_peer        (req_peer[ENGINE_X]),
+    .req_addr        (req_addr[ENGINE_X]),
+    .req_tag         (req_tag[ENGINE_X]),
+    .wr_data         (wr_data[ENGINE_X]),
+    .req_done        (req_done[ENGINE_X]),
+    .prx_valid       (prx_valid[ENGINE_X]),
+    .prx_push_credit (prx_push_credit[ENGINE_X])
   );
 
   cre_pair_checker #(.ENGINE(ENGINE_Y)) u_check_y (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .req_valid (req_valid[ENGINE_Y]),
-    .req_write (req_write[ENGINE_Y]),
-    .req_peer  (req_peer[ENGINE_Y]),
-    .req_addr  (req_addr[ENGINE_Y]),
-    .req_tag   (req_tag[ENGINE_Y]),
-    .wr_data   (wr_data[ENGINE_Y]),
-    .req_done  (req_done[ENGINE_Y]),
-    .prx_valid (prx_valid[ENGINE_Y])
+    .clk             (clk),
+    .rst_n           (rst_n[ENGINE_Y]),
+    .req_valid       (req_valid[ENGINE_Y]),
+    .req_write       (req_write[ENGINE_Y]),
+    .req_peer        (req_peer[ENGINE_Y]),
+    .req_addr        (req_addr[ENGINE_Y]),
+    .req_tag         (req_tag[ENGINE_Y]),
+    .wr_data         (wr_data[ENGINE_Y]),
+    .req_done        (req_done[ENGINE_Y]),
+    .prx_valid       (prx_valid[ENGINE_Y]),
+    .prx_push_credit (prx_push_credit[ENGINE_Y])
   );
 
   // Errors and the end of a run
@@ -340,7 +349,6 @@ module cre_pair_tb;
     end
   endtask
 
-  // Both resets fall before the first clock edge
   task automatic wait_core_ready(int engine);
     bit [31:0] data;
     for (int i = 0; i < 50; i++) begin
@@ -356,9 +364,10 @@ module cre_pair_tb;
     fail($sformatf("%s: STATUS.core_ready never rose", engine_name(engine)));
   endtask
 
+  // Both resets fall before the first clock edge
   task automatic startup();
     #(100ps);
-    rst_n = 0;
+    rst_n = 2'b00;
     hresetn = 0;
     repeat (6) @(posedge clk);
     @(posedge hclk);
@@ -366,7 +375,7 @@ module cre_pair_tb;
     hresetn = 1;
     @(posedge clk);
     #(100ps);
-    rst_n = 1;
+    rst_n = 2'b11;
     fork
       wait_core_ready(ENGINE_X);
       wait_core_ready(ENGINE_Y);
@@ -379,29 +388,80 @@ module cre_pair_tb;
   localparam bit [31:0] REDUCE_DESTINATION = 32'h0003_0000;
   localparam bit [31:0] PUSH_ROUTE = 32'h0004_0000;
   localparam bit [31:0] UNUSED_SOURCE = 32'h0005_0000;
+  localparam bit [31:0] SEND_B_SOURCE = 32'h0006_0000;
 
+  // Each engine's queue, and the stream segment of each entry. A segment
+  // ends at a peer restart or a core reset, and its chunks count from 0.
   descriptor_t plan[2][$];
+  int plan_segment[2][$];
+  int segment[2] = '{0, 0};
+  int send_offset[2] = '{0, 0};
+  int receive_offset[2] = '{0, 0};
 
-  function automatic descriptor_t transfer(int op, bit b_peer, bit d_peer, int len, bit [31:0] a, bit [31:0] d);
+  function automatic void add(int engine, descriptor_t desc);
+    plan[engine].push_back(desc);
+    plan_segment[engine].push_back(segment[engine]);
+  endfunction
+
+  function automatic descriptor_t blank();
     descriptor_t desc;
-    desc.op = 2'(op);
+    desc.op = 2'(OP_COPY);
     desc.fmt = 2'(FMT_FP32);
-    desc.b_peer = b_peer;
-    desc.d_peer = d_peer;
+    desc.b_peer = 0;
+    desc.d_peer = 0;
     desc.wait_all = 0;
     desc.fence = 0;
-    desc.len = 16'(len);
-    desc.a = a;
+    desc.len = 0;
+    desc.a = UNUSED_SOURCE;
     desc.b = UNUSED_SOURCE;
-    desc.d = d;
+    desc.d = UNUSED_SOURCE;
     return desc;
+  endfunction
+
+  // A copy to the peer, or with local_b a reduce of two local operands to the peer
+  function automatic void queue_send(int engine, int len, bit local_b = 0, int fmt = FMT_FP32);
+    descriptor_t desc;
+    desc = blank();
+    desc.op = 2'(local_b ? OP_REDUCE : OP_COPY);
+    desc.fmt = 2'(fmt);
+    desc.d_peer = 1;
+    desc.len = 16'(len);
+    desc.a = SEND_SOURCE + 32'(send_offset[engine]);
+    if (local_b) begin
+      desc.b = SEND_B_SOURCE + 32'(send_offset[engine]);
+    end
+    desc.d = PUSH_ROUTE + 32'(send_offset[engine]);
+    send_offset[engine] += len;
+    add(engine, desc);
+  endfunction
+
+  // A reduce of local A and the peer's beats, or a copy of the peer's beats
+  function automatic void queue_receive(int engine, int len, int op = OP_REDUCE, int fmt = FMT_FP32);
+    descriptor_t desc;
+    desc = blank();
+    desc.op = 2'(op);
+    desc.fmt = 2'(fmt);
+    desc.b_peer = 1;
+    desc.len = 16'(len);
+    desc.a = REDUCE_SOURCE + 32'(receive_offset[engine]);
+    desc.d = REDUCE_DESTINATION + 32'(receive_offset[engine]);
+    receive_offset[engine] += len;
+    add(engine, desc);
+  endfunction
+
+  function automatic void queue_restart(int engine);
+    descriptor_t desc;
+    desc = blank();
+    desc.op = 2'(OP_PEER_RESTART);
+    segment[engine]++;
+    add(engine, desc);
   endfunction
 
   // Send everything, then receive everything
   function automatic void plan_plain(int beats);
     for (int engine = 0; engine < 2; engine++) begin
-      plan[engine].push_back(transfer(OP_COPY, 0, 1, beats, SEND_SOURCE, PUSH_ROUTE));
-      plan[engine].push_back(transfer(OP_REDUCE, 1, 0, beats, REDUCE_SOURCE, REDUCE_DESTINATION));
+      queue_send(engine, beats);
+      queue_receive(engine, beats);
     end
   endfunction
 
@@ -411,10 +471,51 @@ module cre_pair_tb;
       for (int offset = 0; offset < beats; offset += part_beats) begin
         int len;
         len = beats - offset < part_beats ? beats - offset : part_beats;
-        plan[engine].push_back(transfer(OP_REDUCE, 1, 0, len, REDUCE_SOURCE + 32'(offset),
-                                        REDUCE_DESTINATION + 32'(offset)));
-        plan[engine].push_back(transfer(OP_COPY, 0, 1, len, SEND_SOURCE + 32'(offset),
-                                        PUSH_ROUTE + 32'(offset)));
+        queue_receive(engine, len);
+        queue_send(engine, len);
+      end
+    end
+  endfunction
+
+  // Send part k ahead of receive part k, each part longer than a slot ring.
+  // The two directions have parts of different lengths, each with a short
+  // last chunk, and the receives change between copies and reduces.
+  function automatic void plan_parts(int parts);
+    int part_beats[2] = '{81, 70};
+    for (int engine = 0; engine < 2; engine++) begin
+      for (int k = 0; k < parts; k++) begin
+        queue_send(engine, part_beats[engine]);
+        if (k % 2 == 1) begin
+          queue_receive(engine, part_beats[1 - engine], OP_COPY);
+        end else begin
+          queue_receive(engine, part_beats[1 - engine], OP_REDUCE, (k / 2) % 3);
+        end
+      end
+    end
+  endfunction
+
+  // Two exchanges queued at once with a peer restart on both engines
+  // between them. The second has engine_y receive first.
+  function automatic void plan_restart();
+    for (int engine = 0; engine < 2; engine++) begin
+      queue_send(engine, 100);
+      queue_receive(engine, 100, OP_REDUCE, FMT_FP16);
+      queue_restart(engine);
+    end
+    queue_send(ENGINE_X, 90);
+    queue_receive(ENGINE_X, 90, OP_REDUCE, FMT_BF16);
+    queue_receive(ENGINE_Y, 90, OP_COPY);
+    queue_send(ENGINE_Y, 90);
+  endfunction
+
+  // Usage rule of a send that reads operand B locally: parts of at most 16
+  // chunks, send part k ahead of receive part k, equal parts both ways
+  function automatic void plan_local_b();
+    int part_beats[4] = '{64, 64, 64, 37};
+    for (int engine = 0; engine < 2; engine++) begin
+      for (int k = 0; k < 4; k++) begin
+        queue_send(engine, part_beats[k], 1, k % 3);
+        queue_receive(engine, part_beats[k], OP_REDUCE, (k + 1) % 3);
       end
     end
   endfunction
@@ -462,76 +563,100 @@ module cre_pair_tb;
     return engine == ENGINE_X ? u_check_x.completed_bound() : u_check_y.completed_bound();
   endfunction
 
-  // Stream beats are keyed by 4 * chunk + beat, counted from 0 without the modulo.
-  // Pushed results are taken from local data only, so each outgoing stream
-  // can be built before the incoming one that it feeds.
+  // Stream beats are keyed by segment, then 4 * chunk + beat counted from 0
+  // without the modulo. Pushed results are taken from local data only, so
+  // each outgoing stream can be built before the incoming one that it feeds.
+  localparam int SEGMENT_KEYS = 1 << 20;
+
+  int built[2] = '{0, 0};
+  beat_t outgoing[2][int];
+  int out_chunk[2] = '{0, 0};
+  int out_segment[2] = '{0, 0};
+  int in_chunk[2] = '{0, 0};
+  int in_segment[2] = '{0, 0};
+
   function automatic void build_expectations();
-    beat_t outgoing[2][int];
-    int chunk;
     int key;
     beat_t data;
+    descriptor_t desc;
+    int seg;
 
     for (int engine = 0; engine < 2; engine++) begin
-      for (int k = 0; k < plan[engine].size(); k++) begin
-        expect_descriptor(engine, plan[engine][k].len);
+      for (int k = built[engine]; k < plan[engine].size(); k++) begin
+        expect_descriptor(engine, has_traffic(plan[engine][k]) ? int'(plan[engine][k].len) : 0);
       end
     end
 
     for (int engine = 0; engine < 2; engine++) begin
-      chunk = 0;
-      for (int k = 0; k < plan[engine].size(); k++) begin
-        if (!plan[engine][k].d_peer) begin
+      for (int k = built[engine]; k < plan[engine].size(); k++) begin
+        desc = plan[engine][k];
+        seg = plan_segment[engine][k];
+        if (!has_traffic(desc) || !desc.d_peer) begin
           continue;
         end
-        if (plan[engine][k].b_peer) begin
+        if (desc.b_peer) begin
           fail("the bench has no reference for a pushed result of pushed operands");
         end
-        for (int i = 0; i < plan[engine][k].len; i++) begin
-          data = result_beat(engine, plan[engine][k], i, '0);
-          key = 4 * (chunk + i / 4) + i % 4;
-          outgoing[engine][key] = data;
-          expect_push(engine, {5'(chunk + i / 4), 2'(i % 4)}, data, k);
+        if (seg != out_segment[engine]) begin
+          out_segment[engine] = seg;
+          out_chunk[engine] = 0;
         end
-        chunk += chunk_count(plan[engine][k].len);
+        for (int i = 0; i < desc.len; i++) begin
+          data = result_beat(engine, desc, i, '0);
+          key = seg * SEGMENT_KEYS + 4 * (out_chunk[engine] + i / 4) + i % 4;
+          outgoing[engine][key] = data;
+          expect_push(engine, {5'(out_chunk[engine] + i / 4), 2'(i % 4)}, data, k);
+        end
+        out_chunk[engine] += chunk_count(desc.len);
       end
     end
 
     for (int engine = 0; engine < 2; engine++) begin
-      chunk = 0;
-      for (int k = 0; k < plan[engine].size(); k++) begin
-        if (plan[engine][k].d_peer) begin
+      for (int k = built[engine]; k < plan[engine].size(); k++) begin
+        desc = plan[engine][k];
+        seg = plan_segment[engine][k];
+        if (!has_traffic(desc) || desc.d_peer) begin
           continue;
         end
-        for (int i = 0; i < plan[engine][k].len; i++) begin
+        if (desc.b_peer && seg != in_segment[engine]) begin
+          in_segment[engine] = seg;
+          in_chunk[engine] = 0;
+        end
+        for (int i = 0; i < desc.len; i++) begin
           beat_t peer_b;
           peer_b = '0;
-          if (plan[engine][k].b_peer) begin
-            key = 4 * (chunk + i / 4) + i % 4;
+          if (desc.b_peer) begin
+            key = seg * SEGMENT_KEYS + 4 * (in_chunk[engine] + i / 4) + i % 4;
             if (!outgoing[1 - engine].exists(key)) begin
-              fail($sformatf("%s receives chunk %0d beat %0d, which %s never pushes", engine_name(engine),
-                             chunk + i / 4, i % 4, engine_name(1 - engine)));
+              fail($sformatf("%s receives chunk %0d beat %0d of segment %0d, which %s never pushes",
+                             engine_name(engine), in_chunk[engine] + i / 4, i % 4, seg, engine_name(1 - engine)));
             end else begin
               peer_b = outgoing[1 - engine][key];
             end
           end
-          data = result_beat(engine, plan[engine][k], i, peer_b);
-          expect_local(engine, beat_addr_t'(plan[engine][k].d) + beat_addr_t'(i), data, k);
+          data = result_beat(engine, desc, i, peer_b);
+          expect_local(engine, beat_addr_t'(desc.d) + beat_addr_t'(i), data, k);
         end
-        if (plan[engine][k].b_peer) begin
-          chunk += chunk_count(plan[engine][k].len);
+        if (desc.b_peer) begin
+          in_chunk[engine] += chunk_count(desc.len);
         end
       end
     end
+
+    built[ENGINE_X] = plan[ENGINE_X].size();
+    built[ENGINE_Y] = plan[ENGINE_Y].size();
   endfunction
 
   // Doorbells and completion
   int first_doorbell_cycle = -1;
+  int submitted[2] = '{0, 0};
+  int counted_from[2] = '{0, 0};
   int completed_seen[2] = '{0, 0};
 
   task automatic submit_all(int engine);
     bit accepted;
     bit word_error;
-    for (int k = 0; k < plan[engine].size(); k++) begin
+    for (int k = submitted[engine]; k < plan[engine].size(); k++) begin
       ring(engine, plan[engine][k], accepted, word_error);
       if (first_doorbell_cycle < 0) begin
         first_doorbell_cycle = cycle;
@@ -540,10 +665,14 @@ module cre_pair_tb;
         fail($sformatf("%s: descriptor %0d refused", engine_name(engine), k));
       end
     end
+    submitted[engine] = plan[engine].size();
   endtask
 
+  // COMPLETED counts from the engine's last core reset
   task automatic wait_completed(int engine);
     bit [31:0] data;
+    int expected;
+    expected = plan[engine].size() - counted_from[engine];
     forever begin
       read_register(engine, REG_COMPLETED, data);
       completed_seen[engine] = int'(data[15:0]);
@@ -551,7 +680,7 @@ module cre_pair_tb;
         fail($sformatf("%s: COMPLETED reads %0d with the writes of only %0d descriptors reported performed",
                        engine_name(engine), completed_seen[engine], completed_bound(engine)));
       end
-      if (completed_seen[engine] >= plan[engine].size()) begin
+      if (completed_seen[engine] >= expected) begin
         return;
       end
       repeat (4) @(posedge hclk);
@@ -563,6 +692,63 @@ module cre_pair_tb;
            u_check_x.all_written() && u_check_y.all_written();
   endfunction
 
+  // Every push credit stands for one beat that the receiver expects, so
+  // none is left once the streams are empty
+  function automatic void check_credits_used();
+    if (u_check_x.push_credits_held() != 0 || u_check_y.push_credits_held() != 0) begin
+      fail($sformatf("push credits left unused with the streams empty: %0d at engine_x, %0d at engine_y",
+                     u_check_x.push_credits_held(), u_check_y.push_credits_held()));
+    end
+  endfunction
+
+  task automatic run_queued();
+    build_expectations();
+    $display("%s: %0d and %0d descriptors queued, %0d and %0d beats pushed by engine_x and engine_y",
+             test_name, plan[ENGINE_X].size(), plan[ENGINE_Y].size(), u_check_x.push_expected(),
+             u_check_y.push_expected());
+    fork
+      submit_all(ENGINE_X);
+      submit_all(ENGINE_Y);
+    join
+    fork
+      wait_completed(ENGINE_X);
+      wait_completed(ENGINE_Y);
+    join
+    while (!all_quiet()) begin
+      @(posedge clk);
+    end
+    check_credits_used();
+  endtask
+
+  // Core reset of one engine alone, held for 4 cycles of both clocks
+  task automatic core_reset(int engine);
+    bit [31:0] data;
+    @(posedge clk);
+    #(300ps);
+    rst_n[engine] = 0;
+    repeat (5) @(posedge hclk);
+    @(posedge clk);
+    #(100ps);
+    rst_n[engine] = 1;
+    wait_core_ready(engine);
+    read_register(engine, REG_ISSUED, data);
+    if (data[15:0] != 0) begin
+      fail($sformatf("%s: ISSUED reads %0d after its core reset", engine_name(engine), data[15:0]));
+    end
+    read_register(engine, REG_COMPLETED, data);
+    if (data[15:0] != 0) begin
+      fail($sformatf("%s: COMPLETED reads %0d after its core reset", engine_name(engine), data[15:0]));
+    end
+    if (engine == ENGINE_X) begin
+      u_check_x.restart_count();
+    end else begin
+      u_check_y.restart_count();
+    end
+    counted_from[engine] = plan[engine].size();
+    submitted[engine] = plan[engine].size();
+    segment[engine]++;
+  endtask
+
   // Watchdog
   // A run hangs when no port of either engine has moved for hang_cycles,
   // and every run ends after watchdog_us.
@@ -573,7 +759,8 @@ module cre_pair_tb;
 
   always @(posedge clk) begin
     if (first_doorbell_cycle >= 0 && !finished) begin
-      if ((req_valid | rtn_valid | prx_valid | req_done | req_credit | rtn_credit | prx_credit) != 0) begin
+      if ((req_valid | rtn_valid | prx_valid | req_done | req_credit | rtn_credit | prx_credit |
+           prx_push_credit) != 0) begin
         quiet_cycles = 0;
       end else begin
         quiet_cycles++;
@@ -591,28 +778,28 @@ module cre_pair_tb;
     read_register(engine, REG_ISSUED, issued);
     if (engine == ENGINE_X) begin
       $display("WATCHDOG engine_x: ISSUED %0d, COMPLETED %0d of %0d", issued[15:0], completed[15:0],
-               plan[engine].size());
-      $display("WATCHDOG engine_x: request credits held %0d, due from the fabric %0d, withheld for pushes %0d",
-               u_fabric_x.engine_credits, u_fabric_x.credits_due(), u_fabric_x.push_queue.size());
-      $display("WATCHDOG engine_x: pushes waiting for the link %0d, pushed %0d of %0d, local results %0d of %0d",
-               u_fabric_x.push_queue.size(), u_check_x.push_beats, u_check_x.push_expected(),
+               plan[engine].size() - counted_from[engine]);
+      $display("WATCHDOG engine_x: request credits held %0d, due from the fabric %0d, push credits held %0d",
+               u_fabric_x.engine_credits, u_fabric_x.credits_due(), u_check_x.push_credits_held());
+      $display("WATCHDOG engine_x: pushes not yet delivered %0d, pushed %0d of %0d, local results %0d of %0d",
+               u_fabric_x.push_serials.size(), u_check_x.push_beats, u_check_x.push_expected(),
                u_check_x.local_beats, u_check_x.local_expected());
       $display("WATCHDOG engine_x: peer beats received %0d, peer credits granted %0d, writes not reported %0d",
                u_check_x.peer_beats_in, u_link_yx.credits_granted, u_fabric_x.done_queue.size());
-      $display("WATCHDOG link engine_x to engine_y: peer credits held %0d, beats in the buffer %0d, delivered %0d",
-               u_link_xy.credits, u_link_xy.buffer.size(), u_link_xy.beats_delivered);
+      $display("WATCHDOG link engine_x to engine_y: push credits due %0d, beats in the buffer %0d, delivered %0d",
+               u_link_xy.credit_due.size(), u_link_xy.buffer.size(), u_link_xy.beats_delivered);
     end else begin
       $display("WATCHDOG engine_y: ISSUED %0d, COMPLETED %0d of %0d", issued[15:0], completed[15:0],
-               plan[engine].size());
-      $display("WATCHDOG engine_y: request credits held %0d, due from the fabric %0d, withheld for pushes %0d",
-               u_fabric_y.engine_credits, u_fabric_y.credits_due(), u_fabric_y.push_queue.size());
-      $display("WATCHDOG engine_y: pushes waiting for the link %0d, pushed %0d of %0d, local results %0d of %0d",
-               u_fabric_y.push_queue.size(), u_check_y.push_beats, u_check_y.push_expected(),
+               plan[engine].size() - counted_from[engine]);
+      $display("WATCHDOG engine_y: request credits held %0d, due from the fabric %0d, push credits held %0d",
+               u_fabric_y.engine_credits, u_fabric_y.credits_due(), u_check_y.push_credits_held());
+      $display("WATCHDOG engine_y: pushes not yet delivered %0d, pushed %0d of %0d, local results %0d of %0d",
+               u_fabric_y.push_serials.size(), u_check_y.push_beats, u_check_y.push_expected(),
                u_check_y.local_beats, u_check_y.local_expected());
       $display("WATCHDOG engine_y: peer beats received %0d, peer credits granted %0d, writes not reported %0d",
                u_check_y.peer_beats_in, u_link_xy.credits_granted, u_fabric_y.done_queue.size());
-      $display("WATCHDOG link engine_y to engine_x: peer credits held %0d, beats in the buffer %0d, delivered %0d",
-               u_link_yx.credits, u_link_yx.buffer.size(), u_link_yx.beats_delivered);
+      $display("WATCHDOG link engine_y to engine_x: push credits due %0d, beats in the buffer %0d, delivered %0d",
+               u_link_yx.credit_due.size(), u_link_yx.buffer.size(), u_link_yx.beats_delivered);
     end
   endtask
 
@@ -646,6 +833,7 @@ module cre_pair_tb;
     int last_done;
     int beats;
     int done_delay;
+    int latency;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("hang_cycles=%d", hang_cycles));
@@ -656,6 +844,10 @@ module cre_pair_tb;
       u_fabric_y.done_delay_min = done_delay;
       u_fabric_y.done_delay_max = done_delay;
     end
+    if ($value$plusargs("push_credit_latency=%d", latency)) begin
+      u_link_xy.credit_latency_max = latency;
+      u_link_yx.credit_latency_max = latency;
+    end
     if ($test$plusargs("corrupt")) begin
       u_fabric_x.corrupt_enable = 1;
       u_fabric_x.corrupt_addr = beat_addr_t'(SEND_SOURCE) + 5;
@@ -665,31 +857,35 @@ module cre_pair_tb;
     case (test_name)
       "exchange_plain": plan_plain(exchange_beats);
       "exchange_split": plan_split(exchange_beats, 4 * part_chunks);
+      "exchange_parts": plan_parts(3);
+      "exchange_restart": plan_restart();
+      "exchange_reset": plan_plain(100);
+      "exchange_local_b": plan_local_b();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     endcase
-    build_expectations();
-    $display("%s: %0d and %0d descriptors, %0d beats each way", test_name, plan[ENGINE_X].size(),
-             plan[ENGINE_Y].size(), exchange_beats);
+    run_queued();
 
-    fork
-      submit_all(ENGINE_X);
-      submit_all(ENGINE_Y);
-    join
-    fork
-      wait_completed(ENGINE_X);
-      wait_completed(ENGINE_Y);
-    join
-    while (!all_quiet()) begin
-      @(posedge clk);
+    // The stream was empty, so engine_x alone is reset and engine_y restarts its numbers
+    if (test_name == "exchange_reset") begin
+      core_reset(ENGINE_X);
+      queue_restart(ENGINE_Y);
+      queue_send(ENGINE_X, 90);
+      queue_receive(ENGINE_X, 90, OP_REDUCE, FMT_BF16);
+      queue_send(ENGINE_Y, 90);
+      queue_receive(ENGINE_Y, 90, OP_COPY);
+      run_queued();
     end
 
-    $display("traffic engine_x: %0d reads, %0d local writes, %0d pushes, at most %0d pushes waiting for the link",
-             u_fabric_x.reads, u_fabric_x.local_writes, u_fabric_x.pushes, u_fabric_x.most_pushes_waiting);
-    $display("traffic engine_y: %0d reads, %0d local writes, %0d pushes, at most %0d pushes waiting for the link",
-             u_fabric_y.reads, u_fabric_y.local_writes, u_fabric_y.pushes, u_fabric_y.most_pushes_waiting);
+    $display("traffic engine_x: %0d reads, %0d local writes, %0d pushes, at most %0d pushes undelivered",
+             u_fabric_x.reads, u_fabric_x.local_writes, u_fabric_x.pushes, u_fabric_x.most_pushes_undelivered);
+    $display("traffic engine_y: %0d reads, %0d local writes, %0d pushes, at most %0d pushes undelivered",
+             u_fabric_y.reads, u_fabric_y.local_writes, u_fabric_y.pushes, u_fabric_y.most_pushes_undelivered);
+    $display("links: at most %0d and %0d beats buffered, %0d and %0d push credits held, engine_x to engine_y first",
+             u_link_xy.most_beats_buffered, u_link_yx.most_beats_buffered, u_link_xy.most_credits_held,
+             u_link_yx.most_credits_held);
     last_done = u_fabric_x.last_done_cycle > u_fabric_y.last_done_cycle ? u_fabric_x.last_done_cycle
                                                                         : u_fabric_y.last_done_cycle;
     beats = u_check_x.local_beats + u_check_x.push_beats + u_check_y.local_beats + u_check_y.push_beats;
