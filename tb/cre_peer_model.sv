@@ -1,4 +1,4 @@
-// Peer engine model: link layer of the incoming stream and receiver of peer writes
+// Peer engine model: link layer of both streams, receiver of peer writes and its push credits
 module cre_peer_model
   import cre_tb_pkg::*;
 (
@@ -9,6 +9,7 @@ module cre_peer_model
   output logic [1:0]   prx_beat,
   output logic [511:0] prx_data,
   input  logic         prx_credit,
+  output logic         prx_push_credit,
   input  logic         req_valid,
   input  logic         req_write,
   input  logic         req_peer,
@@ -22,12 +23,18 @@ module cre_peer_model
   bit hold = 0;
   bit shuffle = 1;
   int release_skew = 0;
+  int push_delay_min = 1;
+  int push_delay_max = 4;
+  int slot_free_min = 2;
+  int slot_free_max = 12;
+  bit push_hold = 0;
 
   int ignored_credits = 0;
   int e2_cycle = 0;
   int first_credit = -1;
   int beats_sent = 0;
   int beats_received = 0;
+  int push_credits_sent = 0;
   int errors = 0;
   string first_error;
 
@@ -56,6 +63,16 @@ module cre_peer_model
   int receive_chunk = 0;
   int receive_beat = 0;
 
+  // The peer's incoming ring gives a slot to each chunk of the outgoing
+  // stream, 16 chunks at a time, and grants a credit for each of its beats.
+  // A slot is freed some cycles after its chunk has arrived. slot_free_at
+  // holds the granted chunks from freed_chunks on, -1 until arrival.
+  int grant_chunk = 0;
+  int grant_beat = 0;
+  int freed_chunks = 0;
+  int slot_free_at[$];
+  int push_credit_ready[$];
+
   function automatic void fail(string message);
     errors++;
     if (errors == 1) begin
@@ -80,6 +97,13 @@ module cre_peer_model
     outgoing_count = 0;
   endfunction
 
+  function automatic int pick(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'($urandom_range(32'(high - low)));
+  endfunction
+
   // The link layer resets with rst_n, and both streams restart at chunk 0
   function automatic void port_reset();
     incoming.delete();
@@ -89,6 +113,11 @@ module cre_peer_model
     outgoing.delete();
     receive_chunk = 0;
     receive_beat = 0;
+    grant_chunk = 0;
+    grant_beat = 0;
+    freed_chunks = 0;
+    slot_free_at.delete();
+    push_credit_ready.delete();
     incoming_count = 0;
     outgoing_count = 0;
   endfunction
@@ -105,6 +134,7 @@ module cre_peer_model
 
   initial begin
     prx_valid = 0;
+    prx_push_credit = 0;
     prx_chunk = 0;
     prx_beat = 0;
     prx_data = 0;
@@ -114,12 +144,14 @@ module cre_peer_model
   always @(negedge rst_n) begin
     port_reset();
     prx_valid <= 0;
+    prx_push_credit <= 0;
   end
 
   always @(posedge clk) begin
     bit live;
     bit own_live;
     bit drive;
+    bit drive_push_credit;
     int beat;
 
     cycle++;
@@ -184,6 +216,9 @@ module cre_peer_model
           end
           receive_beat++;
           if (receive_beat == outgoing[receive_chunk].beats) begin
+            if (receive_chunk - freed_chunks < slot_free_at.size()) begin
+              slot_free_at[receive_chunk - freed_chunks] = cycle + pick(slot_free_min, slot_free_max);
+            end
             receive_chunk++;
             receive_beat = 0;
           end
@@ -208,10 +243,45 @@ module cre_peer_model
       end
     end
 
+    // Push credits, granted from the fourth cycle after the link's own release
+    drive_push_credit = 0;
+    if (own_live) begin
+      while (slot_free_at.size() > 0 && slot_free_at[0] >= 0 && slot_free_at[0] <= cycle) begin
+        void'(slot_free_at.pop_front());
+        freed_chunks++;
+      end
+      if (!push_hold && grant_chunk < outgoing.size() && (grant_beat > 0 || slot_free_at.size() < 16)) begin
+        int ready;
+        if (grant_beat == 0) begin
+          slot_free_at.push_back(-1);
+        end
+        ready = cycle + pick(push_delay_min, push_delay_max);
+        if (push_credit_ready.size() > 0 && push_credit_ready[$] > ready) begin
+          ready = push_credit_ready[$];
+        end
+        push_credit_ready.push_back(ready);
+        grant_beat++;
+        if (grant_beat == outgoing[grant_chunk].beats) begin
+          grant_chunk++;
+          grant_beat = 0;
+        end
+      end
+      if (high_edges >= 1 + release_skew + FIRST_CREDIT_CYCLE && push_credit_ready.size() > 0 &&
+          push_credit_ready[0] <= cycle + 1) begin
+        void'(push_credit_ready.pop_front());
+        drive_push_credit = 1;
+      end
+    end
+
     // A reset in the last 100 ps has emptied the stream, so nothing is sent
     #(100ps);
     if (!rst_n) begin
       drive = 0;
+      drive_push_credit = 0;
+    end
+    prx_push_credit = drive_push_credit;
+    if (drive_push_credit) begin
+      push_credits_sent++;
     end
     prx_valid = drive;
     if (drive) begin
@@ -227,7 +297,7 @@ module cre_peer_model
 
   function automatic bit idle();
     return credit_ready.size() == 0 && send_chunk == incoming.size() &&
-           receive_chunk == outgoing.size();
+           receive_chunk == outgoing.size() && push_credit_ready.size() == 0;
   endfunction
 
 endmodule

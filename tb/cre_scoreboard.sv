@@ -20,10 +20,12 @@ module cre_scoreboard
   input logic         prx_valid,
   input logic [4:0]   prx_chunk,
   input logic [1:0]   prx_beat,
-  input logic         prx_credit
+  input logic         prx_credit,
+  input logic         prx_push_credit
 );
 
   localparam int HISTORY = 1 << 18;
+  localparam int PUSH_CREDIT_MARGIN = 8;
 
   typedef struct {
     descriptor_t desc;
@@ -58,6 +60,7 @@ module cre_scoreboard
     int peer_previous;
     int stream;
     bit [3:0] peer_arrived;
+    int credits_in;
   } chunk_record_t;
 
   typedef struct {
@@ -103,6 +106,11 @@ module cre_scoreboard
   int credit_position = 0;
   int credits_left_in_chunk = 0;
   int number_owner[32];
+
+  // Push credits since the core reset: the cycle in which the count reached
+  // each value, and the pushes sent on them
+  int push_credit_cycle[$];
+  int pushes = 0;
 
   int b_reads_unreturned = 0;
   int b_staging_due[$];
@@ -212,6 +220,8 @@ module cre_scoreboard
     b_staging_due.delete();
     peer_credits_unused = 0;
     peer_staging_due.delete();
+    push_credit_cycle.delete();
+    pushes = 0;
     drain_chunk = -1;
     drain_next_beat = 0;
     engine_credits = 0;
@@ -303,6 +313,7 @@ module cre_scoreboard
       chunk.peer_previous = -1;
       chunk.stream = -1;
       chunk.peer_arrived = 0;
+      chunk.credits_in = -1;
       if (desc.d_peer) begin
         chunk.peer_previous = last_peer_bound;
         last_peer_bound = chunks.size();
@@ -513,17 +524,58 @@ module cre_scoreboard
     operand_arrived(chunk);
   endfunction
 
+  // Cycle in which the engine had received push credits for its next beats
+  function automatic int credits_cycle(int beats);
+    if (pushes + beats > push_credit_cycle.size()) begin
+      return -1;
+    end
+    return push_credit_cycle[pushes + beats - 1];
+  endfunction
+
+  // A chunk bound for the peer is released at least DRAIN_LATENCY cycles
+  // ahead of its first beat, and only with a push credit for each of its
+  // beats by then. No push leaves without a credit.
+  function automatic void check_push_credits(int chunk, int beat);
+    int covered;
+    if (pushes >= push_credit_cycle.size()) begin
+      fail($sformatf("push %0d sent with %0d push credits received since the reset", pushes + 1,
+                     push_credit_cycle.size()));
+    end
+    if (beat == 0) begin
+      covered = credits_cycle(chunks[chunk].beats);
+      chunks[chunk].credits_in = covered;
+      if (covered < 0) begin
+        fail($sformatf("%s of %0d beats written in cycle %0d with %0d of its push credits received",
+                       chunk_name(chunk), chunks[chunk].beats, cycle, push_credit_cycle.size() - pushes));
+      end else if (covered > cycle - DRAIN_LATENCY) begin
+        fail($sformatf("%s of %0d beats written in cycle %0d, %0d cycles after its last push credit",
+                       chunk_name(chunk), chunks[chunk].beats, cycle, cycle - covered));
+      end
+    end
+    pushes++;
+  endfunction
+
   // Drain latency: a first write later than R + L needs a reason in every
   // cycle between, either another write, no request credit, or an earlier
   // peer-bound chunk still draining.
   function automatic void check_drain_start(int chunk);
     int ready;
     int previous_peer_end;
+    int covered;
     ready = chunks[chunk].ready;
     if (ready < 0 || cycle < ready + DRAIN_LATENCY) begin
       fail($sformatf("%s written %0d cycles after its ready cycle, before its operands were staged",
                      chunk_name(chunk), ready < 0 ? -1 : cycle - ready));
       return;
+    end
+    // No latency from prx_push_credit to the release is specified, so a
+    // chunk whose credits came in fewer than PUSH_CREDIT_MARGIN cycles
+    // ahead of its ready cycle is not timed.
+    if (chunks[chunk].to_peer) begin
+      covered = chunks[chunk].credits_in;
+      if (covered < 0 || covered + PUSH_CREDIT_MARGIN > ready) begin
+        return;
+      end
     end
     previous_peer_end = -1;
     if (chunks[chunk].to_peer && chunks[chunk].peer_previous >= 0) begin
@@ -556,6 +608,9 @@ module cre_scoreboard
 
     addr = req_addr[63:6];
     if (req_peer) begin
+      if (peer_expected.size() > 0) begin
+        check_push_credits(peer_expected[0].chunk, peer_expected[0].beat);
+      end
       if (peer_expected.size() == 0) begin
         fail($sformatf("peer write to 0x%015h with no peer write expected", addr));
         return;
@@ -711,6 +766,9 @@ module cre_scoreboard
       end
       if (prx_valid === 1'b1) begin
         on_peer_beat();
+      end
+      if (prx_push_credit === 1'b1) begin
+        push_credit_cycle.push_back(cycle);
       end
 
       // Local B reads and peer chunks never in flight together

@@ -44,6 +44,7 @@ module cre_tb;
   logic [1:0]   prx_beat;
   logic [511:0] prx_data;
   logic         prx_credit;
+  logic         prx_push_credit;
   logic         ahb_sel;
   logic [11:0]  ahb_addr;
   logic [1:0]   ahb_trans;
@@ -60,41 +61,42 @@ module cre_tb;
   assign ahb_ready = ahb_readyout;
 
   cre_top dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .hclk         (hclk),
-    .hresetn      (hresetn),
-    .req_valid    (req_valid),
-    .req_write    (req_write),
-    .req_peer     (req_peer),
-    .req_addr     (req_addr),
-    .req_tag      (req_tag),
-    .req_credit   (req_credit),
-    .req_done     (req_done),
-    .wr_valid     (wr_valid),
-    .wr_data      (wr_data),
-    .rtn_valid    (rtn_valid),
-    .rtn_tag      (rtn_tag),
-    .rtn_data     (rtn_data),
-    .rtn_credit   (rtn_credit),
-    .prx_valid    (prx_valid),
-    .prx_chunk    (prx_chunk),
-    .prx_beat     (prx_beat),
-    .prx_data     (prx_data),
-    .prx_credit   (prx_credit),
-    .ahb_sel      (ahb_sel),
-    .ahb_addr     (ahb_addr),
-    .ahb_trans    (ahb_trans),
-    .ahb_write    (ahb_write),
-    .ahb_size     (ahb_size),
-    .ahb_wdata    (ahb_wdata),
-    .ahb_ready    (ahb_ready),
-    .ahb_rdata    (ahb_rdata),
-    .ahb_readyout (ahb_readyout),
-    .ahb_resp     (ahb_resp),
-    .scan_en      (1'b0),
-    .scan_in      (12'd0),
-    .scan_out     (scan_out)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .req_valid       (req_valid),
+    .req_write       (req_write),
+    .req_peer        (req_peer),
+    .req_addr        (req_addr),
+    .req_tag         (req_tag),
+    .req_credit      (req_credit),
+    .req_done        (req_done),
+    .wr_valid        (wr_valid),
+    .wr_data         (wr_data),
+    .rtn_valid       (rtn_valid),
+    .rtn_tag         (rtn_tag),
+    .rtn_data        (rtn_data),
+    .rtn_credit      (rtn_credit),
+    .prx_valid       (prx_valid),
+    .prx_chunk       (prx_chunk),
+    .prx_beat        (prx_beat),
+    .prx_data        (prx_data),
+    .prx_credit      (prx_credit),
+    .prx_push_credit (prx_push_credit),
+    .ahb_sel         (ahb_sel),
+    .ahb_addr        (ahb_addr),
+    .ahb_trans       (ahb_trans),
+    .ahb_write       (ahb_write),
+    .ahb_size        (ahb_size),
+    .ahb_wdata       (ahb_wdata),
+    .ahb_ready       (ahb_ready),
+    .ahb_rdata       (ahb_rdata),
+    .ahb_readyout    (ahb_readyout),
+    .ahb_resp        (ahb_resp),
+    .scan_en         (1'b0),
+    .scan_in         (12'd0),
+    .scan_out        (scan_out)
   );
 
   cre_ahb_master u_ahb (
@@ -132,39 +134,41 @@ module cre_tb;
   );
 
   cre_peer_model u_peer (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .prx_valid  (prx_valid),
-    .prx_chunk  (prx_chunk),
-    .prx_beat   (prx_beat),
-    .prx_data   (prx_data),
-    .prx_credit (prx_credit),
-    .req_valid  (req_valid),
-    .req_write  (req_write),
-    .req_peer   (req_peer),
-    .req_addr   (req_addr),
-    .req_tag    (req_tag)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .prx_valid       (prx_valid),
+    .prx_chunk       (prx_chunk),
+    .prx_beat        (prx_beat),
+    .prx_data        (prx_data),
+    .prx_credit      (prx_credit),
+    .prx_push_credit (prx_push_credit),
+    .req_valid       (req_valid),
+    .req_write       (req_write),
+    .req_peer        (req_peer),
+    .req_addr        (req_addr),
+    .req_tag         (req_tag)
   );
 
   cre_scoreboard u_sb (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .req_valid  (req_valid),
-    .req_write  (req_write),
-    .req_peer   (req_peer),
-    .req_addr   (req_addr),
-    .req_tag    (req_tag),
-    .req_credit (req_credit),
-    .req_done   (req_done),
-    .wr_valid   (wr_valid),
-    .wr_data    (wr_data),
-    .rtn_valid  (rtn_valid),
-    .rtn_tag    (rtn_tag),
-    .rtn_credit (rtn_credit),
-    .prx_valid  (prx_valid),
-    .prx_chunk  (prx_chunk),
-    .prx_beat   (prx_beat),
-    .prx_credit (prx_credit)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .req_valid       (req_valid),
+    .req_write       (req_write),
+    .req_peer        (req_peer),
+    .req_addr        (req_addr),
+    .req_tag         (req_tag),
+    .req_credit      (req_credit),
+    .req_done        (req_done),
+    .wr_valid        (wr_valid),
+    .wr_data         (wr_data),
+    .rtn_valid       (rtn_valid),
+    .rtn_tag         (rtn_tag),
+    .rtn_credit      (rtn_credit),
+    .prx_valid       (prx_valid),
+    .prx_chunk       (prx_chunk),
+    .prx_beat        (prx_beat),
+    .prx_credit      (prx_credit),
+    .prx_push_credit (prx_push_credit)
   );
 
   // Result and watchdog
@@ -439,6 +443,36 @@ module cre_tb;
     u_fabric.done_hold = 0;
   endtask
 
+  // Descriptors older through younger of the other ring have all finished
+  // while descriptor older waits, so COMPLETED must stop just short of it
+  task automatic check_completed_order(int older, int younger);
+    bit [31:0] data;
+    int waited;
+    waited = 0;
+    while (u_sb.done_of(younger) < 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int j = older + 1; j <= younger; j++) begin
+      if (u_sb.done_of(j) < 0) begin
+        fail($sformatf("descriptor %0d not done while descriptor %0d waited", j, older));
+        return;
+      end
+    end
+    if (u_sb.done_of(older) >= 0) begin
+      fail($sformatf("descriptor %0d finished before the younger ones, so the order is not tested", older));
+      return;
+    end
+    repeat (12) @(posedge hclk);
+    reg_read(REG_COMPLETED, data);
+    if (int'(data[15:0]) != older - completed_offset) begin
+      fail($sformatf("COMPLETED reads %0d with descriptor %0d waiting and %0d to %0d done, expected %0d",
+                     data[15:0], older, older + 1, younger, older - completed_offset));
+    end
+    $display("COMPLETED %0d with descriptor %0d waiting for push credits and %0d to %0d done",
+             data[15:0], older, older + 1, younger);
+  endtask
+
   // Wait for every queued descriptor, then check ISSUED and COMPLETED
   task automatic wait_done(int timeout_cycles = 20000, int completed_low = -1);
     int waited;
@@ -509,6 +543,9 @@ module cre_tb;
     u_peer.delay_min = 1;
     u_peer.delay_max = 3;
     u_peer.hold = 0;
+    u_peer.push_delay_min = 1;
+    u_peer.push_delay_max = 4;
+    u_peer.push_hold = 0;
   endtask
 
   // Element pairs of one width that hit every rounding and special case
@@ -1154,11 +1191,15 @@ module cre_tb;
     u_fabric.return_idle_percent = 50;
     u_peer.delay_min = 10;
     u_peer.delay_max = 30;
+    u_peer.push_delay_min = 10;
+    u_peer.push_delay_max = 30;
     repeat (1500) @(posedge clk);
     expect_register(REG_STATUS, 32'h1, 32'h7);
     u_peer.hold = 1;
+    u_peer.push_hold = 1;
     repeat (400) @(posedge clk);
     u_peer.hold = 0;
+    u_peer.push_hold = 0;
     fabric_defaults();
     feed(20, 12, 30, 30);
     wait_done(40000);
@@ -1296,6 +1337,16 @@ module cre_tb;
     if (u_sb.start_of(k + 1) <= u_sb.done_of(k)) begin
       fail("descriptor behind a fence started before the fence completed");
     end
+
+    // Younger receives finish while an older send waits for push credits
+    u_peer.push_hold = 1;
+    k = u_sb.queued();
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 1, 24));
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 18));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_BF16, 1, 0, 9));
+    check_completed_order(k, k + 2);
+    u_peer.push_hold = 0;
+    wait_done();
   endtask
 
   task automatic test_setbase();
