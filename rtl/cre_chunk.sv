@@ -1,11 +1,12 @@
-// Chunk counters, release and slot retirement
+// Chunk counters, push credits, release and slot retirement
 //
 // Each slot counts the beats of operand A and B written to staging. A
 // complete chunk bound for local memory is eligible for the drain at once,
 // and one bound for the peer only when it carries the next outgoing chunk
-// number, so peer writes leave in number order. The drain takes the oldest
-// eligible chunk counted from the retire pointer. Slots are freed in ring
-// order once the last write of their chunk has been sent.
+// number and the push credits cover all of its beats, which it takes at its
+// release. Each ring offers its oldest eligible chunk counted from its own
+// retire pointer, and the drain takes the two rings in turn. Each ring frees
+// its slots in its own order once the last write of their chunk has been sent.
 module cre_chunk (
     input  logic             clk,
     input  logic             rst_n,
@@ -13,6 +14,7 @@ module cre_chunk (
     input  logic             alloc_valid,
     input  logic [4:0]       alloc_slot,
     input  logic             peer_restart,
+    input  logic             push_credit,
     input  logic [31:0][2:0] slot_beats,
     input  logic [31:0]      slot_needs_a,
     input  logic [31:0]      slot_needs_b,
@@ -40,8 +42,7 @@ module cre_chunk (
     input  logic             write_done,
     input  logic [4:0]       write_done_slot,
     output logic [31:0]      slot_held,
-    output logic             retire_valid,
-    output logic [4:0]       retire_slot,
+    output logic [1:0][3:0]  retire_pointer,
 
     output logic             busy
 );
@@ -52,54 +53,71 @@ module cre_chunk (
     logic [31:0]      drained;
     logic [31:0][2:0] a_count;
     logic [31:0][2:0] b_count;
-    logic [4:0]       retire_pointer;
     logic [4:0]       peer_next;
 
     assign slot_held = held;
     assign busy      = (held != 32'd0) | close_valid;
 
-    // Retire the oldest slot once drained
-    assign retire_valid = held[retire_pointer] & drained[retire_pointer];
-    assign retire_slot  = retire_pointer;
+    // Retire the oldest slot of each ring once drained
+    logic [1:0] retire;
+
+    for (genvar c = 0; c < 2; c++) begin : g_retire
+        assign retire[c] = held[{1'(c), retire_pointer[c]}] & drained[{1'(c), retire_pointer[c]}];
+    end
 
     // Counts after this cycle's staging writes. Completion is registered
     // with the counts, so release only looks at flops.
     logic [31:0][2:0] a_next;
     logic [31:0][2:0] b_next;
+    logic [31:0]      retiring;
     logic [31:0]      complete_next;
     logic [31:0]      complete;
     logic [31:0]      eligible;
     logic [31:0]      peer_turn;
+    logic [31:0]      peer_go;
 
     always_comb begin
         for (int s = 0; s < 32; s++) begin
+            retiring[s] = retire[s / 16] && retire_pointer[s / 16] == 4'(s % 16);
             a_next[s] = a_count[s] + 3'(a_written && a_written_slot == 5'(s));
             b_next[s] = b_count[s] + 3'(b_written && b_written_slot == 5'(s));
-            complete_next[s] = held[s] & ~(retire_valid && retire_pointer == 5'(s))
+            complete_next[s] = held[s] & ~retiring[s]
                              & (a_next[s] == (slot_needs_a[s] ? slot_beats[s] : 3'd0))
                              & (b_next[s] == (slot_needs_b[s] ? slot_beats[s] : 3'd0));
-            eligible[s] = complete[s] & ~released[s] & (~slot_d_peer[s] | peer_turn[s]);
+            eligible[s] = complete[s] & ~released[s] & (~slot_d_peer[s] | peer_go[s]);
         end
     end
 
-    // Oldest eligible from the retire pointer: the lowest at or above the
-    // pointer, else the lowest of all. The mask holds the slots from the
-    // pointer up, so no rotation is needed.
-    logic [31:0] upper_mask;
-    logic [31:0] upper;
-    logic [31:0] candidates;
+    // Oldest eligible of each ring from its retire pointer: the lowest at or
+    // above the pointer, else the lowest of the ring. The mask holds the
+    // slots from the pointer up, so no rotation is needed.
+    logic [1:0][15:0] upper_mask;
+    logic [1:0][15:0] upper;
+    logic [1:0][15:0] candidates;
+    logic [1:0][15:0] ring_first;
+    logic [1:0]       ring_valid;
+
+    for (genvar c = 0; c < 2; c++) begin : g_pick
+        assign upper[c]      = eligible[16*c +: 16] & upper_mask[c];
+        assign candidates[c] = (upper[c] != 16'd0) ? upper[c] : eligible[16*c +: 16];
+        assign ring_first[c] = candidates[c] & (~candidates[c] + 16'd1);
+        assign ring_valid[c] = eligible[16*c +: 16] != 16'd0;
+
+        // Mask follows the pointer
+        always_ff @(posedge clk) begin
+            if (rst_n) begin
+                assert (upper_mask[c] == ~((16'd1 << retire_pointer[c]) - 16'd1));
+            end
+        end
+    end
+
+    // The rings take turns when both have a chunk to offer
+    logic        prefer_incoming;
+    logic        pick_incoming;
     logic [31:0] first;
 
-    assign upper      = eligible & upper_mask;
-    assign candidates = (upper != 32'd0) ? upper : eligible;
-    assign first      = candidates & (~candidates + 32'd1);
-
-    // Mask follows the pointer
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (upper_mask == ~((32'd1 << retire_pointer) - 32'd1));
-        end
-    end
+    assign pick_incoming = ring_valid[1] & (~ring_valid[0] | prefer_incoming);
+    assign first         = pick_incoming ? {ring_first[1], 16'd0} : {16'd0, ring_first[0]};
 
     // Picked chunk bound for the peer, taken from the one-hot pick
     // rather than through pick_slot, which is the longer path
@@ -123,19 +141,60 @@ module cre_chunk (
         end
     end
 
-    // Slots holding the next outgoing chunk number, registered so that the
-    // pick starts from flops. A slot's number is written at allocation,
-    // long before its chunk can complete, so the cycle of lag is harmless.
+    // Push credits. The chunk at the peer's turn is unique among the held
+    // peer-bound slots, so its beats are known from flops before the pick.
+    logic       take_peer;
+    logic [6:0] push_count;
+    logic [7:0] push_stay;
+    logic [7:0] push_take;
+    logic [2:0] turn_beats;
+    logic [4:0] cover_stay;
+    logic [4:0] cover_take;
+
+    assign take_peer = pick_take & pick_peer;
+    assign push_stay = 8'(push_count) + 8'(push_credit);
+    assign push_take = push_stay - 8'(turn_beats);
+
+    always_comb begin
+        turn_beats = '0;
+        for (int s = 0; s < 32; s++) begin
+            if (peer_turn[s] && held[s] && slot_d_peer[s]) begin
+                turn_beats = turn_beats | slot_beats[s];
+            end
+        end
+        for (int b = 0; b <= 4; b++) begin
+            cover_stay[b] = push_stay >= 8'(b);
+            cover_take[b] = push_take >= 8'(b) && push_stay >= 8'(turn_beats);
+        end
+    end
+
+    // Slots holding the next outgoing chunk number, and whether the push
+    // credits after this cycle cover them, registered so that the pick
+    // starts from flops. A slot's number is written at allocation, long
+    // before its chunk can complete, so the cycle of lag is harmless.
     logic [4:0] peer_after;
 
     assign peer_after = peer_next + 5'd1;
 
     always_ff @(posedge clk) begin
         for (int s = 0; s < 32; s++) begin
-            if (pick_take && pick_peer) begin
+            if (take_peer) begin
                 peer_turn[s] <= slot_out_number[s] == peer_after;
+                peer_go[s]   <= slot_out_number[s] == peer_after && cover_take[slot_beats[s]];
             end else begin
                 peer_turn[s] <= slot_out_number[s] == peer_next;
+                peer_go[s]   <= slot_out_number[s] == peer_next && cover_stay[slot_beats[s]];
+            end
+        end
+    end
+
+    // A peer chunk is taken only with credits for all its beats, and the
+    // count never passes the 64 beats that the peer's incoming ring grants
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (push_count <= 7'd64);
+            if (take_peer) begin
+                assert (push_stay >= 8'(pick_beats) && turn_beats == pick_beats);
             end
         end
     end
@@ -143,15 +202,17 @@ module cre_chunk (
     // Counters
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            held           <= '0;
-            complete       <= '0;
-            released       <= '0;
-            drained        <= '0;
-            a_count        <= '0;
-            b_count        <= '0;
-            retire_pointer <= '0;
-            upper_mask     <= '1;
-            peer_next      <= '0;
+            held            <= '0;
+            complete        <= '0;
+            released        <= '0;
+            drained         <= '0;
+            a_count         <= '0;
+            b_count         <= '0;
+            retire_pointer  <= '0;
+            upper_mask      <= '1;
+            prefer_incoming <= 1'b0;
+            peer_next       <= '0;
+            push_count      <= '0;
         end else begin
             for (int s = 0; s < 32; s++) begin
                 if (alloc_valid && alloc_slot == 5'(s)) begin
@@ -160,7 +221,7 @@ module cre_chunk (
                     drained[s]  <= 1'b0;
                     a_count[s]  <= '0;
                     b_count[s]  <= '0;
-                end else if (retire_valid && retire_pointer == 5'(s)) begin
+                end else if (retiring[s]) begin
                     held[s] <= 1'b0;
                 end else begin
                     if (pick_take && first[s]) begin
@@ -174,16 +235,22 @@ module cre_chunk (
                 end
             end
             complete <= complete_next;
-            if (retire_valid) begin
-                retire_pointer <= retire_pointer + 5'd1;
-                upper_mask     <= (retire_pointer == 5'd31) ? '1 : upper_mask << 1;
+            for (int c = 0; c < 2; c++) begin
+                if (retire[c]) begin
+                    retire_pointer[c] <= retire_pointer[c] + 4'd1;
+                    upper_mask[c]     <= (retire_pointer[c] == 4'd15) ? '1 : upper_mask[c] << 1;
+                end
+            end
+            if (pick_take) begin
+                prefer_incoming <= ~pick_incoming;
             end
             // Only comes with no slot held, so no pick in the same cycle
             if (peer_restart) begin
                 peer_next <= '0;
-            end else if (pick_take && pick_peer) begin
+            end else if (take_peer) begin
                 peer_next <= peer_next + 5'd1;
             end
+            push_count <= take_peer ? push_take[6:0] : push_stay[6:0];
         end
     end
 

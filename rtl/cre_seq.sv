@@ -1,14 +1,19 @@
 // Sequencer: descriptor decode, chunk slots, peer grants and read generation
 //
-// Descriptors are taken from the queue in order. Set-base, peer restart and
-// zero-length ones complete at decode, and a copy or reduce is cut into
-// chunks of up to four beats, each given the next slot in ring order with
-// its attributes in the slot table. A chunk with a peer operand maps its
-// incoming chunk number to the slot and is granted one peer credit per
-// beat. A chunk with local reads hands them to the read stage, which
-// offers one read a cycle to the request port, all A beats of the chunk
-// before its B beats. Completions wait in a short queue until the fabric
-// has reported every write sent before them, and then go to the crossing.
+// Two descriptors can be active, one in each decode register: the incoming
+// register takes copies and reduces with operand B from the peer, whose
+// chunks get slots 16 to 31, and the local register every other descriptor,
+// whose chunks get slots 0 to 15. The queue head is popped into the register
+// of its class, and the younger of the two starts only after the older, so
+// descriptors start in queue order. Each chunk gets the next slot of its
+// ring with its attributes in the slot table. A chunk with a peer operand
+// maps its incoming chunk number to the slot and is granted one peer credit
+// per beat, and a chunk with local reads hands them to the read stage. Every
+// descriptor takes a sequence number at its pop, and each slot keeps the
+// number of its descriptor, so completions are counted in queue order up to
+// the oldest descriptor that still holds a slot or a decode register. They
+// then wait in a short queue until the fabric has reported every write sent
+// before them, and go to the crossing.
 module cre_seq (
     input  logic                clk,
     input  logic                rst_n,
@@ -23,6 +28,7 @@ module cre_seq (
     input  logic                read_issue,
 
     input  logic [31:0]         slot_held,
+    input  logic [1:0][3:0]     retire_pointer,
     input  logic [31:0]         number_open,
     output logic                map_valid,
     output logic [4:0]          map_number,
@@ -30,8 +36,6 @@ module cre_seq (
     input  logic                b_written,
     output logic                alloc_valid,
     output logic [4:0]          alloc_slot,
-    input  logic                retire_valid,
-    input  logic [4:0]          retire_slot,
     output logic                peer_restart,
 
     input  logic [9:0]          writes_sent,
@@ -56,64 +60,70 @@ module cre_seq (
     output logic                busy
 );
 
-    // Descriptor in decode
-    logic        desc_valid;
-    logic [1:0]  desc_op;
-    logic [1:0]  desc_fmt;
-    logic        desc_b_peer;
-    logic        desc_d_peer;
-    logic        desc_wait;
-    logic        desc_fence;
-    logic        desc_started;
-    logic [15:0] remaining;
-    logic [25:0] desc_base_field;
-    logic [57:0] a_address;
-    logic [57:0] b_address;
-    logic [57:0] d_address;
-    logic [25:0] base;
+    localparam int LOCAL    = 0;
+    localparam int INCOMING = 1;
 
-    logic       traffic;
-    logic       restart_op;
-    logic       needs_a;
-    logic       needs_b;
-    logic       reads_b;
-    logic [1:0] chunk_op;
-    logic [1:0] chunk_fmt;
-    logic [2:0] chunk_beats;
-    logic       chunk_last;
+    // Descriptors in decode, indexed by class
+    logic [1:0]       desc_valid;
+    logic [1:0][1:0]  desc_op;
+    logic [1:0][1:0]  desc_fmt;
+    logic [1:0]       desc_b_peer;
+    logic [1:0]       desc_d_peer;
+    logic [1:0]       desc_wait;
+    logic [1:0]       desc_fence;
+    logic [1:0]       desc_started;
+    logic [1:0][15:0] remaining;
+    logic [1:0][15:0] desc_number;
+    logic [1:0][57:0] a_address;
+    logic [1:0][57:0] b_address;
+    logic [1:0][57:0] d_address;
+    logic             incoming_older;
+    logic [25:0]      base;
+    logic [15:0]      popped;
 
-    assign traffic     = (desc_op == cre_pkg::DESC_COPY || desc_op == cre_pkg::DESC_REDUCE) && remaining != 16'd0;
-    assign restart_op  = desc_op == cre_pkg::DESC_PEER_RESTART;
-    assign needs_a     = !(desc_op == cre_pkg::DESC_COPY && desc_b_peer);
-    assign needs_b     = desc_op == cre_pkg::DESC_REDUCE || desc_b_peer;
-    assign reads_b     = desc_op == cre_pkg::DESC_REDUCE && !desc_b_peer;
-    assign chunk_last  = remaining <= 16'd4;
-    assign chunk_beats = chunk_last ? remaining[2:0] : 3'd4;
+    logic [1:0]      traffic;
+    logic [1:0]      restart_op;
+    logic [1:0]      needs_a;
+    logic [1:0]      needs_b;
+    logic [1:0]      reads_b;
+    logic [1:0][1:0] chunk_op;
+    logic [1:0][1:0] chunk_fmt;
+    logic [1:0][2:0] chunk_beats;
+    logic [1:0]      chunk_last;
 
-    always_comb begin
-        if (desc_op == cre_pkg::DESC_REDUCE) begin
-            chunk_op = cre_pkg::DRAIN_SUM;
-        end else if (desc_b_peer) begin
-            chunk_op = cre_pkg::DRAIN_PASS_B;
-        end else begin
-            chunk_op = cre_pkg::DRAIN_PASS_A;
+    for (genvar c = 0; c < 2; c++) begin : g_decode
+        assign traffic[c]     = (desc_op[c] == cre_pkg::DESC_COPY || desc_op[c] == cre_pkg::DESC_REDUCE)
+                              && remaining[c] != 16'd0;
+        assign restart_op[c]  = desc_op[c] == cre_pkg::DESC_PEER_RESTART;
+        assign needs_a[c]     = !(desc_op[c] == cre_pkg::DESC_COPY && desc_b_peer[c]);
+        assign needs_b[c]     = desc_op[c] == cre_pkg::DESC_REDUCE || desc_b_peer[c];
+        assign reads_b[c]     = desc_op[c] == cre_pkg::DESC_REDUCE && !desc_b_peer[c];
+        assign chunk_last[c]  = remaining[c] <= 16'd4;
+        assign chunk_beats[c] = chunk_last[c] ? remaining[c][2:0] : 3'd4;
+        assign chunk_fmt[c]   = desc_fmt[c] == 2'd3 ? cre_pkg::FMT_FP32 : desc_fmt[c];
+
+        always_comb begin
+            if (desc_op[c] == cre_pkg::DESC_REDUCE) begin
+                chunk_op[c] = cre_pkg::DRAIN_SUM;
+            end else if (desc_b_peer[c]) begin
+                chunk_op[c] = cre_pkg::DRAIN_PASS_B;
+            end else begin
+                chunk_op[c] = cre_pkg::DRAIN_PASS_A;
+            end
         end
     end
 
-    assign chunk_fmt = desc_fmt == 2'd3 ? cre_pkg::FMT_FP32 : desc_fmt;
+    // Slot rings, peer numbers and B fills in flight
+    logic [1:0][3:0] alloc_pointer;
+    logic            any_held;
+    logic [4:0]      in_number;
+    logic [4:0]      out_number;
+    logic            fence_pending;
+    logic [7:0]      b_in_flight;
+    logic            b_in_flight_peer;
+    logic            next_job_valid;
+    logic            prefer_incoming;
 
-    // Slot ring, peer numbers and B fills in flight
-    logic [4:0] alloc_pointer;
-    logic [4:0] youngest;
-    logic       any_held;
-    logic [4:0] in_number;
-    logic [4:0] out_number;
-    logic       fence_pending;
-    logic [7:0] b_in_flight;
-    logic       b_in_flight_peer;
-    logic       next_job_valid;
-
-    assign youngest = alloc_pointer - 5'd1;
     assign any_held = |slot_held;
 
     // Slots held or writes not yet reported, so earlier descriptors have not all completed
@@ -121,48 +131,72 @@ module cre_seq (
 
     assign earlier_open = any_held | writes_outstanding;
 
+    // The other register holds an older descriptor
+    logic [1:0] other_older;
+
+    assign other_older[LOCAL]    = desc_valid[INCOMING] & incoming_older;
+    assign other_older[INCOMING] = desc_valid[LOCAL] & ~incoming_older;
+
     // Decode and allocation conditions
-    logic start_blocked;
-    logic slot_free;
-    logic b_kind_free;
-    logic job_free;
-    logic allocate;
-    logic attach;
-    logic attach_full;
-    logic decode_done;
-    logic finish;
+    logic [1:0] start_blocked;
+    logic [1:0] held_back;
+    logic [1:0] slot_free;
+    logic [1:0] b_kind_free;
+    logic [1:0] job_free;
+    logic [1:0] can_allocate;
+    logic [1:0] allocate;
+    logic [1:0] decode_done;
+    logic [1:0] finish;
 
-    logic [31:0][1:0] trailing;
-    logic [31:0]      slot_last;
+    for (genvar c = 0; c < 2; c++) begin : g_allocate
+        localparam int O = 1 - c;
 
-    assign start_blocked = (desc_wait | fence_pending | restart_op) & ~desc_started & earlier_open;
-    assign slot_free     = ~slot_held[alloc_pointer];
-    assign b_kind_free   = ~needs_b | (b_in_flight == 8'd0) | (b_in_flight_peer == desc_b_peer);
-    assign job_free      = ~needs_a | ~next_job_valid;
+        assign start_blocked[c] = (desc_wait[c] | fence_pending | restart_op[c]) & ~desc_started[c]
+                                & (earlier_open | other_older[c]);
 
-    assign allocate = desc_valid & traffic & ~start_blocked
-                    & slot_free & b_kind_free & job_free;
+        // A younger descriptor waits for the older one's first slot, and
+        // for its last slot when the older one is fenced, when both push
+        // to the peer (the outgoing stream is in queue order) or when they
+        // take operand B of different kinds
+        assign held_back[c] = other_older[c]
+                            & (~desc_started[O] | desc_fence[O] | (desc_d_peer[O] & desc_d_peer[c])
+                               | (needs_b[O] & needs_b[c] & (desc_b_peer[O] ^ desc_b_peer[c])));
 
-    // A descriptor that completes at decode while older slots are held is
-    // counted when the youngest of them retires
-    assign attach      = slot_held[youngest] & ~(retire_valid & retire_slot == youngest);
-    assign attach_full = attach & (trailing[youngest] == 2'd3);
-    assign decode_done = desc_valid & ~traffic & ~start_blocked & ~attach_full;
+        assign slot_free[c]   = ~slot_held[{1'(c), alloc_pointer[c]}];
+        assign b_kind_free[c] = ~needs_b[c] | (b_in_flight == 8'd0) | (b_in_flight_peer == desc_b_peer[c]);
+        assign job_free[c]    = ~needs_a[c] | ~next_job_valid;
 
-    assign finish    = decode_done | (allocate & chunk_last);
-    assign queue_pop = queue_valid & (~desc_valid | finish);
+        assign can_allocate[c] = desc_valid[c] & traffic[c] & ~start_blocked[c] & ~held_back[c]
+                               & slot_free[c] & b_kind_free[c] & job_free[c];
 
-    // Set-base takes effect for the descriptor popped in the same cycle
-    logic        set_base;
-    logic [25:0] base_next;
+        assign decode_done[c] = desc_valid[c] & ~traffic[c] & ~start_blocked[c] & ~held_back[c];
+        assign finish[c]      = decode_done[c] | (allocate[c] & chunk_last[c]);
+    end
 
-    assign set_base  = decode_done & desc_op == cre_pkg::DESC_SET_BASE;
-    assign base_next = set_base ? desc_base_field : base;
+    // One slot a cycle, alternating when both registers can take one
+    assign allocate[LOCAL]    = can_allocate[LOCAL] & (~can_allocate[INCOMING] | ~prefer_incoming);
+    assign allocate[INCOMING] = can_allocate[INCOMING] & (~can_allocate[LOCAL] | prefer_incoming);
+
+    // Pop into the register of the head's class
+    logic head_incoming;
+    logic head_set_base;
+    logic [1:0] pop;
+
+    assign head_incoming = (queue_descriptor[1:0] == cre_pkg::DESC_COPY || queue_descriptor[1:0] == cre_pkg::DESC_REDUCE)
+                         && queue_descriptor[4];
+    assign head_set_base = queue_descriptor[1:0] == cre_pkg::DESC_SET_BASE;
+
+    assign queue_pop       = queue_valid & (head_incoming ? (~desc_valid[INCOMING] | finish[INCOMING])
+                                                          : (~desc_valid[LOCAL] | finish[LOCAL]));
+    assign pop[LOCAL]    = queue_pop & ~head_incoming;
+    assign pop[INCOMING] = queue_pop & head_incoming;
 
     // A peer restart waits until no slot is held and no write is
     // outstanding, so every number is closed and no chunk of either stream
-    // is in flight
-    assign peer_restart = decode_done & restart_op;
+    // is in flight. Only the local register takes one.
+    assign peer_restart = decode_done[LOCAL] & restart_op[LOCAL];
+
+    logic [7:0] grants_pending;
 
     always_ff @(posedge clk) begin
         if (rst_n && peer_restart) begin
@@ -170,131 +204,207 @@ module cre_seq (
         end
     end
 
+    // The base changes at the pop of a set-base, so every descriptor behind
+    // it takes the new base at its own pop and every one ahead keeps the old
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            desc_valid <= 1'b0;
-            base       <= '0;
+            desc_valid     <= '0;
+            incoming_older <= 1'b0;
+            base           <= '0;
+            popped         <= '0;
         end else begin
-            if (queue_pop) begin
-                desc_valid <= 1'b1;
-            end else if (finish) begin
-                desc_valid <= 1'b0;
+            for (int c = 0; c < 2; c++) begin
+                if (pop[c]) begin
+                    desc_valid[c] <= 1'b1;
+                end else if (finish[c]) begin
+                    desc_valid[c] <= 1'b0;
+                end
             end
-            base <= base_next;
+            if (pop[LOCAL]) begin
+                incoming_older <= 1'b1;
+            end else if (pop[INCOMING]) begin
+                incoming_older <= 1'b0;
+            end
+            if (queue_pop && head_set_base) begin
+                base <= queue_descriptor[57:32];
+            end
+            if (queue_pop) begin
+                popped <= popped + 16'd1;
+            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (queue_pop) begin
-            desc_op         <= queue_descriptor[1:0];
-            desc_fmt        <= queue_descriptor[3:2];
-            desc_b_peer     <= queue_descriptor[4];
-            desc_d_peer     <= queue_descriptor[5];
-            desc_wait       <= queue_descriptor[6];
-            desc_fence      <= queue_descriptor[7];
-            desc_started    <= 1'b0;
-            remaining       <= queue_descriptor[31:16];
-            desc_base_field <= queue_descriptor[57:32];
-            a_address       <= {base_next, queue_descriptor[63:32]};
-            b_address       <= {base_next, queue_descriptor[95:64]};
-            d_address       <= {base_next, queue_descriptor[127:96]};
-        end else if (allocate) begin
-            desc_started <= 1'b1;
-            remaining    <= remaining - 16'(chunk_beats);
-            a_address    <= a_address + 58'd4;
-            b_address    <= b_address + 58'd4;
-            d_address    <= d_address + 58'd4;
+    for (genvar c = 0; c < 2; c++) begin : g_register
+        always_ff @(posedge clk) begin
+            if (pop[c]) begin
+                desc_op[c]      <= queue_descriptor[1:0];
+                desc_fmt[c]     <= queue_descriptor[3:2];
+                desc_b_peer[c]  <= queue_descriptor[4];
+                desc_d_peer[c]  <= queue_descriptor[5];
+                desc_wait[c]    <= queue_descriptor[6];
+                desc_fence[c]   <= queue_descriptor[7];
+                desc_started[c] <= 1'b0;
+                remaining[c]    <= queue_descriptor[31:16];
+                desc_number[c]  <= popped;
+                a_address[c]    <= {base, queue_descriptor[63:32]};
+                b_address[c]    <= {base, queue_descriptor[95:64]};
+                d_address[c]    <= {base, queue_descriptor[127:96]};
+            end else if (allocate[c]) begin
+                desc_started[c] <= 1'b1;
+                remaining[c]    <= remaining[c] - 16'(chunk_beats[c]);
+                a_address[c]    <= a_address[c] + 58'd4;
+                b_address[c]    <= b_address[c] + 58'd4;
+                d_address[c]    <= d_address[c] + 58'd4;
+            end
         end
     end
 
     // Slot allocation
-    assign alloc_valid = allocate;
-    assign alloc_slot  = alloc_pointer;
-    assign map_valid   = allocate & desc_b_peer;
-    assign map_number  = in_number;
-    assign map_slot    = alloc_pointer;
+    logic any_allocate;
 
-    // A number comes back only 32 peer chunks later, when its last chunk's
-    // slot has already been retired and given out again, so it is closed by then
+    assign any_allocate = |allocate;
+    assign alloc_valid  = any_allocate;
+    assign alloc_slot   = allocate[INCOMING] ? {1'b1, alloc_pointer[INCOMING]} : {1'b0, alloc_pointer[LOCAL]};
+    assign map_valid    = allocate[INCOMING];
+    assign map_number   = in_number;
+    assign map_slot     = {1'b1, alloc_pointer[INCOMING]};
+
+    // A number comes back only 32 peer chunks later, and at most 16 are
+    // open, one for each incoming slot, so it is closed by then
     always_ff @(posedge clk) begin
         if (rst_n && map_valid) begin
             assert (!number_open[in_number]);
         end
     end
 
+    logic [2:0] alloc_beats;
+    logic       alloc_needs_b;
+    logic       alloc_b_peer;
+    logic       alloc_d_peer;
+
+    assign alloc_beats   = allocate[INCOMING] ? chunk_beats[INCOMING] : chunk_beats[LOCAL];
+    assign alloc_needs_b = allocate[INCOMING] ? needs_b[INCOMING] : needs_b[LOCAL];
+    assign alloc_b_peer  = allocate[INCOMING] ? desc_b_peer[INCOMING] : desc_b_peer[LOCAL];
+    assign alloc_d_peer  = allocate[INCOMING] ? desc_d_peer[INCOMING] : desc_d_peer[LOCAL];
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             alloc_pointer    <= '0;
+            prefer_incoming  <= 1'b0;
             in_number        <= '0;
             out_number       <= '0;
             fence_pending    <= 1'b0;
             b_in_flight      <= '0;
             b_in_flight_peer <= 1'b0;
         end else begin
-            if (allocate) begin
-                alloc_pointer <= alloc_pointer + 5'd1;
+            for (int c = 0; c < 2; c++) begin
+                if (allocate[c]) begin
+                    alloc_pointer[c] <= alloc_pointer[c] + 4'd1;
+                end
+            end
+            if (any_allocate) begin
+                prefer_incoming <= allocate[LOCAL];
             end
             if (peer_restart) begin
                 in_number  <= '0;
                 out_number <= '0;
             end else begin
-                if (allocate & desc_b_peer) begin
+                if (map_valid) begin
                     in_number <= in_number + 5'd1;
                 end
-                if (allocate & desc_d_peer) begin
+                if (any_allocate & alloc_d_peer) begin
                     out_number <= out_number + 5'd1;
                 end
             end
-            if (allocate & chunk_last & desc_fence) begin
+            if (|(allocate & chunk_last & desc_fence)) begin
                 fence_pending <= 1'b1;
             end else if (!earlier_open) begin
                 fence_pending <= 1'b0;
             end
-            b_in_flight <= b_in_flight + (allocate & needs_b ? 8'(chunk_beats) : 8'd0)
+            // B beats count from the allocation, grants still to send included
+            b_in_flight <= b_in_flight + (any_allocate & alloc_needs_b ? 8'(alloc_beats) : 8'd0)
                                        - 8'(b_written);
-            if (allocate & needs_b) begin
-                b_in_flight_peer <= desc_b_peer;
+            if (any_allocate & alloc_needs_b) begin
+                b_in_flight_peer <= alloc_b_peer;
             end
         end
     end
 
-    // Slot table
     always_ff @(posedge clk) begin
-        if (allocate) begin
-            slot_beats[alloc_pointer]      <= chunk_beats;
-            slot_needs_a[alloc_pointer]    <= needs_a;
-            slot_needs_b[alloc_pointer]    <= needs_b;
-            slot_b_peer[alloc_pointer]     <= desc_b_peer;
-            slot_d_peer[alloc_pointer]     <= desc_d_peer;
-            slot_op[alloc_pointer]         <= chunk_op;
-            slot_fmt[alloc_pointer]        <= chunk_fmt;
-            slot_in_number[alloc_pointer]  <= in_number;
-            slot_out_number[alloc_pointer] <= out_number;
-            slot_address[alloc_pointer]    <= d_address;
-            slot_last[alloc_pointer]       <= chunk_last;
+        if (rst_n) begin
+            assert (!(b_written && b_in_flight == 8'd0));
+            assert (b_in_flight <= 8'd64);
         end
     end
 
-    // Completions in queue order
-    logic [2:0] done_added;
+    // Slot table, each ring written from its own register
+    logic [31:0][15:0] slot_number;
 
-    always_comb begin
-        done_added = 3'd0;
-        if (retire_valid) begin
-            done_added = 3'(slot_last[retire_slot]) + 3'(trailing[retire_slot]);
-        end
-        if (decode_done & ~attach) begin
-            done_added = done_added + 3'd1;
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 32; s++) begin
+            if (allocate[s / 16] && alloc_pointer[s / 16] == 4'(s % 16)) begin
+                slot_beats[s]      <= chunk_beats[s / 16];
+                slot_needs_a[s]    <= needs_a[s / 16];
+                slot_needs_b[s]    <= needs_b[s / 16];
+                slot_b_peer[s]     <= desc_b_peer[s / 16];
+                slot_d_peer[s]     <= desc_d_peer[s / 16];
+                slot_op[s]         <= chunk_op[s / 16];
+                slot_fmt[s]        <= chunk_fmt[s / 16];
+                slot_in_number[s]  <= in_number;
+                slot_out_number[s] <= out_number;
+                slot_address[s]    <= d_address[s / 16];
+                slot_number[s]     <= desc_number[s / 16];
+            end
         end
     end
+
+    // Completions in queue order. Each ring frees its slots in order, so
+    // the oldest unfinished descriptor of a class owns its ring's oldest held
+    // slot, or else sits in the class's decode register. Everything older
+    // than both has finished. The fronts are registered and trail by a
+    // cycle, which only delays a count.
+    logic [1:0][15:0] front;
+    logic [15:0]      counted;
+    logic [15:0]      done_added;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            trailing <= '0;
-        end else if (allocate) begin
-            trailing[alloc_pointer] <= 2'd0;
-        end else if (decode_done & attach) begin
-            trailing[youngest] <= trailing[youngest] + 2'd1;
+            front <= '0;
+        end else begin
+            for (int c = 0; c < 2; c++) begin
+                if (slot_held[{1'(c), retire_pointer[c]}]) begin
+                    front[c] <= slot_number[{1'(c), retire_pointer[c]}];
+                end else if (desc_valid[c]) begin
+                    front[c] <= desc_number[c];
+                end else begin
+                    front[c] <= popped;
+                end
+            end
+        end
+    end
+
+    logic [1:0][15:0] front_distance;
+    logic             local_first;
+
+    assign front_distance[LOCAL]    = front[LOCAL] - counted;
+    assign front_distance[INCOMING] = front[INCOMING] - counted;
+    assign local_first              = front_distance[LOCAL] < front_distance[INCOMING];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            counted    <= '0;
+            done_added <= '0;
+        end else begin
+            counted    <= local_first ? front[LOCAL] : front[INCOMING];
+            done_added <= local_first ? front_distance[LOCAL] : front_distance[INCOMING];
+        end
+    end
+
+    // A front never passes the next number to be popped
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (front_distance[LOCAL] <= 16'(popped - counted));
+            assert (front_distance[INCOMING] <= 16'(popped - counted));
         end
     end
 
@@ -322,12 +432,12 @@ module cre_seq (
 
     // With every write reported, the entries still queued are complete as
     // well, so an event can pass them and go straight to the count
-    assign wait_skip     = (done_added != 3'd0) & (writes_sent == writes_done);
+    assign wait_skip     = (done_added != 16'd0) & (writes_sent == writes_done);
     assign wait_youngest = wait_tail - 2'd1;
     assign wait_pop      = wait_valid[wait_head] & wait_reached[wait_head];
-    assign wait_join     = (done_added != 3'd0) & ~wait_skip & wait_valid[wait_youngest]
+    assign wait_join     = (done_added != 16'd0) & ~wait_skip & wait_valid[wait_youngest]
                          & ((&wait_valid) | (wait_sent[wait_youngest] == writes_sent));
-    assign wait_push     = (done_added != 3'd0) & ~wait_skip & ~wait_join;
+    assign wait_push     = (done_added != 16'd0) & ~wait_skip & ~wait_join;
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
@@ -367,9 +477,9 @@ module cre_seq (
                 wait_sent[k] <= writes_sent;
             end
             if (wait_join && wait_youngest == 2'(k)) begin
-                wait_count[k] <= wait_count[k] + 16'(done_added);
+                wait_count[k] <= wait_count[k] + done_added;
             end else if (wait_push && wait_tail == 2'(k)) begin
-                wait_count[k] <= 16'(done_added);
+                wait_count[k] <= done_added;
             end
         end
     end
@@ -377,11 +487,11 @@ module cre_seq (
     // Reported completions, sent to the crossing two at most a cycle
     logic [15:0] done_pending;
     logic [15:0] done_popped;
-    logic [2:0]  done_skipped;
+    logic [15:0] done_skipped;
     logic [1:0]  done_sent;
 
     assign done_popped  = wait_pop ? wait_count[wait_head] : 16'd0;
-    assign done_skipped = wait_skip ? done_added : 3'd0;
+    assign done_skipped = wait_skip ? done_added : 16'd0;
 
     assign done_sent = done_pending > 16'd1 ? 2'd2 : done_pending[1:0];
 
@@ -390,18 +500,17 @@ module cre_seq (
             done_pending <= '0;
             done_count   <= '0;
         end else begin
-            done_pending <= done_pending + done_popped + 16'(done_skipped) - 16'(done_sent);
+            done_pending <= done_pending + done_popped + done_skipped - 16'(done_sent);
             done_count   <= done_sent;
         end
     end
 
     // Peer credits, one a cycle for every beat of a mapped chunk, from the
     // cycle after its allocation and never before the credits open after reset
-    logic [7:0] grants_pending;
     logic [7:0] grants_due;
     logic       grant;
 
-    assign grants_due = grants_pending + (map_valid ? 8'(chunk_beats) : 8'd0);
+    assign grants_due = grants_pending + (map_valid ? 8'(chunk_beats[INCOMING]) : 8'd0);
     assign grant      = credit_open & (grants_due != 8'd0);
 
     always_ff @(posedge clk) begin
@@ -414,13 +523,23 @@ module cre_seq (
         end
     end
 
-    // Read job waiting for the read stage
+    // At most 16 incoming chunks of 4 beats are granted and not yet used
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (grants_pending <= 8'd64);
+        end
+    end
+
+    // Read job waiting for the read stage, from whichever register allocated
     logic        next_job_reads_b;
     logic [4:0]  next_job_slot;
     logic [1:0]  next_job_last;
     logic [57:0] next_job_a_address;
     logic [57:0] next_job_b_address;
     logic        take_job;
+    logic [1:0]  new_job;
+
+    assign new_job = allocate & needs_a;
 
     // Read stage, offering one read of the current operand and beat
     logic        read_active;
@@ -443,7 +562,7 @@ module cre_seq (
             next_job_valid <= 1'b0;
             read_active    <= 1'b0;
         end else begin
-            if (allocate & needs_a) begin
+            if (new_job != 2'd0) begin
                 next_job_valid <= 1'b1;
             end else if (take_job) begin
                 next_job_valid <= 1'b0;
@@ -457,12 +576,18 @@ module cre_seq (
     end
 
     always_ff @(posedge clk) begin
-        if (allocate & needs_a) begin
-            next_job_reads_b   <= reads_b;
-            next_job_slot      <= alloc_pointer;
-            next_job_last      <= 2'(chunk_beats - 3'd1);
-            next_job_a_address <= a_address;
-            next_job_b_address <= b_address;
+        if (new_job[INCOMING]) begin
+            next_job_reads_b   <= reads_b[INCOMING];
+            next_job_slot      <= {1'b1, alloc_pointer[INCOMING]};
+            next_job_last      <= 2'(chunk_beats[INCOMING] - 3'd1);
+            next_job_a_address <= a_address[INCOMING];
+            next_job_b_address <= b_address[INCOMING];
+        end else if (new_job[LOCAL]) begin
+            next_job_reads_b   <= reads_b[LOCAL];
+            next_job_slot      <= {1'b0, alloc_pointer[LOCAL]};
+            next_job_last      <= 2'(chunk_beats[LOCAL] - 3'd1);
+            next_job_a_address <= a_address[LOCAL];
+            next_job_b_address <= b_address[LOCAL];
         end
     end
 
@@ -490,8 +615,9 @@ module cre_seq (
     assign read_entry   = {read_b, read_slot, read_beat};
 
     // Work in flight, for the control clock gate
-    assign busy = desc_valid | fence_pending | next_job_valid | read_active
+    assign busy = (desc_valid != 2'd0) | fence_pending | next_job_valid | read_active
                 | (b_in_flight != 8'd0) | (grants_pending != 8'd0) | prx_credit
+                | (counted != popped) | (done_added != 16'd0)
                 | (wait_valid != 4'd0) | (done_pending != 16'd0) | (done_count != 2'd0);
 
 endmodule

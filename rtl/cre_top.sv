@@ -25,6 +25,7 @@ module cre_top (
     input  logic [1:0]   prx_beat,
     input  logic [511:0] prx_data,
     output logic         prx_credit,
+    input  logic         prx_push_credit,
 
     input  logic         ahb_sel,
     input  logic [11:0]  ahb_addr,
@@ -134,6 +135,17 @@ module cre_top (
         .out_pop        (queue_pop)
     );
 
+    // Push credit, registered at the pin on the free-running clock
+    logic push_credit;
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            push_credit <= 1'b0;
+        end else begin
+            push_credit <= prx_push_credit;
+        end
+    end
+
     // Control clock of the sequencer, tags, fill, chunk counters and drain
     logic seq_busy;
     logic tag_busy;
@@ -149,9 +161,10 @@ module cre_top (
 
     assign control_busy = seq_busy | tag_busy | fill_busy | chunk_busy | drain_busy;
 
-    // A descriptor at the queue head or a beat in the fill port registers
-    // opens the gate in its own cycle, so the control units take it at once
-    assign control_wake = queue_valid | return_active | peer_active;
+    // A descriptor at the queue head, a beat in the fill port registers or
+    // a push credit opens the gate in its own cycle, so the control units
+    // take it at once
+    assign control_wake = queue_valid | return_active | peer_active | push_credit;
 
     // The gate stays on through the core reset, and for three cycles after it
     // and after the last busy or wake cycle. The busy terms already cover all
@@ -199,8 +212,7 @@ module cre_top (
     logic [4:0]            map_slot;
     logic                  alloc_valid;
     logic [4:0]            alloc_slot;
-    logic                  retire_valid;
-    logic [4:0]            retire_slot;
+    logic [1:0][3:0]       retire_pointer;
     logic                  a_written;
     logic [4:0]            a_written_slot;
     logic                  b_written;
@@ -221,6 +233,7 @@ module cre_top (
         .read_entry      (read_entry),
         .read_issue      (read_issue),
         .slot_held       (slot_held),
+        .retire_pointer  (retire_pointer),
         .number_open     (number_open),
         .map_valid       (map_valid),
         .map_number      (map_number),
@@ -228,8 +241,6 @@ module cre_top (
         .b_written       (b_written),
         .alloc_valid     (alloc_valid),
         .alloc_slot      (alloc_slot),
-        .retire_valid    (retire_valid),
-        .retire_slot     (retire_slot),
         .peer_restart    (peer_restart),
         .writes_sent     (writes_sent),
         .writes_done     (writes_done),
@@ -337,6 +348,7 @@ module cre_top (
         .alloc_valid     (alloc_valid),
         .alloc_slot      (alloc_slot),
         .peer_restart    (peer_restart),
+        .push_credit     (push_credit),
         .slot_beats      (slot_beats),
         .slot_needs_a    (slot_needs_a),
         .slot_needs_b    (slot_needs_b),
@@ -361,8 +373,7 @@ module cre_top (
         .write_done      (write_done),
         .write_done_slot (write_done_slot),
         .slot_held       (slot_held),
-        .retire_valid    (retire_valid),
-        .retire_slot     (retire_slot),
+        .retire_pointer  (retire_pointer),
         .busy            (chunk_busy)
     );
 
