@@ -59,7 +59,7 @@ set_output_delay {*}$core -max [expr {0.40 * $clk_period}] [get_ports rtn_credit
 set_output_delay {*}$core -min 0 [get_ports rtn_credit]
 
 # Peer receive
-set peer [get_ports {prx_valid prx_chunk* prx_beat* prx_data*}]
+set peer [get_ports {prx_valid prx_chunk* prx_beat* prx_data* prx_push_credit}]
 set_input_delay {*}$core -max [expr {0.50 * $clk_period}] $peer
 set_input_delay {*}$core -min 0 $peer
 set_output_delay {*}$core -max [expr {0.50 * $clk_period}] [get_ports prx_credit]

@@ -98,7 +98,7 @@ set centre_x1 [expr {$centre - $centre_pin_span / 2}]
 set centre_x2 [expr {$centre + $centre_pin_span / 2}]
 set centre_pins [concat req_valid req_write req_peer [bus req_addr 64] [bus req_tag 7] req_credit req_done \
     rtn_valid [bus rtn_tag 7] rtn_credit \
-    prx_valid [bus prx_chunk 5] [bus prx_beat 2] prx_credit \
+    prx_valid [bus prx_chunk 5] [bus prx_beat 2] prx_credit prx_push_credit \
     wr_valid]
 spread $centre_pins $centre_x1 $centre_x2 $south_blocked
 
