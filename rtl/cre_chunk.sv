@@ -4,9 +4,10 @@
 // complete chunk bound for local memory is eligible for the drain at once,
 // and one bound for the peer only when it carries the next outgoing chunk
 // number and the push credits cover all of its beats, which it takes at its
-// release. Each ring offers its oldest eligible chunk counted from its own
-// retire pointer, and the drain takes the two rings in turn. Each ring frees
-// its slots in its own order once the last write of their chunk has been sent.
+// release. The drain takes that chunk and the local-bound ones in turn, and
+// the local-bound ones of the two rings in turn, each ring offering its
+// oldest counted from its own retire pointer. Each ring frees its slots in
+// its own order once the last write of their chunk has been sent.
 module cre_chunk (
     input  logic             clk,
     input  logic             rst_n,
@@ -73,7 +74,6 @@ module cre_chunk (
     logic [31:0]      complete_next;
     logic [31:0]      complete;
     logic [31:0]      eligible;
-    logic [31:0]      peer_turn;
     logic [31:0]      peer_go;
 
     always_comb begin
@@ -88,9 +88,28 @@ module cre_chunk (
         end
     end
 
-    // Oldest eligible of each ring from its retire pointer: the lowest at or
-    // above the pointer, else the lowest of the ring. The mask holds the
-    // slots from the pointer up, so no rotation is needed.
+    // Peer-bound and local-bound chunks take turns. At most one peer-bound
+    // chunk is eligible, so it needs no priority and its take is known
+    // early, for the turn and push credit updates below.
+    logic [31:0] peer_ready;
+    logic        pick_peer;
+    logic [31:0] local_ready;
+    logic        prefer_peer;
+
+    assign peer_ready  = eligible & slot_d_peer;
+    assign local_ready = eligible & ~slot_d_peer;
+    assign pick_peer   = (peer_ready != 32'd0) & (prefer_peer | (local_ready == 32'd0));
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert ($onehot0(peer_ready));
+        end
+    end
+
+    // Otherwise the oldest local-bound chunk of each ring from its retire
+    // pointer: the lowest at or above the pointer, else the lowest of the
+    // ring. The mask holds the slots from the pointer up, so no rotation is
+    // needed.
     logic [1:0][15:0] upper_mask;
     logic [1:0][15:0] upper;
     logic [1:0][15:0] candidates;
@@ -98,10 +117,10 @@ module cre_chunk (
     logic [1:0]       ring_valid;
 
     for (genvar c = 0; c < 2; c++) begin : g_pick
-        assign upper[c]      = eligible[16*c +: 16] & upper_mask[c];
-        assign candidates[c] = (upper[c] != 16'd0) ? upper[c] : eligible[16*c +: 16];
+        assign upper[c]      = local_ready[16*c +: 16] & upper_mask[c];
+        assign candidates[c] = (upper[c] != 16'd0) ? upper[c] : local_ready[16*c +: 16];
         assign ring_first[c] = candidates[c] & (~candidates[c] + 16'd1);
-        assign ring_valid[c] = eligible[16*c +: 16] != 16'd0;
+        assign ring_valid[c] = local_ready[16*c +: 16] != 16'd0;
 
         // Mask follows the pointer
         always_ff @(posedge clk) begin
@@ -117,13 +136,16 @@ module cre_chunk (
     logic [31:0] first;
 
     assign pick_incoming = ring_valid[1] & (~ring_valid[0] | prefer_incoming);
-    assign first         = pick_incoming ? {ring_first[1], 16'd0} : {16'd0, ring_first[0]};
 
-    // Picked chunk bound for the peer, taken from the one-hot pick
-    // rather than through pick_slot, which is the longer path
-    logic pick_peer;
-
-    assign pick_peer = |(first & slot_d_peer);
+    always_comb begin
+        if (pick_peer) begin
+            first = peer_ready;
+        end else if (pick_incoming) begin
+            first = {ring_first[1], 16'd0};
+        end else begin
+            first = {16'd0, ring_first[0]};
+        end
+    end
 
     always_comb begin
         pick_valid = |eligible;
@@ -141,8 +163,10 @@ module cre_chunk (
         end
     end
 
-    // Push credits. The chunk at the peer's turn is unique among the held
-    // peer-bound slots, so its beats are known from flops before the pick.
+    // Push credits. The peer-bound chunk that can be taken is unique, so its
+    // beats are known before the pick. They are taken from the eligible
+    // chunk, not from the number match, because a slot just given out still
+    // matches with its previous chunk's number for a cycle.
     logic       take_peer;
     logic [6:0] push_count;
     logic [7:0] push_stay;
@@ -158,7 +182,7 @@ module cre_chunk (
     always_comb begin
         turn_beats = '0;
         for (int s = 0; s < 32; s++) begin
-            if (peer_turn[s] && held[s] && slot_d_peer[s]) begin
+            if (peer_ready[s]) begin
                 turn_beats = turn_beats | slot_beats[s];
             end
         end
@@ -168,8 +192,8 @@ module cre_chunk (
         end
     end
 
-    // Slots holding the next outgoing chunk number, and whether the push
-    // credits after this cycle cover them, registered so that the pick
+    // Slots holding the next outgoing chunk number whose beats the push
+    // credits after this cycle cover, registered so that the pick
     // starts from flops. A slot's number is written at allocation, long
     // before its chunk can complete, so the cycle of lag is harmless.
     logic [4:0] peer_after;
@@ -179,11 +203,9 @@ module cre_chunk (
     always_ff @(posedge clk) begin
         for (int s = 0; s < 32; s++) begin
             if (take_peer) begin
-                peer_turn[s] <= slot_out_number[s] == peer_after;
-                peer_go[s]   <= slot_out_number[s] == peer_after && cover_take[slot_beats[s]];
+                peer_go[s] <= slot_out_number[s] == peer_after && cover_take[slot_beats[s]];
             end else begin
-                peer_turn[s] <= slot_out_number[s] == peer_next;
-                peer_go[s]   <= slot_out_number[s] == peer_next && cover_stay[slot_beats[s]];
+                peer_go[s] <= slot_out_number[s] == peer_next && cover_stay[slot_beats[s]];
             end
         end
     end
@@ -194,7 +216,7 @@ module cre_chunk (
         if (rst_n) begin
             assert (push_count <= 7'd64);
             if (take_peer) begin
-                assert (push_stay >= 8'(pick_beats) && turn_beats == pick_beats);
+                assert (push_stay >= 8'(pick_beats));
             end
         end
     end
@@ -211,6 +233,7 @@ module cre_chunk (
             retire_pointer  <= '0;
             upper_mask      <= '1;
             prefer_incoming <= 1'b0;
+            prefer_peer     <= 1'b0;
             peer_next       <= '0;
             push_count      <= '0;
         end else begin
@@ -242,6 +265,9 @@ module cre_chunk (
                 end
             end
             if (pick_take) begin
+                prefer_peer <= ~pick_peer;
+            end
+            if (pick_take && !pick_peer) begin
                 prefer_incoming <= ~pick_incoming;
             end
             // Only comes with no slot held, so no pick in the same cycle

@@ -361,11 +361,12 @@ module cre_seq (
     // Completions in queue order. Each ring frees its slots in order, so
     // the oldest unfinished descriptor of a class owns its ring's oldest held
     // slot, or else sits in the class's decode register. Everything older
-    // than both has finished. The fronts are registered and trail by a
-    // cycle, which only delays a count.
+    // than the older of the two has finished, and the count follows it at
+    // up to 7 a cycle. Each step is registered, which only delays a count.
     logic [1:0][15:0] front;
+    logic [15:0]      target;
     logic [15:0]      counted;
-    logic [15:0]      done_added;
+    logic [2:0]       done_added;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -383,28 +384,35 @@ module cre_seq (
         end
     end
 
+    // Both fronts and the target lie between the count and the next number to be popped
     logic [1:0][15:0] front_distance;
     logic             local_first;
+    logic [15:0]      behind;
+    logic [2:0]       count_step;
 
     assign front_distance[LOCAL]    = front[LOCAL] - counted;
     assign front_distance[INCOMING] = front[INCOMING] - counted;
     assign local_first              = front_distance[LOCAL] < front_distance[INCOMING];
+    assign behind                   = target - counted;
+    assign count_step               = behind > 16'd7 ? 3'd7 : behind[2:0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            target     <= '0;
             counted    <= '0;
             done_added <= '0;
         end else begin
-            counted    <= local_first ? front[LOCAL] : front[INCOMING];
-            done_added <= local_first ? front_distance[LOCAL] : front_distance[INCOMING];
+            target     <= local_first ? front[LOCAL] : front[INCOMING];
+            counted    <= counted + 16'(count_step);
+            done_added <= count_step;
         end
     end
 
-    // A front never passes the next number to be popped
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (front_distance[LOCAL] <= 16'(popped - counted));
             assert (front_distance[INCOMING] <= 16'(popped - counted));
+            assert (behind <= 16'(popped - counted));
         end
     end
 
@@ -432,12 +440,12 @@ module cre_seq (
 
     // With every write reported, the entries still queued are complete as
     // well, so an event can pass them and go straight to the count
-    assign wait_skip     = (done_added != 16'd0) & (writes_sent == writes_done);
+    assign wait_skip     = (done_added != 3'd0) & (writes_sent == writes_done);
     assign wait_youngest = wait_tail - 2'd1;
     assign wait_pop      = wait_valid[wait_head] & wait_reached[wait_head];
-    assign wait_join     = (done_added != 16'd0) & ~wait_skip & wait_valid[wait_youngest]
+    assign wait_join     = (done_added != 3'd0) & ~wait_skip & wait_valid[wait_youngest]
                          & ((&wait_valid) | (wait_sent[wait_youngest] == writes_sent));
-    assign wait_push     = (done_added != 16'd0) & ~wait_skip & ~wait_join;
+    assign wait_push     = (done_added != 3'd0) & ~wait_skip & ~wait_join;
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
@@ -477,9 +485,9 @@ module cre_seq (
                 wait_sent[k] <= writes_sent;
             end
             if (wait_join && wait_youngest == 2'(k)) begin
-                wait_count[k] <= wait_count[k] + done_added;
+                wait_count[k] <= wait_count[k] + 16'(done_added);
             end else if (wait_push && wait_tail == 2'(k)) begin
-                wait_count[k] <= done_added;
+                wait_count[k] <= 16'(done_added);
             end
         end
     end
@@ -487,11 +495,11 @@ module cre_seq (
     // Reported completions, sent to the crossing two at most a cycle
     logic [15:0] done_pending;
     logic [15:0] done_popped;
-    logic [15:0] done_skipped;
+    logic [2:0]  done_skipped;
     logic [1:0]  done_sent;
 
     assign done_popped  = wait_pop ? wait_count[wait_head] : 16'd0;
-    assign done_skipped = wait_skip ? done_added : 16'd0;
+    assign done_skipped = wait_skip ? done_added : 3'd0;
 
     assign done_sent = done_pending > 16'd1 ? 2'd2 : done_pending[1:0];
 
@@ -500,7 +508,7 @@ module cre_seq (
             done_pending <= '0;
             done_count   <= '0;
         end else begin
-            done_pending <= done_pending + done_popped + done_skipped - 16'(done_sent);
+            done_pending <= done_pending + done_popped + 16'(done_skipped) - 16'(done_sent);
             done_count   <= done_sent;
         end
     end
@@ -617,7 +625,7 @@ module cre_seq (
     // Work in flight, for the control clock gate
     assign busy = (desc_valid != 2'd0) | fence_pending | next_job_valid | read_active
                 | (b_in_flight != 8'd0) | (grants_pending != 8'd0) | prx_credit
-                | (counted != popped) | (done_added != 16'd0)
+                | (counted != popped) | (done_added != 3'd0)
                 | (wait_valid != 4'd0) | (done_pending != 16'd0) | (done_count != 2'd0);
 
 endmodule
