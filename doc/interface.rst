@@ -311,31 +311,33 @@ Peer receive port
 
 The incoming peer stream is the sequence of chunks of the descriptors that take operand B from the peer (``b_peer`` 1), in queue order, numbered from 0 after a core reset, modulo 32. The peer engine's link layer must send these chunks in number order, and may send the beats within a chunk in any order. Each beat carries its chunk number and beat index.
 
-The outgoing peer stream is the sequence of chunks of the descriptors whose result is pushed (``d_peer`` 1), in the order in which they are written, numbered the same way.
+The outgoing peer stream is the sequence of chunks of the descriptors whose result is pushed (``d_peer`` 1), in queue order, numbered the same way. Its chunks are written in that order.
 
 Credits are slot grants. When the engine gives a chunk of the stream its staging slot, it grants one ``prx_credit`` for each beat of that chunk, at most one per cycle. The incoming stream has 16 slots of its own, so at most 64 credits are granted and not yet used. The link layer sends a peer beat only with a credit, at most one per cycle. A beat at the port in cycle ``t`` is written to staging at the end of cycle ``t+5``. The engine does not grant a number's credits again until every beat of the chunk that last used it has arrived, so a number is never in use twice.
 
 The link layer passes every ``prx_credit`` of the receiving engine to the sending engine as one ``prx_push_credit``, at most one per cycle and with any latency, and it never drops, merges or invents one. It takes every push from the fabric at once and holds up to 64 beats for each direction, which is all that the receiver can have granted. The sending engine counts its push credits (at most 64) and releases a chunk whose result goes to the peer only when it holds one credit for each of the chunk's beats. It takes them all at the release. A push therefore never waits in the fabric, and its request credit comes back within 8 cycles like that of any other request.
 
-Local reads of operand B and peer chunks are never in flight together, because both are written through the B staging port. Before it gives a slot to a chunk whose operand B is of the other kind, the engine waits until every B beat of the kind in flight has been written to staging (peer credits granted but not yet used count as in flight). When the two active descriptors (see the section on descriptor order) need operand B of different kinds, the younger one starts only after the older one has given a slot to its last chunk.
+Local reads of operand B and peer chunks are never in flight together, because both are written through the B staging port. Before it gives a slot to a chunk whose operand B is of the other kind, the engine waits until every B beat of the kind in flight has been written to staging. A chunk's B beats count as in flight from the allocation of its slot, so a peer chunk's beats count while its credits are still to be granted. When the two active descriptors (see the section on descriptor order) need operand B of different kinds, the younger one starts only after the older one has given a slot to its last chunk.
 
 A peer restart descriptor (``op`` 3) sets the chunk numbers of both peer streams to 0. It waits like a descriptor with ``wait``, so every earlier chunk has been pushed and received, and then completes at decode. It leaves the push credits as they are, because the peer may already have granted credits for the restarted stream. Its other fields are ignored. The two engines of a pair count the stream between them from 0 again after a core reset of one of them in this way:
 
-- If the stream had no chunk in flight, the engine that was reset already counts from 0, and software queues a peer restart on the other engine ahead of any new peer work, after the reset. A chunk is in flight from the grant of its first credit to the arrival of its last beat, so the streams are empty when both engines have completed every descriptor that exchanges data.
+- If the stream had no chunk in flight, the engine that was reset already counts from 0, and software queues a peer restart on the other engine ahead of any new peer work, once the reset has ended (``STATUS.core_ready`` of the reset engine reads 1). A restart queued earlier can complete while the other engine is still in reset, and the credits that its receive then grants are lost with the link layer's reset. A chunk is in flight from the grant of its first credit to the arrival of its last beat, so the streams are empty when both engines have completed every descriptor that exchanges data.
 - If the stream had chunks in flight, they are lost with the reset, and the other engine can wait for them forever, so both engines must be reset.
 
-Two engines can exchange data in any order of sends and receives and with descriptors of any length. The receiving chunks have their own slots, a second descriptor is active beside the sending one, and a push waits for its credits in the engine rather than in the fabric, so the two engines never wait on each other through their slots or request credits. The usual order, in which each engine queues its send ahead of its receive, completes.
+The receiving chunks have their own slots, a second descriptor is active beside the sending one, and a push waits for its credits in the engine rather than in the fabric, so two engines do not wait on each other through their slots or request credits when software keeps this rule: the send and the receive of one exchange step are queued next to each other, in either order, with no descriptor between them and no ``wait`` or ``fence`` on either one before its counterpart. A set-base that the pair needs goes ahead of it. Sends and receives of any length complete under this rule, and work between two steps is free.
 
-One case is left to software. A send that reads operand B locally (a reduce with ``b_peer`` 0 and ``d_peer`` 1) cannot have B reads in flight while a receive waits for peer beats, and the rule above lets it start only once the older descriptor has all its slots. Software therefore splits such an exchange into parts of at most 16 chunks (64 beats), and queues on each engine send part ``k`` ahead of receive part ``k``, where receive part ``k`` takes exactly the chunks of the peer's send part ``k``. Other orders can hang both engines.
+Other orders can hang both engines. For example, when each engine queues a send of 20 chunks, a set-base and the matching receive, the send fills the local ring with chunks that wait for push credits and keeps the local register, so the set-base is never popped and the receive behind it never grants a credit. A local descriptor between the receive and the send can wait for the receive's peer beats, which come only from the peer's send, stuck behind the peer's own local descriptor.
+
+A send that reads operand B locally (a reduce with ``b_peer`` 0 and ``d_peer`` 1) needs one more rule. It cannot have B reads in flight while a receive waits for peer beats, and the rule above lets it start only once the older descriptor has all its slots. Software therefore splits such an exchange into parts of at most 16 chunks (64 beats), and queues on each engine send part ``k`` right ahead of receive part ``k``, where receive part ``k`` takes exactly the chunks of the peer's send part ``k``.
 
 A chunk that receives from the peer and pushes to it (``b_peer`` 1 and ``d_peer`` 1) is written only after its peer beats have arrived, so chunk ``j`` of the engine's outgoing stream depends on chunk ``j`` of its incoming stream. The peer must produce that incoming stream without waiting for the forwarded one, for example from a send of its own data. If both engines forward each other's streams, neither stream ever starts.
 
 Staging, release and drain
 --------------------------
 
-Staging holds 32 chunk slots in two rings. Slots 16 to 31 hold the chunks whose operand B comes from the peer (``b_peer`` 1), and slots 0 to 15 every other chunk. Each ring gives its slots to chunks in order and frees them in order, independently of the other. A chunk is complete once every beat that it needs of each operand has been written to staging. A complete chunk whose result goes to local memory is released at once, and one whose result goes to the peer once every earlier peer-bound chunk has been released and the engine holds a push credit for each of its beats. The engine drains one beat per cycle, and releases the next chunk in time to follow the last beat of the current one with no gap.
+Staging holds 32 chunk slots in two rings. Slots 16 to 31 hold the chunks whose operand B comes from the peer (``b_peer`` 1), and slots 0 to 15 every other chunk. Each ring gives its slots to chunks in order and frees them in order, independently of the other. A chunk is complete once every beat that it needs of each operand has been written to staging. A complete chunk whose result goes to local memory is released at once, and one whose result goes to the peer once every earlier peer-bound chunk has been released and the engine holds a push credit for each of its beats. When both kinds wait, the engine releases a peer-bound and a local-bound chunk in turn. The engine drains one beat per cycle, and releases the next chunk in time to follow the last beat of the current one with no gap.
 
-The drain latency is fixed. When the drain is idle and has request credits, the first write beat of a chunk is at the port 12 cycles after the ``rtn_credit`` of the chunk's last operand beat (``L`` = 12). For a chunk whose last operand beat came from the peer in cycle ``t``, the first write beat is in cycle ``t+18``, the same as for a return beat.
+The drain latency is fixed. When the drain is idle and has request credits, the first write beat of a chunk is at the port 12 cycles after the ``rtn_credit`` of the chunk's last operand beat (``L`` = 12). For a chunk whose last operand beat came from the peer in cycle ``t``, the first write beat is in cycle ``t+18``, the same as for a return beat. For a peer-bound chunk, ``L`` counts from the later of that ``rtn_credit`` and the cycle two after the ``prx_push_credit`` that completes the credits for its beats: with the last credit at the port in cycle ``p``, the first write beat is in cycle ``p+14`` at the earliest.
 
 .. list-table:: The read return path
    :header-rows: 1
@@ -357,16 +359,16 @@ The drain latency is fixed. When the drain is idle and has request credits, the 
 Throughput
 ----------
 
-Once operands are staged, the engine writes one 64 B beat per cycle, so a 256 B chunk takes 4 cycles plus the pipeline. The figure ``staged_beats_per_100_cycles`` is measured at the ports. Each chunk has a ready cycle ``R``, which is the cycle of the ``rtn_credit`` of its last operand beat (for a peer beat at the port in cycle ``t``, ``R = t+6``). Its busy window runs from ``R + L`` to the cycle of its last write beat. The figure is the number of write beats in the union of the busy windows, per 100 cycles of that union. The sign-off limit is at least 95. A chunk whose result goes to the peer is written only after the peer-bound chunk before it, so a late read of that chunk opens a window with no writes. The workload therefore also prints ``staged_beats_in_peer_order_per_100_cycles``, the same figure with a peer-bound chunk's ``R`` taken as the later of its own and that of the peer-bound chunk before it, which shows what the peer order costs.
+Once operands are staged, the engine writes one 64 B beat per cycle, so a 256 B chunk takes 4 cycles plus the pipeline. The figure ``staged_beats_per_100_cycles`` is measured at the ports. Each chunk has a ready cycle ``R``, which is the cycle of the ``rtn_credit`` of its last operand beat (for a peer beat at the port in cycle ``t``, ``R = t+6``). Its busy window runs from ``R + L`` to the cycle of its last write beat. The figure is the number of write beats in the union of the busy windows, per 100 cycles of that union. The sign-off limit is at least 95. A chunk whose result goes to the peer is written only after the peer-bound chunk before it, so a late read of that chunk opens a window with no writes. A peer-bound chunk's ``R`` is therefore the latest of its own ready cycle, the ``R`` of the peer-bound chunk before it and the cycle in which its push credits are covered (``p+2`` for the last of them at the port in cycle ``p``). The workload also prints ``staged_beats_in_peer_order_per_100_cycles``, the same figure with a peer-bound chunk's ``R`` taken as the later of its own ready cycle and the ``R`` of the peer-bound chunk before it, which shows what the peer order costs without the push credits.
 
 Descriptor order, wait and fence
 --------------------------------
 
-Up to two descriptors are active at a time, one whose chunks take the incoming ring (``b_peer`` 1) and one of every other kind. Descriptors are taken from the queue in order, each into the place of its kind. When that place is busy, the queue waits, and no later descriptor passes the one at its head. A descriptor stays active until its last chunk has a slot, or until it completes at decode.
+Up to two descriptors are active at a time, one whose chunks take the incoming ring (``b_peer`` 1) and one of every other kind. Descriptors are taken from the queue in order, each into the place of its kind. When that place is busy, the queue waits, and no later descriptor passes the one at its head. A descriptor takes the full addresses ``{base, field}`` of ``A``, ``B`` and ``D`` when it is taken from the queue, and stays active until its last chunk has a slot, or until it completes at decode.
 
-Descriptors start in queue order. A descriptor starts when its first chunk is given a slot, which comes before its first request or peer credit, so a younger active descriptor starts only after the older one. Once both have started, their chunks take slots, reads and the drain in any mix. A descriptor with ``wait`` and a peer restart start only when no older descriptor is active, no slot of either ring is held and every earlier write has been reported performed, so every earlier descriptor has completed. After a descriptor with ``fence``, no later descriptor starts until it has completed.
+Descriptors start in queue order. A descriptor starts when its first chunk is given a slot, which comes before its first request or peer credit, so a younger active descriptor starts only after the older one. The younger one also waits until the older one has given a slot to its last chunk when the older one has ``fence``, when both push to the peer, and when they need operand B of different kinds. Otherwise, once both have started, their chunks take slots, reads and the drain in any mix. A descriptor with ``wait`` and a peer restart start only when no older descriptor is active, no slot of either ring is held and every earlier write has been reported performed, so every earlier descriptor has completed. After a descriptor with ``fence``, no later descriptor starts until it has completed.
 
-Completions are counted in queue order whatever the ring. A descriptor whose last slot is freed before that of an older one is counted together with it.
+Completions are counted in queue order whatever the ring. A descriptor whose last slot is freed before that of an older one is counted together with it, and so is a set-base, peer restart or zero-length descriptor that completes at decode while an older one is still active or not yet started.
 
 Example: ``D1`` copies new data to ``P`` and ``D2``, with ``wait``, reads ``P``. ``D2``'s first read is sent only after the ``req_done`` of ``D1``'s last write, so it returns the new data even when the fabric serves reads and writes out of order. Without ``wait`` or ``fence``, ``D2``'s reads can pass ``D1``'s writes, and which data it reads is not specified. A zero-length descriptor completes at decode, so a fenced one holds nothing back. Set-base descriptors take effect in queue order: a descriptor uses the base of the latest set-base ahead of it, even when a new set-base is queued behind it.
 

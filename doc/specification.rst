@@ -28,7 +28,7 @@ The design has two levels. ``cre_slice`` is a hardened partition, one layout pla
      - 128 descriptors in two single-port 128x64 SRAMs, one descriptor prefetched into flops
    * - ``cre_seq``
      - top
-     - decode of two active descriptors, set-base, wait and fence, slot allocation in two rings, peer number map, peer and push credits, completion order, read address generation
+     - decode of two active descriptors, set-base, wait and fence, slot allocation in two rings, peer number map, peer credits, completion order, read address generation
    * - ``cre_tag``
      - top
      - 128 read tags and the tag table in one 128x64 two-port SRAM
@@ -40,7 +40,7 @@ The design has two levels. ``cre_slice`` is a hardened partition, one layout pla
      - read-return and peer-receive port registers, tag and chunk lookup, staging write commands, read-return credits
    * - ``cre_chunk``
      - top
-     - 32 chunk counters, release selection and slot retirement in each ring
+     - 32 chunk counters, push credits, release selection and slot retirement in each ring
    * - ``cre_drain``
      - top
      - one drain beat per cycle to all slices in lockstep, replay of writes that find no credit, write request alignment
@@ -85,7 +85,7 @@ The sequencer issues the local reads of a chunk, each with a tag from the free s
 
 Example: a reduce of 10 beats with operand B local makes three chunks of 4, 4 and 2 beats and 20 reads. The chunks take three slots. Each is released once its A and B beats are all staged, and the 10 result beats leave as 10 writes.
 
-A descriptor has completed once the fabric has reported every one of its writes performed with ``req_done``, which comes in the order of the writes. The request port counts the writes sent and the reports taken. A completion, at the retirement of a descriptor's last slot or at decode, waits in a four-entry queue with the count of writes sent at that moment, and is passed on to ``COMPLETED`` once the reports have reached that count. When the queue is full, a new completion is merged into its youngest entry with the newer count, which can only delay the earlier ones. A descriptor with ``wait``, every descriptor behind a ``fence`` and a peer restart are held at decode until no slot is held and no write is outstanding, so a read that follows a write to the same address returns the new data.
+A descriptor has completed once the fabric has reported every one of its writes performed with ``req_done``, which comes in the order of the writes. The request port counts the writes sent and the reports taken. A completion, counted in queue order once a descriptor's last slot has retired or it has completed at decode, waits in a four-entry queue with the count of writes sent at that moment, and is passed on to ``COMPLETED`` once the reports have reached that count. When the queue is full, a new completion is merged into its youngest entry with the newer count, which can only delay the earlier ones. A descriptor with ``wait``, every descriptor behind a ``fence`` and a peer restart are held at decode until no slot is held and no write is outstanding, so a read that follows a write to the same address returns the new data.
 
 Every write with ``req_peer`` is a push into the peer engine's incoming stream. The engine never writes the peer's memory itself, and data meant for it is placed there by the peer's own copy from its incoming stream. A peer restart descriptor sets the chunk numbers of both streams to 0, so that two engines count from 0 again after one of them has been reset alone.
 
@@ -94,17 +94,23 @@ Exchange
 
 Two engines that exchange data each queue a send (``d_peer`` 1) and a receive (``b_peer`` 1), usually the send first and often longer than the slots. Three parts of the design keep such a pair from waiting on each other.
 
-Push credits. The link layer returns each ``prx_credit`` of the receiving engine to the sender as a ``prx_push_credit``. The sequencer counts them (0 to 64, because the peer's incoming ring grants at most 16 chunks of 4 beats), and ``cre_chunk`` releases a peer-bound chunk only when the count covers all of its beats, taking them at the release. The link takes a push at once, so every request credit, a push's included, is back within 8 cycles, and local writes and reads never queue behind a push in the drain's replay. Before this change a push held its request credit in the fabric until the link had a peer credit, and 16 such pushes stopped the receive's own result writes.
+Push credits. The link layer returns each ``prx_credit`` of the receiving engine to the sender as a ``prx_push_credit``, which is registered at the pin. ``cre_chunk`` counts them (0 to 64, because the peer's incoming ring grants at most 16 chunks of 4 beats) and releases a peer-bound chunk only when the count covers all of its beats, taking them at the release. The link takes a push at once, so every request credit, a push's included, is back within 8 cycles, and local writes and reads never queue behind a push in the drain's replay. Before this change a push held its request credit in the fabric until the link had a peer credit, and 16 such pushes stopped the receive's own result writes.
 
 Two slot rings. The incoming ring (slots 16 to 31) takes every chunk with ``b_peer`` 1 and the local ring (slots 0 to 15) the rest. A ring allocates at its own pointer and retires at its own pointer, and ``cre_chunk`` retires at most one slot per ring per cycle. A number of the incoming stream is mapped only to a slot of the incoming ring, so at most 16 numbers are open and a number is always closed 16 chunks before it comes round again.
 
-Two active descriptors. The sequencer has one decode register per ring. The queue head is popped into the register of its class when that register is free, and otherwise the queue waits (set-base, peer restart and every descriptor with ``b_peer`` 0 belong to the local class). The younger register allocates only once the older has given its first chunk a slot, so descriptors start in queue order. One chunk gets a slot per cycle, alternating between the registers when both can allocate. The read stage takes the read jobs of both in allocation order, as before.
+Two active descriptors. The sequencer has one decode register per ring. The queue head is popped into the register of its class when that register is free, and otherwise the queue waits (set-base, peer restart and every descriptor with ``b_peer`` 0 belong to the local class). A register takes the full addresses ``{base, field}`` of A, B and D at the pop, and a set-base changes the base at its own pop, so every descriptor uses the base of the latest set-base ahead of it however long it stays active. The younger register allocates only once the older has given its first chunk a slot, so descriptors start in queue order. It waits for the older one's last chunk as well when the older one is fenced, when both are peer-bound, so that the outgoing stream is the chunks of the ``d_peer`` descriptors in queue order, and when the two need operand B of different kinds. One chunk gets a slot per cycle, alternating between the registers when both can allocate. The read stage takes the read jobs of both in allocation order, as before.
 
-For the order of completions, the sequencer keeps a list of the descriptors that have started and not yet been counted, in queue order, each with its ring. A ring frees its slots in order, so the descriptors of one ring complete in order, and the list merges the two rings back into queue order: the head is counted once its last slot has been freed, and a younger descriptor that has finished first waits behind it. A descriptor that completes at decode is added to the youngest entry, as before. Consecutive entries of one ring are merged into a count, so the list holds runs of alternating ring, and 8 runs of 16-bit counts are enough for an exchange of any part size. When the list is full the queue waits. A ``wait``, a peer restart and every descriptor behind a ``fence`` start only when no older descriptor is active, no slot of either ring is held and no write is outstanding.
+The drain takes the peer-bound chunk whose turn it is and the local-bound chunks in turn, and the local-bound chunks of the two rings in turn. At most one peer-bound chunk can be eligible, so its release needs no priority, and the turn and the push count for the next cycle are decided from flops ahead of the pick.
 
-Operand B from local reads and from the peer share the B staging write port, and the two kinds are still never in flight together. A chunk of the other kind gets its slot only when every B beat in flight has been written, and when the two active descriptors need B of different kinds the younger one starts only after the older has given its last chunk a slot. Without the second condition, a receive that has slots can keep peer beats in flight until the peer's send has pushed, while that send waits for the peer's receive in the same way. A send that reads operand B locally (a reduce of two local operands to the peer) therefore still needs a usage rule, given in the document *Interface*, section "Peer receive port": parts of at most 16 chunks, each send part queued ahead of its receive part.
+Completions are counted in queue order by number. Every descriptor takes a 16-bit sequence number when it is popped, and every slot keeps the number of its descriptor. A ring frees its slots in order, so the oldest unfinished descriptor of a class is the one that owns its ring's oldest held slot, or else the one in the class's decode register. Every descriptor older than the older of the two has finished, with its last slot retired or its completion at decode, and ``COMPLETED`` is moved up to it, at most 7 a cycle. A descriptor that completes at decode therefore needs no slot and is never counted ahead of an older one, even one that is popped and has not started. Nothing in this fills up, so the queue never waits for it, as long as fewer than 65,536 popped descriptors are not yet counted. The two fronts, the count target and the count are registered one after another, which delays a count by three cycles and keeps each step short. A ``wait``, a peer restart and every descriptor behind a ``fence`` start only when no older descriptor is active, no slot of either ring is held and no write is outstanding.
+
+Operand B from local reads and from the peer share the B staging write port, and the two kinds are still never in flight together. The sequencer counts a chunk's B beats as in flight from its slot's allocation, with the peer credits still to grant, and gives a chunk of the other kind its slot only when that count is back at 0. The younger descriptor waits for the older one's last slot when the two need B of different kinds. Without this, a receive that has slots can keep peer beats in flight until the peer's send has pushed, while that send waits for the peer's receive in the same way.
+
+Software keeps two rules, given in the document *Interface*, section "Peer receive port". The send and the receive of one exchange step are queued next to each other, in either order, with no descriptor between them and no ``wait`` or ``fence`` on either before its counterpart. A descriptor between them (a set-base, another send, a local copy) can hold the register that the counterpart needs, or start ahead of it, while both engines wait for each other's grants. Work between steps is free. A send that reads operand B locally (a reduce of two local operands to the peer) also needs parts of at most 16 chunks, each send part queued ahead of its receive part.
 
 A chunk that receives from the peer and pushes back (``b_peer`` 1 and ``d_peer`` 1) holds its incoming slot until both its peer beats and its push credits have come. Its outgoing chunk ``j`` depends on incoming chunk ``j``, so the peer must produce that stream without waiting for the forwarded one.
+
+The rings halve the slots that one kind of traffic can use, which bounds the latencies that full rate can absorb. With one read and one write per beat on the request port, a local copy runs at 0.5 beat per cycle, and a slot then lives about 30 cycles plus the read latency ``Lr`` (8 cycles to issue, the return, 6 to the release, 12 to the port and 4 beats). The 16 local slots keep that rate for ``Lr`` up to 98 cycles, against 226 with 32 slots. A local reduce (1/3 beat per cycle) keeps its rate for ``Lr`` up to 158 cycles. A peer copy can run at 1 beat per cycle, and its 64 credits cover a loop of about 43 cycles plus the credit latency ``Lc`` and push latency ``Lp`` of the link (4 grants, the credit over the link, the release, 12 to the port, 4 beats, the push over the link, 6 to staging, 12, 4 and the reallocation). It keeps 1 beat per cycle for ``Lc + Lp`` up to 21 cycles, against 85 with 128 credits. The sustained workload measures only the busy windows after staging, which the ring size does not change.
 
 The exchange is model-checked, with a copy of the model for each of the three parts, as the document *Protocol models* describes in section "Exchange model".
 
