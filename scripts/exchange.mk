@@ -31,9 +31,10 @@ exchange-plain: $(EXCHANGE_SOURCES)
 exchange-parts: $(EXCHANGE_SOURCES)
 	@$(call exchange_run,$(EXCHANGE_DIR)/parts,+test=exchange_parts +push_credit_latency=40)
 
-# Two exchanges with a peer restart queued on both engines between them
+# Two exchanges with a peer restart queued on both engines between them, over
+# a slow link that holds up to 60 beats a direction
 exchange-restart: $(EXCHANGE_SOURCES)
-	@$(call exchange_run,$(EXCHANGE_DIR)/restart,+test=exchange_restart)
+	@$(call exchange_run,$(EXCHANGE_DIR)/restart,+test=exchange_restart +link_stall=85 +push_credit_latency=30)
 
 # A core reset of engine_x between two exchanges, and a peer restart on engine_y
 exchange-reset: $(EXCHANGE_SOURCES)

@@ -34,6 +34,7 @@ module cre_pair_link
   // Settings
   int credit_latency_min = 1;
   int credit_latency_max = 8;
+  int stall_percent = 0;
 
   int cycle = 0;
   int sender_edges = 0;
@@ -133,7 +134,7 @@ module cre_pair_link
         end
       end
 
-      if (buffer.size() > 0 && buffer[0].arrival <= cycle) begin
+      if (buffer.size() > 0 && buffer[0].arrival <= cycle && int'($urandom_range(99)) >= stall_percent) begin
         if (receiver_credits <= 0) begin
           fail("beat to deliver with no peer credit of the receiver");
         end

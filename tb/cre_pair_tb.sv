@@ -834,6 +834,7 @@ module cre_pair_tb;
     int beats;
     int done_delay;
     int latency;
+    int stall;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("hang_cycles=%d", hang_cycles));
@@ -847,6 +848,10 @@ module cre_pair_tb;
     if ($value$plusargs("push_credit_latency=%d", latency)) begin
       u_link_xy.credit_latency_max = latency;
       u_link_yx.credit_latency_max = latency;
+    end
+    if ($value$plusargs("link_stall=%d", stall)) begin
+      u_link_xy.stall_percent = stall;
+      u_link_yx.stall_percent = stall;
     end
     if ($test$plusargs("corrupt")) begin
       u_fabric_x.corrupt_enable = 1;
