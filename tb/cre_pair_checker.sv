@@ -100,8 +100,9 @@ module cre_pair_checker
     return beats;
   endfunction
 
-  // A chunk is released at least DRAIN_LATENCY cycles ahead of its first
-  // beat, and only with a push credit for each of its beats by then.
+  // A chunk is written only with a push credit for each of its beats, the
+  // last of them at least PUSH_CREDIT_LATENCY plus DRAIN_LATENCY cycles
+  // ahead of its first beat.
   function automatic void check_push_credits();
     int released_by;
     int beats;
@@ -110,7 +111,7 @@ module cre_pair_checker
     end
     if (req_tag[1:0] == 0 && push_beats < expected_push.size()) begin
       beats = chunk_beats_at(push_beats);
-      released_by = cycle - DRAIN_LATENCY;
+      released_by = cycle - DRAIN_LATENCY - PUSH_CREDIT_LATENCY;
       if (released_by > 0 && credits_by_cycle[released_by % HISTORY] < pushes + beats) begin
         fail($sformatf("chunk %0d of %0d beats written in cycle %0d with %0d of its push credits by cycle %0d",
                        req_tag[6:2], beats, cycle, credits_by_cycle[released_by % HISTORY] - pushes, released_by));

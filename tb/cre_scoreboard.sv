@@ -25,7 +25,6 @@ module cre_scoreboard
 );
 
   localparam int HISTORY = 1 << 18;
-  localparam int PUSH_CREDIT_MARGIN = 8;
 
   typedef struct {
     descriptor_t desc;
@@ -54,6 +53,7 @@ module cre_scoreboard
     int got;
     int ready;
     int ready_in_order;
+    int ready_credited;
     int last_write;
     int written;
     bit to_peer;
@@ -307,6 +307,7 @@ module cre_scoreboard
       chunk.got = 0;
       chunk.ready = -1;
       chunk.ready_in_order = -1;
+      chunk.ready_credited = -1;
       chunk.last_write = -1;
       chunk.written = 0;
       chunk.to_peer = desc.d_peer;
@@ -532,9 +533,10 @@ module cre_scoreboard
     return push_credit_cycle[pushes + beats - 1];
   endfunction
 
-  // A chunk bound for the peer is released at least DRAIN_LATENCY cycles
-  // ahead of its first beat, and only with a push credit for each of its
-  // beats by then. No push leaves without a credit.
+  // A chunk bound for the peer is written only with a push credit for each
+  // of its beats, the last of them at least PUSH_CREDIT_LATENCY plus
+  // DRAIN_LATENCY cycles ahead of its first beat. No push leaves without a
+  // credit.
   function automatic void check_push_credits(int chunk, int beat);
     int covered;
     if (pushes >= push_credit_cycle.size()) begin
@@ -547,7 +549,7 @@ module cre_scoreboard
       if (covered < 0) begin
         fail($sformatf("%s of %0d beats written in cycle %0d with %0d of its push credits received",
                        chunk_name(chunk), chunks[chunk].beats, cycle, push_credit_cycle.size() - pushes));
-      end else if (covered > cycle - DRAIN_LATENCY) begin
+      end else if (covered + PUSH_CREDIT_LATENCY + DRAIN_LATENCY > cycle) begin
         fail($sformatf("%s of %0d beats written in cycle %0d, %0d cycles after its last push credit",
                        chunk_name(chunk), chunks[chunk].beats, cycle, cycle - covered));
       end
@@ -557,24 +559,23 @@ module cre_scoreboard
 
   // Drain latency: a first write later than R + L needs a reason in every
   // cycle between, either another write, no request credit, or an earlier
-  // peer-bound chunk still draining.
+  // peer-bound chunk still draining. A peer-bound chunk counts L from its
+  // covering push credit too, if that is later.
   function automatic void check_drain_start(int chunk);
     int ready;
     int previous_peer_end;
-    int covered;
     ready = chunks[chunk].ready;
     if (ready < 0 || cycle < ready + DRAIN_LATENCY) begin
       fail($sformatf("%s written %0d cycles after its ready cycle, before its operands were staged",
                      chunk_name(chunk), ready < 0 ? -1 : cycle - ready));
       return;
     end
-    // No latency from prx_push_credit to the release is specified, so a
-    // chunk whose credits came in fewer than PUSH_CREDIT_MARGIN cycles
-    // ahead of its ready cycle is not timed.
     if (chunks[chunk].to_peer) begin
-      covered = chunks[chunk].credits_in;
-      if (covered < 0 || covered + PUSH_CREDIT_MARGIN > ready) begin
+      if (chunks[chunk].credits_in < 0) begin
         return;
+      end
+      if (chunks[chunk].credits_in + PUSH_CREDIT_LATENCY > ready) begin
+        ready = chunks[chunk].credits_in + PUSH_CREDIT_LATENCY;
       end
     end
     previous_peer_end = -1;
@@ -594,9 +595,34 @@ module cre_scoreboard
       if (wrote_history[c % HISTORY] || c <= previous_peer_end) begin
         continue;
       end
-      timing_fail($sformatf("drain latency: %s ready in cycle %0d, first write in cycle %0d, drain idle with credits in cycle %0d",
-                            chunk_name(chunk), ready, cycle, c));
+      timing_fail($sformatf("drain latency: %s ready in cycle %0d%s, first write in cycle %0d, drain idle with credits in cycle %0d",
+                            chunk_name(chunk), ready, chunks[chunk].to_peer ? " with its push credits" : "", cycle, c));
       break;
+    end
+  endfunction
+
+  // Ready cycles of the busy windows. A peer-bound chunk is ready no
+  // earlier than the peer-bound chunk before it, and for the main figure no
+  // earlier than PUSH_CREDIT_LATENCY after its covering push credit.
+  function automatic void set_window_ready(int chunk);
+    int previous;
+    chunks[chunk].ready_in_order = chunks[chunk].ready;
+    chunks[chunk].ready_credited = chunks[chunk].ready;
+    if (!chunks[chunk].to_peer) begin
+      return;
+    end
+    if (chunks[chunk].credits_in + PUSH_CREDIT_LATENCY > chunks[chunk].ready_credited) begin
+      chunks[chunk].ready_credited = chunks[chunk].credits_in + PUSH_CREDIT_LATENCY;
+    end
+    previous = chunks[chunk].peer_previous;
+    if (previous < 0) begin
+      return;
+    end
+    if (chunks[previous].ready_in_order > chunks[chunk].ready_in_order) begin
+      chunks[chunk].ready_in_order = chunks[previous].ready_in_order;
+    end
+    if (chunks[previous].ready_credited > chunks[chunk].ready_credited) begin
+      chunks[chunk].ready_credited = chunks[previous].ready_credited;
     end
   endfunction
 
@@ -669,15 +695,10 @@ module cre_scoreboard
       chunks[chunk].last_write = cycle;
       drain_chunk = -1;
       if (chunks[chunk].ready >= 0) begin
-        chunks[chunk].ready_in_order = chunks[chunk].ready;
-        if (chunks[chunk].to_peer && chunks[chunk].peer_previous >= 0) begin
-          if (chunks[chunks[chunk].peer_previous].ready_in_order > chunks[chunk].ready) begin
-            chunks[chunk].ready_in_order = chunks[chunks[chunk].peer_previous].ready_in_order;
-          end
-        end
+        set_window_ready(chunk);
       end
       if (measure && chunks[chunk].ready >= 0) begin
-        window_start.push_back(chunks[chunk].ready + DRAIN_LATENCY);
+        window_start.push_back(chunks[chunk].ready_credited + DRAIN_LATENCY);
         order_window_start.push_back(chunks[chunk].ready_in_order + DRAIN_LATENCY);
         window_end.push_back(cycle);
       end
@@ -855,7 +876,8 @@ module cre_scoreboard
   endfunction
 
   // Write beats per 100 cycles of the union of the busy windows, opened at
-  // each chunk's own ready cycle or at the later one of the peer order
+  // each chunk's ready cycle with the peer order and push credits, or with
+  // the peer order alone
   function automatic int staged_beats_per_100(bit in_peer_order = 0);
     int starts[$];
     int order[$];

@@ -29,6 +29,10 @@ package cre_tb_pkg;
   // Drain latency from a chunk's ready cycle to its first write beat
   localparam int DRAIN_LATENCY = 12;
 
+  // A peer-bound chunk's ready cycle is at least this many cycles after
+  // the prx_push_credit that covers its beats
+  localparam int PUSH_CREDIT_LATENCY = 2;
+
   // The core reset takes hold at the first edge after rst_n falls. The
   // models sample ahead of each edge's update, so the quiet outputs are
   // checked from the second edge on.
