@@ -859,6 +859,10 @@ module cre_scoreboard
     return descs[desc_floor + k].done;
   endfunction
 
+  function automatic int reads_left_of(int k);
+    return descs[desc_floor + k].reads_total - descs[desc_floor + k].reads_sent;
+  endfunction
+
   function automatic int writes_left_of(int k);
     return descs[desc_floor + k].writes_left;
   endfunction

@@ -260,6 +260,32 @@ module cre_tb;
     rst_n = 1;
   endtask
 
+  // The doorbell of desc in the first hclk cycle after core_ready rises,
+  // with its words written while the core is still in reset
+  task automatic ring_at_core_ready(descriptor_t desc);
+    bit accepted;
+    int high_edges;
+    reg_write(REG_DESC0, control_word(desc));
+    reg_write(REG_DESC1, desc.a);
+    reg_write(REG_DESC2, desc.b);
+    reg_write(REG_DESC3, desc.d);
+    release_core_reset();
+    high_edges = 0;
+    while (high_edges < 2) begin
+      @(posedge hclk);
+      if (rst_n) begin
+        high_edges++;
+      end
+    end
+    #(200ps);
+    u_ahb.ring(accepted, 1);
+    if (!accepted) begin
+      fail("doorbell in the first cycle after core_ready rose was refused");
+    end else begin
+      register_descriptor(desc);
+    end
+  endtask
+
   task automatic wait_core_ready();
     bit [31:0] status;
     bit error;
@@ -414,6 +440,18 @@ module cre_tb;
       fail($sformatf("COMPLETED reads %0d with only %0d descriptors done", data[15:0], bound));
     end
   endtask
+
+  // COMPLETED read over and over while completed_watch is set. Each read
+  // waits for an edge first, so that a doorbell queued for the bus in the
+  // meantime goes ahead of it.
+  bit completed_watch = 0;
+
+  initial forever begin
+    wait (completed_watch);
+    @(posedge hclk);
+    #(300ps);
+    check_completed_bound();
+  end
 
   // With the fabric's reports held, let descriptor writer send every write,
   // then check that descriptor waiting has not started and that COMPLETED
@@ -1349,6 +1387,28 @@ module cre_tb;
     wait_done();
   endtask
 
+  // A zero-length receive completes at decode, but must not be counted
+  // ahead of the one-chunk copy before it, which waits for a slot while a
+  // copy of 17 chunks fills the local ring. In the second round the
+  // one-chunk copy also waits for the reports of the long one.
+  task automatic test_decode_completion();
+    int k;
+    completed_watch = 1;
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 68));
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 4));
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 0));
+    wait_done();
+
+    u_fabric.done_hold = 1;
+    k = u_sb.queued();
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 68));
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 4, 1, 0));
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 0));
+    check_held_reports(k, k + 1);
+    wait_done();
+    completed_watch = 0;
+  endtask
+
   // The only write of a descriptor is sent with every earlier write
   // reported, so its slot retires with nothing outstanding but this write.
   task automatic test_last_write();
@@ -1405,12 +1465,31 @@ module cre_tb;
     wait_done();
   endtask
 
+  // A set-base behind a receive of 20 chunks that waits for the peer. The
+  // copy behind the set-base finishes first, and the receive's later reads
+  // and writes must keep the old base.
+  task automatic test_setbase_behind_receive();
+    int k;
+    u_peer.hold = 1;
+    k = u_sb.queued();
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP32, 1, 0, 80));
+    expect_submit(make_set_base(26'h0B_4D2E));
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 8));
+    for (int c = 0; c < 3000 && u_sb.done_of(k + 2) < 0; c++) begin
+      @(posedge clk);
+    end
+    if (u_sb.done_of(k + 2) < 0 || u_sb.reads_left_of(k) == 0) begin
+      fail($sformatf("the copy behind the set-base is %0sdone with %0d reads of the receive left",
+                     u_sb.done_of(k + 2) < 0 ? "not " : "", u_sb.reads_left_of(k)));
+    end
+    u_peer.hold = 0;
+    wait_done();
+  endtask
+
   task automatic test_core_reset();
     bit accepted;
     bit [31:0] status;
     int requests_before;
-    descriptor_t desc;
-    int high_edges;
     bit credit_owed;
 
     // Traffic in flight, with reads outstanding and return credits held by the fabric
@@ -1461,26 +1540,7 @@ module cre_tb;
     reg_write(REG_STATUS, 32'h4);
 
     // Doorbell in the first cycle after core_ready rises
-    desc = make_descriptor(OP_REDUCE, FMT_FP32, 1, 1, 20);
-    reg_write(REG_DESC0, control_word(desc));
-    reg_write(REG_DESC1, desc.a);
-    reg_write(REG_DESC2, desc.b);
-    reg_write(REG_DESC3, desc.d);
-    release_core_reset();
-    high_edges = 0;
-    while (high_edges < 2) begin
-      @(posedge hclk);
-      if (rst_n) begin
-        high_edges++;
-      end
-    end
-    #(200ps);
-    u_ahb.ring(accepted, 1);
-    if (!accepted) begin
-      fail("doorbell in the first cycle after core_ready rose was refused");
-    end else begin
-      register_descriptor(desc);
-    end
+    ring_at_core_ready(make_descriptor(OP_REDUCE, FMT_FP32, 1, 1, 20));
 
     // The 16 credits granted from the first cycle after the reset are all taken
     expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 12));
@@ -1496,6 +1556,32 @@ module cre_tb;
     end
     u_fabric.credit_hold = 0;
     feed(24, 24, 30, 30);
+    wait_done();
+  endtask
+
+  // A receive, then a reduce with local B, as the first doorbells after a
+  // core reset, with the peer sending every beat as soon as it has the
+  // credit. The scoreboard fails a local B read in flight together with a
+  // peer credit or beat.
+  task automatic test_b_kind_after_reset();
+    bit credit_owed;
+    u_peer.delay_min = 0;
+    u_peer.delay_max = 0;
+    assert_core_reset(credit_owed);
+    ring_at_core_ready(make_descriptor(OP_COPY, 0, 1, 0, 4));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP32, 0, 0, 8));
+    wait_done();
+    $display("first prx_credit after the reset: E2+%0d", u_peer.first_credit);
+
+    // The same pair behind a reduce with local B, which holds the receive
+    // back until its own B beats are staged. The local reduce is then
+    // active beside the receive when the receive gets its slot, and its
+    // B reads must wait for the peer beats whose credits are still to go.
+    u_fabric.return_latency_min = 20;
+    u_fabric.return_latency_max = 30;
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP32, 0, 0, 16));
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 4));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP32, 0, 0, 8));
     wait_done();
   endtask
 
@@ -1572,9 +1658,16 @@ module cre_tb;
       "order": begin
         test_order();
         test_last_write();
+        test_decode_completion();
       end
-      "setbase": test_setbase();
-      "core_reset": test_core_reset();
+      "setbase": begin
+        test_setbase();
+        test_setbase_behind_receive();
+      end
+      "core_reset": begin
+        test_core_reset();
+        test_b_kind_after_reset();
+      end
       "ahb_reset": test_ahb_reset();
       "idle": test_idle();
       default: fail($sformatf("unknown test %s", test_name));
