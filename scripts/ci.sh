@@ -37,8 +37,9 @@ mkdir -p build/ci
 
 step "bench, mutants and coverage, slice" signoff_verdict signoff/cre_slice.toml --only lock,design,bench,mutants,coverage
 step "bench, mutants and coverage, top" signoff_verdict signoff/cre_top.toml --only lock,design,bench,mutants,coverage
-step "two engines exchanging in every order, across restarts and a reset, and its check failing on a bad beat" \
-    make exchange exchange-plain exchange-parts exchange-restart exchange-reset exchange-local-b exchange-fails
+step "two engines exchanging in every order, across restarts and a reset, with forwarding and local work, and its check failing on a bad beat" \
+    make exchange exchange-plain exchange-parts exchange-restart exchange-reset exchange-local-b exchange-forward \
+        exchange-between exchange-ready exchange-fails
 step "slice synthesis" make synth-slice
 step "slice placement" make place-cre_slice
 step "constraint check, slice" make constraint-check-cre_slice

@@ -4,7 +4,8 @@ ifndef CHECK_RTL_SIM
 $(error CHECK_RTL_SIM is not set: include tools/checks_tools.mk ahead of scripts/exchange.mk)
 endif
 
-.PHONY: exchange exchange-plain exchange-parts exchange-restart exchange-reset exchange-local-b exchange-fails
+.PHONY: exchange exchange-plain exchange-parts exchange-restart exchange-reset exchange-local-b exchange-forward \
+    exchange-between exchange-ready exchange-fails
 
 EXCHANGE_DIR := build/exchange
 EXCHANGE_SOURCES := macros/fakeram7_128x64.v macros/fakeregfile_128x64.v $(call design_files,design.json) \
@@ -43,6 +44,21 @@ exchange-reset: $(EXCHANGE_SOURCES)
 # Reduces of two local operands pushed in parts of at most 16 chunks
 exchange-local-b: $(EXCHANGE_SOURCES)
 	@$(call exchange_run,$(EXCHANGE_DIR)/local_b,+test=exchange_local_b)
+
+# A forwarding reduce and a send active together on engine_x, whose
+# outgoing stream must keep their queue order
+exchange-forward: $(EXCHANGE_SOURCES)
+	@$(call exchange_run,$(EXCHANGE_DIR)/forward,+test=exchange_forward)
+
+# Exchange steps of 20-chunk parts, each send next to its receive, with
+# local copies and reduces between the steps
+exchange-between: $(EXCHANGE_SOURCES)
+	@$(call exchange_run,$(EXCHANGE_DIR)/between,+test=exchange_between)
+
+# A core reset of engine_x with engine_y's peer restart rung in the first
+# hclk cycle after engine_x's STATUS.core_ready reads 1
+exchange-ready: $(EXCHANGE_SOURCES)
+	@$(call exchange_run,$(EXCHANGE_DIR)/ready,+test=exchange_ready)
 
 # One bit flipped in one read return of engine_x must fail the result check
 exchange-fails: $(EXCHANGE_SOURCES)

@@ -38,6 +38,9 @@ module cre_pair_checker
   int credits_by_cycle[HISTORY];
   int high_edges = 0;
 
+  // Cycle after E2 of the first push credit since the last core reset
+  int first_push_credit = -1;
+
   int local_beats = 0;
   int push_beats = 0;
   int peer_beats_in = 0;
@@ -122,6 +125,7 @@ module cre_pair_checker
   always @(negedge rst_n) begin
     push_credits = 0;
     pushes = 0;
+    first_push_credit = -1;
   end
 
   function automatic int local_expected();
@@ -201,6 +205,9 @@ module cre_pair_checker
       // Taken from the cycle after E2, and used from the cycle after that
       if (high_edges > 2 && prx_push_credit === 1'b1) begin
         push_credits++;
+        if (first_push_credit < 0) begin
+          first_push_credit = high_edges - 2;
+        end
       end
     end
     credits_by_cycle[cycle % HISTORY] = push_credits;

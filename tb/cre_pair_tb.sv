@@ -349,6 +349,33 @@ module cre_pair_tb;
     end
   endtask
 
+  // The descriptor words alone, so that a later doorbell takes one transfer
+  task automatic write_words(int engine, descriptor_t desc);
+    bit [31:0] words[4];
+    bit error;
+    words = '{control_word(desc), desc.a, desc.b, desc.d};
+    for (int w = 0; w < 4; w++) begin
+      if (engine == ENGINE_X) begin
+        u_ahb_x.write(REG_DESC0 + 12'(4 * w), words[w], error);
+      end else begin
+        u_ahb_y.write(REG_DESC0 + 12'(4 * w), words[w], error);
+      end
+      if (error) begin
+        fail($sformatf("%s: ERROR response to a write of DESC%0d", engine_name(engine), w));
+      end
+    end
+  endtask
+
+  // Doorbell with the address phase at the next hclk edge, for a caller
+  // just after an edge
+  task automatic ring_aligned(int engine, output bit accepted);
+    if (engine == ENGINE_X) begin
+      u_ahb_x.ring(accepted, 1);
+    end else begin
+      u_ahb_y.ring(accepted, 1);
+    end
+  endtask
+
   task automatic wait_core_ready(int engine);
     bit [31:0] data;
     for (int i = 0; i < 50; i++) begin
@@ -389,6 +416,9 @@ module cre_pair_tb;
   localparam bit [31:0] PUSH_ROUTE = 32'h0004_0000;
   localparam bit [31:0] UNUSED_SOURCE = 32'h0005_0000;
   localparam bit [31:0] SEND_B_SOURCE = 32'h0006_0000;
+  localparam bit [31:0] LOCAL_SOURCE = 32'h0007_0000;
+  localparam bit [31:0] LOCAL_B_SOURCE = 32'h0008_0000;
+  localparam bit [31:0] LOCAL_DESTINATION = 32'h0009_0000;
 
   // Each engine's queue, and the stream segment of each entry. A segment
   // ends at a peer restart or a core reset, and its chunks count from 0.
@@ -397,6 +427,7 @@ module cre_pair_tb;
   int segment[2] = '{0, 0};
   int send_offset[2] = '{0, 0};
   int receive_offset[2] = '{0, 0};
+  int local_offset[2] = '{0, 0};
 
   function automatic void add(int engine, descriptor_t desc);
     plan[engine].push_back(desc);
@@ -446,6 +477,36 @@ module cre_pair_tb;
     desc.a = REDUCE_SOURCE + 32'(receive_offset[engine]);
     desc.d = REDUCE_DESTINATION + 32'(receive_offset[engine]);
     receive_offset[engine] += len;
+    add(engine, desc);
+  endfunction
+
+  // A reduce of local A and the peer's beats whose result is pushed back
+  function automatic void queue_forward(int engine, int len, int fmt = FMT_FP32);
+    descriptor_t desc;
+    desc = blank();
+    desc.op = 2'(OP_REDUCE);
+    desc.fmt = 2'(fmt);
+    desc.b_peer = 1;
+    desc.d_peer = 1;
+    desc.len = 16'(len);
+    desc.a = REDUCE_SOURCE + 32'(receive_offset[engine]);
+    desc.d = PUSH_ROUTE + 32'(send_offset[engine]);
+    receive_offset[engine] += len;
+    send_offset[engine] += len;
+    add(engine, desc);
+  endfunction
+
+  // A copy or reduce within local memory
+  function automatic void queue_local(int engine, int len, int op, int fmt = FMT_FP32);
+    descriptor_t desc;
+    desc = blank();
+    desc.op = 2'(op);
+    desc.fmt = 2'(fmt);
+    desc.len = 16'(len);
+    desc.a = LOCAL_SOURCE + 32'(local_offset[engine]);
+    desc.b = LOCAL_B_SOURCE + 32'(local_offset[engine]);
+    desc.d = LOCAL_DESTINATION + 32'(local_offset[engine]);
+    local_offset[engine] += len;
     add(engine, desc);
   endfunction
 
@@ -520,6 +581,42 @@ module cre_pair_tb;
     end
   endfunction
 
+  // engine_x holds a forwarding reduce and a send as its two active
+  // descriptors. Its outgoing stream must take the forward's chunks first,
+  // and engine_y receives them in two descriptors whose data tells them
+  // apart. In the first round a reduce with local B holds the forward back
+  // until the send is active beside it, and in the second the forward is
+  // still taking slots when the send comes.
+  function automatic void plan_forward();
+    int lengths[2][2] = '{'{8, 8}, '{40, 26}};
+    queue_local(ENGINE_X, 32, OP_REDUCE);
+    for (int round = 0; round < 2; round++) begin
+      queue_forward(ENGINE_X, lengths[round][0], round);
+      queue_send(ENGINE_X, lengths[round][1]);
+      queue_send(ENGINE_Y, lengths[round][0]);
+      queue_receive(ENGINE_Y, lengths[round][0], OP_REDUCE, round + 1);
+      queue_receive(ENGINE_Y, lengths[round][1], OP_COPY);
+    end
+  endfunction
+
+  // Exchange steps of 20-chunk parts, each send next to its receive in
+  // either order, with local copies and reduces of local operands between
+  // the steps
+  function automatic void plan_between();
+    for (int engine = 0; engine < 2; engine++) begin
+      queue_send(engine, 80);
+      queue_receive(engine, 80);
+      queue_local(engine, 40, OP_COPY);
+      queue_local(engine, 36, OP_REDUCE, FMT_FP16);
+      queue_receive(engine, 77, OP_COPY);
+      queue_send(engine, 77);
+      queue_local(engine, 24, OP_REDUCE, FMT_BF16);
+      queue_local(engine, 13, OP_COPY);
+      queue_send(engine, 80, 0, FMT_FP32);
+      queue_receive(engine, 80, OP_REDUCE, FMT_FP16);
+    end
+  endfunction
+
   // Reference results
   function automatic beat_t result_beat(int engine, descriptor_t desc, int i, beat_t peer_b);
     beat_t a;
@@ -564,8 +661,9 @@ module cre_pair_tb;
   endfunction
 
   // Stream beats are keyed by segment, then 4 * chunk + beat counted from 0
-  // without the modulo. Pushed results are taken from local data only, so
-  // each outgoing stream can be built before the incoming one that it feeds.
+  // without the modulo. Sends of local data are built first, then the
+  // forwards, each from the other engine's sends, so a forward that takes
+  // a forwarded stream has no reference.
   localparam int SEGMENT_KEYS = 1 << 20;
 
   int built[2] = '{0, 0};
@@ -575,70 +673,84 @@ module cre_pair_tb;
   int in_chunk[2] = '{0, 0};
   int in_segment[2] = '{0, 0};
 
+  // Key of each queued descriptor's first beat in either stream, -1 for none
+  int out_key[2][$];
+  int in_key[2][$];
+
+  function automatic beat_t incoming_beat(int engine, int key);
+    if (!outgoing[1 - engine].exists(key)) begin
+      fail($sformatf("%s receives chunk %0d beat %0d of segment %0d, which %s never pushes", engine_name(engine),
+                     (key % SEGMENT_KEYS) / 4, key % 4, key / SEGMENT_KEYS, engine_name(1 - engine)));
+      return '0;
+    end
+    return outgoing[1 - engine][key];
+  endfunction
+
   function automatic void build_expectations();
-    int key;
-    beat_t data;
     descriptor_t desc;
     int seg;
 
     for (int engine = 0; engine < 2; engine++) begin
       for (int k = built[engine]; k < plan[engine].size(); k++) begin
-        expect_descriptor(engine, has_traffic(plan[engine][k]) ? int'(plan[engine][k].len) : 0);
-      end
-    end
-
-    for (int engine = 0; engine < 2; engine++) begin
-      for (int k = built[engine]; k < plan[engine].size(); k++) begin
         desc = plan[engine][k];
         seg = plan_segment[engine][k];
-        if (!has_traffic(desc) || !desc.d_peer) begin
+        expect_descriptor(engine, has_traffic(desc) ? int'(desc.len) : 0);
+        out_key[engine].push_back(-1);
+        in_key[engine].push_back(-1);
+        if (!has_traffic(desc)) begin
           continue;
         end
-        if (desc.b_peer) begin
-          fail("the bench has no reference for a pushed result of pushed operands");
-        end
-        if (seg != out_segment[engine]) begin
-          out_segment[engine] = seg;
-          out_chunk[engine] = 0;
-        end
-        for (int i = 0; i < desc.len; i++) begin
-          data = result_beat(engine, desc, i, '0);
-          key = seg * SEGMENT_KEYS + 4 * (out_chunk[engine] + i / 4) + i % 4;
-          outgoing[engine][key] = data;
-          expect_push(engine, {5'(out_chunk[engine] + i / 4), 2'(i % 4)}, data, k);
-        end
-        out_chunk[engine] += chunk_count(desc.len);
-      end
-    end
-
-    for (int engine = 0; engine < 2; engine++) begin
-      for (int k = built[engine]; k < plan[engine].size(); k++) begin
-        desc = plan[engine][k];
-        seg = plan_segment[engine][k];
-        if (!has_traffic(desc) || desc.d_peer) begin
-          continue;
-        end
-        if (desc.b_peer && seg != in_segment[engine]) begin
-          in_segment[engine] = seg;
-          in_chunk[engine] = 0;
-        end
-        for (int i = 0; i < desc.len; i++) begin
-          beat_t peer_b;
-          peer_b = '0;
-          if (desc.b_peer) begin
-            key = seg * SEGMENT_KEYS + 4 * (in_chunk[engine] + i / 4) + i % 4;
-            if (!outgoing[1 - engine].exists(key)) begin
-              fail($sformatf("%s receives chunk %0d beat %0d of segment %0d, which %s never pushes",
-                             engine_name(engine), in_chunk[engine] + i / 4, i % 4, seg, engine_name(1 - engine)));
-            end else begin
-              peer_b = outgoing[1 - engine][key];
-            end
+        if (desc.d_peer) begin
+          if (seg != out_segment[engine]) begin
+            out_segment[engine] = seg;
+            out_chunk[engine] = 0;
           end
-          data = result_beat(engine, desc, i, peer_b);
-          expect_local(engine, beat_addr_t'(desc.d) + beat_addr_t'(i), data, k);
+          out_key[engine][k] = seg * SEGMENT_KEYS + 4 * out_chunk[engine];
+          out_chunk[engine] += chunk_count(desc.len);
         end
         if (desc.b_peer) begin
+          if (seg != in_segment[engine]) begin
+            in_segment[engine] = seg;
+            in_chunk[engine] = 0;
+          end
+          in_key[engine][k] = seg * SEGMENT_KEYS + 4 * in_chunk[engine];
           in_chunk[engine] += chunk_count(desc.len);
+        end
+      end
+    end
+
+    // Pushed results, sends first and forwards second
+    for (int forward = 0; forward < 2; forward++) begin
+      for (int engine = 0; engine < 2; engine++) begin
+        for (int k = built[engine]; k < plan[engine].size(); k++) begin
+          desc = plan[engine][k];
+          if (out_key[engine][k] < 0 || desc.b_peer != forward) begin
+            continue;
+          end
+          for (int i = 0; i < desc.len; i++) begin
+            outgoing[engine][out_key[engine][k] + i] =
+                result_beat(engine, desc, i, desc.b_peer ? incoming_beat(engine, in_key[engine][k] + i) : '0);
+          end
+        end
+      end
+    end
+
+    // Expected pushes in stream order, and local results
+    for (int engine = 0; engine < 2; engine++) begin
+      for (int k = built[engine]; k < plan[engine].size(); k++) begin
+        desc = plan[engine][k];
+        if (!has_traffic(desc)) begin
+          continue;
+        end
+        for (int i = 0; i < desc.len; i++) begin
+          if (desc.d_peer) begin
+            expect_push(engine, {5'((out_key[engine][k] % SEGMENT_KEYS) / 4 + i / 4), 2'(i % 4)},
+                        outgoing[engine][out_key[engine][k] + i], k);
+          end else begin
+            expect_local(engine, beat_addr_t'(desc.d) + beat_addr_t'(i),
+                         result_beat(engine, desc, i, desc.b_peer ? incoming_beat(engine, in_key[engine][k] + i) : '0),
+                         k);
+          end
         end
       end
     end
@@ -720,9 +832,16 @@ module cre_pair_tb;
     check_credits_used();
   endtask
 
-  // Core reset of one engine alone, held for 4 cycles of both clocks
-  task automatic core_reset(int engine);
+  // Core reset of one engine alone, held for 4 cycles of both clocks. With
+  // ring_other, the other engine's next queued descriptor is rung in the
+  // hclk cycle right after the one in which STATUS.core_ready of this
+  // engine reads 1, and the rest of its queue follows at once.
+  task automatic core_reset(int engine, bit ring_other = 0);
     bit [31:0] data;
+    bit accepted;
+    if (ring_other) begin
+      write_words(1 - engine, plan[1 - engine][submitted[1 - engine]]);
+    end
     @(posedge clk);
     #(300ps);
     rst_n[engine] = 0;
@@ -730,7 +849,23 @@ module cre_pair_tb;
     @(posedge clk);
     #(100ps);
     rst_n[engine] = 1;
-    wait_core_ready(engine);
+    if (ring_other) begin
+      data = 0;
+      for (int i = 0; i < 50 && !data[0]; i++) begin
+        read_register(engine, REG_STATUS, data);
+      end
+      ring_aligned(1 - engine, accepted);
+      if (!accepted) begin
+        fail($sformatf("%s: descriptor %0d refused", engine_name(1 - engine), submitted[1 - engine]));
+      end
+      submitted[1 - engine]++;
+      fork
+        submit_all(1 - engine);
+        wait_core_ready(engine);
+      join
+    end else begin
+      wait_core_ready(engine);
+    end
     read_register(engine, REG_ISSUED, data);
     if (data[15:0] != 0) begin
       fail($sformatf("%s: ISSUED reads %0d after its core reset", engine_name(engine), data[15:0]));
@@ -866,12 +1001,29 @@ module cre_pair_tb;
       "exchange_restart": plan_restart();
       "exchange_reset": plan_plain(100);
       "exchange_local_b": plan_local_b();
+      "exchange_forward": plan_forward();
+      "exchange_between": plan_between();
+      "exchange_ready": plan_plain(100);
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     endcase
     run_queued();
+
+    // The same with engine_y's restart at the earliest that the usage rule
+    // allows, and its receive ahead of its send, so that its first peer
+    // credits reach engine_x as soon after the reset as they can
+    if (test_name == "exchange_ready") begin
+      queue_restart(ENGINE_Y);
+      queue_receive(ENGINE_Y, 90, OP_COPY);
+      queue_send(ENGINE_Y, 90);
+      core_reset(ENGINE_X, 1);
+      queue_send(ENGINE_X, 90);
+      queue_receive(ENGINE_X, 90, OP_REDUCE, FMT_BF16);
+      run_queued();
+      $display("engine_x took its first push credit after its reset in cycle E2+%0d", u_check_x.first_push_credit);
+    end
 
     // The stream was empty, so engine_x alone is reset and engine_y restarts its numbers
     if (test_name == "exchange_reset") begin
@@ -882,6 +1034,7 @@ module cre_pair_tb;
       queue_send(ENGINE_Y, 90);
       queue_receive(ENGINE_Y, 90, OP_COPY);
       run_queued();
+      $display("engine_x took its first push credit after its reset in cycle E2+%0d", u_check_x.first_push_credit);
     end
 
     $display("traffic engine_x: %0d reads, %0d local writes, %0d pushes, at most %0d pushes undelivered",
