@@ -210,13 +210,14 @@ module cre_chunk (
         end
     end
 
-    // A peer chunk is taken only with credits for all its beats, and the
-    // count never passes the 64 beats that the peer's incoming ring grants
+    // A peer chunk is taken only with credits for all its beats, it gives up
+    // exactly those beats, and the count never passes the 64 beats that the
+    // peer's incoming ring grants
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (push_count <= 7'd64);
             if (take_peer) begin
-                assert (push_stay >= 8'(pick_beats));
+                assert (push_stay >= 8'(pick_beats) && turn_beats == pick_beats);
             end
         end
     end
