@@ -178,3 +178,12 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - 0
      - 0
      - 47,832 (die)
+   * - :doc:`exchange_release_1`
+     - ``cre_top``
+     - legal placement
+     - -24.5
+     - -28.8
+     - \-
+     - \-
+     - \-
+     - 30,978
