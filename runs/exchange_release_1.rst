@@ -19,7 +19,7 @@ ooo_peer  23    1248 ns   1373
 Cause
 -----
 
-The push count gave up the beats of every held peer-bound slot whose registered number match (``peer_turn``) was set. That match is one cycle late, and a slot given out in the previous cycle still matches with the number of its previous occupant. Local-bound chunks also take the next outgoing number at allocation, so a local-bound occupant can leave a match behind. In workload at seed 11, with probes added to a copy of ``cre_chunk`` outside the repository, the take at 435 ns looked like this::
+The push count gave up the beats of every held peer-bound slot whose registered number match (``peer_turn``) was set. That match is one cycle late, and a slot given out in the previous cycle still matches with the number of its previous occupant. Local-bound chunks also take the next outgoing number at allocation, so a local-bound occupant can leave a match behind. In workload at seed 11, with probes added to a copy of ``cre_chunk``, the take at 435 ns looked like this::
 
     peer_next=6 pick_slot=9 pick_beats=2 turn_beats=6 push_stay=56
       slot 0 out_number=8 beats=4 complete=0 allocated in the previous cycle
