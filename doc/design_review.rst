@@ -113,3 +113,65 @@ A second reading of the plan, again against the requirements alone, worked six m
      - ``workload`` with every credit returned after exactly 8 cycles: 96 in sign-off's bench
 
 The readings also checked and found sound the read-return credit loop (7 cycles against 8 credits), tag reuse after the table read, the staging organization and port use, the request issue loop, the port budgets, SRAM timing, the slice and strip areas, the pin counts on every edge, the IR split, idle power at SS and the SLVT share. The insertion delay estimate of 500 to 550 ps against 595 ps was flagged as tight, and LVT clock buffers are allowed for it.
+
+Exchange change
+---------------
+
+The exchange change (push credits, two slot rings and two active descriptors) was reviewed from the specification and interface alone, without the RTL, the testbench or the models. The faults below were fixed in the documents, and the RTL was built to the amended rules. Each test was also run on a throw-away copy of the RTL with its rule broken, and the last column gives how that copy failed. The copies are not kept. ``order``, ``setbase`` and ``core_reset`` are bench runs, and the ``make`` targets run two engines and their links.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 25 35
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run, result
+   * - X1
+     - high
+     - A descriptor that completes at decode could be counted ahead of an older one that is popped but not started, so ``COMPLETED`` ran ahead.
+     - Completions are counted by sequence number up to the oldest descriptor that holds a slot or a decode register.
+     - Last part of ``order``: a zero-length receive behind a one-chunk copy that waits for a local slot, with ``COMPLETED`` read all through and held to the descriptors whose writes are reported. Passes. A copy whose count passes over an unstarted decode register fails it, with ``COMPLETED`` at 21 while nothing is done and the sequencer's own count assertion failing, and fails the earlier parts of ``order`` as well.
+   * - X2
+     - high
+     - Any descriptor between the send and the receive of one exchange step can hang both engines.
+     - A usage rule: the send and receive of a step are queued next to each other.
+     - ``make exchange-between``: steps of 20-chunk parts in either order, with local copies and reduces between them. Passes. A copy that keeps one active descriptor hangs.
+   * - X3
+     - medium
+     - An order list of 8 runs could fill and deadlock an exchange.
+     - The list was replaced by sequence numbers, which have nothing to fill.
+     - None, since nothing can fill.
+   * - X4
+     - medium
+     - A set-base popped while an older receive still takes slots could move the receive's later addresses.
+     - A decode register takes the full addresses at the pop.
+     - Last part of ``setbase``: a set-base and a copy behind a 20-chunk receive that waits for the peer. The copy finishes first, and the receive's later reads and writes are checked. Passes. A copy that applies the base at allocation sends a read at the new base here, and fails the earlier part of ``setbase`` as well.
+   * - X5
+     - high
+     - With a forward and a send active together, chunks were numbered at allocation, so the outgoing stream left queue order.
+     - The outgoing stream is in queue order, and a younger peer-bound descriptor waits for the older one's last slot.
+     - ``make exchange-forward``: a forward and a send active together on ``engine_x``, checked at its pushes and at ``engine_y``'s two receives. Passes. A copy that lets the two allocate in turn pushes the send's first chunk as chunk 1.
+   * - X6
+     - low
+     - The drain latency and the throughput figure ignored the wait for push credits.
+     - A peer-bound chunk's first write is at least 14 cycles after its covering ``prx_push_credit``, and its ready cycle ``R`` includes that credit and the ``R`` of the peer-bound chunk before it.
+     - The bench checks the drain timing of every peer-bound chunk from its covering credit, and the exchange runs check that none is written sooner than 14 cycles after it. ``workload`` gives 100 (94 to 96 by the old ``R``) at seeds 1 to 10 of the simulator. Copies that take the credit a cycle later or earlier fail ``order``, and the earlier one fails ``make exchange-parts`` too.
+   * - X7
+     - low
+     - Two rings halve the slots of each kind of traffic, which bounds the latencies that full rate absorbs.
+     - The specification states the bounds.
+     - None, since the bounds are figures of the specification.
+   * - X8
+     - low
+     - A peer chunk whose credits were not yet granted did not count as in flight, so local B reads could start beside it.
+     - A chunk's B beats count as in flight from its slot's allocation.
+     - Last part of ``core_reset``: a receive and a reduce with local B rung at ``core_ready``, then the same pair active together behind another local-B reduce. Passes. A copy that counts peer beats from their credits at the port starts the reduce's B reads while the receive's credits go out, and a copy without the B-kind check at allocation fails as well.
+   * - X9
+     - low
+     - A peer restart queued while the other engine was in reset let its receive's credits be lost with the link.
+     - The usage rule waits for ``STATUS.core_ready`` of the reset engine.
+     - ``make exchange-ready``: ``engine_y``'s restart is rung in the ``hclk`` cycle after ``engine_x``'s ``core_ready`` reads 1, and its first push credit reaches ``engine_x`` at E2+32 (E2+79 in ``exchange-reset``). Passes. A copy that takes push credits only from 40 cycles after its reset hangs.
+
+In the first part of the X8 run the receive takes its slot about ten cycles after E2, once the grants are already open. The window in which the review found the fault, between the slot and the first grant, is reached only in the second part, where the older reduce holds the receive back until both are active.
