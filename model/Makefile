@@ -19,8 +19,7 @@ messages_RULES := PEER_RELEASE_IN_ORDER PORTS_RESET_WITH_CORE \
 pipeline_RULES := TAG_FREED_AFTER_READ COUNTER_UPDATED_AT_WRITE \
                   WRITES_BEHIND_MISS_DROPPED SPARE_RESET_AT_DROP \
                   SLOT_RETIRED_AFTER_LAST_WRITE
-exchange_RULES := RECEIVE_QUEUED_FIRST PARTS_WITHIN_SLOTS \
-                  RECEIVE_QUEUED_FIRST+PARTS_WITHIN_SLOTS
+exchange_RULES := PUSH_CREDITS SEPARATE_RINGS SECOND_DESCRIPTOR
 
 FAULTS := $(foreach m,$(MODELS),$(foreach r,$($(m)_RULES),$(m)-$(r)))
 

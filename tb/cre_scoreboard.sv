@@ -20,7 +20,8 @@ module cre_scoreboard
   input logic         prx_valid,
   input logic [4:0]   prx_chunk,
   input logic [1:0]   prx_beat,
-  input logic         prx_credit
+  input logic         prx_credit,
+  input logic         prx_push_credit
 );
 
   localparam int HISTORY = 1 << 18;
@@ -52,12 +53,14 @@ module cre_scoreboard
     int got;
     int ready;
     int ready_in_order;
+    int ready_credited;
     int last_write;
     int written;
     bit to_peer;
     int peer_previous;
     int stream;
     bit [3:0] peer_arrived;
+    int credits_in;
   } chunk_record_t;
 
   typedef struct {
@@ -103,6 +106,11 @@ module cre_scoreboard
   int credit_position = 0;
   int credits_left_in_chunk = 0;
   int number_owner[32];
+
+  // Push credits since the core reset: the cycle in which the count reached
+  // each value, and the pushes sent on them
+  int push_credit_cycle[$];
+  int pushes = 0;
 
   int b_reads_unreturned = 0;
   int b_staging_due[$];
@@ -212,6 +220,8 @@ module cre_scoreboard
     b_staging_due.delete();
     peer_credits_unused = 0;
     peer_staging_due.delete();
+    push_credit_cycle.delete();
+    pushes = 0;
     drain_chunk = -1;
     drain_next_beat = 0;
     engine_credits = 0;
@@ -297,12 +307,14 @@ module cre_scoreboard
       chunk.got = 0;
       chunk.ready = -1;
       chunk.ready_in_order = -1;
+      chunk.ready_credited = -1;
       chunk.last_write = -1;
       chunk.written = 0;
       chunk.to_peer = desc.d_peer;
       chunk.peer_previous = -1;
       chunk.stream = -1;
       chunk.peer_arrived = 0;
+      chunk.credits_in = -1;
       if (desc.d_peer) begin
         chunk.peer_previous = last_peer_bound;
         last_peer_bound = chunks.size();
@@ -513,9 +525,42 @@ module cre_scoreboard
     operand_arrived(chunk);
   endfunction
 
+  // Cycle in which the engine had received push credits for its next beats
+  function automatic int credits_cycle(int beats);
+    if (pushes + beats > push_credit_cycle.size()) begin
+      return -1;
+    end
+    return push_credit_cycle[pushes + beats - 1];
+  endfunction
+
+  // A chunk bound for the peer is written only with a push credit for each
+  // of its beats, the last of them at least PUSH_CREDIT_LATENCY plus
+  // DRAIN_LATENCY cycles ahead of its first beat. No push leaves without a
+  // credit.
+  function automatic void check_push_credits(int chunk, int beat);
+    int covered;
+    if (pushes >= push_credit_cycle.size()) begin
+      fail($sformatf("push %0d sent with %0d push credits received since the reset", pushes + 1,
+                     push_credit_cycle.size()));
+    end
+    if (beat == 0) begin
+      covered = credits_cycle(chunks[chunk].beats);
+      chunks[chunk].credits_in = covered;
+      if (covered < 0) begin
+        fail($sformatf("%s of %0d beats written in cycle %0d with %0d of its push credits received",
+                       chunk_name(chunk), chunks[chunk].beats, cycle, push_credit_cycle.size() - pushes));
+      end else if (covered + PUSH_CREDIT_LATENCY + DRAIN_LATENCY > cycle) begin
+        fail($sformatf("%s of %0d beats written in cycle %0d, %0d cycles after its last push credit",
+                       chunk_name(chunk), chunks[chunk].beats, cycle, cycle - covered));
+      end
+    end
+    pushes++;
+  endfunction
+
   // Drain latency: a first write later than R + L needs a reason in every
   // cycle between, either another write, no request credit, or an earlier
-  // peer-bound chunk still draining.
+  // peer-bound chunk still draining. A peer-bound chunk counts L from its
+  // covering push credit too, if that is later.
   function automatic void check_drain_start(int chunk);
     int ready;
     int previous_peer_end;
@@ -524,6 +569,14 @@ module cre_scoreboard
       fail($sformatf("%s written %0d cycles after its ready cycle, before its operands were staged",
                      chunk_name(chunk), ready < 0 ? -1 : cycle - ready));
       return;
+    end
+    if (chunks[chunk].to_peer) begin
+      if (chunks[chunk].credits_in < 0) begin
+        return;
+      end
+      if (chunks[chunk].credits_in + PUSH_CREDIT_LATENCY > ready) begin
+        ready = chunks[chunk].credits_in + PUSH_CREDIT_LATENCY;
+      end
     end
     previous_peer_end = -1;
     if (chunks[chunk].to_peer && chunks[chunk].peer_previous >= 0) begin
@@ -542,9 +595,34 @@ module cre_scoreboard
       if (wrote_history[c % HISTORY] || c <= previous_peer_end) begin
         continue;
       end
-      timing_fail($sformatf("drain latency: %s ready in cycle %0d, first write in cycle %0d, drain idle with credits in cycle %0d",
-                            chunk_name(chunk), ready, cycle, c));
+      timing_fail($sformatf("drain latency: %s ready in cycle %0d%s, first write in cycle %0d, drain idle with credits in cycle %0d",
+                            chunk_name(chunk), ready, chunks[chunk].to_peer ? " with its push credits" : "", cycle, c));
       break;
+    end
+  endfunction
+
+  // Ready cycles of the busy windows. A peer-bound chunk is ready no
+  // earlier than the peer-bound chunk before it, and for the main figure no
+  // earlier than PUSH_CREDIT_LATENCY after its covering push credit.
+  function automatic void set_window_ready(int chunk);
+    int previous;
+    chunks[chunk].ready_in_order = chunks[chunk].ready;
+    chunks[chunk].ready_credited = chunks[chunk].ready;
+    if (!chunks[chunk].to_peer) begin
+      return;
+    end
+    if (chunks[chunk].credits_in + PUSH_CREDIT_LATENCY > chunks[chunk].ready_credited) begin
+      chunks[chunk].ready_credited = chunks[chunk].credits_in + PUSH_CREDIT_LATENCY;
+    end
+    previous = chunks[chunk].peer_previous;
+    if (previous < 0) begin
+      return;
+    end
+    if (chunks[previous].ready_in_order > chunks[chunk].ready_in_order) begin
+      chunks[chunk].ready_in_order = chunks[previous].ready_in_order;
+    end
+    if (chunks[previous].ready_credited > chunks[chunk].ready_credited) begin
+      chunks[chunk].ready_credited = chunks[previous].ready_credited;
     end
   endfunction
 
@@ -556,6 +634,9 @@ module cre_scoreboard
 
     addr = req_addr[63:6];
     if (req_peer) begin
+      if (peer_expected.size() > 0) begin
+        check_push_credits(peer_expected[0].chunk, peer_expected[0].beat);
+      end
       if (peer_expected.size() == 0) begin
         fail($sformatf("peer write to 0x%015h with no peer write expected", addr));
         return;
@@ -614,15 +695,10 @@ module cre_scoreboard
       chunks[chunk].last_write = cycle;
       drain_chunk = -1;
       if (chunks[chunk].ready >= 0) begin
-        chunks[chunk].ready_in_order = chunks[chunk].ready;
-        if (chunks[chunk].to_peer && chunks[chunk].peer_previous >= 0) begin
-          if (chunks[chunks[chunk].peer_previous].ready_in_order > chunks[chunk].ready) begin
-            chunks[chunk].ready_in_order = chunks[chunks[chunk].peer_previous].ready_in_order;
-          end
-        end
+        set_window_ready(chunk);
       end
       if (measure && chunks[chunk].ready >= 0) begin
-        window_start.push_back(chunks[chunk].ready + DRAIN_LATENCY);
+        window_start.push_back(chunks[chunk].ready_credited + DRAIN_LATENCY);
         order_window_start.push_back(chunks[chunk].ready_in_order + DRAIN_LATENCY);
         window_end.push_back(cycle);
       end
@@ -712,6 +788,9 @@ module cre_scoreboard
       if (prx_valid === 1'b1) begin
         on_peer_beat();
       end
+      if (prx_push_credit === 1'b1) begin
+        push_credit_cycle.push_back(cycle);
+      end
 
       // Local B reads and peer chunks never in flight together
       if ((b_reads_unreturned > 0 || b_staging_due.size() > 0) &&
@@ -780,6 +859,10 @@ module cre_scoreboard
     return descs[desc_floor + k].done;
   endfunction
 
+  function automatic int reads_left_of(int k);
+    return descs[desc_floor + k].reads_total - descs[desc_floor + k].reads_sent;
+  endfunction
+
   function automatic int writes_left_of(int k);
     return descs[desc_floor + k].writes_left;
   endfunction
@@ -797,7 +880,8 @@ module cre_scoreboard
   endfunction
 
   // Write beats per 100 cycles of the union of the busy windows, opened at
-  // each chunk's own ready cycle or at the later one of the peer order
+  // each chunk's ready cycle with the peer order and push credits, or with
+  // the peer order alone
   function automatic int staged_beats_per_100(bit in_peer_order = 0);
     int starts[$];
     int order[$];

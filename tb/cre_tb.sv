@@ -44,6 +44,7 @@ module cre_tb;
   logic [1:0]   prx_beat;
   logic [511:0] prx_data;
   logic         prx_credit;
+  logic         prx_push_credit;
   logic         ahb_sel;
   logic [11:0]  ahb_addr;
   logic [1:0]   ahb_trans;
@@ -60,41 +61,42 @@ module cre_tb;
   assign ahb_ready = ahb_readyout;
 
   cre_top dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .hclk         (hclk),
-    .hresetn      (hresetn),
-    .req_valid    (req_valid),
-    .req_write    (req_write),
-    .req_peer     (req_peer),
-    .req_addr     (req_addr),
-    .req_tag      (req_tag),
-    .req_credit   (req_credit),
-    .req_done     (req_done),
-    .wr_valid     (wr_valid),
-    .wr_data      (wr_data),
-    .rtn_valid    (rtn_valid),
-    .rtn_tag      (rtn_tag),
-    .rtn_data     (rtn_data),
-    .rtn_credit   (rtn_credit),
-    .prx_valid    (prx_valid),
-    .prx_chunk    (prx_chunk),
-    .prx_beat     (prx_beat),
-    .prx_data     (prx_data),
-    .prx_credit   (prx_credit),
-    .ahb_sel      (ahb_sel),
-    .ahb_addr     (ahb_addr),
-    .ahb_trans    (ahb_trans),
-    .ahb_write    (ahb_write),
-    .ahb_size     (ahb_size),
-    .ahb_wdata    (ahb_wdata),
-    .ahb_ready    (ahb_ready),
-    .ahb_rdata    (ahb_rdata),
-    .ahb_readyout (ahb_readyout),
-    .ahb_resp     (ahb_resp),
-    .scan_en      (1'b0),
-    .scan_in      (12'd0),
-    .scan_out     (scan_out)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .req_valid       (req_valid),
+    .req_write       (req_write),
+    .req_peer        (req_peer),
+    .req_addr        (req_addr),
+    .req_tag         (req_tag),
+    .req_credit      (req_credit),
+    .req_done        (req_done),
+    .wr_valid        (wr_valid),
+    .wr_data         (wr_data),
+    .rtn_valid       (rtn_valid),
+    .rtn_tag         (rtn_tag),
+    .rtn_data        (rtn_data),
+    .rtn_credit      (rtn_credit),
+    .prx_valid       (prx_valid),
+    .prx_chunk       (prx_chunk),
+    .prx_beat        (prx_beat),
+    .prx_data        (prx_data),
+    .prx_credit      (prx_credit),
+    .prx_push_credit (prx_push_credit),
+    .ahb_sel         (ahb_sel),
+    .ahb_addr        (ahb_addr),
+    .ahb_trans       (ahb_trans),
+    .ahb_write       (ahb_write),
+    .ahb_size        (ahb_size),
+    .ahb_wdata       (ahb_wdata),
+    .ahb_ready       (ahb_ready),
+    .ahb_rdata       (ahb_rdata),
+    .ahb_readyout    (ahb_readyout),
+    .ahb_resp        (ahb_resp),
+    .scan_en         (1'b0),
+    .scan_in         (12'd0),
+    .scan_out        (scan_out)
   );
 
   cre_ahb_master u_ahb (
@@ -132,39 +134,41 @@ module cre_tb;
   );
 
   cre_peer_model u_peer (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .prx_valid  (prx_valid),
-    .prx_chunk  (prx_chunk),
-    .prx_beat   (prx_beat),
-    .prx_data   (prx_data),
-    .prx_credit (prx_credit),
-    .req_valid  (req_valid),
-    .req_write  (req_write),
-    .req_peer   (req_peer),
-    .req_addr   (req_addr),
-    .req_tag    (req_tag)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .prx_valid       (prx_valid),
+    .prx_chunk       (prx_chunk),
+    .prx_beat        (prx_beat),
+    .prx_data        (prx_data),
+    .prx_credit      (prx_credit),
+    .prx_push_credit (prx_push_credit),
+    .req_valid       (req_valid),
+    .req_write       (req_write),
+    .req_peer        (req_peer),
+    .req_addr        (req_addr),
+    .req_tag         (req_tag)
   );
 
   cre_scoreboard u_sb (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .req_valid  (req_valid),
-    .req_write  (req_write),
-    .req_peer   (req_peer),
-    .req_addr   (req_addr),
-    .req_tag    (req_tag),
-    .req_credit (req_credit),
-    .req_done   (req_done),
-    .wr_valid   (wr_valid),
-    .wr_data    (wr_data),
-    .rtn_valid  (rtn_valid),
-    .rtn_tag    (rtn_tag),
-    .rtn_credit (rtn_credit),
-    .prx_valid  (prx_valid),
-    .prx_chunk  (prx_chunk),
-    .prx_beat   (prx_beat),
-    .prx_credit (prx_credit)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .req_valid       (req_valid),
+    .req_write       (req_write),
+    .req_peer        (req_peer),
+    .req_addr        (req_addr),
+    .req_tag         (req_tag),
+    .req_credit      (req_credit),
+    .req_done        (req_done),
+    .wr_valid        (wr_valid),
+    .wr_data         (wr_data),
+    .rtn_valid       (rtn_valid),
+    .rtn_tag         (rtn_tag),
+    .rtn_credit      (rtn_credit),
+    .prx_valid       (prx_valid),
+    .prx_chunk       (prx_chunk),
+    .prx_beat        (prx_beat),
+    .prx_credit      (prx_credit),
+    .prx_push_credit (prx_push_credit)
   );
 
   // Result and watchdog
@@ -258,6 +262,32 @@ module cre_tb;
     @(posedge clk);
     #(100ps);
     rst_n = 1;
+  endtask
+
+  // The doorbell of desc in the first hclk cycle after core_ready rises,
+  // with its words written while the core is still in reset
+  task automatic ring_at_core_ready(descriptor_t desc);
+    bit accepted;
+    int high_edges;
+    reg_write(REG_DESC0, control_word(desc));
+    reg_write(REG_DESC1, desc.a);
+    reg_write(REG_DESC2, desc.b);
+    reg_write(REG_DESC3, desc.d);
+    release_core_reset();
+    high_edges = 0;
+    while (high_edges < 2) begin
+      @(posedge hclk);
+      if (rst_n) begin
+        high_edges++;
+      end
+    end
+    #(200ps);
+    u_ahb.ring(accepted, 1);
+    if (!accepted) begin
+      fail("doorbell in the first cycle after core_ready rose was refused");
+    end else begin
+      register_descriptor(desc);
+    end
   endtask
 
   task automatic wait_core_ready();
@@ -415,6 +445,18 @@ module cre_tb;
     end
   endtask
 
+  // COMPLETED read over and over while completed_watch is set. Each read
+  // waits for an edge first, so that a doorbell queued for the bus in the
+  // meantime goes ahead of it.
+  bit completed_watch = 0;
+
+  initial forever begin
+    wait (completed_watch);
+    @(posedge hclk);
+    #(300ps);
+    check_completed_bound();
+  end
+
   // With the fabric's reports held, let descriptor writer send every write,
   // then check that descriptor waiting has not started and that COMPLETED
   // stops just short of the writer. The reports are then let go.
@@ -441,6 +483,36 @@ module cre_tb;
                      data[15:0], writer, writer - completed_offset));
     end
     u_fabric.done_hold = 0;
+  endtask
+
+  // Descriptors older through younger of the other ring have all finished
+  // while descriptor older waits, so COMPLETED must stop just short of it
+  task automatic check_completed_order(int older, int younger);
+    bit [31:0] data;
+    int waited;
+    waited = 0;
+    while (u_sb.done_of(younger) < 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int j = older + 1; j <= younger; j++) begin
+      if (u_sb.done_of(j) < 0) begin
+        fail($sformatf("descriptor %0d not done while descriptor %0d waited", j, older));
+        return;
+      end
+    end
+    if (u_sb.done_of(older) >= 0) begin
+      fail($sformatf("descriptor %0d finished before the younger ones, so the order is not tested", older));
+      return;
+    end
+    repeat (12) @(posedge hclk);
+    reg_read(REG_COMPLETED, data);
+    if (int'(data[15:0]) != older - completed_offset) begin
+      fail($sformatf("COMPLETED reads %0d with descriptor %0d waiting and %0d to %0d done, expected %0d",
+                     data[15:0], older, older + 1, younger, older - completed_offset));
+    end
+    $display("COMPLETED %0d with descriptor %0d waiting for push credits and %0d to %0d done",
+             data[15:0], older, older + 1, younger);
   endtask
 
   // Wait for every queued descriptor, then check ISSUED and COMPLETED
@@ -513,6 +585,9 @@ module cre_tb;
     u_peer.delay_min = 1;
     u_peer.delay_max = 3;
     u_peer.hold = 0;
+    u_peer.push_delay_min = 1;
+    u_peer.push_delay_max = 4;
+    u_peer.push_hold = 0;
   endtask
 
   // Element pairs of one width that hit every rounding and special case
@@ -1207,11 +1282,15 @@ module cre_tb;
     u_fabric.return_idle_percent = 50;
     u_peer.delay_min = 10;
     u_peer.delay_max = 30;
+    u_peer.push_delay_min = 10;
+    u_peer.push_delay_max = 30;
     repeat (1500) @(posedge clk);
     expect_register(REG_STATUS, 32'h1, 32'h7);
     u_peer.hold = 1;
+    u_peer.push_hold = 1;
     repeat (400) @(posedge clk);
     u_peer.hold = 0;
+    u_peer.push_hold = 0;
     fabric_defaults();
     feed(20, 12, 30, 30);
     wait_done(40000);
@@ -1349,6 +1428,38 @@ module cre_tb;
     if (u_sb.start_of(k + 1) <= u_sb.done_of(k)) begin
       fail("descriptor behind a fence started before the fence completed");
     end
+
+    // Younger receives finish while an older send waits for push credits
+    u_peer.push_hold = 1;
+    k = u_sb.queued();
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 1, 24));
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 18));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_BF16, 1, 0, 9));
+    check_completed_order(k, k + 2);
+    u_peer.push_hold = 0;
+    wait_done();
+  endtask
+
+  // A zero-length receive completes at decode, but must not be counted
+  // ahead of the one-chunk copy before it, which waits for a slot while a
+  // copy of 17 chunks fills the local ring. In the second round the
+  // one-chunk copy also waits for the reports of the long one.
+  task automatic test_decode_completion();
+    int k;
+    completed_watch = 1;
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 68));
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 4));
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 0));
+    wait_done();
+
+    u_fabric.done_hold = 1;
+    k = u_sb.queued();
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 68));
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 4, 1, 0));
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 0));
+    check_held_reports(k, k + 1);
+    wait_done();
+    completed_watch = 0;
   endtask
 
   // The only write of a descriptor is sent with every earlier write
@@ -1407,12 +1518,31 @@ module cre_tb;
     wait_done();
   endtask
 
+  // A set-base behind a receive of 20 chunks that waits for the peer. The
+  // copy behind the set-base finishes first, and the receive's later reads
+  // and writes must keep the old base.
+  task automatic test_setbase_behind_receive();
+    int k;
+    u_peer.hold = 1;
+    k = u_sb.queued();
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP32, 1, 0, 80));
+    expect_submit(make_set_base(26'h0B_4D2E));
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 8));
+    for (int c = 0; c < 3000 && u_sb.done_of(k + 2) < 0; c++) begin
+      @(posedge clk);
+    end
+    if (u_sb.done_of(k + 2) < 0 || u_sb.reads_left_of(k) == 0) begin
+      fail($sformatf("the copy behind the set-base is %0sdone with %0d reads of the receive left",
+                     u_sb.done_of(k + 2) < 0 ? "not " : "", u_sb.reads_left_of(k)));
+    end
+    u_peer.hold = 0;
+    wait_done();
+  endtask
+
   task automatic test_core_reset();
     bit accepted;
     bit [31:0] status;
     int requests_before;
-    descriptor_t desc;
-    int high_edges;
     bit credit_owed;
 
     // Traffic in flight, with reads outstanding and return credits held by the fabric
@@ -1463,26 +1593,7 @@ module cre_tb;
     reg_write(REG_STATUS, 32'h4);
 
     // Doorbell in the first cycle after core_ready rises
-    desc = make_descriptor(OP_REDUCE, FMT_FP32, 1, 1, 20);
-    reg_write(REG_DESC0, control_word(desc));
-    reg_write(REG_DESC1, desc.a);
-    reg_write(REG_DESC2, desc.b);
-    reg_write(REG_DESC3, desc.d);
-    release_core_reset();
-    high_edges = 0;
-    while (high_edges < 2) begin
-      @(posedge hclk);
-      if (rst_n) begin
-        high_edges++;
-      end
-    end
-    #(200ps);
-    u_ahb.ring(accepted, 1);
-    if (!accepted) begin
-      fail("doorbell in the first cycle after core_ready rose was refused");
-    end else begin
-      register_descriptor(desc);
-    end
+    ring_at_core_ready(make_descriptor(OP_REDUCE, FMT_FP32, 1, 1, 20));
 
     // The 16 credits granted from the first cycle after the reset are all taken
     expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 12));
@@ -1498,6 +1609,32 @@ module cre_tb;
     end
     u_fabric.credit_hold = 0;
     feed(24, 24, 30, 30);
+    wait_done();
+  endtask
+
+  // A receive, then a reduce with local B, as the first doorbells after a
+  // core reset, with the peer sending every beat as soon as it has the
+  // credit. The scoreboard fails a local B read in flight together with a
+  // peer credit or beat.
+  task automatic test_b_kind_after_reset();
+    bit credit_owed;
+    u_peer.delay_min = 0;
+    u_peer.delay_max = 0;
+    assert_core_reset(credit_owed);
+    ring_at_core_ready(make_descriptor(OP_COPY, 0, 1, 0, 4));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP32, 0, 0, 8));
+    wait_done();
+    $display("first prx_credit after the reset: E2+%0d", u_peer.first_credit);
+
+    // The same pair behind a reduce with local B, which holds the receive
+    // back until its own B beats are staged. The local reduce is then
+    // active beside the receive when the receive gets its slot, and its
+    // B reads must wait for the peer beats whose credits are still to go.
+    u_fabric.return_latency_min = 20;
+    u_fabric.return_latency_max = 30;
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP32, 0, 0, 16));
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 4));
+    expect_submit(make_descriptor(OP_REDUCE, FMT_FP32, 0, 0, 8));
     wait_done();
   endtask
 
@@ -1574,9 +1711,16 @@ module cre_tb;
       "order": begin
         test_order();
         test_last_write();
+        test_decode_completion();
       end
-      "setbase": test_setbase();
-      "core_reset": test_core_reset();
+      "setbase": begin
+        test_setbase();
+        test_setbase_behind_receive();
+      end
+      "core_reset": begin
+        test_core_reset();
+        test_b_kind_after_reset();
+      end
       "ahb_reset": test_ahb_reset();
       "idle": test_idle();
       default: fail($sformatf("unknown test %s", test_name));
