@@ -84,8 +84,8 @@ A second reading of the plan, again against the requirements alone, worked six m
    * - R10
      - high
      - Two engines each queue a 64-chunk copy to the other and then a reduce with the other's data. Slots go to chunks in queue order, so neither engine gives the reduce a slot or grants a peer credit, and every request credit is held by a push that waits in the fabric. Both engines hang.
-     - Open. The interface gives a usage rule: each receiving part of an exchange is queued ahead of its sending part, at most 32 chunks in the two together. A hardware fix, with slots for the incoming stream while a push waits, is not built.
-     - ``make exchange-plain`` (two engines and their links) hangs and stands in the pending list; ``make exchange`` with the usage rule passes in CI at 96 beats per 100 cycles; the exchange Murphi model
+     - Fixed in the engine (specification, section "Exchange"): a push waits for push credits from the peer's receive grants on the new input ``prx_push_credit`` instead of holding a request credit in the fabric, the incoming stream has a slot ring of its own, and a second descriptor is active beside the sending one. The review of that change (table below) left a narrower usage rule: the send and the receive of one exchange step are queued next to each other, and a send that reads operand B locally goes in parts of at most 16 chunks.
+     - ``make exchange-plain`` (two engines and their links) hung before the fix and passes after; the exchange Murphi model completes with the fix and deadlocks in each copy without one of its three parts; ``exchange-parts``, ``exchange-restart``, ``exchange-reset``, ``exchange-local-b`` and the runs of the table below pass in CI
    * - R11
      - high
      - A descriptor completed when its last write was sent. A later descriptor with ``wait`` could then read the address before the fabric had performed the write, and software could see ``COMPLETED`` before the data.

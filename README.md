@@ -38,7 +38,6 @@ Outlines: slice 76.57 x 76.95 um (5,892 um2), top 377.73 x 126.63 um (47,832 um2
 
 Open items:
 
-- Two engines that each queue a whole send ahead of the matching receive still hang (finding R10 in the review table). The interface gives a usage rule that avoids it, `make exchange` runs two engines under that rule in CI, and `make exchange-plain` shows the hang and stands in [signoff/pending](signoff/pending). The hardware fix is not built.
 - Five mutants survive at the top, listed in the freeze record. Each changes only when a clock runs or a register loads, so it can show in power but not at the ports. The slice's draw is caught in full.
 - The top's 1.15 GHz ECO round, to be run and signed off (`signoff/cre_top_eco.toml`) once the top's base is final.
 
