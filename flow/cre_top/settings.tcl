@@ -74,5 +74,7 @@ set scan_chains {
 set scan_enable scan_en
 set sync_first_stage *first_stage*
 
-# Placement
-set place_density 0.60
+# Placement. At 0.60 the strip's centre below slices 1 and 2, where the
+# sequencer, the credit logic and the clock trunk's end meet, filled to 70 to
+# 80% after repair and detailed routing ended with 3,701 violations there.
+set place_density 0.55
