@@ -176,16 +176,16 @@ The requirements estimate a slice at about 25,000 cells and the top's own logic 
      - 76.57 x 76.95 um
    * - top, own logic
      - 16,000
-     - 28,485
-     - 10,647
-     - 4,581 um2
+     - 30,559
+     - 11,370
+     - 4,983 um2
      - 377.73 x 126.63 um
 
 The slice is under half its estimate, with ``LANES`` already at its largest value of 4. One lane synthesizes to about 2,700 cells in ASAP7 (record of the first synthesis), and the staging control and pin registers add about 300, so four lanes come to 11,600. The estimate implies about 6,000 cells a lane.
 
-The top is 78% over its estimate, and the difference is mostly registers that the estimate did not count bit by bit. The data columns below the four slices hold 3,600 of them (read-return and peer data captured at the pins and delayed to meet their staging write commands), the slices' fill and write data registers 1,536, and the sequencer's slot table 3,300 (32 slots, each with a 58-bit write address, stream numbers and attributes).
+The top is 91% over its estimate, and the difference is mostly registers that the estimate did not count bit by bit. The data columns below the four slices hold 3,600 of them (read-return and peer data captured at the pins and delayed to meet their staging write commands), the slices' fill and write data registers 1,536, and the sequencer 4,007, most of them in its slot table (32 slots, each with a 58-bit write address, stream numbers and attributes) and its two decode registers.
 
-The slice's outline holds its cells and SRAMs at 54% utilization. Its 1,822 um2 of cells once the flip-flops are swapped for scan flip-flops and four SRAMs of 281 um2 (8.36 x 33.6 um) need 5,454 um2 of core, which rounds up to a core of 73.87 x 74.25 um on the row and track grid, and a die of 76.57 x 76.95 um with the 1.35 um margin. The top takes four slices in a row with channels of at most 12 um, above a strip that starts as tall as the queue's SRAM column (two of 16.72 x 21.6 um) with its halo and grows by rows until the row's ends are wide enough for rows. That gives a strip of 46.27 um, a core 123.22 um tall, and, at 3:1, a die of 377.73 x 126.63 um with channels of 11.99 um. The strip holds its 5,397 um2 of cells and three SRAMs at 32%, so the 3:1 shape and the slice row set the top's size, not its logic. These figures come from the floorplan stage of the layouts of commit ac635e4, and the locked outline goals (at most 5,900 um2 for the slice and 47,900 um2 for the top) hold them.
+The slice's outline holds its cells and SRAMs at 54% utilization. Its 1,822 um2 of cells once the flip-flops are swapped for scan flip-flops and four SRAMs of 281 um2 (8.36 x 33.6 um) need 5,454 um2 of core, which rounds up to a core of 73.87 x 74.25 um on the row and track grid, and a die of 76.57 x 76.95 um with the 1.35 um margin. The top takes four slices in a row with channels of at most 12 um, above a strip that starts as tall as the queue's SRAM column (two of 16.72 x 21.6 um) with its halo and grows by rows until the row's ends are wide enough for rows. That gives a strip of 46.27 um, a core 123.22 um tall, and, at 3:1, a die of 377.73 x 126.63 um with channels of 11.99 um. The strip holds its 5,852 um2 of cells and three SRAMs at 34%, so the 3:1 shape and the slice row set the top's size, not its logic. These figures come from synthesis and the floorplan stage of the layouts of commit 4f3830b, and the locked outline goals (at most 5,900 um2 for the slice and 47,900 um2 for the top) hold them.
 
 In a slice the A pair stands on the west side, mirrored so that its pins face the lanes, the B pair on the east side in R0, and the lanes between them. Every slice pin is on the slice's south edge, and each lane's fill and result bits sit below that lane. At the top, the south-edge pins come in four groups of 384 data bits (read return, peer receive and write data of that slice, interleaved by bit), each right below its slice, so data wires run straight north. Request, header and credit pins sit in the centre between slices 1 and 2, next to the sequencer, tag table and credit logic. The descriptor queue SRAMs stand west of the centre, near the crossing. Macros keep R0 or a mirror orientation and stay flush with an edge or with each other, so no row beside them is narrower than 14 um. Partitions route M1 to M6 and the top routes M1 to M7.
 
