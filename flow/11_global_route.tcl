@@ -28,6 +28,11 @@ repair_design
 repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 5
 
+# The level's own repairs on the routes, where it has any
+if {[file exists $flow_dir/$level/route.tcl]} {
+    source $flow_dir/$level/route.tcl
+}
+
 # Ports that logic meets get a buffer again. Repair removes buffers that it
 # finds of no use, which left some outputs on an AO221 or a NAND2 and moved a
 # synchronizer's data pin back onto rst_n. The port keeps its net, so that the
