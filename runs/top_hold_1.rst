@@ -158,3 +158,8 @@ The sign-off's ``clocks`` item, which judges the port skew rule, was not run,
 so the figure above is our own measure. No whole sign-off run was made, and
 the sign-off's gate simulation and equivalence checks were not run on the new
 netlist.
+
+After this run
+--------------
+
+The figures above come from the top of commit 44d2a95, before the exchange change. With the exchange change's RTL the strip's centre filled to 70 to 80% at a placement density of 0.60 and the router ended with 3,701 violations there, so the top now places at 0.55 (commit 4f3830b), which routed with none. A trial at 0.50 stopped in the clock tree step: the scan reorder met a chain whose end it could not follow (``invalid command name "NULL"`` in the loop over the chains of ``flow/cre_top/cts.tcl``). We did not pursue it, since 0.55 routes, but the reorder is fragile against a placement that repair changes around a chain's end, and it is listed here as a weakness of the script. The figures of the final layouts are in the record of the netlist freeze.
