@@ -74,12 +74,19 @@ $(eval $(call route_level,cre_top,build/cre_slice/final/cre_slice.gds,$(SLICE_AB
 
 # Flat timing of the routed levels with their extracted parasitics, one mode
 # and corner a session, as the sign-off times them. Each level is also timed
-# alone, the top with the slice's view of the corner.
+# alone, the top with the slice's view of the corner. The layouts, constraints
+# and views can be set on make's command line, which times the ECO revision.
 FLAT_ROUTED_DIR := build/flat/routed
+FLAT_LAYOUT := final
+FLAT_SDC_cre_top := constraints/cre_top.sdc
+FLAT_SDC_cre_slice := constraints/cre_slice.sdc
+FLAT_BLOCK_VIEWS := $(SLICE_VIEWS)
 FLAT_MODES := func shift
 FLAT_CORNERS := ss tt ff
-ROUTED_TOP := TOP_NETLIST=build/cre_top/final/cre_top.v TOP_SPEF=build/cre_top/final/cre_top.spef
-ROUTED_SLICE := SLICE_NETLIST=build/cre_slice/final/cre_slice.v SLICE_SPEF=build/cre_slice/final/cre_slice.spef
+ROUTED_TOP_LAYOUT := build/cre_top/$(FLAT_LAYOUT)/cre_top
+ROUTED_SLICE_LAYOUT := build/cre_slice/$(FLAT_LAYOUT)/cre_slice
+ROUTED_TOP := TOP_NETLIST=$(ROUTED_TOP_LAYOUT).v TOP_SPEF=$(ROUTED_TOP_LAYOUT).spef
+ROUTED_SLICE := SLICE_NETLIST=$(ROUTED_SLICE_LAYOUT).v SLICE_SPEF=$(ROUTED_SLICE_LAYOUT).spef
 FLAT_TIMING_SCRIPTS := flow/flat_timing.tcl flow/platform.tcl
 
 # $(1) scope, $(2) mode, $(3) corner, $(4) settings of the scope
@@ -89,20 +96,20 @@ flat_routed_run = SCOPE=$(1) SIGNOFF_MODE=$(2) CORNER=$(3) CHECKS="max min" PROP
 
 # $(1) mode, $(2) corner
 define flat_routed
-$(FLAT_ROUTED_DIR)/cre_slice_$(1)_$(2).figures: build/cre_slice/final/cre_slice.v build/cre_slice/final/cre_slice.spef \
-    constraints/cre_slice.sdc $(FLAT_TIMING_SCRIPTS)
+$(FLAT_ROUTED_DIR)/cre_slice_$(1)_$(2).figures: $(ROUTED_SLICE_LAYOUT).v $(ROUTED_SLICE_LAYOUT).spef \
+    $(FLAT_SDC_cre_slice) constraints/cre_slice.sdc $(FLAT_TIMING_SCRIPTS)
 	@mkdir -p $$(@D)
-	$$(call flat_routed_run,cre_slice,$(1),$(2),$(ROUTED_SLICE) SDC=constraints/cre_slice.sdc FIGURES=$$@)
+	$$(call flat_routed_run,cre_slice,$(1),$(2),$(ROUTED_SLICE) SDC=$(FLAT_SDC_cre_slice) FIGURES=$$@)
 
-$(FLAT_ROUTED_DIR)/cre_top_$(1)_$(2).figures: build/cre_top/final/cre_top.v build/cre_top/final/cre_top.spef \
-    $(SLICE_VIEWS)/cre_slice_$(2).lib constraints/cre_top.sdc $(FLAT_TIMING_SCRIPTS)
+$(FLAT_ROUTED_DIR)/cre_top_$(1)_$(2).figures: $(ROUTED_TOP_LAYOUT).v $(ROUTED_TOP_LAYOUT).spef \
+    $(FLAT_BLOCK_VIEWS)/cre_slice_$(2).lib $(FLAT_SDC_cre_top) constraints/cre_top.sdc $(FLAT_TIMING_SCRIPTS)
 	@mkdir -p $$(@D)
-	$$(call flat_routed_run,cre_top,$(1),$(2),$(ROUTED_TOP) BLOCK_VIEW=$(SLICE_VIEWS)/cre_slice_$(2).lib SDC=constraints/cre_top.sdc FIGURES=$$@)
+	$$(call flat_routed_run,cre_top,$(1),$(2),$(ROUTED_TOP) BLOCK_VIEW=$(FLAT_BLOCK_VIEWS)/cre_slice_$(2).lib SDC=$(FLAT_SDC_cre_top) FIGURES=$$@)
 
 $(FLAT_ROUTED_DIR)/flat_$(1)_$(2).rpt: $(FLAT_ROUTED_DIR)/cre_top_$(1)_$(2).figures $(FLAT_ROUTED_DIR)/cre_slice_$(1)_$(2).figures \
-    build/cre_top/final/cre_top.v build/cre_top/final/cre_top.spef build/cre_slice/final/cre_slice.v build/cre_slice/final/cre_slice.spef \
-    constraints/cre_top.sdc $(FLAT_TIMING_SCRIPTS)
-	$$(call flat_routed_run,flat,$(1),$(2),$(ROUTED_TOP) $(ROUTED_SLICE) SDC=constraints/cre_top.sdc \
+    $(ROUTED_TOP_LAYOUT).v $(ROUTED_TOP_LAYOUT).spef $(ROUTED_SLICE_LAYOUT).v $(ROUTED_SLICE_LAYOUT).spef \
+    $(FLAT_SDC_cre_top) constraints/cre_top.sdc $(FLAT_TIMING_SCRIPTS)
+	$$(call flat_routed_run,flat,$(1),$(2),$(ROUTED_TOP) $(ROUTED_SLICE) SDC=$(FLAT_SDC_cre_top) \
 	    TOP_FIGURES=$(FLAT_ROUTED_DIR)/cre_top_$(1)_$(2).figures SLICE_FIGURES=$(FLAT_ROUTED_DIR)/cre_slice_$(1)_$(2).figures)
 endef
 
@@ -115,6 +122,18 @@ $(FLAT_ROUTED_DIR)/summary.txt: $(FLAT_ROUTED_REPORTS)
 	test $$(grep -c . $@.part) -eq $$(( 18 * $(words $(FLAT_ROUTED_REPORTS)) ))
 	mv $@.part $@
 
-.PHONY: flat-timing-routed
+# Every scope must meet setup and hold in every mode and corner
+flat_slack_check = awk '$$6 + 0 < 0 { print "FAIL " $$0; failed = 1 } \
+	END { if (!failed) print "PASS no negative slack in " NR " figures"; exit failed }' $(1)
+
+.PHONY: flat-timing-routed flat-timing-fails
 flat-timing-routed: $(FLAT_ROUTED_DIR)/summary.txt
 	@cat $<
+	@$(call flat_slack_check,$<)
+
+# A summary with one negative hold figure must fail
+flat-timing-fails: tests/cases/flat_timing_hold_missed.txt
+	@mkdir -p build/checks
+	@! $(call flat_slack_check,$<) > build/checks/flat_timing_bad.log 2>&1
+	@grep '^FAIL func  ff flat           hold  WNS    -2.41 ps' build/checks/flat_timing_bad.log
+	@echo "flat timing failed on the missed hold, as it must"
