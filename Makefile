@@ -37,6 +37,7 @@ include eco/eco.mk
 include scripts/checks.mk
 include scripts/clock_tree_report.mk
 include scripts/idle_power.mk
+include scripts/eco_checks.mk
 include scripts/exchange.mk
 
 # Synthesis

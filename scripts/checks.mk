@@ -91,17 +91,18 @@ reset-xcheck-fails: $(XCHECK_SOURCES) scripts/reset_xcheck.py
 
 # Vt share of the standard cells, taps and fillers left out
 # SLVT is limited to 28% of cells, and the base revision stays under 15% to hold idle power.
+# The ECO revision clears the aim, since its rounds may swap Vt up to the limit.
 VT_SLVT_LIMIT := 28
 VT_SLVT_AIM := 15
 VT_DEF_cre_slice ?= build/cre_slice/pnr/9_legalize.def
 VT_DEF_cre_top ?= build/cre_top/pnr/9_legalize.def
 
 vt-share-cre_slice: $(VT_DEF_cre_slice) scripts/vt_share.py
-	@python3 scripts/vt_share.py --def $(VT_DEF_cre_slice) --limit $(VT_SLVT_LIMIT) --aim $(VT_SLVT_AIM)
+	@python3 scripts/vt_share.py --def $(VT_DEF_cre_slice) --limit $(VT_SLVT_LIMIT) $(if $(VT_SLVT_AIM),--aim $(VT_SLVT_AIM))
 
 vt-share-cre_top: $(VT_DEF_cre_top) $(VT_DEF_cre_slice) scripts/vt_share.py
 	@python3 scripts/vt_share.py --def $(VT_DEF_cre_top) --block cre_slice=$(VT_DEF_cre_slice) \
-	    --limit $(VT_SLVT_LIMIT) --aim $(VT_SLVT_AIM)
+	    --limit $(VT_SLVT_LIMIT) $(if $(VT_SLVT_AIM),--aim $(VT_SLVT_AIM))
 
 vt-share-fails: scripts/vt_share.py tests/cases/vt_slvt_heavy.def
 	@mkdir -p $(CHECKS_DIR)
