@@ -1,16 +1,11 @@
 patience = 3                      # the top is large: every tool gets three times its time-out
-include = ["signoff/cre_top.limits.toml", "signoff/power_$activity.toml"]
+include = ["signoff/cre_top.limits.toml", "signoff/power_$activity.toml", "signoff/cre_top_eco_frozen_$frozen.toml"]
 design = "designs/cre_top_eco.json"
 
 [files]
 synth = "build/cre_top/synth/cre_top.v"
 def = "build/cre_top/$layout/cre_top.def"
 gds = "build/cre_top/$layout/cre_top.gds"
-
-# Only sizes, buffers and moves: ports, pins, outline, logic and clock tree stay as routed in the base
-[frozen]
-start = "build/cre_top/final/cre_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
 # The layout uses a copy of the abstract with the supply bars cut back from the pins
 [[macro]]
@@ -95,6 +90,9 @@ min = 1.092
 
 # Activity for power: "workload", or "idle" with -D activity=idle.
 # Layout: "eco", or "final" with -D layout=final to time the base at 1.15 GHz.
+# Frozen start: "layout", or "netlist" with -D frozen=netlist for a round that
+# leaves the DEF byte for byte as the base's.
 [vars]
 activity = "workload"
 layout = "eco"
+frozen = "layout"

@@ -1,0 +1,4 @@
+# Only sizes, buffers and moves: ports, pins, outline, logic and clock tree stay as routed in the base
+[frozen]
+start = "build/cre_top/final/cre_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
