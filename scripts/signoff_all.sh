@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Rebuild every level to GDS, sign off each, and run our own target checks
+# Rebuild every level to GDS in both revisions, sign off each, and run our own target checks
 set -u
 cd "$(dirname "$0")/.."
 
@@ -52,6 +52,40 @@ step "flat timing, routed" make flat-timing-routed
 step "idle power, own check fails on bad inputs" make idle-power-fails
 step "clock tree, flat" make clock-tree-report
 step "idle power" make idle-power
+
+# ECO revision at 1.15 GHz: the slice's round first, since the top's round
+# times the slice's ECO views and merges its GDS
+step "ECO round, slice" make eco-cre_slice
+step "ECO round, top" make eco-cre_top
+step "ECO touched count, slice" make eco-touched-cre_slice
+step "ECO touched count, top" make eco-touched-cre_top
+step "ECO equivalence, slice" make eco-equiv-cre_slice
+step "ECO equivalence, top" make eco-equiv-cre_top
+
+# The top's levels check reads the slice's run on this very GDS, so nothing
+# after this point may rebuild the slice's ECO layout.
+step "sign-off, slice ECO" signoff run signoff/cre_slice_eco.toml "${record[@]}"
+
+# A top round that changes nothing writes the base's DEF again, which the
+# frozen check refuses as its own start. Its netlist is then held to the
+# base's, cell by cell.
+frozen=layout
+if cmp -s build/cre_top/final/cre_top.def build/cre_top/eco/cre_top.def; then
+    frozen=netlist
+fi
+step "sign-off, top ECO, frozen $frozen" signoff run signoff/cre_top_eco.toml -D frozen=$frozen "${record[@]}"
+
+# Targets that sign-off does not measure, on the ECO layouts. The four-state
+# reset check runs on the RTL, which the ECO leaves as it is, so the base's
+# run covers both revisions.
+step "flat timing, own check fails on a bad input" make flat-timing-fails
+step "flat timing, ECO" make flat-timing-eco
+step "scan shift, ECO slice" make scan-shift-eco-cre_slice
+step "scan shift, ECO top" make scan-shift-eco-cre_top
+step "Vt share, ECO slice" make vt-share-eco-cre_slice
+step "Vt share, ECO top" make vt-share-eco-cre_top
+step "clock tree, ECO, flat" make clock-tree-report-eco
+step "idle power, ECO" make idle-power-eco
 
 echo "signoff: $passed passed, $failed failed"
 for name in "${failures[@]}"; do
