@@ -78,21 +78,38 @@ floorplan-check-fails:
 constraint-check-cre_slice constraint-check-cre_top: constraint-check-%: build/%/pnr/8_place.odb
 	$(LOG_CHECK) build/$*/pnr/logs/8_place.log
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, parasitics, constraints, pin order
+# Hand-off views of both revisions and both levels: GDS, LEF, Liberty by
+# corner, netlist, parasitics, constraints, pin order and limits, and the ECO
+# revision's scripts. The ECO constraints source the base's, so both go along.
 HANDOFF := build/handoff
+HANDOFF_LAYOUT_base := final
+HANDOFF_LAYOUT_eco := eco
+HANDOFF_VIEWS_base_cre_slice := $(SLICE_VIEWS)
+HANDOFF_VIEWS_base_cre_top := $(TOP_VIEWS)
+HANDOFF_VIEWS_eco_cre_slice := build/cre_slice/eco/views
+HANDOFF_VIEWS_eco_cre_top := build/cre_top/eco/views
+HANDOFF_SDC_base = constraints/$(1).sdc
+HANDOFF_SDC_eco = constraints/$(1)_eco.sdc constraints/$(1).sdc
+
+# $(1) revision, $(2) level: copy the set, then check the pin order of the DEF against the committed one
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)/$(2) $(HANDOFF)/pin_order
+	cp build/$(2)/$(HANDOFF_LAYOUT_$(1))/$(2).{gds,v,spef,def} $(HANDOFF_VIEWS_$(1)_$(2))/$(2).lef \
+	    $(HANDOFF_VIEWS_$(1)_$(2))/$(2)_{ss,tt,ff}.lib $(call HANDOFF_SDC_$(1),$(2)) \
+	    doc/pins/$(2)_pin_order.csv signoff/$(2).limits.toml $(HANDOFF)/$(1)/$(2)/
+	python3 scripts/pin_order.py --def build/$(2)/$(HANDOFF_LAYOUT_$(1))/$(2).def --out $(HANDOFF)/pin_order/$(1)_$(2).csv
+	cmp <(tail -n +2 doc/pins/$(2)_pin_order.csv) <(tail -n +2 $(HANDOFF)/pin_order/$(1)_$(2).csv)
+endef
+
 .PHONY: handoff
-handoff: final-cre_slice views-cre_slice final-cre_top views-cre_top
+handoff: final-cre_slice views-cre_slice final-cre_top views-cre_top eco-cre_slice eco-cre_top
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/cre_slice $(HANDOFF)/cre_top
-	cp build/cre_slice/final/cre_slice.gds build/cre_slice/final/cre_slice.v build/cre_slice/final/cre_slice.spef \
-	    build/cre_slice/final/cre_slice.def build/cre_slice/views/cre_slice.lef build/cre_slice/views/cre_slice_*.lib \
-	    constraints/cre_slice.sdc doc/pins/cre_slice_pin_order.csv $(HANDOFF)/cre_slice/
-	cp build/cre_top/final/cre_top.gds build/cre_top/final/cre_top.v build/cre_top/final/cre_top.spef \
-	    build/cre_top/final/cre_top.def build/cre_top/views/cre_top.lef build/cre_top/views/cre_top_*.lib \
-	    constraints/cre_top.sdc doc/pins/cre_top_pin_order.csv $(HANDOFF)/cre_top/
-	python3 scripts/pin_order.py --def build/cre_top/final/cre_top.def --out $(HANDOFF)/cre_top/pin_order_check.csv
-	cmp <(tail -n +2 doc/pins/cre_top_pin_order.csv) <(tail -n +2 $(HANDOFF)/cre_top/pin_order_check.csv)
-	@ls -l $(HANDOFF)/*
+	$(call handoff_level,base,cre_slice)
+	$(call handoff_level,base,cre_top)
+	$(call handoff_level,eco,cre_slice)
+	$(call handoff_level,eco,cre_top)
+	cp -r eco $(HANDOFF)/eco/scripts
+	@ls -l $(HANDOFF)/*/*
 
 # Protocol models
 model:
