@@ -46,6 +46,7 @@ step "constraint check, slice" make constraint-check-cre_slice
 step "floorplan check, slice" make floorplan-check-cre_slice
 step "floorplan check fails on a bad input" make floorplan-check-fails
 step "ECO touched count fails on a round over 4%" make eco-touched-fails
+step "flat timing fails on a missed hold" make flat-timing-fails
 step "slice equivalence" make equiv-slice
 step "early sign-off, slice" signoff_verdict signoff/cre_slice.toml --early build/cre_slice/pnr/9_legalize.def
 step "top synthesis" make synth-top
