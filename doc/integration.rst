@@ -3,10 +3,12 @@ Integration notes
 
 This note is for the team that places the engine in the accelerator. The engine is delivered as one hard block, ``cre_top``, with the four slice placements inside it. What is seen at its ports is specified in the document *Interface*.
 
+The block comes in two revisions, and both ship. The base revision runs ``clk`` at 1.10 GHz (0.909 ns). The ECO revision runs it at 1.15 GHz (0.869 ns), for the next stepping, and is made from the base's routed layout by resizing, buffering and moving cells alone. Its outline, pins, pin order, power grid and clock tree are those of the base, so a chip floorplan that takes one revision takes the other. ``hclk`` stays at 2.0 ns and shift mode at 100 MHz in both.
+
 Views
 -----
 
-``make handoff`` collects the views of both levels in ``build/handoff/``:
+``make handoff`` collects the views of both revisions in ``build/handoff/``, with a folder for each revision and level (``base/cre_top``, ``eco/cre_top``, ``base/cre_slice`` and ``eco/cre_slice``):
 
 .. list-table::
    :header-rows: 1
@@ -15,19 +17,23 @@ Views
    * - file
      - contents
    * - ``cre_top.gds``
-     - layout with the four slices merged in; the SRAMs are abstracts with no layout, as the PDK ships them
+     - layout with the four slices of the same revision merged in; the SRAMs are abstracts with no layout, as the PDK ships them
    * - ``cre_top.lef``
      - abstract for the chip's floorplan, every layer up to M7 closed over the block
    * - ``cre_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing views, each written alone at its corner from the routed layout
+     - timing views at the revision's period, each written alone at its corner from the routed layout
    * - ``cre_top.v``, ``cre_top.def``, ``cre_top.spef``
      - routed netlist, placement and routing, extracted parasitics
    * - ``cre_top.sdc``
-     - the block's constraints for both modes
+     - the block's constraints for both modes, at 909 ps
+   * - ``cre_top_eco.sdc``
+     - ECO folder only: sets the core period to 869 ps and reads ``cre_top.sdc`` from its own folder for the rest, so the two files must stay side by side
    * - ``cre_top_pin_order.csv``
-     - every pin with its edge, position and layer (generated from the routed DEF)
+     - every pin with its edge, position and layer, the same in both revisions (checked against each routed DEF)
+   * - ``cre_top.limits.toml``
+     - the targets that sign-off holds the block to, the same in both revisions
 
-The same set for ``cre_slice`` lies beside it, for a flat timing run of the chip.
+``eco/scripts`` holds the ECO round that makes the revision from the base's routed database, with its settings for each level. The slices' folders hold the same set for ``cre_slice``, for a flat timing run of the chip. Take the slice views of the same revision as the top, because the ECO slice has hold buffers at its fill data inputs that the base slice lacks.
 
 Placement and pins
 ------------------
@@ -37,36 +43,55 @@ The block is 377.73 x 126.63 um. The south edge faces the network-on-chip and ca
 Clocks, resets and scan
 -----------------------
 
-``clk`` reaches every register and SRAM clock pin of the block through its own tree, the slices' trees included. The routers next to the engine see 595 ps of insertion delay at SS, so the chip's tree must add the difference ahead of the ``clk`` pin, as a delay that scales with the corner like a buffer chain. Measured flat on the routed layouts with ``make clock-tree-report clock-tree-corners`` (late arrivals, OCV derates included):
+``clk`` reaches every register and SRAM clock pin of the block through its own tree, the slices' trees included. The routers next to the engine see 595 ps of insertion delay at SS, so the chip's tree must add the difference ahead of the ``clk`` pin, as a delay that scales with the corner like a buffer chain. The ECO round leaves the tree as built, but its arrivals move with the new loads and parasitics, so each revision has its own figures. They are measured flat on the routed layouts with ``make clock-tree-report clock-tree-corners`` for the base and ``make clock-tree-report-eco clock-tree-corners-eco`` for the ECO revision (late arrivals, OCV derates included):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 12 16 28 22 22
 
    * - corner
+     - revision
      - insertion delay, min to max
      - mean
      - skew
    * - SS
-     - 358.8 to 390.3 ps
-     - 373.2 ps
-     - 31.5 ps
+     - base
+     -
+     -
+     -
+   * - SS
+     - ECO
+     -
+     -
+     -
    * - TT
-     - 266.5 to 291.1 ps
-     - 277.2 ps
-     - 24.6 ps
+     - base
+     -
+     -
+     -
+   * - TT
+     - ECO
+     -
+     -
+     -
    * - FF
-     - 213.4 to 234.0 ps
-     - 222.5 ps
-     - 20.7 ps
+     - base
+     -
+     -
+     -
+   * - FF
+     - ECO
+     -
+     -
+     -
 
-To balance with the routers at SS, the chip's tree adds about 595 - 373 = 222 ps ahead of the pin, taken against the mean arrival, which puts the block's latest register at 612 ps and its earliest at 581 ps. A buffer chain of that delay at SS gives about 165 ps at TT and 132 ps at FF if it scales like the block's own tree (373 to 277 to 223 ps). The routers' own figures at TT and FF decide the exact amounts. The figures above come from the layouts of commit ac635e4. ``hclk`` has its own tree of about 140 ps. The two clocks are asynchronous and are never balanced against each other.
+The figures above come from the layouts of commit . To balance with the routers at SS, the chip's tree adds 595 ps less the block's mean arrival ahead of the pin, for the revision that is placed. A buffer chain of that delay at SS gives less at TT and FF, in the ratio of the block's own mean arrivals at those corners, and the routers' own figures at TT and FF decide the exact amounts. ``hclk`` has its own tree of about 140 ps. The two clocks are asynchronous and are never balanced against each other.
 
 The fabric request, read-return, peer receive and write ports belong to ``clk`` and to its reset ``rst_n``. The router port and the link layer attached to them must reset with ``rst_n``, and must not send a credit or a beat before the first cycle after the engine's reset has ended, as the document *Interface* defines it. ``rst_n`` must stay low for at least 4 cycles of each clock, with both clocks running. ``hresetn`` is the AHB-Lite reset, synchronous to ``hclk``.
 
-In shift mode both clocks run at 100 MHz with ``scan_en`` high. The 12 chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 through the slices, 8 to 10 in the strip on ``clk`` and 11 on ``hclk``. The chains end on an inverted or a true output, and each one's length and polarity is printed by ``make scan-shift-cre_top``.
+In shift mode both clocks run at 100 MHz with ``scan_en`` high. The 12 chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 through the slices, 8 to 10 in the strip on ``clk`` and 11 on ``hclk``. The chains end on an inverted or a true output, and each one's length and polarity is printed by ``make scan-shift-cre_top`` (``make scan-shift-eco-cre_top`` for the ECO revision). The ECO round keeps every chain's order and polarity.
 
 Power
 -----
 
-The static IR drop of each rail is held to 1.5% in the slice, measured from its M6 pins, and to 1.5% in the top, measured from its M7 pins, within the 3% a rail of the specification. The drop in the chip's grid above the block is not counted in either. Each 128x64 SRAM is counted at 1.2 mW. When the engine idles, the root clock gates stop the slices and the strip's control logic, so the block draws mostly leakage.
+The static IR drop of each rail is held to 1.5% in the slice, measured from its M6 pins, and to 1.5% in the top, measured from its M7 pins, within the 3% a rail of the specification. The drop in the chip's grid above the block is not counted in either. Each 128x64 SRAM is counted at 1.2 mW. Both revisions are held to these limits, the ECO revision at its own period and workload power. When the engine idles, the root clock gates stop the slices and the strip's control logic, so the block draws mostly leakage.

@@ -240,7 +240,7 @@ ECO revision
 
 An ECO round works on a level's routed database after the netlist freeze. It may resize cells, swap their Vt within the SLVT limit, add buffers and move cells, while the RTL, floorplan, pins, macros, power grid and clock tree stay as they are. One slice round serves all four placements, and the top's round times them with the slice's ECO views. A round may touch at most 4% of the level's instances. We count every instance that was added, removed, resized, swapped in Vt or moved, against the base's routed layout, in two readings: cells and macros alone, and with taps and fillers as well. Fillers are matched by cell and place, since a refill may give them other names, and the larger of the two shares is held to the 4%. For example, the slice's hold buffers and resized cells make 74 touched of 13,617 cells and macros (0.54%), but with the 927 fillers that changed around them the share is 1.17%, and 1.17% is the figure judged.
 
-Every round is proved equivalent to the base netlist and is signed off with its own configuration, which has the base's limits and checks that ports, pins, pin order, outline, logic and the clock tree are unchanged.
+Every round is proved equivalent to the base netlist and is signed off with its own configuration, which has the base's limits and checks that ports, pins, pin order, outline, logic and the clock tree are unchanged. A round that finds nothing to repair writes the base's DEF again, byte for byte, and the sign-off refuses to compare a layout with itself. Such a round is held to the base's routed netlist instead, where any added, removed or resized cell and any changed connection fails, and its pins and outline are those of the unchanged DEF.
 
 Verification
 ------------

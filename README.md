@@ -50,7 +50,7 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, which CI runs through `.ci/run` |
-| `make signoff` | every level rebuilt to GDS, the sign-off of each, and the project's own target checks (`RECORD=1` writes the figures to `runs/signoff.csv`) |
+| `make signoff` | every level rebuilt to GDS in both revisions, the sign-off of each, and the project's own target checks (`RECORD=1` writes the figures to `runs/signoff.csv`) |
 | `make synth-slice`, `make synth-top` | synthesis of each level |
 | `make place-cre_slice`, `make final-cre_slice` | the slice through legal placement, or to GDS |
 | `make final-cre_top` | the top to GDS, with the slice's routed views |
@@ -63,6 +63,8 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | `make model` | the Murphi protocol models (outside CI) |
 | `make eco-cre_slice`, `make eco-cre_top` | the 1.15 GHz ECO round on each level's routed layout, to GDS and views in `build/LEVEL/eco` |
 | `make eco-touched-cre_slice`, `make eco-equiv-cre_slice` | the round's touched share against 4%, and its proof against the base netlist (also for `cre_top`) |
-| `signoff run signoff/cre_slice_eco.toml` | the sign-off of the ECO revision (`cre_top_eco` for the top) |
+| `signoff run signoff/cre_slice_eco.toml` | the sign-off of the ECO revision (`cre_top_eco` for the top, with `-D frozen=netlist` where its round left the DEF as the base's) |
+| `make eco-checks` | our own target checks on the ECO layouts at 0.869 ns: `flat-timing-eco`, `clock-tree-report-eco`, `scan-shift-eco-cre_top`, `vt-share-eco-cre_top`, `idle-power-eco` (and the slice's) |
+| `make handoff` | the views of both revisions and levels for the chip, in `build/handoff/base` and `build/handoff/eco` |
 
 A stage is rebuilt when the content of its inputs changes. Results go to `build/`, which can be a link to a cache folder.
