@@ -41,5 +41,5 @@ vt-share-eco-cre_slice vt-share-eco-cre_top: vt-share-eco-%:
 
 # Idle against full load, both measured on the ECO layouts at 869 ps
 idle-power-eco:
-	@$(MAKE) --no-print-directory idle-power IDLE_POWER_DIR=build/idle_eco \
+	@$(MAKE) --no-print-directory idle-power IDLE_POWER_DIR=build/idle_eco IDLE_POWER_PERIOD=0.869 \
 	    IDLE_POWER_CONFIG_cre_slice=signoff/cre_slice_eco.toml IDLE_POWER_CONFIG_cre_top=signoff/cre_top_eco.toml

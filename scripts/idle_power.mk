@@ -2,6 +2,7 @@
 
 IDLE_POWER_DIR ?= build/idle
 IDLE_POWER_LIMIT := 15
+IDLE_POWER_PERIOD := 0.909
 IDLE_POWER_SLICES := 4
 IDLE_POWER_CONFIG_cre_slice ?= signoff/cre_slice.toml
 IDLE_POWER_CONFIG_cre_top ?= signoff/cre_top.toml
@@ -21,7 +22,7 @@ idle-power-cre_slice:
 	@$(call power_run,cre_slice,workload)
 	@$(call power_run,cre_slice,idle)
 	@python3 scripts/idle_power.py --busy $(IDLE_POWER_DIR)/cre_slice/workload --idle $(IDLE_POWER_DIR)/cre_slice/idle \
-	    --limit $(IDLE_POWER_LIMIT)
+	    --limit $(IDLE_POWER_LIMIT) --period $(IDLE_POWER_PERIOD)
 
 # The top counts its slices as macros, so their own standard cells come from the slice's runs.
 idle-power-cre_top: idle-power-cre_slice
@@ -29,9 +30,10 @@ idle-power-cre_top: idle-power-cre_slice
 	@$(call power_run,cre_top,idle)
 	@python3 scripts/idle_power.py --busy $(IDLE_POWER_DIR)/cre_top/workload --idle $(IDLE_POWER_DIR)/cre_top/idle \
 	    --block $(IDLE_POWER_DIR)/cre_slice/workload $(IDLE_POWER_DIR)/cre_slice/idle $(IDLE_POWER_SLICES) \
-	    --limit $(IDLE_POWER_LIMIT)
+	    --limit $(IDLE_POWER_LIMIT) --period $(IDLE_POWER_PERIOD)
 
-# Idle power too high, a missing figure and an empty window must each fail, and a good pair must pass
+# Idle power too high, a missing figure, an empty window and runs at another
+# period must each fail, and a good pair must pass
 idle-power-fails: scripts/idle_power.py
 	@mkdir -p $(IDLE_POWER_DIR)/bad
 	@for case in high no_macro empty; do \
@@ -42,6 +44,9 @@ idle-power-fails: scripts/idle_power.py
 	@grep '^FAIL idle standard-cell power is 17.08% of full load at SS, above the limit' $(IDLE_POWER_DIR)/bad/high.log
 	@grep '^FAIL .*: no figure macro_power_mw' $(IDLE_POWER_DIR)/bad/no_macro.log
 	@grep '^FAIL .*: the measured stretch is empty' $(IDLE_POWER_DIR)/bad/empty.log
+	@! python3 scripts/idle_power.py --busy tests/cases/idle_power_busy.json \
+	    --idle tests/cases/idle_power_idle_good.json --limit $(IDLE_POWER_LIMIT) --period 0.869 > $(IDLE_POWER_DIR)/bad/period.log 2>&1
+	@grep '^FAIL .*: clk signed off at 0.909 ns, not 0.869 ns' $(IDLE_POWER_DIR)/bad/period.log
 	@python3 scripts/idle_power.py --busy tests/cases/idle_power_busy.json \
-	    --idle tests/cases/idle_power_idle_good.json --limit $(IDLE_POWER_LIMIT) > $(IDLE_POWER_DIR)/bad/good.log
-	@echo "idle power failed on the high idle share, the missing figure and the empty window, as it must"
+	    --idle tests/cases/idle_power_idle_good.json --limit $(IDLE_POWER_LIMIT) --period 0.909 > $(IDLE_POWER_DIR)/bad/good.log
+	@echo "idle power failed on the high idle share, the missing figure, the empty window and the other period, as it must"

@@ -11,6 +11,7 @@ NEEDED = ("power_mw", "macro_power_mw", "workload_ns")
 SETTLED = ("PASS", "OPEN", "PARTIAL")
 WINDOW = re.compile(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)")
 TOTAL = re.compile(r"on the run (.+), mode (\S+), corner (\S+)$")
+PERIOD = re.compile(r"signs it off at (\S+) ns$")
 
 
 class PowerError(Exception):
@@ -53,6 +54,12 @@ class Run:
             raise PowerError(f"{self.place}: the power check names no run, mode or corner")
         self.workload, self.mode, self.corner = totals[0].groups()
 
+        self.period_ns = None
+        for item in check.get("items", []):
+            match = PERIOD.search(item.get("text", ""))
+            if item.get("name") == "period/clk" and match:
+                self.period_ns = float(match.group(1))
+
         self.window = None
         for note in check.get("notes", []):
             match = WINDOW.search(note)
@@ -80,11 +87,17 @@ def compare_inputs(busy, idle):
         raise PowerError(f"{busy.place} and {idle.place} differ in {', '.join(changed)}")
 
 
-def check_pair(busy, idle, corner):
+def check_pair(busy, idle, corner, period_ns):
     compare_inputs(busy, idle)
     for run in (busy, idle):
         if run.corner != corner:
             raise PowerError(f"{run.place}: measured at corner {run.corner}, not {corner}")
+        if period_ns is None:
+            continue
+        if run.period_ns is None:
+            raise PowerError(f"{run.place}: the power check names no period of clk")
+        if abs(run.period_ns - period_ns) > 5e-4:
+            raise PowerError(f"{run.place}: clk signed off at {run.period_ns:g} ns, not {period_ns:g} ns")
     if idle.window is None:
         raise PowerError(f"{idle.place}: the idle run has no window, so it counts the busy start as well")
     start, end, _ = idle.window
@@ -106,18 +119,19 @@ def main():
                         help="a hardened block's own two runs, and how often the level places it")
     parser.add_argument("--limit", type=float, required=True, help="highest idle share allowed, in percent")
     parser.add_argument("--corner", default="SS", help="the corner that the target is stated at")
+    parser.add_argument("--period", type=float, help="the period of clk in ns that both runs must be signed off at")
     arguments = parser.parse_args()
 
     try:
         busy = Run(arguments.busy)
         idle = Run(arguments.idle)
-        check_pair(busy, idle, arguments.corner)
+        check_pair(busy, idle, arguments.corner, arguments.period)
         blocks = []
         for block_busy, block_idle, count in arguments.block:
             if not count.isdigit() or int(count) == 0:
                 raise PowerError(f"the block count {count!r} is not a whole number above zero")
             pair = (Run(block_busy), Run(block_idle), int(count))
-            check_pair(*pair[:2], arguments.corner)
+            check_pair(*pair[:2], arguments.corner, arguments.period)
             blocks.append(pair)
     except PowerError as error:
         print(f"FAIL {error}")
