@@ -196,6 +196,15 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - \-
      - 0
      - \-
+   * - :doc:`eco_checks_1`
+     - flat
+     - ECO trial at 0.869 ns, own checks
+     - +15.7
+     - 0
+     - +9.9
+     - \-
+     - \-
+     - \-
    * - :doc:`top_hold_1`
      - ``cre_top``
      - GDS, hold buffers 5,286 (9,550)
