@@ -40,6 +40,7 @@ module cre_scan_top_tb;
         .prx_beat    (2'd0),
         .prx_data    (512'd0),
         .prx_credit  (),
+        .prx_push_credit (1'b0),
         .ahb_sel     (1'b0),
         .ahb_addr    (12'd0),
         .ahb_trans   (2'd0),

@@ -71,6 +71,7 @@ module cre_xcheck_tb;
         .prx_beat    ('x),
         .prx_data    ('x),
         .prx_credit  (prx_credit),
+        .prx_push_credit (1'b0),
         .ahb_sel     (ahb_sel),
         .ahb_addr    (ahb_addr),
         .ahb_trans   (ahb_trans),
