@@ -1546,12 +1546,12 @@ module cre_tb;
     bit credit_owed;
 
     // Traffic in flight, with reads outstanding and return credits held by the fabric
+    // Returns are held from the start, so that reads are outstanding and the
+    // fabric holds return credits whatever the seed and the clock periods.
+    // With the hold set later, the work could all be done by then at 0.869 ns.
     expect_submit(make_set_base(26'h15_5555));
-    feed(12, 32, 30, 30);
-    // Some seeds have no read in flight at a fixed cycle, so the returns are
-    // held until reads are outstanding and the fabric holds return credits
-    repeat (150) @(posedge clk);
     u_fabric.return_hold = 1;
+    feed(12, 32, 30, 30);
     repeat (30) @(posedge clk);
     for (int c = 0; c < 2000 && (u_fabric.outstanding.size() == 0 || u_fabric.fabric_return_credits == 0); c++) begin
       @(posedge clk);
