@@ -56,36 +56,36 @@ Clocks, resets and scan
      - skew
    * - SS
      - base
-     -
-     -
-     -
+     - 376.2 to 440.5 ps
+     - 414.3 ps
+     - 64.3 ps
    * - SS
      - ECO
-     -
-     -
-     -
+     - 376.2 to 440.5 ps
+     - 414.3 ps
+     - 64.3 ps
    * - TT
      - base
-     -
-     -
-     -
+     - 280.5 to 326.9 ps
+     - 306.9 ps
+     - 46.4 ps
    * - TT
      - ECO
-     -
-     -
-     -
+     - 280.5 to 326.9 ps
+     - 306.9 ps
+     - 46.4 ps
    * - FF
      - base
-     -
-     -
-     -
+     - 225.8 to 264.9 ps
+     - 246.0 ps
+     - 39.1 ps
    * - FF
      - ECO
-     -
-     -
-     -
+     - 225.8 to 264.9 ps
+     - 246.0 ps
+     - 39.1 ps
 
-The figures above come from the layouts of commit . To balance with the routers at SS, the chip's tree adds 595 ps less the block's mean arrival ahead of the pin, for the revision that is placed. A buffer chain of that delay at SS gives less at TT and FF, in the ratio of the block's own mean arrivals at those corners, and the routers' own figures at TT and FF decide the exact amounts. ``hclk`` has its own tree of about 140 ps. The two clocks are asynchronous and are never balanced against each other.
+The figures above come from the layouts of the clean-checkout run of commit e244d69 and its ECO rounds (record of that run). The two revisions have the same arrivals to a tenth of a picosecond, because the slice's round added hold buffers on data paths only and the top's round changed nothing. To balance with the routers at SS, the chip's tree adds 595 - 414 = 181 ps ahead of the pin, taken against the mean arrival, which puts the block's latest register at 621 ps and its earliest at 557 ps. A buffer chain of that delay at SS gives about 134 ps at TT and 107 ps at FF, in the ratio of the block's own mean arrivals, and the routers' own figures at TT and FF decide the exact amounts. ``hclk`` has its own tree of about 140 ps. The two clocks are asynchronous and are never balanced against each other.
 
 The fabric request, read-return, peer receive and write ports belong to ``clk`` and to its reset ``rst_n``. The router port and the link layer attached to them must reset with ``rst_n``, and must not send a credit or a beat before the first cycle after the engine's reset has ended, as the document *Interface* defines it. ``rst_n`` must stay low for at least 4 cycles of each clock, with both clocks running. ``hresetn`` is the AHB-Lite reset, synchronous to ``hclk``.
 
