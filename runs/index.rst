@@ -223,3 +223,57 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - \-
      - \-
      - 30,978
+   * - :doc:`make_signoff_3`
+     - ``cre_slice``
+     - clean-checkout sign-off, PASS
+     - +72.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 5,892 (die)
+   * - :doc:`make_signoff_3`
+     - ``cre_top``
+     - clean-checkout sign-off, PASS; own reset check failed on its bench
+     - +60.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 47,832 (die)
+   * - :doc:`make_signoff_4`
+     - both
+     - clean-checkout sign-off of the frozen base, PASS at both levels
+     - +72.2 / +60.8
+     - 0
+     - +3.6 / +9.3
+     - 0
+     - 0
+     - 5,892 / 47,832 (die)
+   * - :doc:`make_signoff_4`
+     - ``cre_slice``
+     - ECO at 0.869 ns, sign-off PASS
+     - +32.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,892 (die)
+   * - :doc:`make_signoff_4`
+     - ``cre_top``
+     - ECO at 0.869 ns, sign-off PASS, round changed nothing
+     - +36.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 47,832 (die)
+   * - :doc:`netlist_freeze`
+     - both
+     - netlist freeze at e244d69
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

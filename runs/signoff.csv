@@ -1,13 +1,13 @@
 name,figure,value
-cre_slice,bench_cycles,15776
-cre_slice,bench_fabric_requests_per_100_cycles,81
-cre_slice,bench_idle_end_ns,2999
-cre_slice,bench_idle_start_ns,269
+cre_slice,bench_cycles,15965
+cre_slice,bench_fabric_requests_per_100_cycles,80
+cre_slice,bench_idle_end_ns,3009
+cre_slice,bench_idle_start_ns,279
 cre_slice,bench_local_copy_beats_per_100_cycles,45
 cre_slice,bench_peer_copy_beats_per_100_cycles,92
 cre_slice,bench_peer_reduce_beats_per_100_cycles,44
 cre_slice,bench_staged_beats_in_peer_order_per_100_cycles,100
-cre_slice,bench_staged_beats_per_100_cycles,96
+cre_slice,bench_staged_beats_per_100_cycles,100
 cre_slice,cell_area_um2,2001.99
 cre_slice,core_area_um2,5485
 cre_slice,die_area_um2,5892.22
@@ -15,20 +15,20 @@ cre_slice,excepted_endpoints,0
 cre_slice,exceptions,1
 cre_slice,hold_slack_ns,0.003604
 cre_slice,period_ns,0.909
-cre_slice,power_mw,30.7273
+cre_slice,power_mw,30.8861
 cre_slice,setup_slack_ns,0.072181
 cre_slice,synth_cells,11575
 cre_slice,timed_endpoints,11632
 cre_slice,wire_length_um,79949.7
-cre_slice_eco,bench_cycles,17069
-cre_slice_eco,bench_fabric_requests_per_100_cycles,79
-cre_slice_eco,bench_idle_end_ns,2886
-cre_slice_eco,bench_idle_start_ns,276
-cre_slice_eco,bench_local_copy_beats_per_100_cycles,45
+cre_slice_eco,bench_cycles,15736
+cre_slice_eco,bench_fabric_requests_per_100_cycles,80
+cre_slice_eco,bench_idle_end_ns,2855
+cre_slice_eco,bench_idle_start_ns,245
+cre_slice_eco,bench_local_copy_beats_per_100_cycles,44
 cre_slice_eco,bench_peer_copy_beats_per_100_cycles,92
 cre_slice_eco,bench_peer_reduce_beats_per_100_cycles,44
 cre_slice_eco,bench_staged_beats_in_peer_order_per_100_cycles,100
-cre_slice_eco,bench_staged_beats_per_100_cycles,96
+cre_slice_eco,bench_staged_beats_per_100_cycles,100
 cre_slice_eco,cell_area_um2,2006.91
 cre_slice_eco,core_area_um2,5485
 cre_slice_eco,die_area_um2,5892.22
@@ -36,30 +36,53 @@ cre_slice_eco,excepted_endpoints,0
 cre_slice_eco,exceptions,1
 cre_slice_eco,hold_slack_ns,0.009221
 cre_slice_eco,period_ns,0.869
-cre_slice_eco,power_mw,32.204
+cre_slice_eco,power_mw,32.0344
 cre_slice_eco,setup_slack_ns,0.032229
 cre_slice_eco,synth_cells,11575
 cre_slice_eco,timed_endpoints,11632
 cre_slice_eco,wire_length_um,79996.3
-cre_top,bench_cycles,15776
-cre_top,bench_fabric_requests_per_100_cycles,81
-cre_top,bench_idle_end_ns,2999
-cre_top,bench_idle_start_ns,269
+cre_top,bench_cycles,15965
+cre_top,bench_fabric_requests_per_100_cycles,80
+cre_top,bench_idle_end_ns,3009
+cre_top,bench_idle_start_ns,279
 cre_top,bench_local_copy_beats_per_100_cycles,45
 cre_top,bench_peer_copy_beats_per_100_cycles,92
 cre_top,bench_peer_reduce_beats_per_100_cycles,44
 cre_top,bench_staged_beats_in_peer_order_per_100_cycles,100
-cre_top,bench_staged_beats_per_100_cycles,96
-cre_top,cell_area_um2,7248.64
+cre_top,bench_staged_beats_per_100_cycles,100
+cre_top,cell_area_um2,7614.58
 cre_top,core_area_um2,46477.5
 cre_top,die_area_um2,47831.9
 cre_top,excepted_endpoints,1120
 cre_top,exceptions,7
-cre_top,hold_slack_ns,0.004541
+cre_top,hold_slack_ns,0.009333
 cre_top,max_delays_ns,0.909
 cre_top,period_ns,0.909
-cre_top,power_mw,151.19
-cre_top,setup_slack_ns,0.053205
-cre_top,synth_cells,28478
-cre_top,timed_endpoints,47138
-cre_top,wire_length_um,275915
+cre_top,power_mw,152.408
+cre_top,setup_slack_ns,0.060841
+cre_top,synth_cells,30552
+cre_top,timed_endpoints,50064
+cre_top,wire_length_um,344115
+cre_top_eco,bench_cycles,15736
+cre_top_eco,bench_fabric_requests_per_100_cycles,80
+cre_top_eco,bench_idle_end_ns,2855
+cre_top_eco,bench_idle_start_ns,245
+cre_top_eco,bench_local_copy_beats_per_100_cycles,44
+cre_top_eco,bench_peer_copy_beats_per_100_cycles,92
+cre_top_eco,bench_peer_reduce_beats_per_100_cycles,44
+cre_top_eco,bench_staged_beats_in_peer_order_per_100_cycles,100
+cre_top_eco,bench_staged_beats_per_100_cycles,100
+cre_top_eco,cell_area_um2,7614.58
+cre_top_eco,core_area_um2,46477.5
+cre_top_eco,die_area_um2,47831.9
+cre_top_eco,excepted_endpoints,1120
+cre_top_eco,exceptions,7
+cre_top_eco,hold_slack_ns,0.009333
+cre_top_eco,max_delays_ns,0.869
+cre_top_eco,period_ns,0.869
+cre_top_eco,power_mw,158.157
+cre_top_eco,setup_slack_ns,0.036841
+cre_top_eco,staged_beats_per_ns,1.15075
+cre_top_eco,synth_cells,30552
+cre_top_eco,timed_endpoints,50064
+cre_top_eco,wire_length_um,344115

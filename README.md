@@ -1,6 +1,6 @@
 # Yangqin-CRE
 
-Yangqin-CRE is a collective copy and reduction engine for the scale-up endpoint of an AI training accelerator. It takes 128-bit descriptors over AHB-Lite, reads operands from local memory through a credit-based fabric port, takes operands pushed by a peer engine, adds them in FP32, FP16 or BF16 (or copies one), and writes one 64 B result beat per cycle to local or peer memory. Four identical slices, each a hardened partition with four staging SRAMs and four adder lanes, stand in a row above a control strip along the south edge. The block is built in ASAP7 for 1.10 GHz, with a later ECO revision planned at 1.15 GHz.
+Yangqin-CRE is a collective copy and reduction engine for the scale-up endpoint of an AI training accelerator. It takes 128-bit descriptors over AHB-Lite, reads operands from local memory through a credit-based fabric port, takes operands pushed by a peer engine, adds them in FP32, FP16 or BF16 (or copies one), and writes one 64 B result beat per cycle to local or peer memory. Four identical slices, each a hardened partition with four staging SRAMs and four adder lanes, stand in a row above a control strip along the south edge. The block is built in ASAP7 and signed off at 1.10 GHz, and its ECO revision at 1.15 GHz is built by timing ECO on the frozen base.
 
 ![routed top: four slices above the strip](runs/pictures/cre_top_routed.png)
 
@@ -8,38 +8,39 @@ The design is described in [doc/specification.rst](doc/specification.rst), its p
 
 ## Status
 
-**Both levels are signed off at 1.10 GHz.** `make signoff RECORD=1` on a clean checkout of commit ec7a98a rebuilt the slice (`cre_slice`) and the top (`cre_top`) from the RTL to GDS and gave `SIGNOFF PASS` at each, with every mode and corner, and all of the project's own target checks passed ([runs/make_signoff_2.rst](runs/make_signoff_2.rst)). The figures below come from that run. It repeated every layout and timing figure of the first such run, on commit 8f2f9fb ([runs/make_signoff_1.rst](runs/make_signoff_1.rst)), and caught more mutants with the stronger testbench.
+**The base revision is signed off at 1.10 GHz and its netlist is frozen.** `make signoff RECORD=1` on a clean checkout of commit e244d69 rebuilt both levels from the RTL to GDS and gave `SIGNOFF PASS` at the slice (`cre_slice`) and the top (`cre_top`), in every mode and corner, with the outline goals, and every own target check passed ([runs/make_signoff_4.rst](runs/make_signoff_4.rst)). The netlists and routed databases are frozen at that commit ([runs/netlist_freeze.rst](runs/netlist_freeze.rst)).
 
-**The slice's 1.15 GHz ECO round is signed off.** `signoff run signoff/cre_slice_eco.toml` gave `SIGNOFF PASS` at 0.869 ns on the round of `make eco-cre_slice`, which touched 1.17% of the slice's instances and was proved equal to the base netlist ([runs/eco_slice_1.rst](runs/eco_slice_1.rst)). The top's round was tried on the current top and waits for its final base.
+**The 1.15 GHz ECO revision** is built by a round on each frozen database (`eco/`). The slice's round touched 1.17% of its instances and gave `SIGNOFF PASS` at 0.869 ns. The top already meets 0.869 ns as built, so its round changes nothing, and its sign-off holds it to the base netlist cell by cell and gives `SIGNOFF PASS` at 0.869 ns. Both rounds were proved equal to the base netlists, and the own checks at 0.869 ns pass. These ran on the same build, at commit bdad53e, after a testbench fix (same record).
 
-The RTL was frozen at commit e9b214f and changed once after, for the second review of the plan ([runs/rtl_freeze.rst](runs/rtl_freeze.rst), [runs/review_2.rst](runs/review_2.rst)).
+Two engines that each queue a send ahead of the matching receive no longer hang: the engine counts push credits from the peer, keeps the incoming stream in a slot ring of its own and runs two descriptors at once (finding R10 and the review X1 to X9 in the design review). SRAM timing and power rest on typical-only views, so those figures are estimates.
 
-SRAM timing and power rest on typical-only views, so those figures are estimates.
+| target (specification) | limit | base, 0.909 ns | ECO revision, 0.869 ns | where |
+|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | met | slice +72.2 ps, top +60.8 ps, flat +55.7 ps | slice +32.2 ps, top +36.8 ps, flat +15.7 ps | sign-off of each level; own flat timing |
+| hold at FF, 8 ps uncertainty | met | slice +3.6 ps, top +9.3 ps, flat +7.6 ps | slice +9.2 ps, top +9.3 ps, flat +7.6 ps | the same |
+| port budgets, uncertainty, derates | the limits files | pass at both levels | pass at both levels | sign-off |
+| throughput, staged beats per 100 cycles | at least 95 | 100 | 100, and 1.151 beats per ns (goal 1.092) | workload run of the testbench |
+| clk insertion delay, flat at SS | at most 595 ps | 440.5 ps | 440.5 ps | own clock tree check |
+| clk skew, flat at SS | at most 100 ps | 64.3 ps | 64.3 ps | own clock tree check |
+| SLVT share of cells | at most 28% | 3.79% flat (slice 4.63%, top 2.83%) | 3.78% flat (slice 4.61%) | own Vt check |
+| idle standard-cell power | at most 15% of full load | 10.74% (slices alone 3.59%) | 10.42% (slices alone 3.38%) | own idle power check |
+| static IR drop per rail | 1.5% a level | slice 0.81%, top 1.06% | slice 0.84%, top 1.10% | sign-off |
+| instances touched by the ECO | at most 4% a level | \- | slice 1.17%, top 0.00% | own touched count |
+| equivalence of the ECO netlists | proved | \- | both proved equal to the base | equivalence tool; sign-off's equiv and rtl |
+| partition utilization | 54% | 54.6% | unchanged | own floorplan check |
+| channels between partitions | at most 12 um | 11.99 um | unchanged | own floorplan check |
+| DRC, LVS, routing | none beyond a stock block's | clean at both levels | clean at both levels | sign-off |
+| coverage | at least 90% of lines and branches | top 100% and 99.3%, slice 100% and 100% | the same bench | sign-off |
+| mutants caught | 85% of all, 70% of control logic | top 97% and 85%, slice 100% and 100% | the same bench | sign-off |
 
-| target (specification) | limit | measured | where |
-|---|---|---|---|
-| core clock, base revision | 0.909 ns at SS with 5% OCV | setup +72.2 ps (slice), +53.2 ps (top), +48.3 ps flat | sign-off of both levels; own flat timing |
-| hold | 0 ps after 8 ps uncertainty | +3.6 ps (slice), +4.5 ps (top), +4.3 ps flat, at FF | the same |
-| port budgets, uncertainty, derates | the limits files | sdc, constrained, exceptions pass | sign-off of both levels |
-| throughput, staged beats per 100 cycles | at least 95 | 96, with every request credit returned after 8 cycles | testbench, workload run, in the top's sign-off |
-| clk insertion delay, flat at SS | at most 595 ps | 390.3 ps | own clock tree check |
-| clk skew, flat at SS | at most 100 ps | 31.5 ps | own clock tree check |
-| SLVT share of cells | at most 28% | 3.07% flat (slice 4.63%, top 1.28%) | own Vt check |
-| idle standard-cell power | at most 15% of full load | 10.74% (slices alone 3.6%) | own idle power check |
-| static IR drop per rail | 1.5% a level, 3% in all | slice 0.80%, top 1.06% | sign-off of both levels |
-| partition utilization | 54% | 54.6% | own floorplan check |
-| channels between partitions | at most 12 um | 11.99 um | own floorplan check |
-| DRC, LVS, routing | none beyond a stock block's | clean at both levels | sign-off of both levels |
-| coverage | at least 90% of lines and branches | top 100% and 99.5%, slice 100% and 100% | sign-off of both levels |
-| mutants caught | 85% of all, 70% of control logic | top 93% and 80%, slice 100% and 100% | sign-off of both levels |
-| ECO revision at 1.15 GHz | signed off, at most 4% of instances | slice PASS at 0.869 ns (setup +32.2 ps, hold +9.2 ps), 1.17% touched; top not yet | ECO sign-off of the slice; own touched count |
-
-Outlines: slice 76.57 x 76.95 um (5,892 um2), top 377.73 x 126.63 um (47,832 um2, 3:1). Cells as placed, taps and fillers aside: slice 13,613, top 47,465 of its own, 101,917 flat.
+Outlines: slice 76.57 x 76.95 um (5,892 um2, goal at most 5,900), top 377.73 x 126.63 um (47,832 um2, goal at most 47,900, 3:1). Cells as placed, taps and fillers aside: slice 13,613 (13,676 after its ECO round), top 47,858 of its own, 102,310 flat. The top's hold repair now adds 5,434 buffers, against 9,550 before the clock tree work ([runs/top_hold_1.rst](runs/top_hold_1.rst)).
 
 Open items:
 
-- Five mutants survive at the top, listed in the freeze record. Each changes only when a clock runs or a register loads, so it can show in power but not at the ports. The slice's draw is caught in full.
-- The top's 1.15 GHz ECO round, to be run and signed off (`signoff/cre_top_eco.toml`) once the top's base is final.
+- Release 1.0: one `make signoff` of a clean checkout that rebuilds both revisions without a stop between them, and `signoff run --release` on the four configurations, have not been run yet.
+- Four mutants survive at the top in the draw of the frozen RTL ([runs/netlist_freeze.rst](runs/netlist_freeze.rst)). One lets a one-beat peer-bound chunk follow the one before it a cycle late, which no run times; the other three keep a clock running or change no output. The slice's draw is caught in full.
+- The exchange still has usage rules for software: the send and the receive of one exchange step are queued next to each other, and a send that reads operand B locally goes in parts of at most 16 chunks (interface, section "Peer receive port").
+- The top's scan reorder in the clock tree step stopped at a placement density of 0.50 on a chain end that it could not follow; 0.55, in use, is not affected ([runs/top_hold_1.rst](runs/top_hold_1.rst)).
 
 ## Tools
 
@@ -58,7 +59,7 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | `make bench` | the testbench at both levels, through `signoff` |
 | `make flat-timing`, `make clock-tree-report` | flat timing of the placed levels, flat clock insertion delay and skew |
 | `make scan-shift-cre_top`, `make reset-xcheck`, `make vt-share-cre_top`, `make idle-power` | the project's own target checks |
-| `make exchange`, `make exchange-plain` | two engines exchanging under the usage rule, and the plain exchange that hangs |
+| `make exchange-plain`, `make exchange-parts` and the other `exchange-*` targets | two engines and their links: a send-first exchange, parts larger than a ring, restarts, resets, forwards and local-B sends (all in CI) |
 | `make picture-routed-cre_slice`, `make picture-routed-cre_top` | pictures of the routed levels in `runs/pictures` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make eco-cre_slice`, `make eco-cre_top` | the 1.15 GHz ECO round on each level's routed layout, to GDS and views in `build/LEVEL/eco` |
