@@ -67,7 +67,20 @@ Our own checks on the ECO layouts ran in the first pass, on the same layouts, an
 
 The four-state reset check runs on the RTL, which the ECO does not change, so the base's run covers both revisions.
 
+Release bars
+------------
+
+After the run we started ``signoff run --release`` on the same build, one configuration at a time, at commit 2ce5939 (documents only since bdad53e):
+
+::
+
+    SIGNOFF PASS cre_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cre_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cre_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Each ``record`` check compared the run's figures with ``runs/signoff.csv`` and passed.
+
 What this run leaves out
 ------------------------
 
-``signoff run --release`` was not run on any configuration, and the ECO sign-offs were run a second time after a testbench fix rather than within one uninterrupted ``make signoff``. DRC ran on the windows that the command draws, LVS traced metal and vias to the cells' pins without device extraction (the kit has no LVS deck), and the SRAMs have typical-only views, so paths through them, their power and the IR drop are estimates.
+``signoff run --release`` was not run on ``cre_top_eco``, for lack of time in the session, and the ECO sign-offs were run a second time after a testbench fix rather than within one uninterrupted ``make signoff``. DRC ran on the windows that the command draws, LVS traced metal and vias to the cells' pins without device extraction (the kit has no LVS deck), and the SRAMs have typical-only views, so paths through them, their power and the IR drop are estimates.

@@ -37,7 +37,7 @@ Outlines: slice 76.57 x 76.95 um (5,892 um2, goal at most 5,900), top 377.73 x 1
 
 Open items:
 
-- Release 1.0: one `make signoff` of a clean checkout that rebuilds both revisions without a stop between them, and `signoff run --release` on the four configurations, have not been run yet.
+- Release 1.0: `signoff run --release` passed on `cre_slice`, `cre_slice_eco` and `cre_top` (same record), and has not been run on `cre_top_eco`. One `make signoff` of a clean checkout that rebuilds both revisions without a stop between them, and the release tag, are still to come.
 - Four mutants survive at the top in the draw of the frozen RTL ([runs/netlist_freeze.rst](runs/netlist_freeze.rst)). One lets a one-beat peer-bound chunk follow the one before it a cycle late, which no run times; the other three keep a clock running or change no output. The slice's draw is caught in full.
 - The exchange still has usage rules for software: the send and the receive of one exchange step are queued next to each other, and a send that reads operand B locally goes in parts of at most 16 chunks (interface, section "Peer receive port").
 - The top's scan reorder in the clock tree step stopped at a placement density of 0.50 on a chain end that it could not follow; 0.55, in use, is not affected ([runs/top_hold_1.rst](runs/top_hold_1.rst)).
