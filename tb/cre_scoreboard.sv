@@ -851,6 +851,29 @@ module cre_scoreboard
     return last;
   endfunction
 
+  // Chunk j of descriptor k: ready cycle, covering push credit and last write
+  function automatic int chunk_ready_of(int k, int j);
+    return chunks[descs[desc_floor + k].first_chunk + j].ready;
+  endfunction
+
+  function automatic int chunk_credits_of(int k, int j);
+    return chunks[descs[desc_floor + k].first_chunk + j].credits_in;
+  endfunction
+
+  function automatic int chunk_last_write_of(int k, int j);
+    return chunks[descs[desc_floor + k].first_chunk + j].last_write;
+  endfunction
+
+  // The engine held a request credit in every cycle from first to last
+  function automatic bit credits_held(int first, int last);
+    for (int c = first; c <= last; c++) begin
+      if (!credit_history[c % HISTORY]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   function automatic int start_of(int k);
     return descs[desc_floor + k].start;
   endfunction
