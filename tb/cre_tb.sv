@@ -1071,6 +1071,69 @@ module cre_tb;
     wait_done();
   endtask
 
+  // One-beat chunks to the peer, each staged and covered by its push credit
+  // while the first one still waits for a late A read. Once that read is
+  // staged, the drain must write all of them in consecutive cycles, the
+  // first L cycles after its rtn_credit. A chunk of two or more beats would
+  // hide a release that comes a cycle late.
+  task automatic test_peer_one_beat_chunks();
+    localparam int CHUNKS = 12;
+    int k;
+    int first_ready;
+    int write_cycle;
+    int previous_write;
+
+    fabric_defaults();
+    k = u_sb.queued();
+    for (int n = 0; n < CHUNKS; n++) begin
+      descriptor_t desc;
+      desc = make_descriptor(n % 2 ? OP_REDUCE : OP_COPY, n % 3, 0, 1, 1);
+      if (n == 0) begin
+        u_fabric.late_reads[{26'd0, desc.a}] = 600;
+      end
+      expect_submit(desc);
+    end
+    wait_done();
+
+    // Setup: every later chunk ready and credited before the first
+    first_ready = u_sb.chunk_ready_of(k, 0);
+    if (u_sb.chunk_credits_of(k, 0) + PUSH_CREDIT_LATENCY > first_ready) begin
+      fail($sformatf("one-beat peer chunks: first chunk credited in cycle %0d, after its ready cycle %0d",
+                     u_sb.chunk_credits_of(k, 0), first_ready));
+      return;
+    end
+    for (int n = 1; n < CHUNKS; n++) begin
+      if (u_sb.chunk_ready_of(k + n, 0) >= first_ready ||
+          u_sb.chunk_credits_of(k + n, 0) + PUSH_CREDIT_LATENCY > first_ready) begin
+        fail($sformatf("one-beat peer chunks: chunk %0d ready in cycle %0d, credited in cycle %0d, not before the first in cycle %0d",
+                       n, u_sb.chunk_ready_of(k + n, 0), u_sb.chunk_credits_of(k + n, 0), first_ready));
+        return;
+      end
+    end
+    if (!u_sb.credits_held(first_ready, u_sb.chunk_last_write_of(k + CHUNKS - 1, 0))) begin
+      fail("one-beat peer chunks: the engine ran out of request credits while they drained");
+      return;
+    end
+
+    // First write at R + L, then one chunk a cycle
+    write_cycle = u_sb.chunk_last_write_of(k, 0);
+    if (write_cycle != first_ready + DRAIN_LATENCY) begin
+      fail($sformatf("one-beat peer chunks: first written in cycle %0d, %0d cycles after its ready cycle, expected %0d",
+                     write_cycle, write_cycle - first_ready, DRAIN_LATENCY));
+    end
+    for (int n = 1; n < CHUNKS; n++) begin
+      previous_write = write_cycle;
+      write_cycle = u_sb.chunk_last_write_of(k + n, 0);
+      if (write_cycle != previous_write + 1) begin
+        fail($sformatf("one-beat peer chunks: chunk %0d written in cycle %0d, %0d idle cycles after chunk %0d, all staged and credited",
+                       n, write_cycle, write_cycle - previous_write - 1, n - 1));
+        return;
+      end
+    end
+    $display("one-beat peer chunks: %0d written in cycles %0d to %0d, the first %0d cycles after its ready cycle",
+             CHUNKS, u_sb.chunk_last_write_of(k, 0), write_cycle, DRAIN_LATENCY);
+  endtask
+
   // Peer stream of 40 chunks with the first A read late
   task automatic test_peer_long();
     descriptor_t desc;
@@ -1700,7 +1763,10 @@ module cre_tb;
     case (test_name)
       "workload": test_workload();
       "formats": test_formats();
-      "ooo_peer": test_ooo_peer();
+      "ooo_peer": begin
+        test_ooo_peer();
+        test_peer_one_beat_chunks();
+      end
       "peer_long": test_peer_long();
       "peer_copy": test_peer_copy();
       "peer_restart": test_peer_restart();
