@@ -1071,23 +1071,25 @@ module cre_tb;
     wait_done();
   endtask
 
-  // One-beat chunks to the peer, each staged and covered by its push credit
-  // while the first one still waits for a late A read. Once that read is
-  // staged, the drain must write all of them in consecutive cycles, the
-  // first L cycles after its rtn_credit. A chunk of two or more beats would
-  // hide a release that comes a cycle late.
-  task automatic test_peer_one_beat_chunks();
-    localparam int CHUNKS = 12;
+  // A ring's worth of one-beat chunks to the peer, each staged and covered
+  // by its push credit while the first one still waits for a late A read.
+  // Once that read is staged, the drain must write all of them in
+  // consecutive cycles, the first L cycles after its rtn_credit. A chunk of
+  // two or more beats would hide a release that comes a cycle late.
+  task automatic one_beat_peer_round(bit b_peer);
+    localparam int CHUNKS = 16;
+    string ring;
     int k;
     int first_ready;
     int write_cycle;
     int previous_write;
 
+    ring = b_peer ? "incoming ring" : "local ring";
     fabric_defaults();
     k = u_sb.queued();
     for (int n = 0; n < CHUNKS; n++) begin
       descriptor_t desc;
-      desc = make_descriptor(n % 2 ? OP_REDUCE : OP_COPY, n % 3, 0, 1, 1);
+      desc = make_descriptor(n % 2 == 1 || (b_peer && n == 0) ? OP_REDUCE : OP_COPY, n % 3, b_peer, 1, 1);
       if (n == 0) begin
         u_fabric.late_reads[{26'd0, desc.a}] = 600;
       end
@@ -1098,40 +1100,52 @@ module cre_tb;
     // Setup: every later chunk ready and credited before the first
     first_ready = u_sb.chunk_ready_of(k, 0);
     if (u_sb.chunk_credits_of(k, 0) + PUSH_CREDIT_LATENCY > first_ready) begin
-      fail($sformatf("one-beat peer chunks: first chunk credited in cycle %0d, after its ready cycle %0d",
-                     u_sb.chunk_credits_of(k, 0), first_ready));
+      fail($sformatf("one-beat peer chunks, %s: first chunk credited in cycle %0d, after its ready cycle %0d",
+                     ring, u_sb.chunk_credits_of(k, 0), first_ready));
       return;
     end
     for (int n = 1; n < CHUNKS; n++) begin
       if (u_sb.chunk_ready_of(k + n, 0) >= first_ready ||
           u_sb.chunk_credits_of(k + n, 0) + PUSH_CREDIT_LATENCY > first_ready) begin
-        fail($sformatf("one-beat peer chunks: chunk %0d ready in cycle %0d, credited in cycle %0d, not before the first in cycle %0d",
-                       n, u_sb.chunk_ready_of(k + n, 0), u_sb.chunk_credits_of(k + n, 0), first_ready));
+        fail($sformatf("one-beat peer chunks, %s: chunk %0d of the round ready in cycle %0d, credited in cycle %0d, not before the first in cycle %0d",
+                       ring, n, u_sb.chunk_ready_of(k + n, 0), u_sb.chunk_credits_of(k + n, 0), first_ready));
         return;
       end
     end
     if (!u_sb.credits_held(first_ready, u_sb.chunk_last_write_of(k + CHUNKS - 1, 0))) begin
-      fail("one-beat peer chunks: the engine ran out of request credits while they drained");
+      fail($sformatf("one-beat peer chunks, %s: the engine ran out of request credits while they drained", ring));
       return;
     end
 
     // First write at R + L, then one chunk a cycle
     write_cycle = u_sb.chunk_last_write_of(k, 0);
     if (write_cycle != first_ready + DRAIN_LATENCY) begin
-      fail($sformatf("one-beat peer chunks: first written in cycle %0d, %0d cycles after its ready cycle, expected %0d",
-                     write_cycle, write_cycle - first_ready, DRAIN_LATENCY));
+      fail($sformatf("one-beat peer chunks, %s: first written in cycle %0d, %0d cycles after its ready cycle, expected %0d",
+                     ring, write_cycle, write_cycle - first_ready, DRAIN_LATENCY));
     end
     for (int n = 1; n < CHUNKS; n++) begin
       previous_write = write_cycle;
       write_cycle = u_sb.chunk_last_write_of(k + n, 0);
       if (write_cycle != previous_write + 1) begin
-        fail($sformatf("one-beat peer chunks: chunk %0d written in cycle %0d, %0d idle cycles after chunk %0d, all staged and credited",
-                       n, write_cycle, write_cycle - previous_write - 1, n - 1));
+        fail($sformatf("one-beat peer chunks, %s: chunk %0d of the round written in cycle %0d, %0d idle cycles after chunk %0d, all staged and credited",
+                       ring, n, write_cycle, write_cycle - previous_write - 1, n - 1));
         return;
       end
     end
-    $display("one-beat peer chunks: %0d written in cycles %0d to %0d, the first %0d cycles after its ready cycle",
-             CHUNKS, u_sb.chunk_last_write_of(k, 0), write_cycle, DRAIN_LATENCY);
+    $display("one-beat peer chunks, %s: %0d written in cycles %0d to %0d, the first %0d cycles after its ready cycle",
+             ring, CHUNKS, u_sb.chunk_last_write_of(k, 0), write_cycle, DRAIN_LATENCY);
+  endtask
+
+  // Two rounds in each ring. A round leaves its first slot without a chunk
+  // that follows a one-beat chunk, so a local-bound chunk between the two
+  // moves the second round on by one slot and every slot gets its turn.
+  task automatic test_peer_one_beat_chunks();
+    for (int b_peer = 0; b_peer < 2; b_peer++) begin
+      one_beat_peer_round(b_peer);
+      expect_submit(make_descriptor(OP_COPY, 0, b_peer, 0, 1));
+      wait_done();
+      one_beat_peer_round(b_peer);
+    end
   endtask
 
   // Peer stream of 40 chunks with the first A read late
