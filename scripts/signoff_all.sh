@@ -31,12 +31,17 @@ step "slice to GDS" make final-cre_slice views-cre_slice
 step "top to GDS" make final-cre_top
 
 # Sign-off, one whole run at a time; the top's levels check needs the slice's
-record=()
+flags=()
 if [ "${RECORD:-}" = 1 ]; then
-    record=(--record)
+    flags=(--record)
 fi
-step "sign-off, slice" signoff run signoff/cre_slice.toml "${record[@]}"
-step "sign-off, top" signoff run signoff/cre_top.toml "${record[@]}"
+
+# RELEASE=1 holds every level to the release bars as well
+if [ "${RELEASE:-}" = 1 ]; then
+    flags+=(--release)
+fi
+step "sign-off, slice" signoff run signoff/cre_slice.toml "${flags[@]}"
+step "sign-off, top" signoff run signoff/cre_top.toml "${flags[@]}"
 
 # Targets that sign-off does not measure
 ROUTED="SCAN_NETLIST_cre_slice=build/cre_slice/final/cre_slice.v SCAN_NETLIST_cre_top=build/cre_top/final/cre_top.v"
@@ -64,7 +69,7 @@ step "ECO equivalence, top" make eco-equiv-cre_top
 
 # The top's levels check reads the slice's run on this very GDS, so nothing
 # after this point may rebuild the slice's ECO layout.
-step "sign-off, slice ECO" signoff run signoff/cre_slice_eco.toml "${record[@]}"
+step "sign-off, slice ECO" signoff run signoff/cre_slice_eco.toml "${flags[@]}"
 
 # A top round that changes nothing writes the base's DEF again, which the
 # frozen check refuses as its own start. Its netlist is then held to the
@@ -73,7 +78,7 @@ frozen=layout
 if cmp -s build/cre_top/final/cre_top.def build/cre_top/eco/cre_top.def; then
     frozen=netlist
 fi
-step "sign-off, top ECO, frozen $frozen" signoff run signoff/cre_top_eco.toml -D frozen=$frozen "${record[@]}"
+step "sign-off, top ECO, frozen $frozen" signoff run signoff/cre_top_eco.toml -D frozen=$frozen "${flags[@]}"
 
 # Targets that sign-off does not measure, on the ECO layouts. The four-state
 # reset check runs on the RTL, which the ECO leaves as it is, so the base's
