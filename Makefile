@@ -126,7 +126,7 @@ ci:
 	scripts/ci.sh
 
 # Every level rebuilt to GDS and signed off, with our own target checks.
-# RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 holds
-# every sign-off to the release bars.
+# RECORD=1 writes the run's figures to runs/signoff.csv. RELEASE=1 holds every
+# sign-off to the release bars and compares its figures with that file.
 signoff:
 	RECORD=$(RECORD) RELEASE=$(RELEASE) scripts/signoff_all.sh

@@ -3,6 +3,12 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# A release run compares its figures with the committed record, so it can't write it
+if [ "${RECORD:-}" = 1 ] && [ "${RELEASE:-}" = 1 ]; then
+    echo "signoff: RECORD=1 and RELEASE=1 exclude each other" >&2
+    exit 2
+fi
+
 passed=0
 failed=0
 failures=()
@@ -36,7 +42,7 @@ if [ "${RECORD:-}" = 1 ]; then
     flags=(--record)
 fi
 
-# RELEASE=1 holds every level to the release bars as well
+# RELEASE=1 holds every level to the release bars
 if [ "${RELEASE:-}" = 1 ]; then
     flags+=(--release)
 fi
