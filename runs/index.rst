@@ -277,3 +277,48 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - \-
      - \-
      - \-
+   * - :doc:`drain_gap_1`
+     - ``cre_top``
+     - testbench, mutant 8 caught
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`release_1_0`
+     - ``cre_slice``
+     - release 1.0, base, sign-off PASS
+     - +72.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 5,892 (die)
+   * - :doc:`release_1_0`
+     - ``cre_top``
+     - release 1.0, base, sign-off PASS
+     - +60.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 47,832 (die)
+   * - :doc:`release_1_0`
+     - ``cre_slice``
+     - release 1.0, ECO at 0.869 ns, sign-off PASS
+     - +32.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,892 (die)
+   * - :doc:`release_1_0`
+     - ``cre_top``
+     - release 1.0, ECO at 0.869 ns, sign-off PASS
+     - +36.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 47,832 (die)

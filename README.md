@@ -6,39 +6,41 @@ Yangqin-CRE is a collective copy and reduction engine for the scale-up endpoint 
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the protocol models in [doc/protocol_model.rst](doc/protocol_model.rst). Every run that decided something has a record in [runs/](runs/index.rst).
 
-## Status
+## Release 1.0
 
-**The base revision is signed off at 1.10 GHz and its netlist is frozen.** `make signoff RECORD=1` on a clean checkout of commit e244d69 rebuilt both levels from the RTL to GDS and gave `SIGNOFF PASS` at the slice (`cre_slice`) and the top (`cre_top`), in every mode and corner, with the outline goals, and every own target check passed ([runs/make_signoff_4.rst](runs/make_signoff_4.rst)). The netlists and routed databases are frozen at that commit ([runs/netlist_freeze.rst](runs/netlist_freeze.rst)).
+**Release 1.0 is commit dd89a58, tagged `v1.0`.** `make signoff RELEASE=1` on a clean checkout of that commit rebuilt both levels of both revisions from the RTL to GDS, ran `signoff run --release` on the four configurations (`cre_slice`, `cre_top`, `cre_slice_eco`, `cre_top_eco`) and every own target check, and gave `SIGNOFF PASS` at each, in every mode and corner, with nothing pending ([runs/release_1_0.rst](runs/release_1_0.rst)). The base revision runs at 1.10 GHz (0.909 ns) and the ECO revision at 1.15 GHz (0.869 ns). The base netlists, routed databases, DEFs and parasitics that the run built have the hashes of the netlist freeze ([runs/netlist_freeze.rst](runs/netlist_freeze.rst)).
 
-**The 1.15 GHz ECO revision** is built by a round on each frozen database (`eco/`). The slice's round touched 1.17% of its instances and gave `SIGNOFF PASS` at 0.869 ns. The top already meets 0.869 ns as built, so its round changes nothing, and its sign-off holds it to the base netlist cell by cell and gives `SIGNOFF PASS` at 0.869 ns. Both rounds were proved equal to the base netlists, and the own checks at 0.869 ns pass. These ran on the same build, at commit bdad53e, after a testbench fix (same record).
+Every figure below comes from that run. The column "step" names its step in `make signoff` (the sign-off of a configuration, or one of our own checks).
 
-Two engines that each queue a send ahead of the matching receive no longer hang: the engine counts push credits from the peer, keeps the incoming stream in a slot ring of its own and runs two descriptors at once (finding R10 and the review X1 to X9 in the design review). SRAM timing and power rest on typical-only views, so those figures are estimates.
-
-| target (specification) | limit | base, 0.909 ns | ECO revision, 0.869 ns | where |
+| target (specification) | limit | base, 0.909 ns | ECO revision, 0.869 ns | step |
 |---|---|---|---|---|
+| sign-off verdict | `SIGNOFF PASS` | slice PASS (28 checks), top PASS (29) | slice PASS (29), top PASS (30) | `signoff run --release` of each |
 | core clock, setup at SS with 5% OCV | met | slice +72.2 ps, top +60.8 ps, flat +55.7 ps | slice +32.2 ps, top +36.8 ps, flat +15.7 ps | sign-off of each level; own flat timing |
 | hold at FF, 8 ps uncertainty | met | slice +3.6 ps, top +9.3 ps, flat +7.6 ps | slice +9.2 ps, top +9.3 ps, flat +7.6 ps | the same |
 | port budgets, uncertainty, derates | the limits files | pass at both levels | pass at both levels | sign-off |
-| throughput, staged beats per 100 cycles | at least 95 | 100 | 100, and 1.151 beats per ns (goal 1.092) | workload run of the testbench |
+| throughput, staged beats per 100 cycles | at least 95 | 100 | 100, and 1.151 beats per ns (goal 1.092) | sign-off's bench and goals |
 | clk insertion delay, flat at SS | at most 595 ps | 440.5 ps | 440.5 ps | own clock tree check |
 | clk skew, flat at SS | at most 100 ps | 64.3 ps | 64.3 ps | own clock tree check |
-| SLVT share of cells | at most 28% | 3.79% flat (slice 4.63%, top 2.83%) | 3.78% flat (slice 4.61%) | own Vt check |
+| SLVT share of cells | at most 28% | 3.79% flat (slice 4.63%, top 2.83%) | 3.78% flat (slice 4.61%, top 2.83%) | own Vt check |
 | idle standard-cell power | at most 15% of full load | 10.74% (slices alone 3.59%) | 10.42% (slices alone 3.38%) | own idle power check |
 | static IR drop per rail | 1.5% a level | slice 0.81%, top 1.06% | slice 0.84%, top 1.10% | sign-off |
 | instances touched by the ECO | at most 4% a level | \- | slice 1.17%, top 0.00% | own touched count |
 | equivalence of the ECO netlists | proved | \- | both proved equal to the base | equivalence tool; sign-off's equiv and rtl |
+| die area | slice 5,900 um2, top 47,900 um2 | slice 5,892 um2, top 47,832 um2 | unchanged | sign-off's goals |
 | partition utilization | 54% | 54.6% | unchanged | own floorplan check |
 | channels between partitions | at most 12 um | 11.99 um | unchanged | own floorplan check |
+| scan | every chain shifts | 12 chains at the top, 8 of them through the slices (2 a slice) | the same on the ECO netlists | own scan shift check |
 | DRC, LVS, routing | none beyond a stock block's | clean at both levels | clean at both levels | sign-off |
-| coverage | at least 90% of lines and branches | top 100% and 99.3%, slice 100% and 100% | the same bench | sign-off |
-| mutants caught | 85% of all, 70% of control logic | top 97% and 85%, slice 100% and 100% | the same bench | sign-off |
+| coverage | at least 90% of lines and branches | top 100% and 99.3%, slice 100% and 100% | the same | sign-off |
+| mutants caught | 85% of all, 70% of control logic | top 100% and 85%, slice 100% and 100% | the same | sign-off |
 
-Outlines: slice 76.57 x 76.95 um (5,892 um2, goal at most 5,900), top 377.73 x 126.63 um (47,832 um2, goal at most 47,900, 3:1). Cells as placed, taps and fillers aside: slice 13,613 (13,676 after its ECO round), top 47,858 of its own, 102,310 flat. The top's hold repair now adds 5,434 buffers, against 9,550 before the clock tree work ([runs/top_hold_1.rst](runs/top_hold_1.rst)).
+Outlines: slice 76.57 x 76.95 um, top 377.73 x 126.63 um (3:1). Cells as placed, taps and fillers aside: slice 13,613 (13,676 after its ECO round), top 47,858 of its own, 102,310 flat. The top's round changed nothing, because the base top already meets 0.869 ns, so the ECO top is held to the base netlist cell by cell in its sign-off (`-D frozen=netlist`).
+
+What the release does not cover: the SRAMs have typical-only views, so paths through them, their power and the IR drop are estimates. DRC runs on the windows that the sign-off draws, and LVS traces metal and vias to the cells' pins without device extraction, since the kit has no LVS deck. The lock is compared in the working tree (`LOCK PASS`), since a clean checkout has no locked copy beside it.
 
 Open items:
 
-- Release 1.0: `signoff run --release` passed on `cre_slice`, `cre_slice_eco` and `cre_top` (same record), and has not been run on `cre_top_eco`. One `make signoff` of a clean checkout that rebuilds both revisions without a stop between them, and the release tag, are still to come.
-- Four mutants survive at the top in the draw of the frozen RTL ([runs/netlist_freeze.rst](runs/netlist_freeze.rst)). One lets a one-beat peer-bound chunk follow the one before it a cycle late, which no run times; the other three keep a clock running or change no output. The slice's draw is caught in full.
+- Three mutants survive at the top. Two only keep a clock running longer (the decode registers' term of the control gate's busy signal, and a slice gate's activity count reset to 1), and one changes no output (the compare that closes a peer chunk number's entry). The one-beat peer chunk released a cycle late is now caught ([runs/drain_gap_1.rst](runs/drain_gap_1.rst)).
 - The exchange still has usage rules for software: the send and the receive of one exchange step are queued next to each other, and a send that reads operand B locally goes in parts of at most 16 chunks (interface, section "Peer receive port").
 - The top's scan reorder in the clock tree step stopped at a placement density of 0.50 on a chain end that it could not follow; 0.55, in use, is not affected ([runs/top_hold_1.rst](runs/top_hold_1.rst)).
 
@@ -51,7 +53,7 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, which CI runs through `.ci/run` |
-| `make signoff` | every level rebuilt to GDS in both revisions, the sign-off of each, and the project's own target checks (`RECORD=1` writes the figures to `runs/signoff.csv`) |
+| `make signoff` | every level rebuilt to GDS in both revisions, the sign-off of each, and the project's own target checks (`RECORD=1` writes the figures to `runs/signoff.csv`, `RELEASE=1` holds each sign-off to the release bars) |
 | `make synth-slice`, `make synth-top` | synthesis of each level |
 | `make place-cre_slice`, `make final-cre_slice` | the slice through legal placement, or to GDS |
 | `make final-cre_top` | the top to GDS, with the slice's routed views |
