@@ -111,6 +111,6 @@ The frozen check refuses a layout that equals its start, which a round that chan
 Not checked
 -----------
 
-The lock check is not applicable from our worktree, which has no ``../shared/lock`` beside it, so the locked limits were included but not compared with the shared copy. DRC ran on 36 of the slice's 64 windows, as the command draws them, and the SRAMs' typical-only views make paths through them, power and the IR drop estimates. Flat timing of the top with the ECO slice, and the scan shift, clock tree and idle power checks, were not run on the ECO layouts. The top's sign-off waits for its final base.
+The lock check is not applicable in a working tree without the locked copy of the limits, so the locked limits were included but the lock was not compared. DRC ran on 36 of the slice's 64 windows, as the command draws them, and the SRAMs' typical-only views make paths through them, power and the IR drop estimates. Flat timing of the top with the ECO slice, and the scan shift, clock tree and idle power checks, were not run on the ECO layouts. The top's sign-off waits for its final base.
 
 After the sign-off we tidied comments and names in the round's script and ran both rounds again. The DEFs came out byte-identical, but the new GDS differed from the signed-off one in the time stamps of its records, and the top's ``levels`` check then found no slice run for it. We repeated the whole sign-off on commit 867e2a5: SIGNOFF PASS with the same figures in 12.6 minutes, after which ``signoff run signoff/cre_top_eco.toml --only levels`` passed. A rebuilt slice GDS needs a new slice sign-off before the top's.

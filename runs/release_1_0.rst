@@ -1,7 +1,7 @@
 Release 1.0, 2026-12-20, commit dd89a58
 =======================================
 
-We cloned commit dd89a58 into an empty folder and ran ``make signoff RELEASE=1`` with 4 threads, from 16:11 to 18:09 UTC, in one go. The run rebuilt both levels from the RTL to GDS, ran ``signoff run --release`` on the base configurations, ran our own target checks, built the 1.15 GHz ECO revision on the routed databases (the rounds, their touched counts and equivalence proofs), ran ``signoff run --release`` on the two ECO configurations, and ran our own checks at 0.869 ns. All 31 steps passed. The commit is tagged ``v1.0``.
+We cloned commit dd89a58 into an empty folder and ran ``make signoff RELEASE=1`` with 4 threads, from 16:11 to 18:09 UTC, in one go. The run rebuilt both levels from the RTL to GDS, ran ``signoff run --release`` on the base configurations, ran our own target checks, built the 1.15 GHz ECO revision on the routed databases (the rounds, their touched counts and equivalence proofs), ran ``signoff run --release`` on the two ECO configurations, and ran our own checks at 0.869 ns. All 31 steps passed.
 
 Every release run compared its figures with ``runs/signoff.csv`` (the ``record`` check) and passed, so the figures there, written by earlier runs, stand for this one. A release run can't write that file.
 

@@ -8,7 +8,7 @@ The design is described in [doc/specification.rst](doc/specification.rst), its p
 
 ## Release 1.0
 
-**Release 1.0 is commit dd89a58, tagged `v1.0`.** `make signoff RELEASE=1` on a clean checkout of that commit rebuilt both levels of both revisions from the RTL to GDS, ran `signoff run --release` on the four configurations (`cre_slice`, `cre_top`, `cre_slice_eco`, `cre_top_eco`) and every own target check, and gave `SIGNOFF PASS` at each, in every mode and corner, with nothing pending ([runs/release_1_0.rst](runs/release_1_0.rst)). The base revision runs at 1.10 GHz (0.909 ns) and the ECO revision at 1.15 GHz (0.869 ns). The base netlists, routed databases, DEFs and parasitics that the run built have the hashes of the netlist freeze ([runs/netlist_freeze.rst](runs/netlist_freeze.rst)).
+**Release 1.0 is commit dd89a58.** `make signoff RELEASE=1` on a clean checkout of that commit rebuilt both levels of both revisions from the RTL to GDS, ran `signoff run --release` on the four configurations (`cre_slice`, `cre_top`, `cre_slice_eco`, `cre_top_eco`) and every own target check, and gave `SIGNOFF PASS` at each, in every mode and corner, with nothing pending ([runs/release_1_0.rst](runs/release_1_0.rst)). The base revision runs at 1.10 GHz (0.909 ns) and the ECO revision at 1.15 GHz (0.869 ns). The base netlists, routed databases, DEFs and parasitics that the run built have the hashes of the netlist freeze ([runs/netlist_freeze.rst](runs/netlist_freeze.rst)).
 
 Every figure below comes from that run. The column "step" names its step in `make signoff` (the sign-off of a configuration, or one of our own checks).
 
