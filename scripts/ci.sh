@@ -37,6 +37,8 @@ mkdir -p build/ci
 
 step "bench, mutants and coverage, slice" signoff_verdict signoff/cre_slice.toml --only lock,design,bench,mutants,coverage
 step "bench, mutants and coverage, top" signoff_verdict signoff/cre_top.toml --only lock,design,bench,mutants,coverage
+step "configurations of the 1.20 GHz grade" signoff_verdict signoff/cre_slice_1200.toml --only design
+step "configurations of the 1.20 GHz grade, top" signoff_verdict signoff/cre_top_1200.toml --only design
 step "two engines exchanging in every order, across restarts and a reset, with forwarding and local work, and its check failing on a bad beat" \
     make exchange exchange-plain exchange-parts exchange-restart exchange-reset exchange-local-b exchange-forward \
         exchange-between exchange-ready exchange-fails

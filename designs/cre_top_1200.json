@@ -1,0 +1,69 @@
+{
+  "top": "cre_top",
+  "files": [
+    "rtl/cre_pkg.sv",
+    "rtl/cre_sync.sv",
+    "rtl/cre_reset_sync.sv",
+    "rtl/cre_clock_gate.sv",
+    "rtl/cre_sram_1p.sv",
+    "rtl/cre_sram_2p.sv",
+    "rtl/cre_lane_adder.sv",
+    "rtl/cre_lane.sv",
+    "rtl/cre_slice.sv",
+    "rtl/cre_ahb.sv",
+    "rtl/cre_cdc.sv",
+    "rtl/cre_desc_queue.sv",
+    "rtl/cre_tag.sv",
+    "rtl/cre_req.sv",
+    "rtl/cre_fill.sv",
+    "rtl/cre_chunk.sv",
+    "rtl/cre_drain.sv",
+    "rtl/cre_seq.sv",
+    "rtl/cre_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "cre_tb",
+    "files": [
+      "tb/cre_ref_pkg.sv",
+      "tb/cre_tb_pkg.sv",
+      "tb/cre_ref_check.sv",
+      "tb/cre_ahb_master.sv",
+      "tb/cre_fabric_model.sv",
+      "tb/cre_peer_model.sv",
+      "tb/cre_scoreboard.sv",
+      "tb/cre_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=formats",
+      "+test=ooo_peer",
+      "+test=peer_long",
+      "+test=peer_copy",
+      "+test=peer_restart",
+      "+test=starve",
+      "+test=order",
+      "+test=setbase",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=idle"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/cre_ref_pkg.sv",
+  "macros": ["fakeram7_128x64", "fakeregfile_128x64", "cre_slice"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/cre_top_1200.sdc"]},
+  "goal": {"figure": "bench_staged_beats_per_100_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
