@@ -8,6 +8,10 @@ set block_liberty_files [list [file join $block_views cre_slice_ss.lib]]
 set setup_margin 10
 set hold_margin 2
 
+# Setup repair makes no copies of gates, and leaves out the finish that may
+# change the clock tree
+set setup_options {-skip_gate_cloning -skip_last_gasp}
+
 # Only ends that miss hold are repaired. Padding every narrow end took 1,574
 # buffers on the base layout, 5.1% of the instances with fillers counted.
 set hold_options {-hold_missed_only}

@@ -1,4 +1,5 @@
-# ECO round of the 1.15 GHz revision on a level's routed database
+# ECO round on a level's routed database: the 1.15 GHz revision from the
+# base, the 1.20 GHz grade from the 1.15 GHz revision
 
 set level $::env(LEVEL)
 set flow_dir [file normalize flow]
@@ -8,7 +9,7 @@ file mkdir $eco_dir $eco_dir/reports
 
 source $flow_dir/platform.tcl
 source $flow_dir/$level/settings.tcl
-source [file join [file dirname [file normalize [info script]]] $level.tcl]
+source $::env(ECO_SETTINGS)
 set_thread_count 4
 
 # Slow and fast corners, each in a scene of its own
@@ -22,14 +23,14 @@ foreach lib [concat $liberty_files $block_liberty_files $fast_liberty_files $fas
 }
 set_dont_use $dont_use_cells
 
-read_db $base_dir/pnr/13_finish.odb
+read_db $::env(START_ODB)
 define_scene ss -liberty [concat $liberty_files $block_liberty_files]
 define_scene ff -liberty [concat $fast_liberty_files $fast_block_files]
 
-# The base's extracted parasitics, then the constraints, whose port budgets
+# The start's extracted parasitics, then the constraints, whose port budgets
 # count from the clock arrivals that the parasitics give
 foreach scene {ss ff} {
-    read_spef -corner $scene $base_dir/final/$level.spef
+    read_spef -corner $scene $::env(START_SPEF)
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -89,7 +90,7 @@ proc report_slack_classes {report title limits} {
 
 set report $eco_dir/reports/eco.rpt
 file delete $report
-report_slack_classes $report "before the round, base parasitics" [list 0 $setup_margin]
+report_slack_classes $report "before the round, the start's parasitics" [list 0 $setup_margin]
 report_checks -path_delay max -scenes ss -fields {slew cap fanout} >> $report
 report_checks -path_delay min -scenes ff -fields {slew cap fanout} >> $report
 
@@ -134,7 +135,7 @@ set_dont_touch [get_cells [lsort -unique $clock_cells]]
 # buffers find room.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 unset_dont_touch [get_nets $clock_nets]
 unset_dont_touch [get_cells [lsort -unique $clock_cells]]
@@ -236,7 +237,7 @@ global_route -end_incremental
 
 set fh [open $report a]
 puts $fh "== changes"
-puts $fh "cells of the base, taps and fillers aside: [dict size $base_cells]"
+puts $fh "cells of the start, taps and fillers aside: [dict size $base_cells]"
 puts $fh "added $added, removed $removed, resized $resized, moved $moved"
 puts $fh [format "touched %.2f%%, SLVT %.2f%% (%d of %d)" $touched_share $slvt_share $slvt $cells]
 puts $fh "nets routed again $rerouted"
@@ -289,6 +290,8 @@ source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/$level.spef
 report_slack_classes $report "after the round, extracted" [list 0]
+# Every end by class, for the worst slack of the port paths that the boundary budgets bound
+report_slack_classes $report "after the round, extracted, every end" [list 1e6]
 report_checks -path_delay max -scenes ss -fields {slew cap fanout} >> $report
 report_checks -path_delay min -scenes ff -fields {slew cap fanout} >> $report
 puts [exec grep -E {^(==|ss|ff|added|touched|nets|cells|router|antenna|wiring)} $report]

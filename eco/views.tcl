@@ -8,7 +8,7 @@ set corner [string toupper $::env(CORNER)]
 
 source $flow_dir/platform.tcl
 source $flow_dir/$level/settings.tcl
-source [file join [file dirname [file normalize [info script]]] $level.tcl]
+source $::env(ECO_SETTINGS)
 set_thread_count 4
 
 # One corner a session, since with several loaded every view takes the slow
