@@ -13,14 +13,15 @@ CHECK_RTL_SIM = $(SIM) sim --timescale 1ns/1ps --threads 2 --top $(1) -f $(2)
 ECO_EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
                   $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeram7_128x64.lib
 
-# $(1) level, $(2) clocks, $(3) views of its blocks
+# $(1) level, $(2) clocks, $(3) views of its blocks, $(4) folder of the
+# revision, $(5) make name of the revision
 define eco_equiv
-build/$(1)/eco/equiv/pass: build/$(1)/eco/$(1).v build/$(1)/final/$(1).v $(3) tools/eqcheck_eco.yaml tools/checks_tools.mk
-	@echo "equivalence: build/$(1)/eco/$(1).v against build/$(1)/final/$(1).v"
+build/$(1)/$(4)/equiv/pass: build/$(1)/$(4)/$(1).v build/$(1)/final/$(1).v $(3) tools/eqcheck_eco.yaml tools/checks_tools.mk
+	@echo "equivalence: build/$(1)/$(4)/$(1).v against build/$(1)/final/$(1).v"
 	@rm -rf $$(@D)
 	@mkdir -p $$(@D)/in/base $$(@D)/in/eco
 	@cp build/$(1)/final/$(1).v $$(@D)/in/base/
-	@cp build/$(1)/eco/$(1).v $$(@D)/in/eco/
+	@cp build/$(1)/$(4)/$(1).v $$(@D)/in/eco/
 	@sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(2),'$(clock)'))|" \
 	    -e 's|@LIBERTY@|$$(subst $$(space),$$(comma) ,$$(strip $$(abspath $(ECO_EQUIV_LIBS) $(3))))|' \
 	    tools/eqcheck_eco.yaml > $$(@D)/job.yaml
@@ -28,12 +29,16 @@ build/$(1)/eco/equiv/pass: build/$(1)/eco/$(1).v build/$(1)/final/$(1).v $(3) to
 	    grep -o 'Verdict: [A-Z-]* (exit [0-9])' run.log; test $$$$status -eq 0
 	@touch $$@
 
-.PHONY: eco-equiv-$(1)
-eco-equiv-$(1): build/$(1)/eco/equiv/pass
+.PHONY: $(5)-equiv-$(1)
+$(5)-equiv-$(1): build/$(1)/$(4)/equiv/pass
 endef
 
-$(eval $(call eco_equiv,cre_slice,clk,))
-$(eval $(call eco_equiv,cre_top,clk hclk,build/cre_slice/eco/views/cre_slice_ss.lib))
+$(eval $(call eco_equiv,cre_slice,clk,,eco,eco))
+$(eval $(call eco_equiv,cre_top,clk hclk,build/cre_slice/eco/views/cre_slice_ss.lib,eco,eco))
+
+# The 1.20 GHz grade, against the same base netlists
+$(eval $(call eco_equiv,cre_slice,clk,,eco_1200,eco1200))
+$(eval $(call eco_equiv,cre_top,clk hclk,build/cre_slice/eco_1200/views/cre_slice_ss.lib,eco_1200,eco1200))
 
 # The same proof must fail on a copy of the slice's ECO netlist with one NAND2 turned into a NOR2
 .PHONY: eco-equiv-fails
