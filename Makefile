@@ -39,6 +39,7 @@ include scripts/clock_tree_report.mk
 include scripts/idle_power.mk
 include scripts/eco_checks.mk
 include scripts/exchange.mk
+include scripts/slack_classes.mk
 
 # Synthesis
 synth-slice: $(SLICE_NETLIST)
@@ -78,18 +79,22 @@ floorplan-check-fails:
 constraint-check-cre_slice constraint-check-cre_top: constraint-check-%: build/%/pnr/8_place.odb
 	$(LOG_CHECK) build/$*/pnr/logs/8_place.log
 
-# Hand-off views of both revisions and both levels: GDS, LEF, Liberty by
+# Hand-off views of all three revisions and both levels: GDS, LEF, Liberty by
 # corner, netlist, parasitics, constraints, pin order and limits, and the ECO
-# revision's scripts. The ECO constraints source the base's, so both go along.
+# rounds' scripts. The ECO constraints source the base's, so both go along.
 HANDOFF := build/handoff
 HANDOFF_LAYOUT_base := final
 HANDOFF_LAYOUT_eco := eco
+HANDOFF_LAYOUT_1200 := eco_1200
 HANDOFF_VIEWS_base_cre_slice := $(SLICE_VIEWS)
 HANDOFF_VIEWS_base_cre_top := $(TOP_VIEWS)
 HANDOFF_VIEWS_eco_cre_slice := build/cre_slice/eco/views
 HANDOFF_VIEWS_eco_cre_top := build/cre_top/eco/views
+HANDOFF_VIEWS_1200_cre_slice := build/cre_slice/eco_1200/views
+HANDOFF_VIEWS_1200_cre_top := build/cre_top/eco_1200/views
 HANDOFF_SDC_base = constraints/$(1).sdc
 HANDOFF_SDC_eco = constraints/$(1)_eco.sdc constraints/$(1).sdc
+HANDOFF_SDC_1200 = constraints/$(1)_1200.sdc constraints/$(1).sdc
 
 # $(1) revision, $(2) level: copy the set, then check the pin order of the DEF against the committed one
 define handoff_level
@@ -102,12 +107,14 @@ define handoff_level
 endef
 
 .PHONY: handoff
-handoff: final-cre_slice views-cre_slice final-cre_top views-cre_top eco-cre_slice eco-cre_top
+handoff: final-cre_slice views-cre_slice final-cre_top views-cre_top eco-cre_slice eco-cre_top eco1200-cre_slice eco1200-cre_top
 	@rm -rf $(HANDOFF)
 	$(call handoff_level,base,cre_slice)
 	$(call handoff_level,base,cre_top)
 	$(call handoff_level,eco,cre_slice)
 	$(call handoff_level,eco,cre_top)
+	$(call handoff_level,1200,cre_slice)
+	$(call handoff_level,1200,cre_top)
 	cp -r eco $(HANDOFF)/eco/scripts
 	@ls -l $(HANDOFF)/*/*
 
@@ -125,7 +132,7 @@ bench:
 ci:
 	scripts/ci.sh
 
-# Every level rebuilt to GDS and signed off, with our own target checks.
+# Every level of all three revisions rebuilt to GDS and signed off, with our own target checks.
 # RECORD=1 writes the run's figures to runs/signoff.csv. RELEASE=1 holds every
 # sign-off to the release bars and compares its figures with that file.
 signoff:

@@ -118,8 +118,16 @@ ECO_TOUCHED_LIMIT := 4
 define eco_touched
 eco-touched-$(1): build/$(1)/final/$(1).def build/$(1)/eco/$(1).def scripts/eco_touched.py
 	@python3 scripts/eco_touched.py --base build/$(1)/final/$(1).def --eco build/$(1)/eco/$(1).def --limit $(ECO_TOUCHED_LIMIT)
+
+# The 1.20 GHz grade against the base, so that both rounds together are
+# judged, then its own round against the 1.15 GHz revision
+eco-touched-1200-$(1): build/$(1)/final/$(1).def build/$(1)/eco/$(1).def build/$(1)/eco_1200/$(1).def scripts/eco_touched.py
+	@python3 scripts/eco_touched.py --base build/$(1)/final/$(1).def --eco build/$(1)/eco_1200/$(1).def --limit $(ECO_TOUCHED_LIMIT)
+	@echo "this round alone, against the 1.15 GHz revision:"
+	@python3 scripts/eco_touched.py --base build/$(1)/eco/$(1).def --eco build/$(1)/eco_1200/$(1).def --limit $(ECO_TOUCHED_LIMIT)
 endef
 $(foreach level,cre_slice cre_top,$(eval $(call eco_touched,$(level))))
+.PHONY: eco-touched-1200-cre_slice eco-touched-1200-cre_top
 
 eco-touched-fails: scripts/eco_touched.py tests/cases/eco_touched_base.def tests/cases/eco_touched_over.def
 	@mkdir -p $(CHECKS_DIR)

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# Rebuild every level to GDS in both revisions, sign off each, and run our own target checks
+# Rebuild every level to GDS in all three revisions (the base at 1.10 GHz, the
+# ECO revision at 1.15 GHz and the 1.20 GHz grade), sign off each, and run our
+# own target checks
 set -u
 cd "$(dirname "$0")/.."
 
@@ -32,9 +34,40 @@ step() {
     fi
 }
 
+# A long own check that only reads finished layouts runs beside the sign-offs.
+# Its output is shown, and it is counted, when collect waits for it.
+background_pids=()
+background_names=()
+background_outputs=()
+background() {
+    local name=$1
+    local output=build/signoff_all/$(echo "$name" | tr -c 'a-z0-9\n' '_').out
+    ( failed=0; step "$@"; test "$failed" -eq 0 ) > "$output" 2>&1 &
+    background_pids+=($!)
+    background_names+=("$name")
+    background_outputs+=("$output")
+}
+
+collect() {
+    local index
+    for index in "${!background_pids[@]}"; do
+        if wait "${background_pids[$index]}"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("${background_names[$index]}")
+        fi
+        cat "${background_outputs[$index]}"
+    done
+    background_pids=()
+    background_names=()
+    background_outputs=()
+}
+
 # Layout of both levels, the slice first since the top takes its views and GDS
 step "slice to GDS" make final-cre_slice views-cre_slice
 step "top to GDS" make final-cre_top
+background "idle power" make idle-power
 
 # Sign-off, one whole run at a time; the top's levels check needs the slice's
 flags=()
@@ -62,7 +95,6 @@ step "Vt share, top" make vt-share-cre_top $ROUTED_DEF
 step "flat timing, routed" make flat-timing-routed
 step "idle power, own check fails on bad inputs" make idle-power-fails
 step "clock tree, flat" make clock-tree-report
-step "idle power" make idle-power
 
 # ECO revision at 1.15 GHz: the slice's round first, since the top's round
 # times the slice's ECO views and merges its GDS
@@ -72,6 +104,7 @@ step "ECO touched count, slice" make eco-touched-cre_slice
 step "ECO touched count, top" make eco-touched-cre_top
 step "ECO equivalence, slice" make eco-equiv-cre_slice
 step "ECO equivalence, top" make eco-equiv-cre_top
+background "idle power, ECO" make idle-power-eco
 
 # The top's levels check reads the slice's run on this very GDS, so nothing
 # after this point may rebuild the slice's ECO layout.
@@ -96,7 +129,30 @@ step "scan shift, ECO top" make scan-shift-eco-cre_top
 step "Vt share, ECO slice" make vt-share-eco-cre_slice
 step "Vt share, ECO top" make vt-share-eco-cre_top
 step "clock tree, ECO, flat" make clock-tree-report-eco
-step "idle power, ECO" make idle-power-eco
+
+# The 1.20 GHz grade: the slice's round first, on the 1.15 GHz revision's
+# routed database, since the top's round times the slice's views of the grade
+step "1.20 GHz round, slice" make eco1200-cre_slice
+step "1.20 GHz round, top" make eco1200-cre_top
+step "1.20 GHz touched count, slice" make eco-touched-1200-cre_slice
+step "1.20 GHz touched count, top" make eco-touched-1200-cre_top
+step "1.20 GHz equivalence, slice" make eco1200-equiv-cre_slice
+step "1.20 GHz equivalence, top" make eco1200-equiv-cre_top
+background "idle power, 1.20 GHz" make idle-power-1200
+
+# As above, nothing after the slice's sign-off may rebuild its layout
+step "sign-off, slice 1.20 GHz" signoff run signoff/cre_slice_1200.toml "${flags[@]}"
+step "sign-off, top 1.20 GHz" signoff run signoff/cre_top_1200.toml "${flags[@]}"
+
+step "flat timing, 1.20 GHz" make flat-timing-1200
+step "scan shift, 1.20 GHz slice" make scan-shift-1200-cre_slice
+step "scan shift, 1.20 GHz top" make scan-shift-1200-cre_top
+step "Vt share, 1.20 GHz slice" make vt-share-1200-cre_slice
+step "Vt share, 1.20 GHz top" make vt-share-1200-cre_top
+step "clock tree, 1.20 GHz, flat" make clock-tree-report-1200
+
+# The idle power runs that went beside the sign-offs
+collect
 
 echo "signoff: $passed passed, $failed failed"
 for name in "${failures[@]}"; do
