@@ -116,6 +116,7 @@ handoff: final-cre_slice views-cre_slice final-cre_top views-cre_top eco-cre_sli
 	$(call handoff_level,1200,cre_slice)
 	$(call handoff_level,1200,cre_top)
 	cp -r eco $(HANDOFF)/eco/scripts
+	cp tools/pnr_options.tcl $(HANDOFF)/eco/scripts/
 	@ls -l $(HANDOFF)/*/*
 
 # Protocol models

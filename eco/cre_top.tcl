@@ -14,7 +14,7 @@ set setup_options {-skip_gate_cloning -skip_last_gasp}
 
 # Only ends that miss hold are repaired. Padding every narrow end took 1,574
 # buffers on the base layout, 5.1% of the instances with fillers counted.
-set hold_options {-hold_missed_only}
+set hold_options $pnr_hold_missed_only
 
 set slvt_limit 28
 set touched_limit 4

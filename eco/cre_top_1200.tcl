@@ -14,7 +14,7 @@ set hold_margin 2
 set setup_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp}
 
 # Only ends that miss hold are repaired, as in the 1.15 GHz round
-set hold_options {-hold_missed_only}
+set hold_options $pnr_hold_missed_only
 
 set slvt_limit 28
 

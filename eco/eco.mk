@@ -2,7 +2,7 @@
 # the 1.20 GHz round on the 1.15 GHz revision's, so that the three revisions
 # form one line. Each round writes its GDS and views. Include after flow/route.mk.
 
-ECO_SCRIPTS := eco/eco.tcl $(FLOW_COMMON)
+ECO_SCRIPTS := eco/eco.tcl tools/pnr_options.tcl $(FLOW_COMMON)
 ECO_SLICE_VIEWS := build/cre_slice/eco/views
 ECO_SLICE_BLOCK := $(ECO_SLICE_VIEWS)/cre_slice.lef $(foreach corner,ss tt ff,$(ECO_SLICE_VIEWS)/cre_slice_$(corner).lib)
 ECO1200_SLICE_VIEWS := build/cre_slice/eco_1200/views
@@ -47,7 +47,7 @@ build/$(1)/$(2)/views/%.sdc: constraints/%.sdc
 	@! grep -q set_driving_cell $$@
 
 build/$(1)/$(2)/views/$(1)_%.lib: build/$(1)/$(2)/$(1).odb build/$(1)/$(2)/views/$(1).sdc build/$(1)/$(2)/views/$(notdir $(5)) \
-    eco/views.tcl $(6) $(FLOW_COMMON) $(7)
+    eco/views.tcl tools/pnr_options.tcl $(6) $(FLOW_COMMON) $(7)
 	LEVEL=$(1) PNR_DIR=build/$(1)/pnr BASE_DIR=build/$(1) ECO_DIR=build/$(1)/$(2) SDC=build/$(1)/$(2)/views/$(notdir $(5)) \
 	    ECO_SETTINGS=$(6) CORNER=$$* VIEW=$$@ \
 	    $(PNR) -exit eco/views.tcl > build/$(1)/$(2)/logs/views_$$*.log 2>&1 \

@@ -9,6 +9,7 @@ file mkdir $eco_dir $eco_dir/reports
 
 source $flow_dir/platform.tcl
 source $flow_dir/$level/settings.tcl
+source [file join $flow_dir .. tools pnr_options.tcl]
 source $::env(ECO_SETTINGS)
 set_thread_count 4
 

@@ -8,6 +8,7 @@ set corner [string toupper $::env(CORNER)]
 
 source $flow_dir/platform.tcl
 source $flow_dir/$level/settings.tcl
+source [file join $flow_dir .. tools pnr_options.tcl]
 source $::env(ECO_SETTINGS)
 set_thread_count 4
 
