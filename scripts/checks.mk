@@ -129,6 +129,17 @@ endef
 $(foreach level,cre_slice cre_top,$(eval $(call eco_touched,$(level))))
 .PHONY: eco-touched-1200-cre_slice eco-touched-1200-cre_top
 
+# The sign-off's own counts of cells added, removed, resized and moved, for the
+# 1.20 GHz round alone: its frozen check against the 1.15 GHz revision
+.PHONY: eco-frozen-round-1200-cre_slice eco-frozen-round-1200-cre_top
+eco-frozen-round-1200-cre_slice eco-frozen-round-1200-cre_top: eco-frozen-round-1200-%:
+	@mkdir -p build/checks
+	@signoff run signoff/$*_1200.toml --only frozen -D start=eco --out build/signoff/$*_1200_round \
+	    > build/checks/$*_1200_round.log 2>&1; status=$$?; grep '^[A-Z]* *frozen' build/checks/$*_1200_round.log; \
+	    python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["checks"]["frozen"]["figures"]; \
+	        print(", ".join("%s %s" % (name, figure["value"]) for name, figure in figures.items()))' \
+	        build/signoff/$*_1200_round/report.json && test $$status -eq 0
+
 eco-touched-fails: scripts/eco_touched.py tests/cases/eco_touched_base.def tests/cases/eco_touched_over.def
 	@mkdir -p $(CHECKS_DIR)
 	@! python3 scripts/eco_touched.py --base tests/cases/eco_touched_base.def --eco tests/cases/eco_touched_over.def \

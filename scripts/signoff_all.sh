@@ -144,6 +144,8 @@ background "idle power, 1.20 GHz" make idle-power-1200
 step "sign-off, slice 1.20 GHz" signoff run signoff/cre_slice_1200.toml "${flags[@]}"
 step "sign-off, top 1.20 GHz" signoff run signoff/cre_top_1200.toml "${flags[@]}"
 
+step "1.20 GHz round alone, sign-off counts, slice" make eco-frozen-round-1200-cre_slice
+step "1.20 GHz round alone, sign-off counts, top" make eco-frozen-round-1200-cre_top
 step "flat timing, 1.20 GHz" make flat-timing-1200
 step "scan shift, 1.20 GHz slice" make scan-shift-1200-cre_slice
 step "scan shift, 1.20 GHz top" make scan-shift-1200-cre_top

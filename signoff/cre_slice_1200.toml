@@ -9,7 +9,7 @@ gds = "build/cre_slice/$layout/cre_slice.gds"
 # Only sizes, buffers and moves, in this round and the 1.15 GHz one together:
 # ports, pins, outline, logic and clock tree stay as routed in the base
 [frozen]
-start = "build/cre_slice/final/cre_slice.def"
+start = "build/cre_slice/$start/cre_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
 # The layout uses a copy of the abstract with the supply bars cut back from the pins
@@ -54,6 +54,9 @@ max = 0.8334
 # Activity for power: "workload", or "idle" with -D activity=idle.
 # Layout: "eco_1200", or "eco" with -D layout=eco to time the 1.15 GHz
 # revision at 1.20 GHz.
+# Frozen start: "final", the base, or "eco" with -D start=eco for the
+# counts of this round alone against the 1.15 GHz revision.
 [vars]
 activity = "workload"
 layout = "eco_1200"
+start = "final"

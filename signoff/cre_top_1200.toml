@@ -91,6 +91,9 @@ min = 1.139
 # Activity for power: "workload", or "idle" with -D activity=idle.
 # Layout: "eco_1200", or "eco" with -D layout=eco to time the 1.15 GHz
 # revision at 1.20 GHz, with the slice's views of the same revision.
+# Frozen start: "final", the base, or "eco" with -D start=eco for the
+# counts of this round alone against the 1.15 GHz revision.
 [vars]
 activity = "workload"
 layout = "eco_1200"
+start = "final"
