@@ -3,7 +3,7 @@ Yangqin-CRE specification
 
 Yangqin-CRE is a collective copy and reduction engine for the scale-up endpoint of an AI training accelerator. The accelerator has 16 of these engines along its memory edges, each serving one HBM3E channel of 70.4 GB/s (8.8 Gb/s on 64 bits), which the engine carries at 64 B per cycle of its 1.10 GHz core clock. Software queues 128-bit descriptors over AHB-Lite. The engine reads its operands from local memory through the fabric, takes pushed operands from a peer engine, adds them in FP32, FP16 or BF16 (or copies one of them), and writes every result beat to local or peer memory. What is seen at the ports and registers is specified in the document *Interface*, and this document gives the design behind it.
 
-The block is built in the ASAP7 PDK. The base revision is signed off at 1.10 GHz (0.909 ns) and the ECO revision is taken to 1.15 GHz (0.869 ns) by resizing, Vt swaps, buffering and cell moves alone, so every pipeline stage is planned for 0.869 ns.
+The block is built in the ASAP7 PDK. The base revision is signed off at 1.10 GHz (0.909 ns) and the ECO revision is taken to 1.15 GHz (0.869 ns) by resizing, Vt swaps, buffering and cell moves alone, so every pipeline stage is planned for 0.869 ns. A faster grade at 1.20 GHz (0.833 ns), for the 9.6 Gb/s bin of HBM3E (76.8 GB/s, or 64 B a cycle at 1.20 GHz), is taken from the ECO revision by one more round under the same rules, and stands beside the other two.
 
 Levels and units
 ----------------
@@ -64,7 +64,7 @@ Clocks, resets and modes
      - period
      - use
    * - ``clk``
-     - 0.909 ns (0.869 ns in the ECO revision)
+     - 0.909 ns (0.869 ns in the ECO revision, 0.833 ns in the 1.20 GHz grade)
      - core clock, every port but AHB-Lite
    * - ``hclk``
      - 2.0 ns
@@ -235,10 +235,12 @@ Every top-to-slice signal leaves a register in the strip and enters a register i
 
 In the ECO revision the core period is 869 ps, and every port budget keeps its share of it: 348 ps outside for the fabric request, read return and write ports, 435 ps for peer receive and 174 ps for the core clock's scan pins. AHB-Lite stays on its 2.0 ns clock and shift mode at 100 MHz, so their budgets do not move. Crossings and ``rst_n`` are bounded to the new period. At the slice boundary the 60% outside is 521 ps for the strip's register and the repeated wire, and the 40% inside is 348 ps from the pin through its buffer to the input register's setup, or from the output register to the pin (545 and 364 ps in the base). The routed base slice, timed at 869 ps, keeps 121 ps on its worst input path and 93 ps on its worst output path, so the split stays at 60% and 40%.
 
+In the 1.20 GHz grade the core period is 833 ps, and the port budgets again keep their shares: 333 ps outside for the fabric request, read return and write ports, 417 ps for peer receive and 167 ps for the core clock's scan pins. AHB-Lite, shift mode, the crossings and ``rst_n`` follow as in the ECO revision. At the slice boundary the 60% outside is 500 ps and the 40% inside is 333 ps. The grade's routed slice, timed at 833 ps with the layout's own extraction, keeps 106.6 ps on its worst input path and 78.1 ps on its worst output path (the report of its ECO round), and flat timing of the whole grade keeps 81.5 ps on the worst path from the strip into a slice and 382.8 ps on the worst path from a slice into the strip (``make flat-timing-1200``), so the split stays at 60% and 40% here too.
+
 ECO revision
 ------------
 
-An ECO round works on a level's routed database after the netlist freeze. It may resize cells, swap their Vt within the SLVT limit, add buffers and move cells, while the RTL, floorplan, pins, macros, power grid and clock tree stay as they are. One slice round serves all four placements, and the top's round times them with the slice's ECO views. A round may touch at most 4% of the level's instances. We count every instance that was added, removed, resized, swapped in Vt or moved, against the base's routed layout, in two readings: cells and macros alone, and with taps and fillers as well. Fillers are matched by cell and place, since a refill may give them other names, and the larger of the two shares is held to the 4%. For example, the slice's hold buffers and resized cells make 74 touched of 13,617 cells and macros (0.54%), but with the 927 fillers that changed around them the share is 1.17%, and 1.17% is the figure judged.
+An ECO round works on a level's routed database after the netlist freeze: the ECO revision's on the base's, and the 1.20 GHz grade's on the ECO revision's, so that the three revisions form one line. It may resize cells, swap their Vt within the SLVT limit, add buffers and move cells, while the RTL, floorplan, pins, macros, power grid and clock tree stay as they are. One slice round serves all four placements, and the top's round times them with the slice's ECO views. The rounds that lead from the base to a revision may together touch at most 4% of the level's instances: for the 1.20 GHz grade that is its own round and the ECO revision's. We count every instance that was added, removed, resized, swapped in Vt or moved, against the base's routed layout, in two readings: cells and macros alone, and with taps and fillers as well. Fillers are matched by cell and place, since a refill may give them other names, and the larger of the two shares is held to the 4%. For example, the slice's hold buffers and resized cells make 74 touched of 13,617 cells and macros (0.54%), but with the 927 fillers that changed around them the share is 1.17%, and 1.17% is the figure judged. The grade's round is also counted alone, against the ECO revision, beside the sign-off's own counts of added, removed, resized and moved cells.
 
 Every round is proved equivalent to the base netlist and is signed off with its own configuration, which has the base's limits and checks that ports, pins, pin order, outline, logic and the clock tree are unchanged. A round that finds nothing to repair writes the base's DEF again, byte for byte, and the sign-off refuses to compare a layout with itself. Such a round is held to the base's routed netlist instead, where any added, removed or resized cell and any changed connection fails, and its pins and outline are those of the unchanged DEF.
 
