@@ -20,6 +20,27 @@ cre_slice,setup_slack_ns,0.072181
 cre_slice,synth_cells,11575
 cre_slice,timed_endpoints,11632
 cre_slice,wire_length_um,79949.7
+cre_slice_1200,bench_cycles,16360
+cre_slice_1200,bench_fabric_requests_per_100_cycles,79
+cre_slice_1200,bench_idle_end_ns,2745
+cre_slice_1200,bench_idle_start_ns,243
+cre_slice_1200,bench_local_copy_beats_per_100_cycles,45
+cre_slice_1200,bench_peer_copy_beats_per_100_cycles,92
+cre_slice_1200,bench_peer_reduce_beats_per_100_cycles,44
+cre_slice_1200,bench_staged_beats_in_peer_order_per_100_cycles,100
+cre_slice_1200,bench_staged_beats_per_100_cycles,100
+cre_slice_1200,cell_area_um2,2007.71
+cre_slice_1200,core_area_um2,5485
+cre_slice_1200,die_area_um2,5892.22
+cre_slice_1200,excepted_endpoints,0
+cre_slice_1200,exceptions,1
+cre_slice_1200,hold_slack_ns,0.009247
+cre_slice_1200,period_ns,0.833
+cre_slice_1200,power_mw,33.0867
+cre_slice_1200,setup_slack_ns,0.028239
+cre_slice_1200,synth_cells,11575
+cre_slice_1200,timed_endpoints,11632
+cre_slice_1200,wire_length_um,79998.3
 cre_slice_eco,bench_cycles,15736
 cre_slice_eco,bench_fabric_requests_per_100_cycles,80
 cre_slice_eco,bench_idle_end_ns,2855
@@ -63,6 +84,29 @@ cre_top,setup_slack_ns,0.060841
 cre_top,synth_cells,30552
 cre_top,timed_endpoints,50064
 cre_top,wire_length_um,344115
+cre_top_1200,bench_cycles,16360
+cre_top_1200,bench_fabric_requests_per_100_cycles,79
+cre_top_1200,bench_idle_end_ns,2745
+cre_top_1200,bench_idle_start_ns,243
+cre_top_1200,bench_local_copy_beats_per_100_cycles,45
+cre_top_1200,bench_peer_copy_beats_per_100_cycles,92
+cre_top_1200,bench_peer_reduce_beats_per_100_cycles,44
+cre_top_1200,bench_staged_beats_in_peer_order_per_100_cycles,100
+cre_top_1200,bench_staged_beats_per_100_cycles,100
+cre_top_1200,cell_area_um2,7613.33
+cre_top_1200,core_area_um2,46477.5
+cre_top_1200,die_area_um2,47831.9
+cre_top_1200,excepted_endpoints,1120
+cre_top_1200,exceptions,7
+cre_top_1200,hold_slack_ns,0.009333
+cre_top_1200,max_delays_ns,0.833
+cre_top_1200,period_ns,0.833
+cre_top_1200,power_mw,163.318
+cre_top_1200,setup_slack_ns,0.01431
+cre_top_1200,staged_beats_per_ns,1.20048
+cre_top_1200,synth_cells,30552
+cre_top_1200,timed_endpoints,50064
+cre_top_1200,wire_length_um,344157
 cre_top_eco,bench_cycles,15736
 cre_top_eco,bench_fabric_requests_per_100_cycles,80
 cre_top_eco,bench_idle_end_ns,2855
