@@ -66,6 +66,12 @@ The slice's round found 23 ends under the aim and resized 40 cells: 32 Vt swaps,
 
 After the round, on the layout's extraction: slice setup +19.6 ps, hold +9.2 ps; top setup +18.8 ps, hold +9.3 ps; no end of either level under 15 ps. In flat timing only 4 port-register ends lie under 15 ps (worst +10.9 ps).
 
+``make picture-1200-cre_slice`` and ``make picture-1200-cre_top`` draw the cells that each round touched in red (``scripts/eco_picture.py``, which wrote the two pictures below from the rounds' DEFs). In the slice they are scattered over the core; at the top most of them gather in the middle third of the strip, beside the SRAM there, and the rest are spread along it.
+
+.. image:: pictures/cre_slice_eco_1200.png
+
+.. image:: pictures/cre_top_eco_1200.png
+
 Touched share
 -------------
 
@@ -144,7 +150,7 @@ Before is the 1.15 GHz revision timed at 833 ps (the runs above, and ``--only po
    * - static IR drop, top VDD / VSS
      - not comparable (that run had no slice power)
      - 1.138% / 1.132%
-   * - cells, taps and fillers aside (slice / top)
+   * - cells and macros, taps and fillers aside (slice / top)
      - 13,680 / 47,865
      - 13,689 / 47,870
    * - power on the workload, slice

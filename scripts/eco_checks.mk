@@ -84,3 +84,13 @@ vt-share-1200-cre_slice vt-share-1200-cre_top: vt-share-1200-%:
 idle-power-1200:
 	@$(MAKE) --no-print-directory idle-power IDLE_POWER_DIR=build/idle_1200 IDLE_POWER_PERIOD=0.833 \
 	    IDLE_POWER_CONFIG_cre_slice=signoff/cre_slice_1200.toml IDLE_POWER_CONFIG_cre_top=signoff/cre_top_1200.toml
+
+# Pictures of the grade's rounds: the cells that each round touched, in red
+define eco1200_picture
+.PHONY: picture-1200-$(1)
+picture-1200-$(1): build/$(1)/eco/$(1).def build/$(1)/eco_1200/$(1).def build/$(1)/eco_1200/$(1).lefs scripts/eco_picture.py
+	@mkdir -p runs/pictures
+	@PYTHONPATH=scripts $(KLAYOUT_PYTHON) scripts/eco_picture.py --start build/$(1)/eco/$(1).def \
+	    --eco build/$(1)/eco_1200/$(1).def --lefs build/$(1)/eco_1200/$(1).lefs --out runs/pictures/$(1)_eco_1200.png
+endef
+$(foreach level,cre_slice cre_top,$(eval $(call eco1200_picture,$(level))))
