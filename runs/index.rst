@@ -340,3 +340,21 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - 0
      - 0
      - 47,832 (die)
+   * - :doc:`release_1_1`
+     - ``cre_slice``
+     - release 1.1, 1.20 GHz grade at 0.833 ns, sign-off PASS
+     - +28.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,892 (die)
+   * - :doc:`release_1_1`
+     - ``cre_top``
+     - release 1.1, 1.20 GHz grade at 0.833 ns, sign-off PASS
+     - +14.3
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 47,832 (die)

@@ -1,16 +1,56 @@
 # Yangqin-CRE
 
-Yangqin-CRE is a collective copy and reduction engine for the scale-up endpoint of an AI training accelerator. It takes 128-bit descriptors over AHB-Lite, reads operands from local memory through a credit-based fabric port, takes operands pushed by a peer engine, adds them in FP32, FP16 or BF16 (or copies one), and writes one 64 B result beat per cycle to local or peer memory. Four identical slices, each a hardened partition with four staging SRAMs and four adder lanes, stand in a row above a control strip along the south edge. The block is built in ASAP7 and signed off at 1.10 GHz, and its ECO revision at 1.15 GHz is built by timing ECO on the frozen base.
+Yangqin-CRE is a collective copy and reduction engine for the scale-up endpoint of an AI training accelerator. It takes 128-bit descriptors over AHB-Lite, reads operands from local memory through a credit-based fabric port, takes operands pushed by a peer engine, adds them in FP32, FP16 or BF16 (or copies one), and writes one 64 B result beat per cycle to local or peer memory. Four identical slices, each a hardened partition with four staging SRAMs and four adder lanes, stand in a row above a control strip along the south edge. The block is built in ASAP7 and signed off at 1.10 GHz. Its ECO revision at 1.15 GHz is built by timing ECO on the frozen base, and a 1.20 GHz grade by a further timing ECO on the ECO revision.
 
 ![routed top: four slices above the strip](runs/pictures/cre_top_routed.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the protocol models in [doc/protocol_model.rst](doc/protocol_model.rst). Every run that decided something has a record in [runs/](runs/index.rst).
 
+## Release 1.1
+
+![1.20 GHz grade: the cells that its top round touched, in red](runs/pictures/cre_top_eco_1200.png)
+
+**Release 1.1 is commit 3766ed2.** `make signoff RELEASE=1` on a clean checkout of that commit rebuilt both levels of all three revisions from the RTL to GDS, ran `signoff run --release` on the six configurations (`cre_slice`, `cre_top`, `cre_slice_eco`, `cre_top_eco`, `cre_slice_1200`, `cre_top_1200`) and every own target check, and gave `SIGNOFF PASS` at each, in every mode and corner, with nothing pending; all 48 steps passed in one uninterrupted run of two hours ([runs/release_1_1.rst](runs/release_1_1.rst)). The base revision runs at 1.10 GHz (0.909 ns), the ECO revision at 1.15 GHz (0.869 ns) and the grade at 1.20 GHz (0.833 ns). The grade is made by one more ECO round on each level of the ECO revision: Vt swaps and new sizes on the late lane paths of the slice and the sequencer and credit paths of the strip, which the frozen clock tree's skew made late ([runs/eco_1200_1.rst](runs/eco_1200_1.rst)).
+
+Every figure below comes from that run; the base and ECO columns repeat release 1.0's to the last digit. The column "step" names its step in `make signoff` (the sign-off of a configuration, or one of our own checks).
+
+| target (specification) | limit | base, 0.909 ns | ECO revision, 0.869 ns | 1.20 GHz grade, 0.833 ns | step |
+|---|---|---|---|---|---|
+| sign-off verdict | `SIGNOFF PASS` | slice PASS (28 checks), top PASS (29) | slice PASS (29), top PASS (30) | slice PASS (29), top PASS (30) | `signoff run --release` of each |
+| core clock, setup at SS with 5% OCV | met | slice +72.2 ps, top +60.8 ps, flat +55.7 ps | slice +32.2 ps, top +36.8 ps, flat +15.7 ps | slice +28.2 ps, top +14.3 ps, flat +10.9 ps | sign-off of each level; own flat timing |
+| hold at FF, 8 ps uncertainty | met | slice +3.6 ps, top +9.3 ps, flat +7.6 ps | slice +9.2 ps, top +9.3 ps, flat +7.6 ps | slice +9.2 ps, top +9.3 ps, flat +7.6 ps | the same |
+| port budgets, uncertainty, derates | the limits files | pass at both levels | pass at both levels | pass at both levels | sign-off |
+| throughput, staged beats per 100 cycles | at least 95 | 100 | 100, and 1.151 beats per ns (goal 1.092) | 100, and 1.2005 beats per ns (goal 1.139) | sign-off's bench and goals |
+| clk insertion delay, flat at SS | at most 595 ps | 440.5 ps | 440.5 ps | 440.6 ps | own clock tree check |
+| clk skew, flat at SS | at most 100 ps | 64.3 ps | 64.3 ps | 64.2 ps | own clock tree check |
+| SLVT share of cells | at most 28% | 3.79% flat (slice 4.63%, top 2.83%) | 3.78% flat (slice 4.61%, top 2.83%) | 4.14% flat (slice 4.64%, top 3.56%) | own Vt check |
+| idle standard-cell power | at most 15% of full load | 10.74% (slices alone 3.59%) | 10.42% (slices alone 3.38%) | 10.47% (slices alone 3.31%) | own idle power check |
+| static IR drop per rail | 1.5% a level | slice 0.81%, top 1.06% | slice 0.84%, top 1.10% | slice 0.88%, top 1.14% | sign-off |
+| instances touched by the ECO rounds, against the base | at most 4% a level | \- | slice 1.17%, top 0.00% | slice 1.47%, top 0.86% (the grade's round alone: 0.30% and 0.86%) | own touched count |
+| equivalence of the ECO netlists | proved | \- | both proved equal to the base | both proved equal to the base | equivalence tool; sign-off's equiv and rtl |
+| die area | slice 5,900 um2, top 47,900 um2 | slice 5,892 um2, top 47,832 um2 | unchanged | unchanged | sign-off's goals |
+| partition utilization | 54% | 54.6% | unchanged | unchanged | own floorplan check |
+| channels between partitions | at most 12 um | 11.99 um | unchanged | unchanged | own floorplan check |
+| scan | every chain shifts | 12 chains at the top, 8 of them through the slices (2 a slice) | the same on the ECO netlists | the same on the grade's netlists | own scan shift check |
+| DRC, LVS, routing | none beyond a stock block's | clean at both levels | clean at both levels | clean at both levels | sign-off |
+| coverage | at least 90% of lines and branches | top 100% and 99.3%, slice 100% and 100% | the same | the same | sign-off |
+| mutants caught | 85% of all, 70% of control logic | top 100% and 85%, slice 100% and 100% | the same | top 96.7% and 85%, slice 100% and 100% | sign-off |
+
+Cells as placed, taps and fillers aside: slice 13,613 (13,676 after the ECO round, 13,685 in the grade), top 47,858 of its own (47,863 in the grade). The ECO revision's top round changed nothing, because the base top already meets 0.869 ns, so that top is held to the base netlist cell by cell in its sign-off (`-D frozen=netlist`). The grade's rounds had real setup paths to close at both levels; one round each was enough.
+
+What the release does not cover: the SRAMs have typical-only views, so paths through them, their power and the IR drop are estimates. DRC runs on the windows that the sign-off draws, and LVS traces metal and vias to the cells' pins without device extraction, since the kit has no LVS deck. The lock is compared in the working tree (`LOCK PASS`), since a clean checkout has no locked copy beside it.
+
+Open items:
+
+- Four mutants survive at the top in the grade's sign-off, three of them in every revision. Two only keep a clock running longer (the decode registers' term of the control gate's busy signal, and a slice gate's activity count reset to 1), and one changes no output (the compare that closes a peer chunk number's entry). The fourth, bit 10 of a narrow-format mantissa register in one lane, stuck at 1, is caught by the workload run at 0.869 ns but not at 0.833 ns; the testbench is held as released for the grade, so it has no new test ([runs/eco_1200_1.rst](runs/eco_1200_1.rst)).
+- The exchange still has usage rules for software: the send and the receive of one exchange step are queued next to each other, and a send that reads operand B locally goes in parts of at most 16 chunks (interface, section "Peer receive port").
+- The top's scan reorder in the clock tree step stopped at a placement density of 0.50 on a chain end that it could not follow; 0.55, in use, is not affected ([runs/top_hold_1.rst](runs/top_hold_1.rst)).
+
 ## Release 1.0
 
 **Release 1.0 is commit dd89a58.** `make signoff RELEASE=1` on a clean checkout of that commit rebuilt both levels of both revisions from the RTL to GDS, ran `signoff run --release` on the four configurations (`cre_slice`, `cre_top`, `cre_slice_eco`, `cre_top_eco`) and every own target check, and gave `SIGNOFF PASS` at each, in every mode and corner, with nothing pending ([runs/release_1_0.rst](runs/release_1_0.rst)). The base revision runs at 1.10 GHz (0.909 ns) and the ECO revision at 1.15 GHz (0.869 ns). The base netlists, routed databases, DEFs and parasitics that the run built have the hashes of the netlist freeze ([runs/netlist_freeze.rst](runs/netlist_freeze.rst)).
 
-Every figure below comes from that run. The column "step" names its step in `make signoff` (the sign-off of a configuration, or one of our own checks).
+Every figure in this section comes from that run, which release 1.1 repeated for both revisions. The column "step" names its step in `make signoff` (the sign-off of a configuration, or one of our own checks).
 
 | target (specification) | limit | base, 0.909 ns | ECO revision, 0.869 ns | step |
 |---|---|---|---|---|
@@ -38,12 +78,6 @@ Outlines: slice 76.57 x 76.95 um, top 377.73 x 126.63 um (3:1). Cells as placed,
 
 What the release does not cover: the SRAMs have typical-only views, so paths through them, their power and the IR drop are estimates. DRC runs on the windows that the sign-off draws, and LVS traces metal and vias to the cells' pins without device extraction, since the kit has no LVS deck. The lock is compared in the working tree (`LOCK PASS`), since a clean checkout has no locked copy beside it.
 
-Open items:
-
-- Three mutants survive at the top. Two only keep a clock running longer (the decode registers' term of the control gate's busy signal, and a slice gate's activity count reset to 1), and one changes no output (the compare that closes a peer chunk number's entry). The one-beat peer chunk released a cycle late is now caught ([runs/drain_gap_1.rst](runs/drain_gap_1.rst)).
-- The exchange still has usage rules for software: the send and the receive of one exchange step are queued next to each other, and a send that reads operand B locally goes in parts of at most 16 chunks (interface, section "Peer receive port").
-- The top's scan reorder in the clock tree step stopped at a placement density of 0.50 on a chain end that it could not follow; 0.55, in use, is not affected ([runs/top_hold_1.rst](runs/top_hold_1.rst)).
-
 ## Tools
 
 The build needs the installed synthesis, layout, simulation and equivalence tools, which [tools/README.rst](tools/README.rst) names with their versions and the step each one runs. It also needs OpenROAD, Yosys, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and the sign-off command `signoff`, which judges every level. Only `SIGNOFF PASS` from `signoff` counts as signed off. The Murphi models need the Debian package `rumur`.
@@ -53,7 +87,7 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, which CI runs through `.ci/run` |
-| `make signoff` | every level rebuilt to GDS in both revisions, the sign-off of each, and the project's own target checks (`RECORD=1` writes the figures to `runs/signoff.csv`, `RELEASE=1` holds each sign-off to the release bars) |
+| `make signoff` | every level rebuilt to GDS in all three revisions, the sign-off of each, and the project's own target checks (`RECORD=1` writes the figures to `runs/signoff.csv`, `RELEASE=1` holds each sign-off to the release bars) |
 | `make synth-slice`, `make synth-top` | synthesis of each level |
 | `make place-cre_slice`, `make final-cre_slice` | the slice through legal placement, or to GDS |
 | `make final-cre_top` | the top to GDS, with the slice's routed views |
@@ -68,6 +102,11 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | `make eco-touched-cre_slice`, `make eco-equiv-cre_slice` | the round's touched share against 4%, and its proof against the base netlist (also for `cre_top`) |
 | `signoff run signoff/cre_slice_eco.toml` | the sign-off of the ECO revision (`cre_top_eco` for the top, with `-D frozen=netlist` where its round left the DEF as the base's) |
 | `make eco-checks` | our own target checks on the ECO layouts at 0.869 ns: `flat-timing-eco`, `clock-tree-report-eco`, `scan-shift-eco-cre_top`, `vt-share-eco-cre_top`, `idle-power-eco` (and the slice's) |
-| `make handoff` | the views of both revisions and levels for the chip, in `build/handoff/base` and `build/handoff/eco` |
+| `make eco1200-cre_slice`, `make eco1200-cre_top` | the 1.20 GHz round on each level of the ECO revision, to GDS and views in `build/LEVEL/eco_1200` |
+| `make eco-touched-1200-cre_slice`, `make eco1200-equiv-cre_slice`, `make eco-frozen-round-1200-cre_slice` | the grade's touched share against the base and its round's own, its proof against the base netlist, and the sign-off's own counts of the round alone (also for `cre_top`) |
+| `signoff run signoff/cre_slice_1200.toml` | the sign-off of the 1.20 GHz grade (`cre_top_1200` for the top; `-D layout=eco` times the ECO revision at 0.833 ns) |
+| `make eco1200-checks` | our own target checks on the grade's layouts at 0.833 ns: `flat-timing-1200`, `clock-tree-report-1200`, `scan-shift-1200-cre_top`, `vt-share-1200-cre_top`, `idle-power-1200` (and the slice's) |
+| `make slack-classes` | late ends by class at each level and flat, with the worst path of each class (`CLASSES_LAYOUT`, `CLASSES_LIMIT`) |
+| `make handoff` | the views of all three revisions and both levels for the chip, in `build/handoff/base`, `build/handoff/eco` and `build/handoff/1200` |
 
 A stage is rebuilt when the content of its inputs changes. Results go to `build/`, which can be a link to a cache folder.
