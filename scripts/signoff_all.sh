@@ -19,7 +19,7 @@ mkdir -p build/signoff_all
 step() {
     local name=$1
     shift
-    local log=build/signoff_all/$(echo "$name" | tr -c 'a-z0-9\n' '_').log
+    local log=build/signoff_all/$(echo "$name" | tr 'A-Z' 'a-z' | tr -c 'a-z0-9\n' '_').log
     echo "=== $name"
     local start=$SECONDS
     if "$@" > "$log" 2>&1; then
@@ -41,7 +41,7 @@ background_names=()
 background_outputs=()
 background() {
     local name=$1
-    local output=build/signoff_all/$(echo "$name" | tr -c 'a-z0-9\n' '_').out
+    local output=build/signoff_all/$(echo "$name" | tr 'A-Z' 'a-z' | tr -c 'a-z0-9\n' '_').out
     ( failed=0; step "$@"; test "$failed" -eq 0 ) > "$output" 2>&1 &
     background_pids+=($!)
     background_names+=("$name")
