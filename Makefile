@@ -33,6 +33,7 @@ include tools/tools.mk
 include tools/checks_tools.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/portrait.mk
 include eco/eco.mk
 include scripts/checks.mk
 include scripts/clock_tree_report.mk
@@ -40,6 +41,7 @@ include scripts/idle_power.mk
 include scripts/eco_checks.mk
 include scripts/exchange.mk
 include scripts/slack_classes.mk
+include scripts/portrait_checks.mk
 
 # Synthesis
 synth-slice: $(SLICE_NETLIST)

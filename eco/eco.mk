@@ -13,7 +13,7 @@ ECO1200_SLICE_BLOCK := $(ECO1200_SLICE_VIEWS)/cre_slice.lef $(foreach corner,ss 
 # $(7) views of its blocks, $(8) GDS of its blocks
 define eco_round
 build/$(1)/$(2)/$(1).inputs: $(3) $(4) $(7) FORCE
-	$$(call hash_inputs,$(ECO_SCRIPTS) $(6) flow/$(1)/settings.tcl constraints/$(1).sdc $(5) $(3) $(4) $(7),)
+	$$(call hash_inputs,$(ECO_SCRIPTS) $(6) flow/$(1)/settings.tcl $(call level_sdc,$(1)) $(LEVEL_SCRIPTS_$(1)) $(5) $(3) $(4) $(7),)
 
 build/$(1)/$(2)/$(1).odb: build/$(1)/$(2)/$(1).inputs
 	@mkdir -p build/$(1)/$(2)/logs
@@ -46,7 +46,8 @@ build/$(1)/$(2)/views/%.sdc: constraints/%.sdc
 	sed '/^ *set_driving_cell/d' $$< > $$@
 	@! grep -q set_driving_cell $$@
 
-build/$(1)/$(2)/views/$(1)_%.lib: build/$(1)/$(2)/$(1).odb build/$(1)/$(2)/views/$(1).sdc build/$(1)/$(2)/views/$(notdir $(5)) \
+build/$(1)/$(2)/views/$(1)_%.lib: build/$(1)/$(2)/$(1).odb build/$(1)/$(2)/views/$(notdir $(call level_sdc,$(1))) \
+    build/$(1)/$(2)/views/$(notdir $(5)) \
     eco/views.tcl tools/pnr_options.tcl $(6) $(FLOW_COMMON) $(7)
 	LEVEL=$(1) PNR_DIR=build/$(1)/pnr BASE_DIR=build/$(1) ECO_DIR=build/$(1)/$(2) SDC=build/$(1)/$(2)/views/$(notdir $(5)) \
 	    ECO_SETTINGS=$(6) CORNER=$$* VIEW=$$@ \
@@ -71,3 +72,11 @@ endef
 
 $(foreach level,cre_slice cre_top,$(eval $(call eco_targets,$(level),eco,eco)))
 $(foreach level,cre_slice cre_top,$(eval $(call eco_targets,$(level),eco_1200,eco1200)))
+
+# The portrait outline's 1.15 GHz revision, from its own frozen base
+PORTRAIT_ECO_SLICE_VIEWS := build/cre_slice_portrait/eco/views
+PORTRAIT_ECO_SLICE_BLOCK := $(PORTRAIT_ECO_SLICE_VIEWS)/cre_slice_portrait.lef \
+    $(foreach corner,ss tt ff,$(PORTRAIT_ECO_SLICE_VIEWS)/cre_slice_portrait_$(corner).lib)
+$(eval $(call eco_round,cre_slice_portrait,eco,build/cre_slice_portrait/pnr/13_finish.odb,build/cre_slice_portrait/final/cre_slice_portrait.spef,constraints/cre_slice_eco.sdc,eco/cre_slice_portrait.tcl,,))
+$(eval $(call eco_round,cre_top_portrait,eco,build/cre_top_portrait/pnr/13_finish.odb,build/cre_top_portrait/final/cre_top_portrait.spef,constraints/cre_top_eco.sdc,eco/cre_top_portrait.tcl,$(PORTRAIT_ECO_SLICE_BLOCK),build/cre_slice_portrait/eco/cre_slice_portrait.gds))
+$(foreach level,cre_slice_portrait cre_top_portrait,$(eval $(call eco_targets,$(level),eco,eco)))

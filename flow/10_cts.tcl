@@ -185,8 +185,9 @@ foreach entry $sram_clock_pins {
     lappend hangings [list $iterm $best $best_miss]
 }
 
+# The buffer steps out of the SRAM the way its pins face, which a mirrored
+# SRAM turns east
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set core_middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set step_out [expr {round(([lindex $macro_halo 0] + 1.0) * $dbu)}]
 foreach hanging $hangings {
     lassign $hanging iterm net miss
@@ -198,7 +199,8 @@ foreach hanging $hangings {
     [$buffer findITerm Y] connect $sram_clock
     $iterm connect $sram_clock
     lassign [$iterm getAvgXY] found x y
-    set x [expr {$x < $core_middle_x ? $x + $step_out : $x - $step_out}]
+    set macro_box [[$iterm getInst] getBBox]
+    set x [expr {2 * $x > [$macro_box xMin] + [$macro_box xMax] ? $x + $step_out : $x - $step_out}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "%s on %s, expected %+.1f ps from the register mean" $name [$net getName] $miss]

@@ -33,6 +33,10 @@ if {$scope ni {flat cre_top cre_slice}} {
     error "no scope $scope"
 }
 
+# Module names, which the portrait outline changes
+set top_module [setting TOP_MODULE cre_top]
+set slice_module [setting SLICE_MODULE cre_slice]
+
 # Inputs of the scope
 switch $scope {
     flat {
@@ -70,14 +74,14 @@ foreach netlist $netlists {
     read_verilog $netlist
 }
 if {$scope eq "flat"} {
-    link_design -hier cre_top
+    link_design -hier $top_module
 } else {
-    link_design $scope
+    link_design [dict get [dict create cre_top $top_module cre_slice $slice_module] $scope]
 }
 
 set slices {}
 if {$scope eq "flat"} {
-    set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == cre_slice" *] {get_full_name $cell}]]
+    set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $slice_module" *] {get_full_name $cell}]]
     if {[llength $slices] != 4} {
         error "expected four slices, found [llength $slices]: $slices"
     }

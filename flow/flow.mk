@@ -21,22 +21,27 @@ $(KIT_LEF_DIR)/%.lef: $(FLOW_HOME)/platforms/asap7/lef/%.lef
 	sed -E 's/RECT 0\.048 /RECT 0.100 /' $< > $@
 	@grep -q 'RECT 0.100 ' $@
 
+# A level's constraints, and the scripts of other levels that its own scripts
+# source, where a derivative level takes them from the level it is derived from
+level_sdc = $(or $(LEVEL_SDC_$(1)),constraints/$(1).sdc)
+level_scripts = $(wildcard flow/$(1)/*.tcl) $(LEVEL_SCRIPTS_$(1))
+
 # One stage of one level: $(1) level, $(2) stage, $(3) what the stage starts from.
 # A stage runs again when the content of its inputs changes, not their dates.
 define pnr_stage
 build/$(1)/pnr/$(2).inputs: $(3) FORCE
-	$$(call hash_inputs,flow/$(2).tcl $(3) $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl),)
+	$$(call hash_inputs,flow/$(2).tcl $(3) $(FLOW_COMMON) $(call level_scripts,$(1)),)
 
 build/$(1)/pnr/$(2).odb: build/$(1)/pnr/$(2).inputs
 	@mkdir -p build/$(1)/pnr/logs
-	LEVEL=$(1) PNR_DIR=build/$(1)/pnr NETLIST=build/$(1)/synth/$(1).v SDC=constraints/$(1).sdc \
+	LEVEL=$(1) PNR_DIR=build/$(1)/pnr NETLIST=build/$(1)/synth/$(1).v SDC=$(call level_sdc,$(1)) \
 	    $(PNR) -exit flow/$(2).tcl > build/$(1)/pnr/logs/$(2).log 2>&1 \
 	    || { tail -20 build/$(1)/pnr/logs/$(2).log; exit 1; }
 endef
 
 # One level: $(1) level, $(2) abstracts of its blocks, $(3) their timing views
 define pnr_level
-$(call pnr_stage,$(1),1_floorplan,build/$(1)/synth/$(1).v constraints/$(1).sdc $(MACRO_LEFS) $(2) $(3))
+$(call pnr_stage,$(1),1_floorplan,build/$(1)/synth/$(1).v $(call level_sdc,$(1)) $(MACRO_LEFS) $(2) $(3))
 $(call pnr_stage,$(1),2_macros,build/$(1)/pnr/1_floorplan.odb)
 $(call pnr_stage,$(1),3_pins,build/$(1)/pnr/2_macros.odb)
 $(call pnr_stage,$(1),4_pdn,build/$(1)/pnr/3_pins.odb)
@@ -63,7 +68,7 @@ place-$(1): build/$(1)/pnr/9_legalize.def
 picture-$(1): runs/pictures/$(1)_placed.png
 
 floorplan-check-$(1): build/$(1)/pnr/9_legalize.def
-	python3 scripts/check_floorplan.py --level $(1) --def $$<
+	python3 scripts/check_floorplan.py --level $(1) --def $$< $(if $(LEVEL_LIMITS_$(1)),--limits $(LEVEL_LIMITS_$(1)))
 endef
 
 SLICE_VIEWS := build/cre_slice/views

@@ -81,6 +81,8 @@ FLAT_LAYOUT := final
 FLAT_SDC_cre_top := constraints/cre_top.sdc
 FLAT_SDC_cre_slice := constraints/cre_slice.sdc
 FLAT_BLOCK_VIEWS := $(SLICE_VIEWS)
+FLAT_TOP_MODULE := cre_top
+FLAT_SLICE_MODULE := cre_slice
 FLAT_MODES := func shift
 FLAT_CORNERS := ss tt ff
 ROUTED_TOP_LAYOUT := build/cre_top/$(FLAT_LAYOUT)/cre_top
@@ -91,6 +93,7 @@ FLAT_TIMING_SCRIPTS := flow/flat_timing.tcl flow/platform.tcl
 
 # $(1) scope, $(2) mode, $(3) corner, $(4) settings of the scope
 flat_routed_run = SCOPE=$(1) SIGNOFF_MODE=$(2) CORNER=$(3) CHECKS="max min" PROPAGATED=1 $(4) \
+	TOP_MODULE=$(FLAT_TOP_MODULE) SLICE_MODULE=$(FLAT_SLICE_MODULE) \
 	REPORT=$(FLAT_ROUTED_DIR)/$(1)_$(2)_$(3).rpt $(PNR) -exit flow/flat_timing.tcl \
 	> $(FLAT_ROUTED_DIR)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(FLAT_ROUTED_DIR)/$(1)_$(2)_$(3).log; exit 1; }
 
@@ -102,9 +105,9 @@ $(FLAT_ROUTED_DIR)/cre_slice_$(1)_$(2).figures: $(ROUTED_SLICE_LAYOUT).v $(ROUTE
 	$$(call flat_routed_run,cre_slice,$(1),$(2),$(ROUTED_SLICE) SDC=$(FLAT_SDC_cre_slice) FIGURES=$$@)
 
 $(FLAT_ROUTED_DIR)/cre_top_$(1)_$(2).figures: $(ROUTED_TOP_LAYOUT).v $(ROUTED_TOP_LAYOUT).spef \
-    $(FLAT_BLOCK_VIEWS)/cre_slice_$(2).lib $(FLAT_SDC_cre_top) constraints/cre_top.sdc $(FLAT_TIMING_SCRIPTS)
+    $(FLAT_BLOCK_VIEWS)/$(FLAT_SLICE_MODULE)_$(2).lib $(FLAT_SDC_cre_top) constraints/cre_top.sdc $(FLAT_TIMING_SCRIPTS)
 	@mkdir -p $$(@D)
-	$$(call flat_routed_run,cre_top,$(1),$(2),$(ROUTED_TOP) BLOCK_VIEW=$(FLAT_BLOCK_VIEWS)/cre_slice_$(2).lib SDC=$(FLAT_SDC_cre_top) FIGURES=$$@)
+	$$(call flat_routed_run,cre_top,$(1),$(2),$(ROUTED_TOP) BLOCK_VIEW=$(FLAT_BLOCK_VIEWS)/$(FLAT_SLICE_MODULE)_$(2).lib SDC=$(FLAT_SDC_cre_top) FIGURES=$$@)
 
 $(FLAT_ROUTED_DIR)/flat_$(1)_$(2).rpt: $(FLAT_ROUTED_DIR)/cre_top_$(1)_$(2).figures $(FLAT_ROUTED_DIR)/cre_slice_$(1)_$(2).figures \
     $(ROUTED_TOP_LAYOUT).v $(ROUTED_TOP_LAYOUT).spef $(ROUTED_SLICE_LAYOUT).v $(ROUTED_SLICE_LAYOUT).spef \

@@ -13,7 +13,7 @@ import tomllib
 ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180",
                 "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 ALLOWED_ORIENTATIONS = {"R0", "MY", "MX"}
-SETTINGS = ["utilization", "utilization_rule", "macro_halo", "min_row_width", "pin_sides", "scan_chains",
+SETTINGS = ["utilization", "utilization_rule", "macro_halo", "min_row_width", "pin_sides", "scan_chains", "free_macros",
             "scan_enable", "sync_first_stage", "signal_layers", "clock_layers",
             "top_routing_layer", "supply_pin_layer", "scan_map", "tech_lef", "cell_lefs",
             "macro_lefs", "block_lefs", "row_height", "max_channel", "core_margin"]
@@ -328,7 +328,8 @@ class Checker:
                 stacked = (abs(y1 - oy2) <= FLUSH_TOLERANCE or abs(oy1 - y2) <= FLUSH_TOLERANCE) \
                     and x1 < ox2 and ox1 < x2
                 touches_macro = touches_macro or beside or stacked
-            if not (touches_edge or touches_macro):
+            free = any(fnmatch.fnmatchcase(name, pattern) for pattern in tcl_list(self.settings.get("free_macros", "")))
+            if not (touches_edge or touches_macro or free):
                 problems.append(f"{name} is flush with neither an edge nor a macro")
             side = pin_side(self.master(component), orient)
             room = {"left": x1 - cx1, "right": cx2 - x2, "bottom": y1 - cy1, "top": cy2 - y2}
@@ -337,13 +338,28 @@ class Checker:
             elif room[side] < min_row:
                 problems.append(f"{name} faces its pins {side}, {room[side]:.2f} um from the core edge")
         if "max_channel" in self.settings:
-            row = sorted(boxes[name] for name in self.macros if self.macros[name]["master"] in self.partitions)
-            for left, right in zip(row, row[1:]):
-                if right[0] - left[2] > float(self.settings["max_channel"]) + 1e-6:
-                    problems.append(f"a channel of {right[0] - left[2]:.3f} um between partitions")
+            problems += self.channels(boxes)
         self.report("macro orientation", not problems,
                     f"{len(self.macros)} macros in R0 or a mirror, flush, pins facing the logic"
                     + (f"; {len(problems)} faults, first: {problems[0]}" if problems else ""))
+
+    def channels(self, boxes):
+        """Channels between neighbouring partitions, along the axis that they line up on."""
+        parts = [boxes[name] for name in self.macros if self.macros[name]["master"] in self.partitions]
+        if len(parts) < 2:
+            return []
+        along_x = all(a[1] < b[3] and b[1] < a[3] for a in parts for b in parts)
+        along_y = all(a[0] < b[2] and b[0] < a[2] for a in parts for b in parts)
+        if along_x == along_y:
+            return ["the partitions line up on neither axis"]
+        low, high = (0, 2) if along_x else (1, 3)
+        line = sorted(parts, key=lambda box: box[low])
+        problems = []
+        for first, second in zip(line, line[1:]):
+            channel = second[low] - first[high]
+            if channel < -1e-6 or channel > float(self.settings["max_channel"]) + 1e-6:
+                problems.append(f"a channel of {channel:.3f} um between partitions along {'x' if along_x else 'y'}")
+        return problems
 
     def pin_sides(self):
         rules = [tcl_list(rule) for rule in tcl_list(self.settings["pin_sides"])]

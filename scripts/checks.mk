@@ -26,6 +26,8 @@ SCAN_NETLISTS_cre_slice := $(SCAN_NETLIST_cre_slice)
 SCAN_NETLISTS_cre_top := $(SCAN_NETLIST_cre_top) $(SCAN_NETLIST_cre_slice)
 SCAN_BENCH_cre_slice := cre_scan_slice_tb
 SCAN_BENCH_cre_top := cre_scan_top_tb
+SCAN_BENCH_FILE_cre_slice := tb/cre_scan_slice_tb.sv
+SCAN_BENCH_FILE_cre_top := tb/cre_scan_top_tb.sv
 SCAN_SOURCES := $(SCAN_DIR)/cells.v $(MACRO_MODELS) scripts/scan_shift.py tb/cre_scan_shifter.sv
 
 $(SCAN_DIR)/cells.v: scripts/scan_shift.py
@@ -35,7 +37,7 @@ $(SCAN_DIR)/cells.v: scripts/scan_shift.py
 # $(1) level, $(2) netlists, $(3) run folder: trace the chains, shift through them, compare
 scan_shift = mkdir -p $(3) \
 	&& python3 scripts/scan_shift.py prepare --level $(1) --netlist $(2) --tail $(SCAN_TAIL) --out $(3) \
-	&& printf '%s\n' $(SCAN_DIR)/cells.v $(MACRO_MODELS) $(2) tb/cre_scan_shifter.sv tb/$(SCAN_BENCH_$(1)).sv \
+	&& printf '%s\n' $(SCAN_DIR)/cells.v $(MACRO_MODELS) $(2) tb/cre_scan_shifter.sv $(SCAN_BENCH_FILE_$(1)) \
 	    > $(3)/run.f \
 	&& cat $(3)/plusargs.f >> $(3)/run.f \
 	&& { $(call CHECK_NETLIST_SIM,$(SCAN_BENCH_$(1)),$(3)/run.f) > $(3)/sim.log 2>&1; status=$$?; \
@@ -43,7 +45,7 @@ scan_shift = mkdir -p $(3) \
 	    && test $$status -eq 0 || { echo "see $(3)/sim.log"; false; }; }
 
 define scan_level
-scan-shift-$(1): $(SCAN_NETLISTS_$(1)) $(SCAN_SOURCES) tb/$(SCAN_BENCH_$(1)).sv
+scan-shift-$(1): $(SCAN_NETLISTS_$(1)) $(SCAN_SOURCES) $(SCAN_BENCH_FILE_$(1))
 	@rm -rf $(SCAN_DIR)/$(1)
 	@$$(call scan_shift,$(1),$(SCAN_NETLISTS_$(1)),$(SCAN_DIR)/$(1))
 endef
@@ -51,7 +53,7 @@ $(foreach level,cre_slice cre_top,$(eval $(call scan_level,$(level))))
 
 # A chain with one scan input on a functional net must fail its trace, and
 # one whose flop keeps its scan enable low must fail the shift
-scan-shift-fails: $(SCAN_NETLISTS_cre_slice) $(SCAN_SOURCES) tb/$(SCAN_BENCH_cre_slice).sv
+scan-shift-fails: $(SCAN_NETLISTS_cre_slice) $(SCAN_SOURCES) $(SCAN_BENCH_FILE_cre_slice)
 	@rm -rf $(SCAN_DIR)/bad
 	@for fault in scan-input scan-enable; do \
 	    mkdir -p $(SCAN_DIR)/bad/$$fault; \

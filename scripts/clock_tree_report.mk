@@ -10,10 +10,11 @@ CLOCK_TREE_TOP_SPEF ?= build/cre_top/final/cre_top.spef
 CLOCK_TREE_SLICE_NETLIST ?= build/cre_slice/final/cre_slice.v
 CLOCK_TREE_SLICE_SPEF ?= build/cre_slice/final/cre_slice.spef
 CLOCK_TREE_SDC ?= constraints/cre_top.sdc
+CLOCK_TREE_MODULES ?= TOP_MODULE=cre_top SLICE_MODULE=cre_slice
 CLOCK_TREE_INPUTS := $(CLOCK_TREE_TOP_NETLIST) $(CLOCK_TREE_TOP_SPEF) $(CLOCK_TREE_SLICE_NETLIST) $(CLOCK_TREE_SLICE_SPEF)
 
 # $(1) top parasitics, $(2) slice parasitics, $(3) report
-clock_tree_report = TOP_NETLIST=$(CLOCK_TREE_TOP_NETLIST) TOP_SPEF=$(1) \
+clock_tree_report = $(CLOCK_TREE_MODULES) TOP_NETLIST=$(CLOCK_TREE_TOP_NETLIST) TOP_SPEF=$(1) \
 	SLICE_NETLIST=$(CLOCK_TREE_SLICE_NETLIST) SLICE_SPEF=$(2) SDC=$(CLOCK_TREE_SDC) REPORT=$(3) \
 	$(PNR) -exit scripts/clock_tree_report.tcl
 

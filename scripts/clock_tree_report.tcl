@@ -19,6 +19,16 @@ foreach name {TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF SDC} {
     }
 }
 
+# Module names, which the portrait outline changes
+set top_module cre_top
+set slice_module cre_slice
+if {[info exists ::env(TOP_MODULE)]} {
+    set top_module $::env(TOP_MODULE)
+}
+if {[info exists ::env(SLICE_MODULE)]} {
+    set slice_module $::env(SLICE_MODULE)
+}
+
 source $flow_dir/platform.tcl
 if {[llength [info commands set_thread_count]]} {
     set_thread_count 4
@@ -55,16 +65,16 @@ read_verilog [dict get $inputs SLICE_NETLIST]
 read_verilog [dict get $inputs TOP_NETLIST]
 # OpenSTA links the hierarchy on its own, the layout tool only when asked
 if {[llength [info commands ord::get_db]]} {
-    link_design -hier cre_top
+    link_design -hier $top_module
 } else {
-    link_design cre_top
+    link_design $top_module
 }
 set ::clock_tree_built 1
 read_sdc [dict get $inputs SDC]
 set_propagated_clock [all_clocks]
 
 # Parasitics, the slice's once for each placement
-set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == cre_slice" *] {get_full_name $cell}]]
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $slice_module" *] {get_full_name $cell}]]
 if {[llength $slices] == 0} {
     puts "FAIL no slice in [dict get $inputs TOP_NETLIST]"
     exit 1

@@ -37,7 +37,7 @@ add_pdn_connect -grid strip_sram -layers {M5 M6}
 # Slices, joined from M7 only. The halo keeps the channels' M6 straps off the
 # slice edge. Cut at the edge, a strap was trimmed back to its last M7 via and
 # could end within the 72 nm that wide M6 needs from the slice's obstruction.
-define_pdn_grid -name slice -voltage_domains CORE -macro -cells cre_slice -halo $slice_grid_halo
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_cell -halo $slice_grid_halo
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen

@@ -14,6 +14,7 @@ set min_row_width 14.0
 set queue_gap 0.096
 
 # Blocks and their views
+set slice_cell cre_slice
 set block_root [file dirname [file dirname $::env(PNR_DIR)]]
 set block_views [file join $block_root cre_slice views]
 set block_lefs [list [file join $block_views cre_slice.lef]]
