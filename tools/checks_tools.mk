@@ -53,3 +53,47 @@ eco-equiv-fails: build/cre_slice/eco/equiv/pass
 	@cd $$(realpath build/checks/eco_equiv_bad) && $(EQUIV) --config job.yaml > run.log 2>&1; test $$? -eq 1
 	@grep -o 'Verdict: NOT-EQUIVALENT (exit 1)' build/checks/eco_equiv_bad/run.log
 	@echo "equivalence failed on the changed gate, as it must"
+
+# Equivalence of the portrait outline's renamed netlists with the frozen
+# synthesized ones. The top is proved with its slices' netlists under it, so
+# that the renamed placements are compared through their contents and not as
+# boxes of different names.
+# $(1) portrait level, $(2) top of the originals, $(3) original netlists,
+# $(4) renamed netlists, $(5) clocks
+define rename_equiv
+build/$(1)/equiv/rename/pass: $(3) $(4) tools/eqcheck_rename.yaml tools/checks_tools.mk
+	@echo "equivalence: $(4) against $(3)"
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)/in/golden $$(@D)/in/candidate
+	@cp $(3) $$(@D)/in/golden/
+	@cp $(4) $$(@D)/in/candidate/
+	@sed -e "s|@GOLDEN@|$$(subst $$(space),$$(comma) ,$$(foreach file,$(3),'in/golden/$$(notdir $$(file))'))|" \
+	    -e "s|@CANDIDATE@|$$(subst $$(space),$$(comma) ,$$(foreach file,$(4),'in/candidate/$$(notdir $$(file))'))|" \
+	    -e 's|@GOLDEN_TOP@|$(2)|' -e 's|@CANDIDATE_TOP@|$(1)|' -e 's|@THREADS@|$(THREADS)|' \
+	    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(5),'$(clock)'))|" \
+	    -e 's|@LIBERTY@|$$(subst $$(space),$$(comma) ,$$(strip $(SYNTH_LIBS)))|' \
+	    tools/eqcheck_rename.yaml > $$(@D)/job.yaml
+	@cd $$$$(realpath $$(@D)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$$$?; \
+	    grep -o 'Verdict: [A-Z-]* (exit [0-9])' run.log; test $$$$status -eq 0
+	@touch $$@
+
+.PHONY: rename-equiv-$(1)
+rename-equiv-$(1): build/$(1)/equiv/rename/pass
+endef
+
+$(eval $(call rename_equiv,cre_slice_portrait,cre_slice,$(SLICE_NETLIST),build/cre_slice_portrait/synth/cre_slice_portrait.v,clk))
+$(eval $(call rename_equiv,cre_top_portrait,cre_top,$(TOP_NETLIST) $(SLICE_NETLIST),build/cre_top_portrait/synth/cre_top_portrait.v build/cre_slice_portrait/synth/cre_slice_portrait.v,clk hclk))
+
+# The same proof must fail on a renamed slice with one NAND2 turned into a NOR2
+.PHONY: rename-equiv-fails
+rename-equiv-fails: build/cre_slice_portrait/equiv/rename/pass
+	@rm -rf build/checks/rename_equiv_bad
+	@mkdir -p build/checks/rename_equiv_bad/in/golden build/checks/rename_equiv_bad/in/candidate
+	@cp build/cre_slice_portrait/equiv/rename/in/golden/cre_slice.v build/checks/rename_equiv_bad/in/golden/
+	@sed '0,/ NAND2x1_ASAP7_75t_R /s// NOR2x1_ASAP7_75t_R /' build/cre_slice_portrait/equiv/rename/in/candidate/cre_slice_portrait.v \
+	    > build/checks/rename_equiv_bad/in/candidate/cre_slice_portrait.v
+	@! cmp -s build/cre_slice_portrait/equiv/rename/in/candidate/cre_slice_portrait.v build/checks/rename_equiv_bad/in/candidate/cre_slice_portrait.v
+	@cp build/cre_slice_portrait/equiv/rename/job.yaml build/checks/rename_equiv_bad/
+	@cd $$(realpath build/checks/rename_equiv_bad) && $(EQUIV) --config job.yaml > run.log 2>&1; test $$? -eq 1
+	@grep -o 'Verdict: NOT-EQUIVALENT (exit 1)' build/checks/rename_equiv_bad/run.log
+	@echo "equivalence failed on the changed gate, as it must"
