@@ -358,3 +358,12 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - 0
      - 0
      - 47,832 (die)
+   * - :doc:`mutant_27`
+     - ``cre_top``
+     - testbench, mutant 27 caught at 0.833 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -845,8 +845,30 @@ module cre_tb;
     end
   endfunction
 
-  // One descriptor a format, in which element position e of beat j holds
-  // pair (j + e) mod the pair count, so that every position gets every pair
+  // Element position e of beat j holds pair (j + e) mod the pair count, so
+  // that every position gets every pair
+  function automatic void store_pairs(descriptor_t desc, int width, ref bit [31:0] pairs_a[$],
+                                      ref bit [31:0] pairs_b[$]);
+    for (int j = 0; j < pairs_a.size(); j++) begin
+      beat_t a_beat;
+      beat_t b_beat;
+      for (int e = 0; e < 512 / width; e++) begin
+        int n;
+        n = (j + e) % pairs_a.size();
+        if (width == 16) begin
+          a_beat[16*e +: 16] = pairs_a[n][15:0];
+          b_beat[16*e +: 16] = pairs_b[n][15:0];
+        end else begin
+          a_beat[32*e +: 32] = pairs_a[n];
+          b_beat[32*e +: 32] = pairs_b[n];
+        end
+      end
+      memory_override[{26'd0, desc.a} + 58'(j)] = a_beat;
+      memory_override[{26'd0, desc.b} + 58'(j)] = b_beat;
+    end
+  endfunction
+
+  // One descriptor a format
   task automatic special_sums();
     descriptor_t descs[3];
     bit [31:0] pairs_a[$];
@@ -857,27 +879,9 @@ module cre_tb;
     string names[3] = '{"fp32", "fp16", "bf16"};
 
     for (int f = 0; f < 3; f++) begin
-      int width;
-      width = f == 0 ? 32 : 16;
       special_pairs(exp_bits[f], frac_bits[f], pairs_a, pairs_b);
       descs[f] = make_descriptor(OP_REDUCE, fmts[f], 0, 0, pairs_a.size());
-      for (int j = 0; j < pairs_a.size(); j++) begin
-        beat_t a_beat;
-        beat_t b_beat;
-        for (int e = 0; e < 512 / width; e++) begin
-          int n;
-          n = (j + e) % pairs_a.size();
-          if (width == 16) begin
-            a_beat[16*e +: 16] = pairs_a[n][15:0];
-            b_beat[16*e +: 16] = pairs_b[n][15:0];
-          end else begin
-            a_beat[32*e +: 32] = pairs_a[n];
-            b_beat[32*e +: 32] = pairs_b[n];
-          end
-        end
-        memory_override[{26'd0, descs[f].a} + 58'(j)] = a_beat;
-        memory_override[{26'd0, descs[f].b} + 58'(j)] = b_beat;
-      end
+      store_pairs(descs[f], f == 0 ? 32 : 16, pairs_a, pairs_b);
       expect_submit(descs[f]);
     end
     wait_done();
@@ -941,6 +945,58 @@ module cre_tb;
         end
       end
     end
+  endtask
+
+  // Pairs that set each significand bit of A and of B to 1 and to 0 in turn,
+  // the hidden bit included. The other operand is a zero of either sign, and
+  // both sit on exponent 1, so the sum is the non-zero operand exactly and no
+  // bit is lost to alignment or rounding. A stuck bit of either operand's
+  // significand, the zero's included, then changes the sum.
+  function automatic void walking_pairs(int exp_bits, int frac_bits, ref bit [31:0] pairs_a[$],
+                                        ref bit [31:0] pairs_b[$]);
+    bit [31:0] sign;
+    bit [31:0] ones;
+    sign = 32'(1) << (exp_bits + frac_bits);
+    ones = (32'd1 << frac_bits) - 32'd1;
+    pairs_a.delete();
+    pairs_b.delete();
+    for (int position = 0; position <= frac_bits; position++) begin
+      bit [31:0] set;
+      bit [31:0] clear;
+      bit [31:0] zero;
+      // The hidden bit is set by exponent 1 and clear by exponent 0
+      if (position == frac_bits) begin
+        set = 32'd1 << frac_bits;
+        clear = ones;
+      end else begin
+        set = 32'd1 << position;
+        clear = (32'd1 << frac_bits) | (ones & ~(32'd1 << position));
+      end
+      zero = position % 2 == 1 ? sign : 32'd0;
+      pairs_a = {pairs_a, set, clear | sign, zero, zero};
+      pairs_b = {pairs_b, zero, zero, set | sign, clear};
+    end
+  endfunction
+
+  // Random data seldom pairs a subnormal or zero B with an A small enough to
+  // show its hidden bit, so every lane of every slice gets these pairs.
+  task automatic walking_sums();
+    descriptor_t desc;
+    bit [31:0] pairs_a[$];
+    bit [31:0] pairs_b[$];
+    int exp_bits[3] = '{8, 5, 8};
+    int frac_bits[3] = '{23, 10, 7};
+    int fmts[3] = '{FMT_FP32, FMT_FP16, FMT_BF16};
+    string names[3] = '{"fp32", "fp16", "bf16"};
+
+    for (int f = 0; f < 3; f++) begin
+      walking_pairs(exp_bits[f], frac_bits[f], pairs_a, pairs_b);
+      desc = make_descriptor(OP_REDUCE, fmts[f], 0, 0, pairs_a.size());
+      store_pairs(desc, f == 0 ? 32 : 16, pairs_a, pairs_b);
+      expect_submit(desc);
+      $display("walking significand bits %s: %0d pairs in %0d beats", names[f], pairs_a.size(), pairs_a.size());
+    end
+    wait_done();
   endtask
 
   // Runs
@@ -1036,6 +1092,8 @@ module cre_tb;
       expect_submit(make_descriptor(OP_REDUCE, n % 4, n % 3 == 1, n % 5 == 2, 8 + n));
     end
     wait_done();
+
+    walking_sums();
   endtask
 
   // Late first read of the chunk 0 A beat, results to the peer
