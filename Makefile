@@ -81,35 +81,47 @@ floorplan-check-fails:
 constraint-check-cre_slice constraint-check-cre_top: constraint-check-%: build/%/pnr/8_place.odb
 	$(LOG_CHECK) build/$*/pnr/logs/8_place.log
 
-# Hand-off views of all three revisions and both levels: GDS, LEF, Liberty by
+# Hand-off views of every revision of both outlines: GDS, LEF, Liberty by
 # corner, netlist, parasitics, constraints, pin order and limits, and the ECO
 # rounds' scripts. The ECO constraints source the base's, so both go along.
+# A portrait level takes the constraints and limits of the level it derives from.
 HANDOFF := build/handoff
 HANDOFF_LAYOUT_base := final
 HANDOFF_LAYOUT_eco := eco
 HANDOFF_LAYOUT_1200 := eco_1200
+HANDOFF_LAYOUT_portrait := final
+HANDOFF_LAYOUT_portrait_eco := eco
 HANDOFF_VIEWS_base_cre_slice := $(SLICE_VIEWS)
 HANDOFF_VIEWS_base_cre_top := $(TOP_VIEWS)
 HANDOFF_VIEWS_eco_cre_slice := build/cre_slice/eco/views
 HANDOFF_VIEWS_eco_cre_top := build/cre_top/eco/views
 HANDOFF_VIEWS_1200_cre_slice := build/cre_slice/eco_1200/views
 HANDOFF_VIEWS_1200_cre_top := build/cre_top/eco_1200/views
+HANDOFF_VIEWS_portrait_cre_slice_portrait := build/cre_slice_portrait/views
+HANDOFF_VIEWS_portrait_cre_top_portrait := build/cre_top_portrait/views
+HANDOFF_VIEWS_portrait_eco_cre_slice_portrait := build/cre_slice_portrait/eco/views
+HANDOFF_VIEWS_portrait_eco_cre_top_portrait := build/cre_top_portrait/eco/views
+handoff_origin = $(or $(patsubst %_portrait,%,$(filter %_portrait,$(1))),$(1))
 HANDOFF_SDC_base = constraints/$(1).sdc
 HANDOFF_SDC_eco = constraints/$(1)_eco.sdc constraints/$(1).sdc
 HANDOFF_SDC_1200 = constraints/$(1)_1200.sdc constraints/$(1).sdc
+HANDOFF_SDC_portrait = constraints/$(call handoff_origin,$(1)).sdc
+HANDOFF_SDC_portrait_eco = constraints/$(call handoff_origin,$(1))_eco.sdc constraints/$(call handoff_origin,$(1)).sdc
 
 # $(1) revision, $(2) level: copy the set, then check the pin order of the DEF against the committed one
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1)/$(2) $(HANDOFF)/pin_order
 	cp build/$(2)/$(HANDOFF_LAYOUT_$(1))/$(2).{gds,v,spef,def} $(HANDOFF_VIEWS_$(1)_$(2))/$(2).lef \
 	    $(HANDOFF_VIEWS_$(1)_$(2))/$(2)_{ss,tt,ff}.lib $(call HANDOFF_SDC_$(1),$(2)) \
-	    doc/pins/$(2)_pin_order.csv signoff/$(2).limits.toml $(HANDOFF)/$(1)/$(2)/
+	    doc/pins/$(2)_pin_order.csv signoff/$(call handoff_origin,$(2)).limits.toml $(HANDOFF)/$(1)/$(2)/
 	python3 scripts/pin_order.py --def build/$(2)/$(HANDOFF_LAYOUT_$(1))/$(2).def --out $(HANDOFF)/pin_order/$(1)_$(2).csv
 	cmp <(tail -n +2 doc/pins/$(2)_pin_order.csv) <(tail -n +2 $(HANDOFF)/pin_order/$(1)_$(2).csv)
 endef
 
 .PHONY: handoff
-handoff: final-cre_slice views-cre_slice final-cre_top views-cre_top eco-cre_slice eco-cre_top eco1200-cre_slice eco1200-cre_top
+handoff: final-cre_slice views-cre_slice final-cre_top views-cre_top eco-cre_slice eco-cre_top eco1200-cre_slice eco1200-cre_top \
+    final-cre_slice_portrait views-cre_slice_portrait final-cre_top_portrait views-cre_top_portrait \
+    eco-cre_slice_portrait eco-cre_top_portrait
 	@rm -rf $(HANDOFF)
 	$(call handoff_level,base,cre_slice)
 	$(call handoff_level,base,cre_top)
@@ -117,8 +129,14 @@ handoff: final-cre_slice views-cre_slice final-cre_top views-cre_top eco-cre_sli
 	$(call handoff_level,eco,cre_top)
 	$(call handoff_level,1200,cre_slice)
 	$(call handoff_level,1200,cre_top)
+	$(call handoff_level,portrait,cre_slice_portrait)
+	$(call handoff_level,portrait,cre_top_portrait)
+	$(call handoff_level,portrait_eco,cre_slice_portrait)
+	$(call handoff_level,portrait_eco,cre_top_portrait)
 	cp -r eco $(HANDOFF)/eco/scripts
 	cp tools/pnr_options.tcl $(HANDOFF)/eco/scripts/
+	cp -r eco $(HANDOFF)/portrait_eco/scripts
+	cp tools/pnr_options.tcl $(HANDOFF)/portrait_eco/scripts/
 	@ls -l $(HANDOFF)/*/*
 
 # Protocol models

@@ -31,7 +31,8 @@ $(PORTRAIT_DESIGNS)/cre_slice_portrait.json: designs/cre_slice.json scripts/port
 
 $(PORTRAIT_DESIGNS)/cre_top_portrait.json: design.json scripts/portrait_design.py $(PORTRAIT_SOURCES)
 	@mkdir -p $(@D)
-	python3 scripts/portrait_design.py $< $@ --top cre_top_portrait $(addprefix --swap ,$(PORTRAIT_SWAPS))
+	python3 scripts/portrait_design.py $< $@ --top cre_top_portrait $(addprefix --swap ,$(PORTRAIT_SWAPS)) \
+	    --rename cre_slice=cre_slice_portrait
 
 $(PORTRAIT_DESIGNS)/cre_slice_portrait_eco.json: designs/cre_slice_eco.json scripts/portrait_design.py $(PORTRAIT_SOURCES)
 	@mkdir -p $(@D)
@@ -39,7 +40,8 @@ $(PORTRAIT_DESIGNS)/cre_slice_portrait_eco.json: designs/cre_slice_eco.json scri
 
 $(PORTRAIT_DESIGNS)/cre_top_portrait_eco.json: designs/cre_top_eco.json scripts/portrait_design.py $(PORTRAIT_SOURCES)
 	@mkdir -p $(@D)
-	python3 scripts/portrait_design.py $< $@ --top cre_top_portrait $(addprefix --swap ,$(PORTRAIT_SWAPS))
+	python3 scripts/portrait_design.py $< $@ --top cre_top_portrait $(addprefix --swap ,$(PORTRAIT_SWAPS)) \
+	    --rename cre_slice=cre_slice_portrait
 
 .PHONY: portrait-sources
 portrait-sources: $(foreach level,cre_slice_portrait cre_top_portrait,$(PORTRAIT_DESIGNS)/$(level).json $(PORTRAIT_DESIGNS)/$(level)_eco.json) \

@@ -53,6 +53,15 @@ step "slice equivalence" make equiv-slice
 step "early sign-off, slice" signoff_verdict signoff/cre_slice.toml --early build/cre_slice/pnr/9_legalize.def
 step "top synthesis" make synth-top
 step "early sign-off, top" signoff_verdict signoff/cre_top.toml --early build/cre_top/synth/cre_top.v
+step "portrait sources" make portrait-sources
+step "configurations of the portrait outline, slice" signoff_verdict signoff/cre_slice_portrait.toml --only design
+step "configurations of the portrait outline, top" signoff_verdict signoff/cre_top_portrait.toml --only design
+step "portrait netlists equal the frozen ones, and the proof fails on a changed gate" \
+    make rename-equiv-cre_slice_portrait rename-equiv-cre_top_portrait rename-equiv-fails
+step "portrait name check fails on a landscape name" make portrait-names-fails
+step "portrait slice placement and floorplan" make place-cre_slice_portrait floorplan-check-cre_slice_portrait
+step "portrait top placement and floorplan, and the check failing on a wide channel" \
+    make place-cre_top_portrait floorplan-check-cre_top_portrait floorplan-column-fails
 
 echo "ci: $passed passed, $failed failed"
 for name in "${failures[@]}"; do

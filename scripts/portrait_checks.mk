@@ -58,3 +58,52 @@ vt-share-cre_top_portrait: $(VT_DEF_cre_top_portrait) $(VT_DEF_cre_slice_portrai
 idle-power-portrait:
 	@$(MAKE) --no-print-directory idle-power IDLE_POWER_DIR=build/idle_portrait \
 	    IDLE_POWER_CONFIG_cre_slice=signoff/cre_slice_portrait.toml IDLE_POWER_CONFIG_cre_top=signoff/cre_top_portrait.toml
+
+# The portrait outline's 1.15 GHz revision: the same checks on its rounds'
+# layouts, with the 869 ps constraints wherever a check reads them
+PORTRAIT_ECO_TOP := build/cre_top_portrait/eco/cre_top_portrait
+PORTRAIT_ECO_SLICE := build/cre_slice_portrait/eco/cre_slice_portrait
+
+.PHONY: portrait-eco-checks flat-timing-portrait-eco clock-tree-report-portrait-eco clock-tree-corners-portrait-eco
+.PHONY: scan-shift-eco-cre_slice_portrait scan-shift-eco-cre_top_portrait idle-power-portrait-eco
+.PHONY: vt-share-eco-cre_slice_portrait vt-share-eco-cre_top_portrait
+.PHONY: eco-touched-cre_slice_portrait eco-touched-cre_top_portrait
+
+portrait-eco-checks: flat-timing-portrait-eco clock-tree-report-portrait-eco scan-shift-eco-cre_slice_portrait \
+    scan-shift-eco-cre_top_portrait vt-share-eco-cre_slice_portrait vt-share-eco-cre_top_portrait \
+    idle-power-portrait-eco eco-touched-cre_slice_portrait eco-touched-cre_top_portrait
+
+flat-timing-portrait-eco:
+	@$(MAKE) --no-print-directory flat-timing-routed FLAT_ROUTED_DIR=build/flat/portrait_eco \
+	    FLAT_BLOCK_VIEWS=$(PORTRAIT_ECO_SLICE_VIEWS) ROUTED_TOP_LAYOUT=$(PORTRAIT_ECO_TOP) ROUTED_SLICE_LAYOUT=$(PORTRAIT_ECO_SLICE) \
+	    FLAT_TOP_MODULE=cre_top_portrait FLAT_SLICE_MODULE=cre_slice_portrait \
+	    FLAT_SDC_cre_top=constraints/cre_top_eco.sdc FLAT_SDC_cre_slice=constraints/cre_slice_eco.sdc
+
+PORTRAIT_ECO_CLOCK_TREE := CLOCK_TREE_DIR=build/checks/clock_tree_portrait_eco CLOCK_TREE_SDC=constraints/cre_top_eco.sdc \
+	CLOCK_TREE_MODULES="TOP_MODULE=cre_top_portrait SLICE_MODULE=cre_slice_portrait" \
+	CLOCK_TREE_TOP_NETLIST=$(PORTRAIT_ECO_TOP).v CLOCK_TREE_TOP_SPEF=$(PORTRAIT_ECO_TOP).spef \
+	CLOCK_TREE_SLICE_NETLIST=$(PORTRAIT_ECO_SLICE).v CLOCK_TREE_SLICE_SPEF=$(PORTRAIT_ECO_SLICE).spef
+
+clock-tree-report-portrait-eco:
+	@$(MAKE) --no-print-directory clock-tree-report $(PORTRAIT_ECO_CLOCK_TREE)
+
+clock-tree-corners-portrait-eco:
+	@$(MAKE) --no-print-directory clock-tree-corners $(PORTRAIT_ECO_CLOCK_TREE)
+
+PORTRAIT_ECO_SCAN := SCAN_DIR=$(CHECKS_DIR)/scan_portrait_eco \
+	SCAN_NETLIST_cre_slice_portrait=$(PORTRAIT_ECO_SLICE).v SCAN_NETLIST_cre_top_portrait=$(PORTRAIT_ECO_TOP).v
+
+scan-shift-eco-cre_slice_portrait scan-shift-eco-cre_top_portrait: scan-shift-eco-%:
+	@$(MAKE) --no-print-directory scan-shift-$* $(PORTRAIT_ECO_SCAN)
+
+PORTRAIT_ECO_VT := VT_SLVT_AIM= VT_DEF_cre_slice_portrait=$(PORTRAIT_ECO_SLICE).def VT_DEF_cre_top_portrait=$(PORTRAIT_ECO_TOP).def
+
+vt-share-eco-cre_slice_portrait vt-share-eco-cre_top_portrait: vt-share-eco-%:
+	@$(MAKE) --no-print-directory vt-share-$* $(PORTRAIT_ECO_VT)
+
+idle-power-portrait-eco:
+	@$(MAKE) --no-print-directory idle-power IDLE_POWER_DIR=build/idle_portrait_eco IDLE_POWER_PERIOD=0.869 \
+	    IDLE_POWER_CONFIG_cre_slice=signoff/cre_slice_portrait_eco.toml IDLE_POWER_CONFIG_cre_top=signoff/cre_top_portrait_eco.toml
+
+# Instances touched by the round, against the portrait's frozen base
+$(foreach level,cre_slice_portrait cre_top_portrait,$(eval $(call eco_touched,$(level))))
