@@ -40,6 +40,10 @@ $(eval $(call eco_equiv,cre_top,clk hclk,build/cre_slice/eco/views/cre_slice_ss.
 $(eval $(call eco_equiv,cre_slice,clk,,eco_1200,eco1200))
 $(eval $(call eco_equiv,cre_top,clk hclk,build/cre_slice/eco_1200/views/cre_slice_ss.lib,eco_1200,eco1200))
 
+# The portrait outline's 1.15 GHz revision, against its own frozen base
+$(eval $(call eco_equiv,cre_slice_portrait,clk,,eco,eco))
+$(eval $(call eco_equiv,cre_top_portrait,clk hclk,build/cre_slice_portrait/eco/views/cre_slice_portrait_ss.lib,eco,eco))
+
 # The same proof must fail on a copy of the slice's ECO netlist with one NAND2 turned into a NOR2
 .PHONY: eco-equiv-fails
 eco-equiv-fails: build/cre_slice/eco/equiv/pass
