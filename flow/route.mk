@@ -59,8 +59,20 @@ runs/pictures/$(1)_routed.png: build/$(1)/final/$(1).def flow/picture.tcl flow/s
 	python3 flow/shrink_picture.py --width $(PICTURE_WIDTH) --max-bytes $(ROUTED_PICTURE_BYTES) \
 	    build/$(1)/final/routed_large.png $$@
 
-.PHONY: cts-$(1) route-$(1) final-$(1) picture-routed-$(1)
+# Congestion map: the global route's guides against the routing tracks, macros' obstructions taken out
+build/$(1)/pnr/guides.txt: build/$(1)/pnr/11_global_route.odb flow/guides.tcl $(FLOW_COMMON)
+	LEVEL=$(1) PNR_DIR=build/$(1)/pnr GUIDES=$$@ $(PNR) -exit flow/guides.tcl > build/$(1)/pnr/logs/guides.log 2>&1 \
+	    || { tail -20 build/$(1)/pnr/logs/guides.log; exit 1; }
+
+runs/pictures/$(1)_congestion.png: build/$(1)/pnr/guides.txt build/$(1)/final/$(1).def scripts/congestion_map.py $(MACRO_LEFS) $(3)
+	@mkdir -p runs/pictures
+	python3 scripts/congestion_map.py --guides $$< --def build/$(1)/final/$(1).def --lef $(MACRO_LEFS) $(3) \
+	    --top-layer $(or $(ROUTING_TOP_$(1)),M7) --out $$@
+
+.PHONY: cts-$(1) route-$(1) final-$(1) picture-routed-$(1) congestion-map-$(1)
 picture-routed-$(1): runs/pictures/$(1)_routed.png
+
+congestion-map-$(1): runs/pictures/$(1)_congestion.png
 
 cts-$(1): build/$(1)/pnr/10_cts.odb
 
@@ -68,6 +80,9 @@ route-$(1): build/$(1)/pnr/12_detail_route.odb
 
 final-$(1): build/$(1)/final/$(1).gds build/$(1)/final/$(1).v
 endef
+
+ROUTING_TOP_cre_slice := M6
+ROUTING_TOP_cre_slice_portrait := M6
 
 $(eval $(call route_level,cre_slice,))
 $(eval $(call route_level,cre_top,build/cre_slice/final/cre_slice.gds,$(SLICE_ABSTRACT)))
