@@ -175,3 +175,36 @@ The exchange change (push credits, two slot rings and two active descriptors) wa
      - ``make exchange-ready``: ``engine_y``'s restart is rung in the ``hclk`` cycle after ``engine_x``'s ``core_ready`` reads 1, and its first push credit reaches ``engine_x`` at E2+32 (E2+79 in ``exchange-reset``). Passes. A copy that takes push credits only from 40 cycles after its reset hangs.
 
 In the first part of the X8 run the receive takes its slot about ten cycles after E2, once the grants are already open. The window in which the review found the fault, between the slot and the first grant, is reached only in the second part, where the older reduce holds the receive back until both are active.
+
+Portrait derivative
+-------------------
+
+The plan of the portrait derivative was read once against the requirements, with the landscape block's specification and flow scripts beside it, hunting what breaks when the outline is turned while rows and macros stay upright. Three faults were shown by hand and the plan was fixed for each. The last column gives the run or check that settled each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run, result
+   * - D1
+     - high
+     - Turned with the floorplan, the upright tag table stood against the east edge with its 33.6 um side, which left slice 2's 384 data pins 37.2 um of edge (two M4 tracks a pin), and the queue SRAMs took 29.1 um of slice 0's span.
+     - No strip SRAM against the data edge: the queue at the strip's south end below slice 0, the tag table inside the strip, mirrored to face the centre registers, with at least 14 um of rows on each side.
+     - Floorplan trial (:doc:`../runs/portrait_trial_1`): no SRAM touches the east edge, the queue stands below slice 0, and the tag table has 15 and 16 um of rows beside it. The committed pin order gives each slice's data pins the 76.95 um beside it, about four M4 tracks a pin. The portrait top routed with no violation and passed the sign-off's routing, DRC and LVS checks.
+   * - D2
+     - high
+     - Rows round the long side in 2.16 um steps, so the turned 126.63 x 377.73 um outline became 379.35 um tall, 48,037 um2, over the 47,900 um2 goal.
+     - The outline is derived from the column: width from the slice and the strip on the site grid, height three times that on the row grid.
+     - Die 123.34 x 370.71 um, 45,722 um2: the die area goals pass in both portrait sign-offs (5,892 and 45,722 um2). Own floorplan check: slice 54.6%, top 35.9% under its 54% ceiling, channels of 11.99 um measured along the column, and the check fails on a column with a 14 um channel (``make floorplan-column-fails``).
+   * - D3
+     - high
+     - With the netlists kept as they are, the portrait views are also named ``cre_slice`` and ``cre_top``, so a chip with both outlines gets two layouts under one name, and the GDS merge keeps one of them.
+     - The derivative's cells are ``cre_slice_portrait`` and ``cre_top_portrait`` in every view, from renamed copies of the frozen netlists, proved equivalent, built in their own folders.
+     - Both renamed netlists proved equivalent to the frozen ones, the top with its slices' netlists under it (``make rename-equiv-cre_slice_portrait rename-equiv-cre_top_portrait``), and the proof fails on a changed gate. ``make portrait-names``: 18 views (netlists, DEF, LEF, Liberty, GDS and SPEF of both levels) hold no ``cre_slice`` or ``cre_top``, and the check fails on a DEF that does. ``make landscape-hashes``: the 22 landscape netlists, routed databases, DEFs and parasitics are byte-identical to release 1.1's.
+
+The reading passed two smaller points to the designers. The floorplan check measured channels as gaps in x, which a column reads as negative and passes; it now measures along the axis the slices line up on, and ``make floorplan-column-fails`` shows it failing. The clock tree stage moved each SRAM's clock buffer toward the core's middle in x, which puts it inside a mirrored SRAM east of the middle; it now steps out the way the SRAM's pins face, which gives the landscape layouts byte for byte as before, and in the portrait top the buffers of the tag table and the queue's high half stand east of their macros and the low half's west of its macro.
+

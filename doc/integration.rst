@@ -3,7 +3,7 @@ Integration notes
 
 This note is for the team that places the engine in the accelerator. The engine is delivered as one hard block, ``cre_top``, with the four slice placements inside it. What is seen at its ports is specified in the document *Interface*.
 
-The block comes in three revisions, and all three ship. The base revision runs ``clk`` at 1.10 GHz (0.909 ns). The ECO revision runs it at 1.15 GHz (0.869 ns), for the next stepping, and is made from the base's routed layout by resizing, buffering and moving cells alone. The 1.20 GHz grade runs it at 0.833 ns, for the 9.6 Gb/s bin of HBM3E, and is made from the ECO revision's routed layout in the same way, mostly by Vt swaps on the late paths. The outline, pins, pin order, power grid and clock tree of both later revisions are those of the base, so a chip floorplan that takes one revision takes the others. ``hclk`` stays at 2.0 ns and shift mode at 100 MHz in all three.
+The block comes in two outlines. The landscape block, ``cre_top``, is 377.73 x 126.63 um and goes on the north and south memory edges. The portrait derivative, ``cre_top_portrait`` with four ``cre_slice_portrait`` placements, is 123.34 x 370.71 um and goes on the east and west memory edges; its own section below gives what differs. The landscape block comes in three revisions, and all three ship. The base revision runs ``clk`` at 1.10 GHz (0.909 ns). The ECO revision runs it at 1.15 GHz (0.869 ns), for the next stepping, and is made from the base's routed layout by resizing, buffering and moving cells alone. The 1.20 GHz grade runs it at 0.833 ns, for the 9.6 Gb/s bin of HBM3E, and is made from the ECO revision's routed layout in the same way, mostly by Vt swaps on the late paths. The outline, pins, pin order, power grid and clock tree of both later revisions are those of the base, so a chip floorplan that takes one revision takes the others. ``hclk`` stays at 2.0 ns and shift mode at 100 MHz in all three.
 
 Views
 -----
@@ -112,3 +112,47 @@ Power
 -----
 
 The static IR drop of each rail is held to 1.5% in the slice, measured from its M6 pins, and to 1.5% in the top, measured from its M7 pins, within the 3% a rail of the specification. The drop in the chip's grid above the block is not counted in either. Each 128x64 SRAM is counted at 1.2 mW. All three revisions are held to these limits, each at its own period and workload power. When the engine idles, the root clock gates stop the slices and the strip's control logic, so the block draws mostly leakage.
+
+Portrait derivative
+-------------------
+
+The portrait block holds the same engine with the same ports, registers, timing budgets and limits, and comes in two revisions: the base at 1.10 GHz and the ECO revision at 1.15 GHz, made from the portrait base's routed layout by the same kind of round. ``make handoff`` writes them to ``build/handoff/portrait/`` and ``build/handoff/portrait_eco/``, with the files listed above under the names ``cre_top_portrait`` and ``cre_slice_portrait``, and the landscape level's constraints and limits beside them (``cre_top.sdc``, with ``cre_top_eco.sdc`` in the ECO folder, and ``cre_top.limits.toml``), since the portrait levels keep them unchanged. A chip that carries both outlines keeps them apart by these names in every view.
+
+Every data, request, header and credit pin is on the block's east edge on M4, each slice's 384 data bits beside that slice and the request, header and credit pins on the channel between slices 1 and 2. AHB-Lite, both clocks, both resets and scan enter on the south edge on M5, below the slice column. In R0 the data edge faces east, so the block goes in R0 on the west memory edge, where the network-on-chip runs east of the memory edge, and mirrored (MY) on the east memory edge, which puts the data edge on the west and keeps the byte order from south to north. The pin order is in ``cre_top_portrait_pin_order.csv``, checked against each routed DEF. The supply pins are the M7 straps, as in the landscape block.
+
+Measured flat on the routed layouts with ``make clock-tree-report-portrait clock-tree-corners-portrait`` and ``make clock-tree-report-portrait-eco clock-tree-corners-portrait-eco`` (late arrivals, OCV derates included), ``clk`` reaches every register and SRAM clock pin of the portrait block as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 28 22 22
+
+   * - corner
+     - revision
+     - insertion delay, min to max
+     - mean
+     - skew
+   * - SS
+     - base
+     - 409.5 to 475.0 ps
+     - 447.9 ps
+     - 65.4 ps
+   * - SS
+     - ECO
+     - 409.5 to 475.0 ps
+     - 447.9 ps
+     - 65.5 ps
+   * - TT
+     - base and ECO
+     - 303.0 to 351.0 ps
+     - 330.9 ps
+     - 48.0 ps
+   * - FF
+     - base and ECO
+     - 240.5 to 281.4 ps
+     - 265.0 ps
+     - 40.9 ps
+
+These figures come from the portrait layouts of commit c831087 and its ECO rounds (records of the portrait base and its 1.15 GHz revision). The portrait trunk starts at the south edge and runs north to the middle of the block, and its mean arrival at SS is 34 ps later than the landscape block's. To balance with the routers at SS, the chip's tree adds 595 - 448 = 147 ps ahead of the pin, taken against the mean arrival, which puts the latest register at 622 ps and the earliest at 557 ps. In the ratio of the block's own mean arrivals, that is about 109 ps at TT and 87 ps at FF. The ECO round padded hold at the slice's inputs and changed nothing at the top, so both revisions have the same arrivals within 0.1 ps. Take the slice views of the same revision as the top.
+
+The scan chains, resets and the static IR budget are those of the landscape block. ``make scan-shift-cre_top_portrait`` prints each chain's length and polarity.
+

@@ -3,7 +3,7 @@ Yangqin-CRE specification
 
 Yangqin-CRE is a collective copy and reduction engine for the scale-up endpoint of an AI training accelerator. The accelerator has 16 of these engines along its memory edges, each serving one HBM3E channel of 70.4 GB/s (8.8 Gb/s on 64 bits), which the engine carries at 64 B per cycle of its 1.10 GHz core clock. Software queues 128-bit descriptors over AHB-Lite. The engine reads its operands from local memory through the fabric, takes pushed operands from a peer engine, adds them in FP32, FP16 or BF16 (or copies one of them), and writes every result beat to local or peer memory. What is seen at the ports and registers is specified in the document *Interface*, and this document gives the design behind it.
 
-The block is built in the ASAP7 PDK. The base revision is signed off at 1.10 GHz (0.909 ns) and the ECO revision is taken to 1.15 GHz (0.869 ns) by resizing, Vt swaps, buffering and cell moves alone, so every pipeline stage is planned for 0.869 ns. A faster grade at 1.20 GHz (0.833 ns), for the 9.6 Gb/s bin of HBM3E (76.8 GB/s, or 64 B a cycle at 1.20 GHz), is taken from the ECO revision by one more round under the same rules, and stands beside the other two.
+The block is built in the ASAP7 PDK. The base revision is signed off at 1.10 GHz (0.909 ns) and the ECO revision is taken to 1.15 GHz (0.869 ns) by resizing, Vt swaps, buffering and cell moves alone, so every pipeline stage is planned for 0.869 ns. A faster grade at 1.20 GHz (0.833 ns), for the 9.6 Gb/s bin of HBM3E (76.8 GB/s, or 64 B a cycle at 1.20 GHz), is taken from the ECO revision by one more round under the same rules, and stands beside the other two. A portrait derivative of the same engine, for the engines on the east and west memory edges, is described at the end.
 
 Levels and units
 ----------------
@@ -243,6 +243,40 @@ ECO revision
 An ECO round works on a level's routed database after the netlist freeze: the ECO revision's on the base's, and the 1.20 GHz grade's on the ECO revision's, so that the three revisions form one line. It may resize cells, swap their Vt within the SLVT limit, add buffers and move cells, while the RTL, floorplan, pins, macros, power grid and clock tree stay as they are. One slice round serves all four placements, and the top's round times them with the slice's ECO views. The rounds that lead from the base to a revision may together touch at most 4% of the level's instances: for the 1.20 GHz grade that is its own round and the ECO revision's. We count every instance that was added, removed, resized, swapped in Vt or moved, against the base's routed layout, in two readings: cells and macros alone, and with taps and fillers as well. Fillers are matched by cell and place, since a refill may give them other names, and the larger of the two shares is held to the 4%. For example, the slice's hold buffers and resized cells make 74 touched of 13,617 cells and macros (0.54%), but with the 927 fillers that changed around them the share is 1.17%, and 1.17% is the figure judged. The grade's round is also counted alone, against the ECO revision, beside the sign-off's own counts of added, removed, resized and moved cells.
 
 Every round is proved equivalent to the base netlist and is signed off with its own configuration, which has the base's limits and checks that ports, pins, pin order, outline, logic and the clock tree are unchanged. A round that finds nothing to repair writes the base's DEF again, byte for byte, and the sign-off refuses to compare a layout with itself. Such a round is held to the base's routed netlist instead, where any added, removed or resized cell and any changed connection fails, and its pins and outline are those of the unchanged DEF.
+
+Portrait derivative
+-------------------
+
+The engines along the accelerator's east and west memory edges take the same engine in a block whose long side faces the network-on-chip. This portrait derivative keeps the RTL, the testbench, the synthesized netlists, the constraints, the limits and every target above, and changes only the outline and what follows from it. Its levels are ``cre_slice_portrait`` and ``cre_top_portrait``, with four ``cre_slice_portrait`` placements ``u_slice0`` (south) to ``u_slice3`` (north). A chip may carry both outlines, so these names hold in every view: netlist, DEF, LEF, Liberty, GDS and SPEF. The flow starts from copies of the frozen synthesized netlists, and of the RTL and the benches, with the module names changed by a script in the build (``scripts/portrait_netlist.py``), and each netlist copy is proved equivalent to its original.
+
+The slice keeps the landscape slice's outline of 76.57 x 76.95 um, its grid and its staging columns, since its cells and SRAMs are the same. Its 420 pins move to the east edge, on M4 and spread evenly from south to north in the landscape's west-to-east order, so each lane's fill and result bits sit beside that lane and ``clk`` sits at the middle of the edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - east edge, from the south
+     - pins
+   * - lanes 0 and 1
+     - ``fill_a_data``, ``fill_b_data`` and ``res_data`` bits 0 to 63, interleaved by bit
+   * - control
+     - ``fill_a_valid``, ``fill_a_addr``, ``fill_b_valid``, ``fill_b_addr``, ``rst_n``, ``scan_en``, ``scan_in``
+   * - clock
+     - ``clk``
+   * - control
+     - ``scan_out``, ``drain_valid``, ``drain_addr``, ``drain_op``, ``drain_fmt``, ``res_valid``
+   * - lanes 2 and 3
+     - the same data bits 64 to 127
+
+The A pair stands on the west edge, mirrored to face the lanes, and the B pair faces it from the east side, 2.16 um inside the pin edge. Over an SRAM column only M6 runs east and west, so the pins' wires climb to M6 in that strip and cross the B pair. Every other place for the second pair puts an SRAM column between the lanes and one pair's pins, which would cost the SRAM read paths, where the pin paths have 40% of the period inside the slice to spare.
+
+The top's outline is derived from the column. The strip starts as wide as the tag table with 14 um of rows and a halo on each side (40.68 um) and grows by sites until the column's south end holds the descriptor queue below slice 0 and the strip holds its 5,852 um2 of cells and three SRAMs at no more than 54%. That gives a strip of 44.06 um, a core of 120.64 x 368.01 um on the site, row and track grid, and a die of 123.34 x 370.71 um (45,722 um2, against the 47,900 um2 goal). The slices stand on a step of 88.944 um, which keeps each slice on the M4 track step of its pins and leaves channels of 11.99 um, with slice 0 starting 24.62 um above the die's south edge. The strip holds its logic at 38%. The queue's two SRAMs stand back to back on the south edge: the low half faces west into the rows below slice 0, where the crossing and the AHB-Lite logic sit next to their pins, and the high half faces east into 16 um of rows at the strip's south-east corner. The tag table stands mirrored in the middle of the strip, centred on the channel between slices 1 and 2 and facing the request, header and credit pins, with at least 14 um of rows on each side. It is the one macro that is flush with neither an edge nor another macro, and no SRAM stands against the east edge.
+
+Every data, request, header and credit pin is on the east edge on M4. Each slice's 384 data bits (read return, peer receive and write data, interleaved by bit) stand beside that slice, about four M4 tracks apart, and the request, header and credit pins take 20 um centred on the channel between slices 1 and 2. The clocks, resets, AHB-Lite and scan pins stand on the south edge on M5, four tracks apart, from the queue's west side westward in the order ``clk``, ``rst_n``, ``hclk``, ``hresetn``, AHB-Lite, ``scan_en``, ``scan_in``, ``scan_out``. The engines on the east memory edge place the block mirrored about its vertical axis (MY), which puts the data edge on the west and keeps the byte order south to north.
+
+The ``clk`` pin is at 70.18 um on the south edge, beside the queue. The trunk starts above the queue and runs north along the strip's west side, 3.16 um east of the slices, to the middle of the block, and the branches halve from there to the root clock gates beside each slice's clock pin and to the strip's register groups. The root gates, the branches' balance and the leads of the port registers and their gates are those of the landscape block. Each SRAM's clock buffer steps out of the macro the way its pins face, which puts it east of a mirrored SRAM. The grid is the landscape block's: the slice's M5 and M6 straps with its M6 supply pins, and at the top the same grid in the strip with M7 straps north and south over the whole block, crossing the slices' M6 pins every 5.4 um, as the top's supply pins.
+
+The derivative's base is frozen once it is signed off at 1.10 GHz, and its 1.15 GHz revision is made by ECO rounds on that frozen base under the rules of the ECO revision above, with the 4% counted against the portrait base.
 
 Verification
 ------------

@@ -367,3 +367,57 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - \-
      - \-
      - \-
+   * - :doc:`portrait_trial_1`
+     - ``cre_slice_portrait``
+     - global route
+     - +50.3
+     - 0
+     - +8.1
+     - 0
+     - \-
+     - 5,892 (die)
+   * - :doc:`portrait_trial_1`
+     - ``cre_top_portrait``
+     - global route
+     - +51.9
+     - 0
+     - +10.5
+     - 0
+     - \-
+     - 45,722 (die)
+   * - :doc:`portrait_base_1`
+     - ``cre_slice_portrait``
+     - GDS, sign-off
+     - +59.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 5,892 (die)
+   * - :doc:`portrait_base_1`
+     - ``cre_top_portrait``
+     - GDS, sign-off
+     - +62.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 45,722 (die)
+   * - :doc:`portrait_eco_1`
+     - ``cre_slice_portrait``
+     - 1.15 GHz round, sign-off
+     - +19.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 5,892 (die)
+   * - :doc:`portrait_eco_1`
+     - ``cre_top_portrait``
+     - 1.15 GHz, unchanged, sign-off
+     - +22.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 45,722 (die)

@@ -62,6 +62,48 @@ cre_slice_eco,setup_slack_ns,0.032229
 cre_slice_eco,synth_cells,11575
 cre_slice_eco,timed_endpoints,11632
 cre_slice_eco,wire_length_um,79996.3
+cre_slice_portrait,bench_cycles,15965
+cre_slice_portrait,bench_fabric_requests_per_100_cycles,80
+cre_slice_portrait,bench_idle_end_ns,3009
+cre_slice_portrait,bench_idle_start_ns,279
+cre_slice_portrait,bench_local_copy_beats_per_100_cycles,45
+cre_slice_portrait,bench_peer_copy_beats_per_100_cycles,92
+cre_slice_portrait,bench_peer_reduce_beats_per_100_cycles,44
+cre_slice_portrait,bench_staged_beats_in_peer_order_per_100_cycles,100
+cre_slice_portrait,bench_staged_beats_per_100_cycles,100
+cre_slice_portrait,cell_area_um2,2024.08
+cre_slice_portrait,core_area_um2,5485
+cre_slice_portrait,die_area_um2,5892.22
+cre_slice_portrait,excepted_endpoints,0
+cre_slice_portrait,exceptions,1
+cre_slice_portrait,hold_slack_ns,0.005956
+cre_slice_portrait,period_ns,0.909
+cre_slice_portrait,power_mw,30.7656
+cre_slice_portrait,setup_slack_ns,0.059063
+cre_slice_portrait,synth_cells,11575
+cre_slice_portrait,timed_endpoints,11632
+cre_slice_portrait,wire_length_um,75018.6
+cre_slice_portrait_eco,bench_cycles,15736
+cre_slice_portrait_eco,bench_fabric_requests_per_100_cycles,80
+cre_slice_portrait_eco,bench_idle_end_ns,2855
+cre_slice_portrait_eco,bench_idle_start_ns,245
+cre_slice_portrait_eco,bench_local_copy_beats_per_100_cycles,44
+cre_slice_portrait_eco,bench_peer_copy_beats_per_100_cycles,92
+cre_slice_portrait_eco,bench_peer_reduce_beats_per_100_cycles,44
+cre_slice_portrait_eco,bench_staged_beats_in_peer_order_per_100_cycles,100
+cre_slice_portrait_eco,bench_staged_beats_per_100_cycles,100
+cre_slice_portrait_eco,cell_area_um2,2028.24
+cre_slice_portrait_eco,core_area_um2,5485
+cre_slice_portrait_eco,die_area_um2,5892.22
+cre_slice_portrait_eco,excepted_endpoints,0
+cre_slice_portrait_eco,exceptions,1
+cre_slice_portrait_eco,hold_slack_ns,0.009061
+cre_slice_portrait_eco,period_ns,0.869
+cre_slice_portrait_eco,power_mw,31.9052
+cre_slice_portrait_eco,setup_slack_ns,0.019062
+cre_slice_portrait_eco,synth_cells,11575
+cre_slice_portrait_eco,timed_endpoints,11632
+cre_slice_portrait_eco,wire_length_um,75067.5
 cre_top,bench_cycles,15965
 cre_top,bench_fabric_requests_per_100_cycles,80
 cre_top,bench_idle_end_ns,3009
@@ -130,3 +172,48 @@ cre_top_eco,staged_beats_per_ns,1.15075
 cre_top_eco,synth_cells,30552
 cre_top_eco,timed_endpoints,50064
 cre_top_eco,wire_length_um,344115
+cre_top_portrait,bench_cycles,15965
+cre_top_portrait,bench_fabric_requests_per_100_cycles,80
+cre_top_portrait,bench_idle_end_ns,3009
+cre_top_portrait,bench_idle_start_ns,279
+cre_top_portrait,bench_local_copy_beats_per_100_cycles,45
+cre_top_portrait,bench_peer_copy_beats_per_100_cycles,92
+cre_top_portrait,bench_peer_reduce_beats_per_100_cycles,44
+cre_top_portrait,bench_staged_beats_in_peer_order_per_100_cycles,100
+cre_top_portrait,bench_staged_beats_per_100_cycles,100
+cre_top_portrait,cell_area_um2,7810.89
+cre_top_portrait,core_area_um2,44395.3
+cre_top_portrait,die_area_um2,45721.9
+cre_top_portrait,excepted_endpoints,1120
+cre_top_portrait,exceptions,7
+cre_top_portrait,hold_slack_ns,0.010631
+cre_top_portrait,max_delays_ns,0.909
+cre_top_portrait,period_ns,0.909
+cre_top_portrait,power_mw,151.774
+cre_top_portrait,setup_slack_ns,0.062043
+cre_top_portrait,synth_cells,30552
+cre_top_portrait,timed_endpoints,50064
+cre_top_portrait,wire_length_um,381060
+cre_top_portrait_eco,bench_cycles,15736
+cre_top_portrait_eco,bench_fabric_requests_per_100_cycles,80
+cre_top_portrait_eco,bench_idle_end_ns,2855
+cre_top_portrait_eco,bench_idle_start_ns,245
+cre_top_portrait_eco,bench_local_copy_beats_per_100_cycles,44
+cre_top_portrait_eco,bench_peer_copy_beats_per_100_cycles,92
+cre_top_portrait_eco,bench_peer_reduce_beats_per_100_cycles,44
+cre_top_portrait_eco,bench_staged_beats_in_peer_order_per_100_cycles,100
+cre_top_portrait_eco,bench_staged_beats_per_100_cycles,100
+cre_top_portrait_eco,cell_area_um2,7810.89
+cre_top_portrait_eco,core_area_um2,44395.3
+cre_top_portrait_eco,die_area_um2,45721.9
+cre_top_portrait_eco,excepted_endpoints,1120
+cre_top_portrait_eco,exceptions,7
+cre_top_portrait_eco,hold_slack_ns,0.010631
+cre_top_portrait_eco,max_delays_ns,0.869
+cre_top_portrait_eco,period_ns,0.869
+cre_top_portrait_eco,power_mw,157.482
+cre_top_portrait_eco,setup_slack_ns,0.022043
+cre_top_portrait_eco,staged_beats_per_ns,1.15075
+cre_top_portrait_eco,synth_cells,30552
+cre_top_portrait_eco,timed_endpoints,50064
+cre_top_portrait_eco,wire_length_um,381060

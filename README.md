@@ -1,8 +1,8 @@
 # Yangqin-CRE
 
-Yangqin-CRE is a collective copy and reduction engine for the scale-up endpoint of an AI training accelerator. It takes 128-bit descriptors over AHB-Lite, reads operands from local memory through a credit-based fabric port, takes operands pushed by a peer engine, adds them in FP32, FP16 or BF16 (or copies one), and writes one 64 B result beat per cycle to local or peer memory. Four identical slices, each a hardened partition with four staging SRAMs and four adder lanes, stand in a row above a control strip along the south edge. The block is built in ASAP7 and signed off at 1.10 GHz. Its ECO revision at 1.15 GHz is built by timing ECO on the frozen base, and a 1.20 GHz grade by a further timing ECO on the ECO revision.
+Yangqin-CRE is a collective copy and reduction engine for the scale-up endpoint of an AI training accelerator. It takes 128-bit descriptors over AHB-Lite, reads operands from local memory through a credit-based fabric port, takes operands pushed by a peer engine, adds them in FP32, FP16 or BF16 (or copies one), and writes one 64 B result beat per cycle to local or peer memory. Four identical slices, each a hardened partition with four staging SRAMs and four adder lanes, sit beside a control strip. The block is built in ASAP7 in two outlines with the same RTL, netlists and targets: the landscape block `cre_top` (377.73 x 126.63 um), with the slices in a row above the strip, for the north and south memory edges, and the portrait derivative `cre_top_portrait` (123.34 x 370.71 um), with the slices in a column beside the strip, for the east and west memory edges. Both are signed off at 1.10 GHz and have a 1.15 GHz revision made by timing ECO on the frozen base; the landscape block also has a 1.20 GHz grade made by a further timing ECO.
 
-![routed top: four slices above the strip](runs/pictures/cre_top_routed.png)
+![routed landscape top: four slices above the strip](runs/pictures/cre_top_routed.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the protocol models in [doc/protocol_model.rst](doc/protocol_model.rst). Every run that decided something has a record in [runs/](runs/index.rst).
 
@@ -26,7 +26,7 @@ Every figure below comes from that run; the base and ECO columns repeat release 
 | SLVT share of cells | at most 28% | 3.79% flat (slice 4.63%, top 2.83%) | 3.78% flat (slice 4.61%, top 2.83%) | 4.14% flat (slice 4.64%, top 3.56%) | own Vt check |
 | idle standard-cell power | at most 15% of full load | 10.74% (slices alone 3.59%) | 10.42% (slices alone 3.38%) | 10.47% (slices alone 3.31%) | own idle power check |
 | static IR drop per rail | 1.5% a level | slice 0.81%, top 1.06% | slice 0.84%, top 1.10% | slice 0.88%, top 1.14% | sign-off |
-| instances touched by the ECO rounds, against the base | at most 4% a level | \- | slice 1.17%, top 0.00% | slice 1.47%, top 0.86% (the grade's round alone: 0.30% and 0.86%) | own touched count |
+| instances touched by the ECO rounds, against the base | at most 4% a level | \- | slice 1.17%, top 0.00% | slice 1.47%, top 0.86% (the grade's round alone: 0.35% and 0.86%) | own touched count |
 | equivalence of the ECO netlists | proved | \- | both proved equal to the base | both proved equal to the base | equivalence tool; sign-off's equiv and rtl |
 | die area | slice 5,900 um2, top 47,900 um2 | slice 5,892 um2, top 47,832 um2 | unchanged | unchanged | sign-off's goals |
 | partition utilization | 54% | 54.6% | unchanged | unchanged | own floorplan check |
@@ -36,7 +36,7 @@ Every figure below comes from that run; the base and ECO columns repeat release 
 | coverage | at least 90% of lines and branches | top 100% and 99.3%, slice 100% and 100% | the same | the same | sign-off |
 | mutants caught | 85% of all, 70% of control logic | top 100% and 85%, slice 100% and 100% | the same | top 96.7% and 85%, slice 100% and 100% | sign-off |
 
-Cells as placed, taps and fillers aside: slice 13,613 (13,676 after the ECO round, 13,685 in the grade), top 47,858 of its own (47,863 in the grade). The ECO revision's top round changed nothing, because the base top already meets 0.869 ns, so that top is held to the base netlist cell by cell in its sign-off (`-D frozen=netlist`). The grade's rounds had real setup paths to close at both levels; one round each was enough.
+Cells as placed, taps and fillers aside: slice 13,613 (13,676 after the ECO round, 13,685 in the grade), top 47,858 of its own (47,863 in the grade). The ECO revision's top round changed nothing, because the base top already meets 0.869 ns, so that top is held to the base netlist cell by cell in its sign-off (`-D frozen=netlist`). The grade's rounds had real setup paths to close at both levels; one round each was enough. A touched share is the larger of its two readings (cells and macros alone, and with taps and fillers): the grade's round alone at the slice touched 0.35% of the cells and macros and 0.30% of all instances, and this section first gave the smaller.
 
 What the release does not cover: the SRAMs have typical-only views, so paths through them, their power and the IR drop are estimates. DRC runs on the windows that the sign-off draws, and LVS traces metal and vias to the cells' pins without device extraction, since the kit has no LVS deck. The lock is compared in the working tree (`LOCK PASS`), since a clean checkout has no locked copy beside it.
 
@@ -87,7 +87,7 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, which CI runs through `.ci/run` |
-| `make signoff` | every level rebuilt to GDS in all three revisions, the sign-off of each, and the project's own target checks (`RECORD=1` writes the figures to `runs/signoff.csv`, `RELEASE=1` holds each sign-off to the release bars) |
+| `make signoff` | every level of both outlines rebuilt to GDS in all their revisions, the sign-off of each (three chains side by side, `SIGNOFF_THREADS` threads each), and the project's own target checks (`RECORD=1` writes the figures to `runs/signoff.csv`, `RELEASE=1` holds each sign-off to the release bars) |
 | `make synth-slice`, `make synth-top` | synthesis of each level |
 | `make place-cre_slice`, `make final-cre_slice` | the slice through legal placement, or to GDS |
 | `make final-cre_top` | the top to GDS, with the slice's routed views |
@@ -107,6 +107,14 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | `signoff run signoff/cre_slice_1200.toml` | the sign-off of the 1.20 GHz grade (`cre_top_1200` for the top; `-D layout=eco` times the ECO revision at 0.833 ns) |
 | `make eco1200-checks` | our own target checks on the grade's layouts at 0.833 ns: `flat-timing-1200`, `clock-tree-report-1200`, `scan-shift-1200-cre_top`, `vt-share-1200-cre_top`, `idle-power-1200` (and the slice's) |
 | `make slack-classes` | late ends by class at each level and flat, with the worst path of each class (`CLASSES_LAYOUT`, `CLASSES_LIMIT`) |
-| `make handoff` | the views of all three revisions and both levels for the chip, in `build/handoff/base`, `build/handoff/eco` and `build/handoff/1200` |
+| `make handoff` | the views of every revision and level of both outlines for the chip, in `build/handoff/base`, `eco`, `1200`, `portrait` and `portrait_eco` |
+| `make portrait-sources` | the renamed RTL, benches and design descriptions of the portrait outline, in `build/portrait` |
+| `make final-cre_slice_portrait`, `make final-cre_top_portrait` | the portrait levels to GDS, from renamed copies of the frozen synthesized netlists |
+| `make rename-equiv-cre_top_portrait`, `make portrait-names` | the renamed netlists proved equal to the frozen ones (also for the slice), and no landscape cell name in any portrait view |
+| `make portrait-checks`, `make portrait-eco-checks` | our own target checks on the portrait base and on its 1.15 GHz revision |
+| `make eco-cre_slice_portrait`, `make eco-cre_top_portrait` | the portrait's 1.15 GHz round on each level of its frozen base |
+| `signoff run signoff/cre_slice_portrait.toml` | the sign-off of the portrait slice (`cre_top_portrait`, and `cre_slice_portrait_eco` and `cre_top_portrait_eco` for the 1.15 GHz revision) |
+| `make landscape-hashes`, `make portrait-hashes` | the landscape layouts compared with release 1.1's hashes, and the portrait base with its freeze |
+| `make congestion-map-cre_top_portrait` | the global route's demand against the routing tracks, as a picture in `runs/pictures` (for every level) |
 
 A stage is rebuilt when the content of its inputs changes. Results go to `build/`, which can be a link to a cache folder.
