@@ -268,9 +268,9 @@ The slice keeps the landscape slice's outline of 76.57 x 76.95 um, its grid and 
    * - lanes 2 and 3
      - the same data bits 64 to 127
 
-The A pair stands on the west edge, mirrored to face the lanes, and the B pair faces it from the east side, 2.16 um inside the pin edge. Over an SRAM column only M6 runs east and west, so the pins' wires climb to M6 in that strip and cross the B pair. Every other place for the second pair puts an SRAM column between the lanes and one pair's pins, which would cost the SRAM read paths, where the pin paths have 40% of the period inside the slice to spare.
+The A pair stands on the west edge, mirrored to face the lanes, and the B pair faces it from the east side, 2.16 um inside the pin edge. Over an SRAM column only M6 runs east and west, so the pins' wires climb to M6 in that strip and cross the B pair. Every other place for the second pair puts an SRAM column between the lanes and one pair's pins, which would cost the SRAM read paths, where the pin paths have 40% of the period inside the slice to spare. Timed at 869 ps with the layout's extraction (the report of its ECO round), the portrait slice keeps 141.4 ps on its worst input path and 106.3 ps on its worst output path, against the landscape slice's 121 and 93 ps, so the crossing costs the pin paths nothing that shows.
 
-The top's outline is derived from the column. The strip starts as wide as the tag table with 14 um of rows and a halo on each side (40.68 um) and grows by sites until the column's south end holds the descriptor queue below slice 0 and the strip holds its 5,852 um2 of cells and three SRAMs at no more than 54%. That gives a strip of 44.06 um, a core of 120.64 x 368.01 um on the site, row and track grid, and a die of 123.34 x 370.71 um (45,722 um2, against the 47,900 um2 goal). The slices stand on a step of 88.944 um, which keeps each slice on the M4 track step of its pins and leaves channels of 11.99 um, with slice 0 starting 24.62 um above the die's south edge. The strip holds its logic at 38%. The queue's two SRAMs stand back to back on the south edge: the low half faces west into the rows below slice 0, where the crossing and the AHB-Lite logic sit next to their pins, and the high half faces east into 16 um of rows at the strip's south-east corner. The tag table stands mirrored in the middle of the strip, centred on the channel between slices 1 and 2 and facing the request, header and credit pins, with at least 14 um of rows on each side. It is the one macro that is flush with neither an edge nor another macro, and no SRAM stands against the east edge.
+The top's outline is derived from the column, from the same synthesis as the landscape block (11,579 cells in a slice and 30,559 in the top's own logic, table above). The strip starts as wide as the tag table with 14 um of rows and a halo on each side (40.68 um) and grows by sites until the column's south end holds the descriptor queue below slice 0 and the strip holds its 5,852 um2 of cells and three SRAMs at no more than 54%. That gives a strip of 44.06 um, a core of 120.64 x 368.01 um on the site, row and track grid, and a die of 123.34 x 370.71 um (45,722 um2, against the 47,900 um2 goal). The slices stand on a step of 88.944 um, which keeps each slice on the M4 track step of its pins and leaves channels of 11.99 um, with slice 0 starting 24.62 um above the die's south edge. The strip holds its logic at 38%. The queue's two SRAMs stand back to back on the south edge: the low half faces west into the rows below slice 0, where the crossing and the AHB-Lite logic sit next to their pins, and the high half faces east into 16 um of rows at the strip's south-east corner. The tag table stands mirrored in the middle of the strip, centred on the channel between slices 1 and 2 and facing the request, header and credit pins, with at least 14 um of rows on each side. It is the one macro that is flush with neither an edge nor another macro, and no SRAM stands against the east edge.
 
 Every data, request, header and credit pin is on the east edge on M4. Each slice's 384 data bits (read return, peer receive and write data, interleaved by bit) stand beside that slice, about four M4 tracks apart, and the request, header and credit pins take 20 um centred on the channel between slices 1 and 2. The clocks, resets, AHB-Lite and scan pins stand on the south edge on M5, four tracks apart, from the queue's west side westward in the order ``clk``, ``rst_n``, ``hclk``, ``hresetn``, AHB-Lite, ``scan_en``, ``scan_in``, ``scan_out``. The engines on the east memory edge place the block mirrored about its vertical axis (MY), which puts the data edge on the west and keeps the byte order south to north.
 
