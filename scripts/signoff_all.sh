@@ -17,6 +17,7 @@ failed=0
 failures=()
 mkdir -p build/signoff_all
 start_time=$(date -u +%H:%M)
+touch build/signoff_all/started
 
 log_name() {
     echo "build/signoff_all/$(echo "$1" | tr 'A-Z' 'a-z' | tr -c 'a-z0-9\n' '_')"
@@ -81,6 +82,24 @@ collect() {
     done
     background_pids=()
     background_outputs=()
+}
+
+# A top's power counts each slice with the power of the slice's own sign-off
+# run, so an idle power check waits for that run's report, written after this
+# script began, before it runs
+after_report() {
+    local report=$1
+    local waited=0
+    shift
+    while ! [ "$report" -nt build/signoff_all/started ]; do
+        if [ "$waited" -ge 14400 ]; then
+            echo "no $report after $waited s"
+            return 1
+        fi
+        sleep 30
+        waited=$((waited + 30))
+    done
+    "$@"
 }
 
 flags=(-j "$SIGNOFF_THREADS")
@@ -171,7 +190,6 @@ step "Vt share, top" make vt-share-cre_top $ROUTED_DEF
 step "flat timing, routed" make flat-timing-routed
 step "flat timing, own check fails on a bad input" make flat-timing-fails
 step "clock tree, flat" make clock-tree-report
-step "idle power" make idle-power
 step "idle power, own check fails on bad inputs" make idle-power-fails
 
 step "ECO touched count, slice" make eco-touched-cre_slice
@@ -184,7 +202,6 @@ step "scan shift, ECO top" make scan-shift-eco-cre_top
 step "Vt share, ECO slice" make vt-share-eco-cre_slice
 step "Vt share, ECO top" make vt-share-eco-cre_top
 step "clock tree, ECO, flat" make clock-tree-report-eco
-step "idle power, ECO" make idle-power-eco
 
 step "1.20 GHz touched count, slice" make eco-touched-1200-cre_slice
 step "1.20 GHz touched count, top" make eco-touched-1200-cre_top
@@ -196,7 +213,6 @@ step "scan shift, 1.20 GHz top" make scan-shift-1200-cre_top
 step "Vt share, 1.20 GHz slice" make vt-share-1200-cre_slice
 step "Vt share, 1.20 GHz top" make vt-share-1200-cre_top
 step "clock tree, 1.20 GHz, flat" make clock-tree-report-1200
-step "idle power, 1.20 GHz" make idle-power-1200
 
 step "portrait netlists equal the frozen ones, slice" make rename-equiv-cre_slice_portrait
 step "portrait netlists equal the frozen ones, top" make rename-equiv-cre_top_portrait
@@ -211,7 +227,6 @@ step "Vt share, portrait slice" make vt-share-cre_slice_portrait
 step "Vt share, portrait top" make vt-share-cre_top_portrait
 step "flat timing, portrait" make flat-timing-portrait
 step "clock tree, portrait, flat" make clock-tree-report-portrait
-step "idle power, portrait" make idle-power-portrait
 
 step "portrait ECO touched count, slice" make eco-touched-cre_slice_portrait
 step "portrait ECO touched count, top" make eco-touched-cre_top_portrait
@@ -223,7 +238,13 @@ step "scan shift, portrait ECO top" make scan-shift-eco-cre_top_portrait
 step "Vt share, portrait ECO slice" make vt-share-eco-cre_slice_portrait
 step "Vt share, portrait ECO top" make vt-share-eco-cre_top_portrait
 step "clock tree, portrait ECO, flat" make clock-tree-report-portrait-eco
-step "idle power, portrait ECO" make idle-power-portrait-eco
+
+# Idle power, each once its slice's sign-off has reported
+step "idle power" after_report build/signoff/cre_slice/report.json make idle-power
+step "idle power, 1.20 GHz" after_report build/signoff/cre_slice_1200/report.json make idle-power-1200
+step "idle power, portrait" after_report build/signoff/cre_slice_portrait/report.json make idle-power-portrait
+step "idle power, ECO" after_report build/signoff/cre_slice_eco/report.json make idle-power-eco
+step "idle power, portrait ECO" after_report build/signoff/cre_slice_portrait_eco/report.json make idle-power-portrait-eco
 
 # The sign-off chains
 collect
