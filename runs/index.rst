@@ -421,3 +421,12 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - 0
      - 0
      - 45,722 (die)
+   * - :doc:`release_1_2`
+     - all ten
+     - GDS, sign-off (8 of 10)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

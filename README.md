@@ -6,6 +6,49 @@ Yangqin-CRE is a collective copy and reduction engine for the scale-up endpoint 
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the protocol models in [doc/protocol_model.rst](doc/protocol_model.rst). Every run that decided something has a record in [runs/](runs/index.rst).
 
+## Release 1.2
+
+![routed portrait top: four slices in a column beside the strip](runs/pictures/cre_top_portrait_routed.png)
+
+**Release 1.2 is not cut yet.** The portrait derivative's four configurations are signed off: `SIGNOFF PASS` at `cre_slice_portrait`, `cre_top_portrait`, `cre_slice_portrait_eco` and `cre_top_portrait_eco`, run with `--record` on the layouts of the portrait freeze (commit 85eb60f). The first `make signoff RELEASE=1` on a clean checkout (commit cc97c93) rebuilt every revision of both outlines to GDS, found the landscape layouts byte-identical to release 1.1's and the portrait base identical to its freeze, and gave `SIGNOFF PASS` under the release bars at eight of the ten configurations, three of the four portrait ones among them. It did not finish: the disk filled when a second run was started beside it, which stopped both 1.15 GHz tops' sign-offs, and one idle power check had already failed on an ordering fault of the new parallel script, fixed in commit 715fde3 ([runs/release_1_2.rst](runs/release_1_2.rst)). One clean run of the fixed script is open.
+
+The portrait derivative keeps the RTL, the testbench, the synthesized netlists, the constraints and the limits of the landscape block, under the names `cre_slice_portrait` and `cre_top_portrait` in every view. The names come from copies of the frozen netlists, RTL and benches made by a script in the build, each netlist copy proved equal to its original, so the sign-off judges each portrait level against its own renamed RTL and nothing is pending for the renaming. The slice keeps the landscape outline with every pin on its east edge. The top is derived from the slice column and a 44.06 um strip along its east side, with the descriptor queue at the strip's south end, the tag table inside the strip on the channel between slices 1 and 2, every data pin on the east edge beside its slice, and the clock trunk running north along the strip's west side ([runs/portrait_trial_1.rst](runs/portrait_trial_1.rst), [runs/portrait_base_1.rst](runs/portrait_base_1.rst)). The base already met 0.869 ns, so the 1.15 GHz round only padded hold at the slice and changed nothing at the top ([runs/portrait_eco_1.rst](runs/portrait_eco_1.rst)).
+
+| target (specification) | limit | portrait base, 0.909 ns | portrait 1.15 GHz revision, 0.869 ns | step |
+|---|---|---|---|---|
+| sign-off verdict | `SIGNOFF PASS` | slice PASS (28 checks), top PASS (29) | slice PASS (29), top PASS (30) | `signoff run` of each |
+| core clock, setup at SS with 5% OCV | met | slice +59.1 ps, top +62.0 ps, flat +51.7 ps | slice +19.1 ps, top +22.0 ps, flat +11.7 ps | sign-off of each level; own flat timing |
+| hold at FF, 8 ps uncertainty | met | slice +6.0 ps, top +10.6 ps, flat +9.1 ps | slice +9.1 ps, top +10.6 ps, flat +9.1 ps | the same |
+| port budgets, uncertainty, derates | the limits files | pass at both levels | pass at both levels | sign-off |
+| throughput, staged beats per 100 cycles | at least 95 | 100 | 100, and 1.1507 beats per ns (goal 1.092) | sign-off's bench and goals |
+| clk insertion delay, flat at SS | at most 595 ps | 475.0 ps | 475.0 ps | own clock tree check |
+| clk skew, flat at SS | at most 100 ps | 65.4 ps | 65.5 ps | own clock tree check |
+| SLVT share of cells | at most 28% | 2.14% flat (slice 1.57%, top 2.77%) | 2.14% flat (slice 1.56%, top 2.77%) | own Vt check |
+| idle standard-cell power | at most 15% of full load | 9.84% (slices alone 2.50%) | 9.56% (slices alone 2.36%) | own idle power check |
+| static IR drop per rail | 1.5% a level | slice 0.39%, top 0.89% | slice 0.41%, top 0.92% | sign-off |
+| instances touched by the 1.15 GHz round, against the portrait base | at most 4% a level | \- | slice 0.88% (0.48% of cells and macros), top 0.00% | own touched count |
+| equivalence | proved | renamed netlists equal to the frozen ones | ECO netlists equal to the portrait base | equivalence tool; sign-off's equiv and rtl |
+| die area | slice 5,900 um2, top 47,900 um2 | slice 5,892 um2 (76.57 x 76.95 um), top 45,722 um2 (123.34 x 370.71 um) | unchanged | sign-off's goals |
+| partition utilization | 54% | 54.6% | unchanged | own floorplan check |
+| channels between partitions | at most 12 um | 11.99 um, along the column | unchanged | own floorplan check |
+| scan | every chain shifts | 12 chains at the top, 8 of them through the slices | the same on the ECO netlists | own scan shift check |
+| DRC, LVS, routing | none beyond a stock block's | clean at both levels | clean at both levels | sign-off |
+| coverage | at least 90% of lines and branches | top 100% and 99.3%, slice 100% and 100% | the same | sign-off |
+| mutants caught | 85% of all, 70% of control logic | top 100% and 85%, slice 100% and 100% | the same | sign-off |
+| no landscape name in a portrait view | none | 18 views checked | \- | own name check |
+
+The figures come from the `--record` sign-offs and our own checks on the layouts of the portrait freeze ([runs/portrait_base_1.rst](runs/portrait_base_1.rst), [runs/portrait_eco_1.rst](runs/portrait_eco_1.rst)); the release run's passing sign-offs and own checks repeated every one of them that they cover.
+
+Landscape block in release 1.2: its three revisions are unchanged, and their netlists, routed databases, DEFs and parasitics are byte-identical to release 1.1's (`make landscape-hashes`, 22 files). The testbench gained a phase at the end of `formats` that walks every significand bit of both operands through every lane, which catches mutant 27 of the 1.20 GHz grade at any period: that top's mutants check now catches 30 of 30 (17 of 20 in the control draw) ([runs/mutant_27.rst](runs/mutant_27.rst)).
+
+Open items, in both outlines:
+
+- Three mutants of the control draw survive at the top: two only keep a clock running longer (the decode registers' term of the control gate's busy signal, and a slice gate's activity count reset to 1), and one changes no output (the compare that closes a peer chunk number's entry).
+- The exchange still has usage rules for software: the send and the receive of one exchange step are queued next to each other, and a send that reads operand B locally goes in parts of at most 16 chunks (interface, section "Peer receive port").
+- The top's scan reorder in the clock tree step stopped at a placement density of 0.50 on a chain end that it could not follow; 0.55, in use, is not affected ([runs/top_hold_1.rst](runs/top_hold_1.rst)).
+
+What the release does not cover is as in release 1.1: the SRAMs have typical-only views, DRC runs on the windows that the sign-off draws, and LVS traces metal and vias to the cells' pins without device extraction.
+
 ## Release 1.1
 
 ![1.20 GHz grade: the cells that its top round touched, in red](runs/pictures/cre_top_eco_1200.png)
