@@ -156,7 +156,7 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | `make rename-equiv-cre_top_portrait`, `make portrait-names` | the renamed netlists proved equal to the frozen ones (also for the slice), and no landscape cell name in any portrait view |
 | `make portrait-checks`, `make portrait-eco-checks` | our own target checks on the portrait base and on its 1.15 GHz revision |
 | `make eco-cre_slice_portrait`, `make eco-cre_top_portrait` | the portrait's 1.15 GHz round on each level of its frozen base |
-| `signoff run signoff/cre_slice_portrait.toml` | the sign-off of the portrait slice (`cre_top_portrait`, and `cre_slice_portrait_eco` and `cre_top_portrait_eco` for the 1.15 GHz revision) |
+| `signoff run signoff/cre_slice_portrait.toml` | the sign-off of the portrait slice, after `make portrait-sources` (`cre_top_portrait`, and `cre_slice_portrait_eco` and `cre_top_portrait_eco` for the 1.15 GHz revision, the top with `-D frozen=netlist` where its round left the DEF as the base's) |
 | `make landscape-hashes`, `make portrait-hashes` | the landscape layouts compared with release 1.1's hashes, and the portrait base with its freeze |
 | `make congestion-map-cre_top_portrait` | the global route's demand against the routing tracks, as a picture in `runs/pictures` (for every level) |
 
