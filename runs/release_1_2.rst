@@ -38,7 +38,20 @@ The run did not finish, for two reasons:
 Second run, commit 715fde3
 --------------------------
 
-We cloned commit 715fde3 into an empty folder and started ``make signoff RELEASE=1`` at 07:21 UTC, with the disk cleared. This record is written while it runs; its outcome is in the README's release 1.2 section.
+We cloned commit 715fde3 into an empty folder and started ``make signoff RELEASE=1`` at 07:21 UTC, with the disk cleared. By 09:10 UTC it had passed 82 of its 85 steps with none failed. They are 72 steps of layouts and own checks, with the landscape layouts again byte-identical to release 1.1's and the portrait base to its freeze, and the idle power checks of the landscape base, the 1.20 GHz grade, the portrait base and the landscape 1.15 GHz revision, the last of which now waited for its slice's report and passed (10.42%). The other ten are steps of the sign-off chains: the grade's two round-alone counts and eight sign-offs under the release bars, the same eight as in the first run:
+
+::
+
+    SIGNOFF PASS cre_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cre_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cre_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cre_slice_1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cre_top_1200: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS cre_slice_portrait: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cre_top_portrait: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cre_slice_portrait_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The tops took 50 minutes each this time, three at a time beside the idle power runs. The two 1.15 GHz tops' sign-offs (``cre_top_eco`` and ``cre_top_portrait_eco``, started at 08:52) and the portrait revision's idle power check were still running when the session's time for landing ran out, so the run did not finish and its last three steps are not recorded. Both of those tops passed ``signoff run`` on the same layouts outside a release run (the landscape one in release 1.1, whose layouts these are byte for byte, and the portrait one with ``--record``, :doc:`portrait_eco_1`), but release 1.2 needs one run that passes every step, and that run is open.
 
 What these runs leave out
 -------------------------
