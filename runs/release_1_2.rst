@@ -51,7 +51,7 @@ We cloned commit 715fde3 into an empty folder and started ``make signoff RELEASE
     SIGNOFF PASS cre_top_portrait: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
     SIGNOFF PASS cre_slice_portrait_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The tops took 50 minutes each this time, three at a time beside the idle power runs. The two 1.15 GHz tops' sign-offs (``cre_top_eco`` and ``cre_top_portrait_eco``, started at 08:52) and the portrait revision's idle power check were still running when the session's time for landing ran out, so the run did not finish and its last three steps are not recorded. Both of those tops passed ``signoff run`` on the same layouts outside a release run (the landscape one in release 1.1, whose layouts these are byte for byte, and the portrait one with ``--record``, :doc:`portrait_eco_1`), but release 1.2 needs one run that passes every step, and that run is open.
+The tops took 50 minutes each this time, three at a time beside the idle power runs. The two 1.15 GHz tops' sign-offs (``cre_top_eco`` and ``cre_top_portrait_eco``, started at 08:52) and the portrait revision's idle power check were still running when the run had to be stopped, so it did not finish and its last three steps are not recorded. Both of those tops passed ``signoff run`` on the same layouts outside a release run (the landscape one in release 1.1, whose layouts these are byte for byte, and the portrait one with ``--record``, :doc:`portrait_eco_1`), but release 1.2 needs one run that passes every step, and that run is open.
 
 What these runs leave out
 -------------------------

@@ -10,7 +10,7 @@ The design is described in [doc/specification.rst](doc/specification.rst), its p
 
 ![routed portrait top: four slices in a column beside the strip](runs/pictures/cre_top_portrait_routed.png)
 
-**Release 1.2 is not cut yet.** The portrait derivative's four configurations are signed off: `SIGNOFF PASS` at `cre_slice_portrait`, `cre_top_portrait`, `cre_slice_portrait_eco` and `cre_top_portrait_eco`, run with `--record` on the layouts of the portrait freeze (commit 85eb60f). The first `make signoff RELEASE=1` on a clean checkout (commit cc97c93) rebuilt every revision of both outlines to GDS, found the landscape layouts byte-identical to release 1.1's and the portrait base identical to its freeze, and gave `SIGNOFF PASS` under the release bars at eight of the ten configurations, three of the four portrait ones among them. It did not finish: the disk filled when a second run was started beside it, which stopped both 1.15 GHz tops' sign-offs, and one idle power check had already failed on an ordering fault of the new parallel script, fixed in commit 715fde3. A clean run of 715fde3 then passed 82 of its 85 steps with none failed, the same eight sign-offs among them, but its two 1.15 GHz tops' sign-offs and one idle power check were still running when the session's time ran out ([runs/release_1_2.rst](runs/release_1_2.rst)). One run of `make signoff RELEASE=1` that passes every step is open, and release 1.2 has no commit yet.
+**Release 1.2 is not cut yet.** The portrait derivative's four configurations are signed off: `SIGNOFF PASS` at `cre_slice_portrait`, `cre_top_portrait`, `cre_slice_portrait_eco` and `cre_top_portrait_eco`, run with `--record` on the layouts of the portrait freeze (commit 85eb60f). The first `make signoff RELEASE=1` on a clean checkout (commit cc97c93) rebuilt every revision of both outlines to GDS, found the landscape layouts byte-identical to release 1.1's and the portrait base identical to its freeze, and gave `SIGNOFF PASS` under the release bars at eight of the ten configurations, three of the four portrait ones among them. It did not finish: the disk filled when a second run was started beside it, which stopped both 1.15 GHz tops' sign-offs, and one idle power check had already failed on an ordering fault of the new parallel script, fixed in commit 715fde3. A clean run of 715fde3 then passed 82 of its 85 steps with none failed, the same eight sign-offs among them, but its two 1.15 GHz tops' sign-offs and one idle power check were still running when the run had to be stopped ([runs/release_1_2.rst](runs/release_1_2.rst)). One run of `make signoff RELEASE=1` that passes every step is open, and release 1.2 has no commit yet.
 
 The portrait derivative keeps the RTL, the testbench, the synthesized netlists, the constraints and the limits of the landscape block, under the names `cre_slice_portrait` and `cre_top_portrait` in every view. The names come from copies of the frozen netlists, RTL and benches made by a script in the build, each netlist copy proved equal to its original, so the sign-off judges each portrait level against its own renamed RTL and nothing is pending for the renaming. The slice keeps the landscape outline with every pin on its east edge. The top is derived from the slice column and a 44.06 um strip along its east side, with the descriptor queue at the strip's south end, the tag table inside the strip on the channel between slices 1 and 2, every data pin on the east edge beside its slice, and the clock trunk running north along the strip's west side ([runs/portrait_trial_1.rst](runs/portrait_trial_1.rst), [runs/portrait_base_1.rst](runs/portrait_base_1.rst)). The base already met 0.869 ns, so the 1.15 GHz round only padded hold at the slice and changed nothing at the top ([runs/portrait_eco_1.rst](runs/portrait_eco_1.rst)).
 
