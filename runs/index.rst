@@ -423,7 +423,7 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - 45,722 (die)
    * - :doc:`release_1_2`
      - all ten
-     - GDS, sign-off (8 of 10 in both runs)
+     - GDS, sign-off: 10 of 10 and 85 of 85 steps in the third run (8 of 10 in the first two)
      - \-
      - \-
      - \-

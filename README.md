@@ -10,7 +10,7 @@ The design is described in [doc/specification.rst](doc/specification.rst), its p
 
 ![routed portrait top: four slices in a column beside the strip](runs/pictures/cre_top_portrait_routed.png)
 
-**Release 1.2 is not cut yet.** The portrait derivative's four configurations are signed off: `SIGNOFF PASS` at `cre_slice_portrait`, `cre_top_portrait`, `cre_slice_portrait_eco` and `cre_top_portrait_eco`, run with `--record` on the layouts of the portrait freeze (commit 85eb60f). The first `make signoff RELEASE=1` on a clean checkout (commit cc97c93) rebuilt every revision of both outlines to GDS, found the landscape layouts byte-identical to release 1.1's and the portrait base identical to its freeze, and gave `SIGNOFF PASS` under the release bars at eight of the ten configurations, three of the four portrait ones among them. It did not finish: the disk filled when a second run was started beside it, which stopped both 1.15 GHz tops' sign-offs, and one idle power check had already failed on an ordering fault of the new parallel script, fixed in commit 715fde3. A clean run of 715fde3 then passed 82 of its 85 steps with none failed, the same eight sign-offs among them, but its two 1.15 GHz tops' sign-offs and one idle power check were still running when the run had to be stopped ([runs/release_1_2.rst](runs/release_1_2.rst)). One run of `make signoff RELEASE=1` that passes every step is open, and release 1.2 has no commit yet.
+**Release 1.2 is commit a59a115.** `make signoff RELEASE=1` on a clean checkout of that commit, without any file outside it, rebuilt every revision of both outlines from the RTL to GDS, found the landscape block's netlists, routed databases, DEFs and parasitics byte-identical to release 1.1's (22 files) and the portrait base's to its freeze (10 files), ran `signoff run --release` on all ten configurations and every own target check, and gave `SIGNOFF PASS` at each, in every mode and corner, with nothing pending: all 85 steps passed in one uninterrupted run of 2 h 38 min on 15 cores, with the sign-offs in three chains side by side ([runs/release_1_2.rst](runs/release_1_2.rst)). `make handoff` in the same checkout then wrote both outlines' revisions, and no tracked file had changed. Two earlier release runs, of commits cc97c93 and 715fde3, did not finish (a full disk, an ordering fault of the parallel script fixed in 715fde3, and the end of a session); the record keeps them.
 
 The portrait derivative keeps the RTL, the testbench, the synthesized netlists, the constraints and the limits of the landscape block, under the names `cre_slice_portrait` and `cre_top_portrait` in every view. The names come from copies of the frozen netlists, RTL and benches made by a script in the build, each netlist copy proved equal to its original, so the sign-off judges each portrait level against its own renamed RTL and nothing is pending for the renaming. The slice keeps the landscape outline with every pin on its east edge. The top is derived from the slice column and a 44.06 um strip along its east side, with the descriptor queue at the strip's south end, the tag table inside the strip on the channel between slices 1 and 2, every data pin on the east edge beside its slice, and the clock trunk running north along the strip's west side ([runs/portrait_trial_1.rst](runs/portrait_trial_1.rst), [runs/portrait_base_1.rst](runs/portrait_base_1.rst)). The base already met 0.869 ns, so the 1.15 GHz round only padded hold at the slice and changed nothing at the top ([runs/portrait_eco_1.rst](runs/portrait_eco_1.rst)).
 
@@ -37,7 +37,7 @@ The portrait derivative keeps the RTL, the testbench, the synthesized netlists, 
 | mutants caught | 85% of all, 70% of control logic | top 100% and 85%, slice 100% and 100% | the same | sign-off |
 | no landscape name in a portrait view | none | 18 views checked | \- | own name check |
 
-The figures come from the `--record` sign-offs and our own checks on the layouts of the portrait freeze ([runs/portrait_base_1.rst](runs/portrait_base_1.rst), [runs/portrait_eco_1.rst](runs/portrait_eco_1.rst)); the release run's passing sign-offs and own checks repeated every one of them that they cover.
+Every figure in the table comes from the release run of a59a115, and each equals the one that the `--record` sign-offs and our own checks gave on the layouts of the portrait freeze ([runs/portrait_base_1.rst](runs/portrait_base_1.rst), [runs/portrait_eco_1.rst](runs/portrait_eco_1.rst)).
 
 Landscape block in release 1.2: its three revisions are unchanged, and their netlists, routed databases, DEFs and parasitics are byte-identical to release 1.1's (`make landscape-hashes`, 22 files). The testbench gained a phase at the end of `formats` that walks every significand bit of both operands through every lane, which catches mutant 27 of the 1.20 GHz grade at any period: that top's mutants check now catches 30 of 30 (17 of 20 in the control draw) ([runs/mutant_27.rst](runs/mutant_27.rst)).
 
