@@ -24,6 +24,7 @@
     "files": [
       "rtl/cre_pkg.sv",
       "rtl/cre_sync.sv",
+      "rtl/cre_sync_clear.sv",
       "rtl/cre_reset_sync.sv",
       "rtl/cre_clock_gate.sv",
       "rtl/cre_sram_1p.sv",

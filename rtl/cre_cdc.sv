@@ -25,8 +25,12 @@ module cre_cdc (
 );
 
     // Resets seen across the domains. The crossing's write side is held at
-    // once by the asserted core reset, but the AHB side sees core_ready only
-    // through a plain synchronizer, so no asynchronous edge reaches the bus.
+    // once by the asserted core reset. The AHB side takes core_ready from
+    // that same reset, through two more flops so that its asynchronous fall
+    // never reaches the bus. On release core_ready therefore rises two edges
+    // after the write side has left reset, and a doorbell that the bus
+    // accepts is always written. Two synchronizers of the pin would release
+    // in either order.
     logic core_out_of_reset;
 
     cre_reset_sync u_sync_core_reset (
@@ -37,7 +41,7 @@ module cre_cdc (
 
     cre_sync u_sync_core_ready (
         .clk(hclk),
-        .d  (rst_n),
+        .d  (core_out_of_reset),
         .q  (core_ready)
     );
 
@@ -87,10 +91,16 @@ module cre_cdc (
         end
     end
 
-    cre_sync #(.WIDTH(3)) u_sync_read_pointer (
-        .clk(hclk),
-        .d  (read_gray),
-        .q  (read_gray_synced)
+    // The copy of the read pointer is cleared by hresetn with the write
+    // pointer, so that a doorbell in the first cycle after a one-cycle
+    // hresetn is not compared with the read pointer from before the reset.
+    // A core reset needs no clear, since core_ready rises only two edges
+    // after the write side has left reset.
+    cre_sync_clear #(.WIDTH(3)) u_sync_read_pointer (
+        .clk  (hclk),
+        .clear(!hresetn),
+        .d    (read_gray),
+        .q    (read_gray_synced)
     );
 
     // Read side (clk)

@@ -129,11 +129,14 @@ module cre_req (
         end
     end
 
-    // A report with no write outstanding, or more than 511 outstanding, is a fault of the fabric
+    // A report with no write outstanding, or more than 511 outstanding, is a
+    // fault of the fabric. Both count at the ports: writes_sent already holds
+    // the write at the port this cycle and writes_done the report of the
+    // cycle before, so a write counts ahead of a report in its own cycle.
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (!(done_valid && writes_sent == reported));
-            assert (!(writes_sent - reported > 10'd511));
+            assert (!(done_valid && writes_sent - 10'(wr_valid) == reported));
+            assert (!(writes_sent - writes_done > 10'd511));
         end
     end
 

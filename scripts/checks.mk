@@ -91,6 +91,21 @@ reset-xcheck-fails: $(XCHECK_SOURCES) scripts/reset_xcheck.py
 	@grep -m 1 'req_peer is unknown' $(XCHECK_DIR)/bad.log
 	@echo "reset check failed on the missing reset of req_peer, as it must"
 
+# Doorbells around the release of rst_n, with the crossing's two reset
+# synchronizers on hclk released an edge apart in either order
+.PHONY: release-race
+RACE_DIR := $(CHECKS_DIR)/release_race
+RACE_SOURCES := $(call design_files,design.json) $(MACRO_MODELS) tb/cre_tb_pkg.sv tb/cre_ahb_master.sv \
+    tb/cre_release_race_tb.sv
+
+release-race: $(RACE_SOURCES)
+	@rm -rf $(RACE_DIR)
+	@mkdir -p $(RACE_DIR)
+	@printf '%s\n' $(RACE_SOURCES) > $(RACE_DIR)/run.f
+	@{ $(call CHECK_RTL_SIM,cre_release_race_tb,$(RACE_DIR)/run.f) > $(RACE_DIR)/sim.log 2>&1; status=$$?; \
+	    grep -E '^(held|ERROR|RACE)' $(RACE_DIR)/sim.log; \
+	    test $$status -eq 0 && grep -q '^RACE PASS' $(RACE_DIR)/sim.log || { echo "see $(RACE_DIR)/sim.log"; false; }; }
+
 # Vt share of the standard cells, taps and fillers left out
 # SLVT is limited to 28% of cells, and the base revision stays under 15% to hold idle power.
 # The ECO revision clears the aim, since its rounds may swap Vt up to the limit.

@@ -42,6 +42,7 @@ step "configurations of the 1.20 GHz grade, top" signoff_verdict signoff/cre_top
 step "two engines exchanging in every order, across restarts and a reset, with forwarding and local work, and its check failing on a bad beat" \
     make exchange exchange-plain exchange-parts exchange-restart exchange-reset exchange-local-b exchange-forward \
         exchange-between exchange-ready exchange-fails
+step "doorbells around the core reset release, with the crossing's reset synchronizers an edge apart" make release-race
 step "slice synthesis" make synth-slice
 step "slice placement" make place-cre_slice
 step "constraint check, slice" make constraint-check-cre_slice

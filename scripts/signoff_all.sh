@@ -185,6 +185,7 @@ step "floorplan, top" make floorplan-check-cre_top
 step "scan shift, slice" make scan-shift-cre_slice $ROUTED
 step "scan shift, top" make scan-shift-cre_top $ROUTED
 step "four-state reset" make reset-xcheck
+step "doorbells around the core reset release" make release-race
 step "Vt share, slice" make vt-share-cre_slice $ROUTED_DEF
 step "Vt share, top" make vt-share-cre_top $ROUTED_DEF
 step "flat timing, routed" make flat-timing-routed

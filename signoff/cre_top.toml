@@ -62,8 +62,8 @@ reason = "FIFO words written on hclk and read on clk only after the synchronized
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_cdc.u_sync_core_reset.first_stage", "u_cdc.u_sync_core_reset.sync_rst_n", "u_core_reset_sync.first_stage", "u_core_reset_sync.sync_rst_n", "u_cdc.u_sync_core_ready.first_stage"]
-reason = "the core reset pin is asynchronous: asserted at once and released through two flops on each clock"
+to = ["u_cdc.u_sync_core_reset.first_stage", "u_cdc.u_sync_core_reset.sync_rst_n", "u_core_reset_sync.first_stage", "u_core_reset_sync.sync_rst_n"]
+reason = "the core reset pin is asynchronous and reaches one reset synchronizer on each clock, asserted at once and released through two flops; core_ready on hclk is taken from the hclk one"
 
 [[crossing]]
 scheme = "reset"

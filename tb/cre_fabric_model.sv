@@ -32,6 +32,7 @@ module cre_fabric_model
   int done_delay_min = 20;
   int done_delay_max = 60;
   bit done_hold = 0;
+  bit done_at_limit = 0;     // report early rather than pass the outstanding write limit
   int release_skew = 0;
   int late_reads[beat_addr_t];
 
@@ -40,6 +41,7 @@ module cre_fabric_model
   int reads = 0;
   int writes = 0;
   int returns = 0;
+  int most_unreported = 0;
 
   int errors = 0;
   string first_error;
@@ -206,8 +208,13 @@ module cre_fabric_model
             write.due = cycle + pick(done_delay_min, done_delay_max);
           end
           unreported.push_back(write);
-          if (unreported.size() > MAX_UNREPORTED_WRITES) begin
-            fail($sformatf("%0d writes sent and not yet reported", unreported.size()));
+          // A report in this cycle was taken off the list an edge ago, but
+          // the write of this cycle counts ahead of it
+          if (unreported.size() + int'(req_done) > most_unreported) begin
+            most_unreported = unreported.size() + int'(req_done);
+          end
+          if (unreported.size() + int'(req_done) > MAX_UNREPORTED_WRITES) begin
+            fail($sformatf("%0d writes sent and not yet reported", unreported.size() + int'(req_done)));
           end
           if (!req_peer && req_tag != 0) begin
             fail($sformatf("local write with tag %0d", req_tag));
@@ -275,8 +282,11 @@ module cre_fabric_model
       end
 
       // Writes performed, reported in the order sent. A local write reaches
-      // memory with its report, so later reads return the new beat.
-      if (!done_hold && unreported.size() > 0 && unreported[0].due <= cycle) begin
+      // memory with its report, so later reads return the new beat. With
+      // done_at_limit, a report goes out early when a write in the next
+      // cycle would otherwise pass the limit.
+      if (!done_hold && unreported.size() > 0 &&
+          (unreported[0].due <= cycle || (done_at_limit && unreported.size() >= MAX_UNREPORTED_WRITES - 1))) begin
         if (unreported[0].local_write) begin
           memory_override[unreported[0].addr] = unreported[0].data;
         end

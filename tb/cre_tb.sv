@@ -264,8 +264,9 @@ module cre_tb;
     rst_n = 1;
   endtask
 
-  // The doorbell of desc in the first hclk cycle after core_ready rises,
-  // with its words written while the core is still in reset
+  // The doorbell of desc with its data phase in the first hclk cycle after
+  // core_ready rises at the fourth edge that sees rst_n high, and its words
+  // written while the core is still in reset
   task automatic ring_at_core_ready(descriptor_t desc);
     bit accepted;
     int high_edges;
@@ -275,7 +276,7 @@ module cre_tb;
     reg_write(REG_DESC3, desc.d);
     release_core_reset();
     high_edges = 0;
-    while (high_edges < 2) begin
+    while (high_edges < 3) begin
       @(posedge hclk);
       if (rst_n) begin
         high_edges++;
@@ -1258,6 +1259,31 @@ module cre_tb;
       expect_submit(make_descriptor(OP_REDUCE, n % 3, 1, n % 2, 16));
     end
     wait_done();
+    test_writes_at_limit();
+  endtask
+
+  // A receive of 1500 beats written at one beat a cycle, with every report
+  // held back 900 to 1000 cycles unless 511 writes would be outstanding
+  // without it. In the steady state a write and a report share each cycle
+  // with 511 writes outstanding, which the limit allows.
+  task automatic test_writes_at_limit();
+    u_fabric.credit_delay_min = 1;
+    u_fabric.credit_delay_max = 2;
+    u_fabric.done_delay_min = 900;
+    u_fabric.done_delay_max = 1000;
+    u_fabric.done_at_limit = 1;
+    u_peer.delay_min = 0;
+    u_peer.delay_max = 0;
+    u_fabric.most_unreported = 0;
+    expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 1500));
+    wait_done(5000);
+    $display("writes outstanding at most: %0d of %0d", u_fabric.most_unreported, MAX_UNREPORTED_WRITES);
+    if (u_fabric.most_unreported != MAX_UNREPORTED_WRITES) begin
+      fail($sformatf("the receive reached %0d outstanding writes, so the limit of %0d was not tested",
+                     u_fabric.most_unreported, MAX_UNREPORTED_WRITES));
+    end
+    u_fabric.done_at_limit = 0;
+    fabric_defaults();
   endtask
 
   // COMPLETED counted up to total on zero-length descriptors, rung in
@@ -1812,6 +1838,41 @@ module cre_tb;
       expect_submit(make_descriptor(n % 2 ? OP_REDUCE : OP_COPY, n % 3, n % 3 == 2, n % 2, 16));
     end
     wait_done(20000, u_sb.queued() - offset_high);
+    test_short_hresetn();
+  endtask
+
+  // An hresetn of one cycle with the crossing's pointers at 4, the count
+  // at which a stale read pointer makes an empty crossing read as full,
+  // then a doorbell whose address phase is in the first cycle after it.
+  // The descriptor words read 0, so it queues a zero-length copy.
+  task automatic test_short_hresetn();
+    descriptor_t empty;
+    int offset;
+    bit accepted;
+    while (issued % 8 != 4) begin
+      expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 0));
+    end
+    wait_done();
+    empty = '{default: 0};
+    @(posedge hclk);
+    #(200ps);
+    offset = u_sb.completed_in_order();
+    hresetn = 0;
+    @(posedge hclk);
+    #(200ps);
+    hresetn = 1;
+    u_ahb.ring(accepted, 1);
+    issued = 0;
+    completed_offset = offset;
+    if (!accepted) begin
+      fail("doorbell in the first cycle after a one-cycle hresetn was refused");
+      expect_register(REG_STATUS, 32'h4, 32'h4);
+      reg_write(REG_STATUS, 32'h4);
+    end else begin
+      register_descriptor(empty);
+    end
+    expect_register(REG_ISSUED, 32'(issued), 32'hFFFF);
+    wait_done();
   endtask
 
   task automatic test_idle();
