@@ -231,7 +231,7 @@ Example (FP16): ``0x3C00 + 0x3C00 = 0x4000`` (1 + 1 = 2); ``0x7BFF + 0x7BFF = 0x
 Registers
 ---------
 
-The registers sit on AHB-Lite at byte offsets of ``ahb_addr``. Only 32-bit transfers (``ahb_size`` = 2) are supported; any other size gets an ERROR response and changes nothing. Transfers take no wait states, except that an ERROR response takes two cycles (``ahb_readyout`` low with ``ahb_resp`` 1, then ``ahb_readyout`` high with ``ahb_resp`` 1), as AHB-Lite requires. Offsets not listed read as 0 and ignore writes, with an OKAY response. A read that follows a write to the same register returns the written value.
+The registers sit on AHB-Lite at byte offsets of ``ahb_addr``. Only 32-bit transfers (``ahb_size`` = 2) are supported; any other size gets an ERROR response at any offset and changes nothing. Transfers take no wait states, except that an ERROR response takes two cycles (``ahb_readyout`` low with ``ahb_resp`` 1, then ``ahb_readyout`` high with ``ahb_resp`` 1), as AHB-Lite requires. Offsets not listed read as 0 and ignore writes, with an OKAY response. Writes to ``ID``, ``ISSUED`` and ``COMPLETED`` are ignored with an OKAY response. A read that follows a write to the same register returns the written value.
 
 .. list-table::
    :header-rows: 1
@@ -278,27 +278,27 @@ The registers sit on AHB-Lite at byte offsets of ``ahb_addr``. Only 32-bit trans
      - RO
      - [15:0] descriptors completed since the last reset of either domain, counted in queue order, modulo 65536; 0 while ``core_ready`` is 0
 
-A doorbell is accepted with an OKAY response, or refused with an ERROR response and ``STATUS.refused`` set, when the core is in reset (``core_ready`` 0) or the crossing is full. A refused descriptor is dropped. Accepted descriptors run in the order of their doorbells. The crossing holds 4 descriptors and the queue behind it 128, so software that keeps at most 132 descriptors outstanding (``ISSUED - COMPLETED``) is never refused. A descriptor reaches the queue within 8 ``hclk`` cycles of its doorbell when the queue has room.
+A doorbell is accepted with an OKAY response, or refused with an ERROR response and ``STATUS.refused`` set, when the core is in reset (``core_ready`` 0) or the crossing is full. A refused descriptor is dropped. Accepted descriptors run in the order of their doorbells. The crossing holds 4 descriptors and the queue behind it 128, so software that keeps at most 132 descriptors outstanding (``ISSUED - COMPLETED``) is never refused. At most 65,535 descriptors may be outstanding. A descriptor reaches the queue within 8 ``hclk`` cycles of its doorbell when the queue has room.
 
-``COMPLETED`` counts a descriptor once it and every descriptor ahead of it in the queue have completed. A descriptor has completed when the fabric has reported every one of its writes performed (``req_done``). Set-base, peer restart and zero-length descriptors complete at decode and are counted too, once every descriptor ahead of them has completed. The count reaches the register within 8 ``hclk`` cycles of the last ``req_done`` that it waits for.
+``COMPLETED`` counts a descriptor once it and every descriptor ahead of it in the queue have completed. A descriptor has completed when the fabric has reported every one of its writes performed (``req_done``). Set-base, peer restart and zero-length descriptors complete at decode and are counted too, once every descriptor ahead of them has completed. The count crosses to ``hclk`` one step per ``clk`` cycle, so a report that completes ``N`` descriptors brings the register up to date within 8 ``hclk`` cycles plus ``N - 1`` ``clk`` cycles of that ``req_done``. When more than four completions wait for reports, a count can also wait for the reports of writes sent before a later descriptor completed (six one-beat copies whose reports come one at a time can read 1, 2, 3, 3, 3 and 6).
 
 Fabric request port
 -------------------
 
-The engine sends at most one request per cycle, and only with a request credit. The fabric grants 16 credits after each reset, one per cycle with ``req_credit``, and returns one credit for each request it has taken, at most 8 cycles after the request (a request in cycle ``t`` has its credit back by cycle ``t+8``). This holds for pushes too, because the engine sends a push only with a push credit of the peer and the link layer takes every push at once. The engine never holds more than 16 credits, and the fabric must never grant more. Reads and writes share the credits. Request issue and the credit count close in one cycle: a credit that arrives in cycle ``t`` can be used by a request in cycle ``t+1``. A write takes its credit when it reaches the port. If a write finds no credit there, it and the writes behind it are not sent, and they are sent again in the same order, the first of them 13 cycles after the next credit arrives.
+The engine sends at most one request per cycle, and only with a request credit. The fabric grants 16 credits after each reset, at most one per cycle with ``req_credit``, and returns one credit for each request it has taken, at most 8 cycles after the request (a request in cycle ``t`` has its credit back by cycle ``t+8``). This holds for pushes too, because the engine sends a push only with a push credit of the peer and the link layer takes every push at once. The engine never holds more than 16 credits, and the fabric must never grant more. Reads and writes share the credits. Request issue and the credit count close in one cycle: a credit that arrives in cycle ``t`` can be used by a request in cycle ``t+1``. A write takes its credit when it reaches the port. If a write finds no credit there, it and the writes behind it are not sent, and they are sent again in the same order, the first of them 13 cycles after the next credit arrives.
 
 Reads carry a tag in ``req_tag``. The engine never has two reads outstanding with the same tag. A tag can be given to a new read once the return beat of its previous read has been taken at the port, at the earliest two cycles later. Which free tag a read takes is not specified.
 
 A write sends its 512 bits on ``wr_data`` in the same cycle as the request, and ``wr_valid`` is 1 with it. A local write carries ``req_tag`` = 0. A push (``req_peer`` 1) carries ``req_tag`` = {chunk number, beat}, where the chunk number counts the chunks of the outgoing peer stream, modulo 32, and the beat is the beat's index in its chunk. Every write with ``req_peer`` 1 is a push and advances the count, because the engine never writes the peer's memory directly. A push's ``req_addr`` is the beat address ``D + i`` of its descriptor, which the fabric uses only to route the push to the link layer, and the receiving engine places the beat by its header alone. To put data into the peer's memory, the peer runs a copy from its incoming stream (``op`` copy, ``b_peer`` 1) whose ``D`` is the destination.
 
-The fabric reports every write with one cycle of ``req_done`` once the write has been performed: a local write when any later read of its address returns the new data, and a push when the link layer has handed it to the peer's receive port. Reports come in the order in which the writes were sent, at most one per cycle. At most 511 writes may be sent and not yet reported. A read sent after a write to the same address can be served first, so software orders them with ``wait`` or ``fence``, which hold a descriptor back until the writes ahead of it have been performed.
+The fabric reports every write with one cycle of ``req_done`` once the write has been performed: a local write when any later read of its address returns the new data, and a push when the link layer has handed it to the peer's receive port. Reports come in the order in which the writes were sent, at most one per cycle. At most 511 writes may be sent and not yet reported, where a write counts from its cycle at the port and a report from its cycle at ``req_done``, the write ahead of the report when both fall in one cycle. This is the fabric's rule: it keeps it by holding back request credits or reports early, and the engine does not hold writes back for it. A read sent after a write to the same address can be served first, so software orders them with ``wait`` or ``fence``, which hold a descriptor back until the writes ahead of it have been performed.
 
 Order of requests:
 
 - A descriptor's reads are sent chunk by chunk in order. Within a chunk the A reads go first in beat order, then the B reads in beat order.
 - The beats of a chunk are written in beat order, in consecutive cycles unless the engine runs out of request credits.
 - Chunks whose result goes to the peer are written in chunk number order, and all of one chunk's beats before any beat of the next, so the peer receives its stream in sequence order. Such a chunk is written only once the engine holds a push credit for each of its beats.
-- Chunks whose result goes to local memory are written in the order in which their operands complete, so they may pass each other and peer-bound chunks. The order among chunks that complete in the same cycle is free.
+- The order of chunks whose result goes to local memory is free. They may pass each other and peer-bound chunks, and a chunk that completed later is often written first.
 - Writes take the port ahead of reads. A read is sent only when a credit is left over beyond every write already on its way through the drain, plus one more while the drain has a beat to send.
 
 Read-return port
@@ -381,9 +381,9 @@ The two domains reset separately.
 
 The fabric request port, read-return port, peer receive port and write port belong to ``clk``, and the router port and link layer attached to them must reset with ``rst_n`` (the integration rule). Each end synchronizes the release of ``rst_n`` on its own, so the router port and the link layer may leave reset up to 2 cycles before or after ``E2``. Credits are granted by the receiver, and only from the fourth cycle after its own release, so that the sender is out of reset whichever end is released first. The engine's first ``rtn_credit`` and ``prx_credit`` come no earlier than cycle ``E2 + 4``, and the fabric's first ``req_credit`` must come no earlier than the fourth cycle after the router port's release. The fabric then grants 16 request credits, and the engine grants 8 read-return credits and the peer credits of the chunks it maps. Reads outstanding and beats in flight at a core reset are discarded on both sides. While the engine is in reset, ``rtn_valid``, ``prx_valid``, ``prx_push_credit`` and ``req_credit`` are ignored. ``req_valid``, ``wr_valid``, ``rtn_credit`` and ``prx_credit`` are 0 in every cycle from the first rising edge of ``clk`` at which ``rst_n`` is low up to ``E2``, and may still be 1 in the cycle in which ``rst_n`` falls. Descriptors in the queue and in the crossing are discarded, writes not yet reported performed are forgotten, push credits are cleared, and the chunk numbers of both peer streams restart at 0. The link layer discards the credits and beats that it holds for either direction. The peer engine keeps its own numbers and push credits, as the section on the peer receive port describes.
 
-On the AHB side, ``STATUS.core_ready`` falls within 2 cycles of ``hclk`` after ``rst_n`` falls, and rises at the second rising edge of ``hclk`` at which ``rst_n`` is high. While it is 0, doorbells are refused, ``ISSUED`` is cleared and ``COMPLETED`` reads 0. A doorbell accepted in the 2 cycles of ``hclk`` before ``core_ready`` falls may be discarded with the crossing. A doorbell in the first cycle after ``core_ready`` rises is accepted.
+On the AHB side, ``STATUS.core_ready`` falls within 2 cycles of ``hclk`` after ``rst_n`` falls, and rises at the fourth rising edge of ``hclk`` at which ``rst_n`` is high. While it is 0, doorbells are refused, ``ISSUED`` is cleared and ``COMPLETED`` reads 0. A doorbell accepted in the 2 cycles of ``hclk`` before ``core_ready`` falls may be discarded with the crossing. A doorbell is accepted or refused in its data phase, so one whose data phase is the first cycle after ``core_ready`` rises (its address phase in the cycle before) is accepted, and every doorbell answered OKAY is written into the crossing.
 
-``hresetn`` resets everything on ``hclk``: ``DESC0`` to ``DESC3``, ``STATUS.refused``, ``ISSUED`` and the crossing. It is synchronous to ``hclk``, so a transfer whose address phase is in the first cycle with ``hresetn`` high is taken. Descriptors still in the crossing are discarded, and those already in the queue keep running. The core clears ``COMPLETED`` and then counts the descriptors that complete after ``hresetn`` (including those queued before it). An ``hresetn`` alone changes no address of queued work, because the base lives in the core.
+``hresetn`` resets everything on ``hclk``: ``DESC0`` to ``DESC3``, ``STATUS.refused``, ``ISSUED`` and the crossing. It is synchronous to ``hclk``, so a transfer whose address phase is in the first cycle with ``hresetn`` high is taken. Descriptors still in the crossing are discarded, and those already in the queue keep running. The core clears ``COMPLETED`` while ``hresetn`` is low and counts the descriptors that complete once it has seen the release, one ``hclk`` cycle and two ``clk`` cycles after it (including descriptors queued before the reset). Descriptors that complete while ``hresetn`` is low are never counted. An ``hresetn`` alone changes no address of queued work, because the base lives in the core.
 
 Where requests meet
 -------------------
@@ -408,6 +408,8 @@ Where requests meet
      - a write takes the port ahead of a read, and reads leave a credit for every write on its way through the drain; a write with no credit is sent again later in order
    * - a write and a later read of one address
      - the read returns the new data if its descriptor waits (``wait``, or behind a ``fence``) for the write's descriptor; otherwise the order is free
+   * - two writes to one address from different descriptors
+     - the later descriptor's data stays if it waits (``wait``, or behind a ``fence``) for the earlier one; otherwise which data stays is free
    * - descriptor queue port
      - a push from the crossing takes the queue's SRAM port ahead of the sequencer's fetch; the order of descriptors is kept
    * - doorbell during a core reset

@@ -46,6 +46,8 @@ it performed later, in the order of the writes. A descriptor completes
 when the report of its last write has come in. A descriptor with
 ``wait``, every descriptor behind a ``fence`` and a peer restart start
 only once the descriptors ahead of them have completed in this sense.
+A fenced zero-length descriptor completes at decode and holds nothing
+back.
 
 Local memory is modelled at one location ``P``. A write to ``P`` reaches
 memory with its report, and the fabric may serve a read of ``P`` before a
@@ -644,7 +646,10 @@ state.
    * - release tie-breaking
      - At most one chunk is released a cycle, the oldest eligible from
        the retire pointer. A peer-bound chunk is eligible only when it
-       is the next in peer sequence order.
+       is the next in peer sequence order. The order of local-bound
+       chunks is free at the interface, and the design takes the oldest
+       eligible chunk of each ring, the two rings in turn, so the
+       model's order is one of those the design can take.
    * - peer number check
      - With as many numbers as slots, a number is always closed by the
        time its next chunk gets a slot, so the check at allocation never
@@ -672,5 +677,6 @@ state.
    * - wait, fence and peer restart
      - A descriptor with ``wait``, every descriptor behind a ``fence``
        and a peer restart are held at decode until every earlier write
-       has been reported. A peer restart then sets both stream numbers
-       to 0.
+       has been reported. A fenced zero-length descriptor completes at
+       decode and holds nothing back. A peer restart then sets both
+       stream numbers to 0.
