@@ -40,6 +40,7 @@ include scripts/clock_tree_report.mk
 include scripts/idle_power.mk
 include scripts/eco_checks.mk
 include scripts/exchange.mk
+include scripts/copy_rate.mk
 include scripts/slack_classes.mk
 include scripts/portrait_checks.mk
 

@@ -1875,6 +1875,33 @@ module cre_tb;
     wait_done();
   endtask
 
+  // One local copy of 2000 beats, measured over the middle half of its
+  // writes. The read latency and the request credit delay come from
+  // plusargs, so that the rate can be tabled against them. This run is not
+  // among the sign-off's runs.
+  task automatic test_copy_rate();
+    int k;
+    int first;
+    int last;
+    int span;
+    u_fabric.return_latency_min = 98;
+    u_fabric.return_latency_max = 98;
+    u_fabric.credit_delay_min = MAX_CREDIT_DELAY;
+    u_fabric.credit_delay_max = MAX_CREDIT_DELAY;
+    void'($value$plusargs("read_latency_min=%d", u_fabric.return_latency_min));
+    void'($value$plusargs("read_latency_max=%d", u_fabric.return_latency_max));
+    void'($value$plusargs("credit_delay_min=%d", u_fabric.credit_delay_min));
+    void'($value$plusargs("credit_delay_max=%d", u_fabric.credit_delay_max));
+    k = u_sb.queued();
+    expect_submit(make_descriptor(OP_COPY, 0, 0, 0, 2000));
+    wait_done(40000);
+    first = u_sb.start_of(k);
+    last = u_sb.last_write_cycle();
+    span = last - first + 1;
+    $display("FIGURE local_copy_middle_beats_per_1000_cycles %0d",
+             (1000 * u_sb.writes_between(first + span / 4, last - span / 4)) / (last - span / 4 - first - span / 4 + 1));
+  endtask
+
   task automatic test_idle();
     feed(6, 16, 30, 30);
     wait_done();
@@ -1922,6 +1949,7 @@ module cre_tb;
       end
       "ahb_reset": test_ahb_reset();
       "idle": test_idle();
+      "copy_rate": test_copy_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
