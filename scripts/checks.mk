@@ -164,9 +164,8 @@ eco-touched-fails: scripts/eco_touched.py tests/cases/eco_touched_base.def tests
 	@grep '^FAIL cre_slice: touched share 9.38% above the limit' $(CHECKS_DIR)/eco_touched_bad.log
 	@echo "touched count failed on the round over 4%, as it must"
 
-# Layouts that must come out byte-identical to a frozen set: the released
-# landscape revisions to release 1.1's, and the portrait base to its netlist
-# freeze. Each reference holds sha256sum's lines for its files, written from
+# Layouts that must come out byte-identical to a frozen set: the landscape
+# revisions and the portrait base to the freeze after the crossing mends. Each reference holds sha256sum's lines for its files, written from
 # the build that the freeze records; GDS files carry timestamps and are left out.
 LANDSCAPE_LAYOUTS := $(foreach level,cre_slice cre_top,build/$(level)/synth/$(level).v build/$(level)/pnr/13_finish.odb \
     $(foreach revision,final eco eco_1200,$(addprefix build/$(level)/$(revision)/$(level).,v def spef)))
@@ -182,19 +181,19 @@ hash_compare = sha256sum $(1) > $(CHECKS_DIR)/hashes.sha256 \
 	else echo "FAIL files differ from $(3)"; false; fi
 
 .PHONY: landscape-hashes portrait-hashes hashes-fail
-landscape-hashes: $(LANDSCAPE_LAYOUTS) runs/release_1_1_layouts.sha256
+landscape-hashes: $(LANDSCAPE_LAYOUTS) runs/freeze_landscape.sha256
 	@mkdir -p $(CHECKS_DIR)
-	@$(call hash_compare,$(LANDSCAPE_LAYOUTS),runs/release_1_1_layouts.sha256,release 1.1)
+	@$(call hash_compare,$(LANDSCAPE_LAYOUTS),runs/freeze_landscape.sha256,the landscape freeze)
 
-portrait-hashes: $(PORTRAIT_LAYOUTS) runs/portrait_freeze.sha256
+portrait-hashes: $(PORTRAIT_LAYOUTS) runs/freeze_portrait.sha256
 	@mkdir -p $(CHECKS_DIR)
-	@$(call hash_compare,$(PORTRAIT_LAYOUTS),runs/portrait_freeze.sha256,the portrait freeze)
+	@$(call hash_compare,$(PORTRAIT_LAYOUTS),runs/freeze_portrait.sha256,the portrait freeze)
 
 # A reference with one hash changed must fail
-hashes-fail: $(LANDSCAPE_LAYOUTS) runs/release_1_1_layouts.sha256
+hashes-fail: $(LANDSCAPE_LAYOUTS) runs/freeze_landscape.sha256
 	@mkdir -p $(CHECKS_DIR)
-	@sed '1s/^./x/' runs/release_1_1_layouts.sha256 > $(CHECKS_DIR)/hashes_bad.sha256
-	@! ( $(call hash_compare,$(LANDSCAPE_LAYOUTS),$(CHECKS_DIR)/hashes_bad.sha256,release 1.1) ) \
+	@sed '1s/^./x/' runs/freeze_landscape.sha256 > $(CHECKS_DIR)/hashes_bad.sha256
+	@! ( $(call hash_compare,$(LANDSCAPE_LAYOUTS),$(CHECKS_DIR)/hashes_bad.sha256,the landscape freeze) ) \
 	    > $(CHECKS_DIR)/hashes_bad.log 2>&1
-	@grep -q '^FAIL files differ from release 1.1' $(CHECKS_DIR)/hashes_bad.log
+	@grep -q '^FAIL files differ from the landscape freeze' $(CHECKS_DIR)/hashes_bad.log
 	@echo "the layout comparison failed on the changed hash, as it must"

@@ -128,8 +128,8 @@ step "portrait ECO round, slice" make eco-cre_slice_portrait
 step "portrait ECO round, top" make eco-cre_top_portrait
 step "shared inputs of the own checks" make build/checks/scan/cells.v
 
-# The released landscape layouts against release 1.1's, and the portrait base against its freeze
-step "landscape layouts as released" make landscape-hashes hashes-fail
+# Both outlines' layouts against their freeze
+step "landscape layouts as frozen" make landscape-hashes hashes-fail
 step "portrait base as frozen" make portrait-hashes
 
 # A round that changes nothing writes the base's DEF again, which the frozen

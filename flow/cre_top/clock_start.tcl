@@ -125,9 +125,11 @@ foreach chain $scan_chains {
         lappend members $flop
         set source [$flop getName]
     }
-    set out_buffer [$block findInst scan_out_${index}_buffer]
-    if {![llength $members] || $source ne [scan_source [[$out_buffer findITerm A] getNet]]} {
-        error "scan chain $index does not run from scan_in\[$index\] to its output buffer"
+    # Repair can replace the stitched output buffer, so the chain's end is
+    # traced back from the port through whatever buffers drive it now
+    set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    if {![llength $members] || $source ne [scan_source $out_net]} {
+        error "scan chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
     }
     set tail [lindex $members end]
 
