@@ -208,3 +208,33 @@ The plan of the portrait derivative was read once against the requirements, with
 
 The reading passed two smaller points to the designers. The floorplan check measured channels as gaps in x, which a column reads as negative and passes; it now measures along the axis the slices line up on, and ``make floorplan-column-fails`` shows it failing. The clock tree stage moved each SRAM's clock buffer toward the core's middle in x, which puts it inside a mirrored SRAM east of the middle; it now steps out the way the SRAM's pins face, which gives the landscape layouts byte for byte as before, and in the portrait top the buffers of the tag table and the queue's high half stand east of their macros and the low half's west of its macro.
 
+
+Crossing and request port faults
+--------------------------------
+
+Three faults of the strip were found after release 1.2 by reading the RTL of the crossing and the request port against the document *Interface*, sections "Registers", "Resets" and "Fabric request port", and working each case through the RTL. The mends change when ``STATUS.core_ready`` rises, so the reset rules were worked through again by hand with them: an ``rst_n`` pulse shorter than an ``hclk`` cycle, an ``hresetn`` during a core reset, an ``hresetn`` alone and a core reset alone in mid-traffic. Each test below failed on the RTL before the mends and passes on it after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run, result
+   * - C1
+     - high
+     - Two synchronizers of ``rst_n`` on ``hclk``, one for ``core_ready`` and one for the crossing's write side, released an edge apart. A doorbell whose data phase came in the cycle between them was answered OKAY and counted in ``ISSUED``, but never written, so ``COMPLETED`` stayed one short for good.
+     - ``core_ready`` is taken from the write side's reset synchronizer through two more flops, so it rises two edges after the write side leaves reset (at the fourth ``hclk`` edge that sees ``rst_n`` high).
+     - ``make release-race`` holds each synchronizer's first stage an edge late in turn and rings a doorbell in each of 8 cycles around the release. Before: "doorbell answered OKAY 0 edges after the release, then ISSUED 1 and COMPLETED 0". After: every OKAY doorbell completes, every refused one is counted nowhere.
+   * - C2
+     - medium
+     - After an ``hresetn`` of one cycle with the crossing's pointers at 4 (modulo 8), the write side's copy of the read pointer still held 4 for two edges and made the empty crossing read as full, so a doorbell in the first cycle was refused.
+     - The copy of the read pointer is cleared by ``hresetn`` with the write pointer.
+     - ``ahb_reset`` ends with that case. Before: "doorbell in the first cycle after a one-cycle hresetn was refused". After: accepted, counted and completed.
+   * - C3
+     - low
+     - The request port's assertion counted the report of the cycle before as outstanding, so it fired with 511 writes outstanding where a write and a report shared a cycle, which the interface allows.
+     - Both assertions count at the ports, a write ahead of a report in its own cycle, and the testbench's fabric keeps the same rule.
+     - ``peer_copy`` ends with a receive of 1500 beats whose reports come 900 to 1000 cycles late unless 511 writes would be outstanding. Before: the assertion fired. After: passes with 511 outstanding at most.

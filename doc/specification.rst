@@ -51,7 +51,7 @@ The design has two levels. ``cre_slice`` is a hardened partition, one layout pla
      - slice
      - one FP32 sum or two FP16 or BF16 sums per cycle, four pipeline stages
 
-SRAMs, clock gates and synchronizers sit behind the wrappers ``cre_sram_1p``, ``cre_sram_2p``, ``cre_clock_gate``, ``cre_sync`` and ``cre_reset_sync``. The 19 macros are two ``fakeram7_128x64`` (descriptor queue), one ``fakeregfile_128x64`` (tag table) and sixteen ``fakeregfile_128x64`` (staging, four in each slice). Both macros ship with a typical view only, so the project writes their behavioural models (``macros/``), sign-off derates them by 10%, and figures that rest on them are estimates.
+SRAMs, clock gates and synchronizers sit behind the wrappers ``cre_sram_1p``, ``cre_sram_2p``, ``cre_clock_gate``, ``cre_sync``, ``cre_sync_clear`` and ``cre_reset_sync``. The 19 macros are two ``fakeram7_128x64`` (descriptor queue), one ``fakeregfile_128x64`` (tag table) and sixteen ``fakeregfile_128x64`` (staging, four in each slice). Both macros ship with a typical view only, so the project writes their behavioural models (``macros/``), sign-off derates them by 10%, and figures that rest on them are estimates.
 
 Clocks, resets and modes
 ------------------------
@@ -70,7 +70,7 @@ Clocks, resets and modes
      - 2.0 ns
      - AHB-Lite, asynchronous to ``clk``
 
-``rst_n`` is asynchronous at the pin and goes through a reset synchronizer in the core, which asserts at once and releases on ``clk``. Every other flip-flop resets synchronously or not at all, because ASAP7's scan flip-flops have no asynchronous reset. ``hresetn`` is already released on ``hclk`` by the bus, so the ``hclk`` domain uses it directly as a synchronous reset and it is timed like an AHB-Lite input. Only its copy into the core is synchronized. A reset of one domain leaves the other running, as the document *Interface* describes in its section on resets.
+``rst_n`` is asynchronous at the pin and goes through a reset synchronizer in the core, which asserts at once and releases on ``clk``. Every other flip-flop resets synchronously or not at all, because ASAP7's scan flip-flops have no asynchronous reset. ``hresetn`` is already released on ``hclk`` by the bus, so the ``hclk`` domain uses it directly as a synchronous reset and it is timed like an AHB-Lite input. Only its copy into the core is synchronized. On ``hclk``, ``rst_n`` goes through one reset synchronizer, which holds the crossing's write side, and ``core_ready`` is taken from that synchronizer's output through two more flops, so the bus accepts a doorbell only once the write side is out of reset and never sees the asynchronous edge. Two synchronizers of the pin would release in either order, and a doorbell could then be answered OKAY and never written. The write side's copy of the read pointer is cleared by ``hresetn`` with the write pointer, so an ``hresetn`` of one cycle leaves no old pointer to compare a doorbell with. A reset of one domain leaves the other running, as the document *Interface* describes in its section on resets.
 
 The router port and the link layer synchronize the release of ``rst_n`` on their own, so they may leave reset up to 2 cycles before or after the engine. The engine therefore grants its first read-return and peer credits only from the fourth cycle after its release, when the far end is out of reset too. A small counter after the reset synchronizer holds every grant until then, and the fabric keeps the same rule for its request credits.
 
@@ -85,7 +85,7 @@ The sequencer issues the local reads of a chunk, each with a tag from the free s
 
 Example: a reduce of 10 beats with operand B local makes three chunks of 4, 4 and 2 beats and 20 reads. The chunks take three slots. Each is released once its A and B beats are all staged, and the 10 result beats leave as 10 writes.
 
-A descriptor has completed once the fabric has reported every one of its writes performed with ``req_done``, which comes in the order of the writes. The request port counts the writes sent and the reports taken. A completion, counted in queue order once a descriptor's last slot has retired or it has completed at decode, waits in a four-entry queue with the count of writes sent at that moment, and is passed on to ``COMPLETED`` once the reports have reached that count. When the queue is full, a new completion is merged into its youngest entry with the newer count, which can only delay the earlier ones. A descriptor with ``wait``, every descriptor behind a ``fence`` and a peer restart are held at decode until no slot is held and no write is outstanding, so a read that follows a write to the same address returns the new data.
+A descriptor has completed once the fabric has reported every one of its writes performed with ``req_done``, which comes in the order of the writes. The request port counts the writes sent and the reports taken. A completion, counted in queue order once a descriptor's last slot has retired or it has completed at decode, waits in a four-entry queue with the count of writes sent at that moment, and is passed on to ``COMPLETED`` once the reports have reached that count. When the queue is full, a new completion is merged into its youngest entry with the newer count, which can only delay the earlier ones. A descriptor with ``wait``, every descriptor behind a ``fence`` and a peer restart are held at decode until no slot is held and no write is outstanding, so a read that follows a write to the same address returns the new data. A fenced zero-length descriptor completes at decode and holds nothing back.
 
 Every write with ``req_peer`` is a push into the peer engine's incoming stream. The engine never writes the peer's memory itself, and data meant for it is placed there by the peer's own copy from its incoming stream. A peer restart descriptor sets the chunk numbers of both streams to 0, so that two engines count from 0 again after one of them has been reset alone.
 
@@ -100,9 +100,9 @@ Two slot rings. The incoming ring (slots 16 to 31) takes every chunk with ``b_pe
 
 Two active descriptors. The sequencer has one decode register per ring. The queue head is popped into the register of its class when that register is free, and otherwise the queue waits (set-base, peer restart and every descriptor with ``b_peer`` 0 belong to the local class). A register takes the full addresses ``{base, field}`` of A, B and D at the pop, and a set-base changes the base at its own pop, so every descriptor uses the base of the latest set-base ahead of it however long it stays active. The younger register allocates only once the older has given its first chunk a slot, so descriptors start in queue order. It waits for the older one's last chunk as well when the older one is fenced, when both are peer-bound, so that the outgoing stream is the chunks of the ``d_peer`` descriptors in queue order, and when the two need operand B of different kinds. One chunk gets a slot per cycle, alternating between the registers when both can allocate. The read stage takes the read jobs of both in allocation order, as before.
 
-The drain takes the peer-bound chunk whose turn it is and the local-bound chunks in turn, and the local-bound chunks of the two rings in turn. At most one peer-bound chunk can be eligible, so its release needs no priority, and the turn and the push count for the next cycle are decided from flops ahead of the pick.
+The drain takes the peer-bound chunk whose turn it is and the local-bound chunks in turn, and the local-bound chunks of the two rings in turn, each ring's oldest eligible chunk from its retire pointer. A local-bound chunk that completed later is therefore often written first, and the interface leaves the order of local-bound chunks free. At most one peer-bound chunk can be eligible, so its release needs no priority, and the turn and the push count for the next cycle are decided from flops ahead of the pick.
 
-Completions are counted in queue order by number. Every descriptor takes a 16-bit sequence number when it is popped, and every slot keeps the number of its descriptor. A ring frees its slots in order, so the oldest unfinished descriptor of a class is the one that owns its ring's oldest held slot, or else the one in the class's decode register. Every descriptor older than the older of the two has finished, with its last slot retired or its completion at decode, and ``COMPLETED`` is moved up to it, at most 7 a cycle. A descriptor that completes at decode therefore needs no slot and is never counted ahead of an older one, even one that is popped and has not started. Nothing in this fills up, so the queue never waits for it, as long as fewer than 65,536 popped descriptors are not yet counted. The two fronts, the count target and the count are registered one after another, which delays a count by three cycles and keeps each step short. A ``wait``, a peer restart and every descriptor behind a ``fence`` start only when no older descriptor is active, no slot of either ring is held and no write is outstanding.
+Completions are counted in queue order by number. Every descriptor takes a 16-bit sequence number when it is popped, and every slot keeps the number of its descriptor. A ring frees its slots in order, so the oldest unfinished descriptor of a class is the one that owns its ring's oldest held slot, or else the one in the class's decode register. Every descriptor older than the older of the two has finished, with its last slot retired or its completion at decode, and ``COMPLETED`` is moved up to it, at most 7 a cycle. A descriptor that completes at decode therefore needs no slot and is never counted ahead of an older one, even one that is popped and has not started. Nothing in this fills up, so the queue never waits for it, as long as fewer than 65,536 popped descriptors are not yet counted. The two fronts, the count target and the count are registered one after another, which delays a count by three cycles and keeps each step short. A ``wait``, a peer restart and every descriptor behind a ``fence`` start only when no older descriptor is active, no slot of either ring is held and no write is outstanding. A fenced descriptor of zero length holds nothing back, since it completes at decode.
 
 Operand B from local reads and from the peer share the B staging write port, and the two kinds are still never in flight together. The sequencer counts a chunk's B beats as in flight from its slot's allocation, with the peer credits still to grant, and gives a chunk of the other kind its slot only when that count is back at 0. The younger descriptor waits for the older one's last slot when the two need B of different kinds. Without this, a receive that has slots can keep peer beats in flight until the peer's send has pushed, while that send waits for the peer's receive in the same way.
 
@@ -110,7 +110,41 @@ Software keeps two rules, given in the document *Interface*, section "Peer recei
 
 A chunk that receives from the peer and pushes back (``b_peer`` 1 and ``d_peer`` 1) holds its incoming slot until both its peer beats and its push credits have come. Its outgoing chunk ``j`` depends on incoming chunk ``j``, so the peer must produce that stream without waiting for the forwarded one.
 
-The rings halve the slots that one kind of traffic can use, which bounds the latencies that full rate can absorb. With one read and one write per beat on the request port, a local copy runs at 0.5 beat per cycle, and a slot then lives about 30 cycles plus the read latency ``Lr`` (8 cycles to issue, the return, 6 to the release, 12 to the port and 4 beats). The 16 local slots keep that rate for ``Lr`` up to 98 cycles, against 226 with 32 slots. A local reduce (1/3 beat per cycle) keeps its rate for ``Lr`` up to 158 cycles. A peer copy can run at 1 beat per cycle, and its 64 credits cover a loop of about 43 cycles plus the credit latency ``Lc`` and push latency ``Lp`` of the link (4 grants, the credit over the link, the release, 12 to the port, 4 beats, the push over the link, 6 to staging, 12, 4 and the reallocation). It keeps 1 beat per cycle for ``Lc + Lp`` up to 21 cycles, against 85 with 128 credits. The sustained workload measures only the busy windows after staging, which the ring size does not change.
+The rings halve the slots that one kind of traffic can use, which bounds the latencies that full rate can absorb. A local copy needs one read and one write per beat on the request port, so it can run at 0.5 beat per cycle at most, and a slot then lives about 30 cycles plus the read latency ``Lr`` (8 cycles to issue, the return, 6 to the release, 12 to the port and 4 beats). The 16 local slots would hold that rate for ``Lr`` up to 98 cycles. The engine stays below it, as the table shows. Writes take the port ahead of reads, and the reads of slots that free during a burst of writes wait for its end, so reads and writes go out in bursts that stay locked together instead of interleaving. At a long ``Lr`` every slot waits for its returns while the port is idle (at 98 cycles the port repeats 64 reads, 55 idle cycles and 64 writes). At a short ``Lr`` each switch from reads to writes costs a few idle cycles, because reads must leave a credit for every write in the drain line and a credit takes up to 8 cycles to come back (at 10 cycles, 24 reads, 5 idle cycles and 24 writes). The figures are beats written per cycle over the middle half of one local copy of 2000 beats (``make copy-rate``, in the run record *Local copy rate*).
+
+.. list-table:: Local copy rate, beats per cycle
+   :header-rows: 1
+
+   * - ``Lr``, cycles
+     - 10
+     - 30
+     - 50
+     - 70
+     - 90
+     - 98
+   * - ``Lr`` fixed, credits back after 8 cycles
+     - 0.451
+     - 0.475
+     - 0.468
+     - 0.407
+     - 0.360
+     - 0.344
+   * - ``Lr/2`` to ``Lr``, credits back after 8 cycles
+     - 0.452
+     - 0.468
+     - 0.464
+     - 0.437
+     - 0.406
+     - 0.377
+   * - ``Lr`` fixed, credits back after 1 to 8 cycles
+     - 0.470
+     - 0.479
+     - 0.468
+     - 0.407
+     - 0.360
+     - 0.344
+
+A local reduce (1/3 beat per cycle) keeps its rate for ``Lr`` up to 158 cycles. A peer copy can run at 1 beat per cycle, and its 64 credits cover a loop of about 43 cycles plus the credit latency ``Lc`` and push latency ``Lp`` of the link (4 grants, the credit over the link, the release, 12 to the port, 4 beats, the push over the link, 6 to staging, 12, 4 and the reallocation). It keeps 1 beat per cycle for ``Lc + Lp`` up to 21 cycles, against 85 with 128 credits. The sustained workload measures only the busy windows after staging, which the ring size does not change.
 
 The exchange is model-checked, with a copy of the model for each of the three parts, as the document *Protocol models* describes in section "Exchange model".
 
