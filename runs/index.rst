@@ -430,3 +430,57 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - \-
      - \-
      - \-
+   * - :doc:`copy_rate_1`
+     - ``cre_top``
+     - RTL simulation, local copy rate against read latency: 0.344 to 0.475 beat per cycle
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`crossing_mends_1`
+     - ``cre_top``
+     - GDS, flow's timing after the mends
+     - +53.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 47,832 (die)
+   * - :doc:`crossing_mends_1`
+     - ``cre_top_portrait``
+     - GDS, flow's timing after the mends (first pass stopped in the clock tree step)
+     - +33.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 45,722 (die)
+   * - :doc:`make_signoff_5`
+     - ``cre_top``
+     - sign-off at 0.909 ns
+     - +63.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 47,832 (die)
+   * - :doc:`make_signoff_5`
+     - ``cre_top_portrait``
+     - sign-off at 0.909 ns
+     - +52.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 45,722 (die)
+   * - :doc:`make_signoff_5`
+     - all ten
+     - sign-off: 10 of 10 PASS, 86 of 86 steps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

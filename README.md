@@ -6,6 +6,33 @@ Yangqin-CRE is a collective copy and reduction engine for the scale-up endpoint 
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the protocol models in [doc/protocol_model.rst](doc/protocol_model.rst). Every run that decided something has a record in [runs/](runs/index.rst).
 
+## Main after release 1.2: crossing and request port mends
+
+Main mends three faults of the strip that every release so far has (record [runs/crossing_mends_1.rst](runs/crossing_mends_1.rst)). A doorbell answered OKAY as the core left reset could be lost, because `core_ready` and the crossing's write side came from two synchronizers of `rst_n` that can release an edge apart. `core_ready` now follows the write side's own reset synchronizer and rises at the fourth `hclk` edge that sees `rst_n` high, instead of the second. A doorbell right after a one-cycle `hresetn` was refused, because the write side's copy of the read pointer kept its old value; it is now cleared by `hresetn`. The request port's assertion fired on 511 outstanding writes, which the interface allows, and now counts at the ports. Each fault has a test that failed before the mend (`make release-race`, and the ends of the `ahb_reset` and `peer_copy` runs). The slices did not change. Every top of both outlines was laid out again in one pass, and the new layouts are frozen in `runs/freeze_landscape.sha256` and `runs/freeze_portrait.sha256`.
+
+`make signoff RECORD=1` on commit 61b547b rebuilt every revision from its layouts, signed off all ten configurations and ran every own check: 86 steps passed in 1 h 36 min on 15 cores, `SIGNOFF PASS` at each configuration ([runs/make_signoff_5.rst](runs/make_signoff_5.rst)). Every figure below comes from that run. It is not a release: the release sections below describe the commits that they name, whose tops still have the three faults.
+
+| target (specification) | limit | base, 0.909 ns | 1.15 GHz, 0.869 ns | 1.20 GHz grade, 0.833 ns | portrait base, 0.909 ns | portrait 1.15 GHz, 0.869 ns |
+|---|---|---|---|---|---|---|
+| sign-off verdict | `SIGNOFF PASS` | slice PASS (28 checks), top PASS (29) | slice PASS (29), top PASS (30) | slice PASS (29), top PASS (30) | slice PASS (28), top PASS (29) | slice PASS (29), top PASS (30) |
+| setup at SS with 5% OCV: slice, top, flat | met | +72.2, +63.8, +55.5 ps | +32.2, +32.5, +15.7 ps | +28.2, +19.2, +14.3 ps | +59.1, +52.8, +46.2 ps | +19.1, +18.5, +11.7 ps |
+| hold at FF, 8 ps uncertainty: slice, top, flat | met | +3.6, +10.1, +9.6 ps | +9.2, +10.1, +9.9 ps | +9.2, +4.8, +5.5 ps | +6.0, +7.2, +8.1 ps | +9.1, +7.2, +8.1 ps |
+| staged beats per 100 cycles | at least 95 | 100 | 100; 1.1507 beats per ns (goal 1.092) | 100; 1.2005 beats per ns (goal 1.139) | 100 | 100; 1.1507 beats per ns |
+| clk insertion delay and skew, flat at SS | 595 ps, 100 ps | 445.9, 79.9 ps | 445.9, 79.9 ps | 445.7, 80.0 ps | 459.7, 63.0 ps | 459.7, 63.0 ps |
+| SLVT share, flat (slice, top) | at most 28% | 3.38% (4.63%, 1.96%) | 3.37% (4.61%, 1.96%) | 3.42% (4.64%, 2.03%) | 1.63% (1.57%, 1.70%) | 1.63% (1.56%, 1.70%) |
+| idle standard-cell power of full load (slices alone) | at most 15% | 10.38% (3.59%) | 10.15% (3.40%) | 10.03% (3.35%) | 9.52% (2.50%) | 9.33% (2.39%) |
+| static IR drop, worse rail: slice, top | 1.5% a level | 0.79%, 1.05% | 0.84%, 1.10% | 0.87%, 1.14% | 0.39%, 0.88% | 0.41%, 0.92% |
+| instances touched against the base: slice, top | at most 4% a level | \- | 1.17%, 0.00% | 1.47%, 0.23% | \- | 0.88%, 0.00% |
+| die area: slice, top | 5,900 um2, 47,900 um2 | 5,892, 47,832 um2 | unchanged | unchanged | 5,892, 45,722 um2 | unchanged |
+
+In every configuration the port budgets, derates, DRC, LVS and routing checks passed, every scan chain shifted, the ECO netlists were proved equal to their base, and our own floorplan check passed the slice's utilization (54.6%) and the channels of at most 12 um between partitions. Coverage is 100% of lines and 99.3% of branches at the top and 100% of both at the slice. The mutants checks caught 30 of 30 in the full draw and 17 of 20 in the control draw at the top, and 30 of 30 and 20 of 20 at the slice. The 1.15 GHz rounds changed nothing at either top, since the new bases meet 0.869 ns, and the 1.20 GHz round resized 112 cells of the top. A touched share is the larger of its two readings. The SRAMs have typical-only views, so paths through them, their power and the IR drop are estimates.
+
+Open items:
+
+- A local copy runs below 0.5 beat per cycle, the most that one read and one write per beat allow: 0.451 at a read latency of 10 cycles, 0.475 at 30, 0.468 at 50, 0.407 at 70, 0.360 at 90 and 0.344 at 98, with request credits back after 8 cycles (`make copy-rate`, [runs/copy_rate_1.rst](runs/copy_rate_1.rst)). Writes take the request port ahead of reads, so read and write bursts stay locked together and the port idles while every local slot waits for its returns. The staged throughput is not affected.
+- Three mutants of the control draw survive at the top, as in release 1.2: two only keep a clock running longer, and one changes no output.
+- The exchange's usage rules for software, and the top's scan reorder at a placement density of 0.50, stand as in release 1.2.
+
 ## Release 1.2
 
 ![routed portrait top: four slices in a column beside the strip](runs/pictures/cre_top_portrait_routed.png)
@@ -138,6 +165,8 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | `make bench` | the testbench at both levels, through `signoff` |
 | `make flat-timing`, `make clock-tree-report` | flat timing of the placed levels, flat clock insertion delay and skew |
 | `make scan-shift-cre_top`, `make reset-xcheck`, `make vt-share-cre_top`, `make idle-power` | the project's own target checks |
+| `make release-race` | doorbells around the release of `rst_n`, with the crossing's reset synchronizers released an edge apart (in CI) |
+| `make copy-rate` | the rate of one long local copy against the read latency (outside CI) |
 | `make exchange-plain`, `make exchange-parts` and the other `exchange-*` targets | two engines and their links: a send-first exchange, parts larger than a ring, restarts, resets, forwards and local-B sends (all in CI) |
 | `make picture-routed-cre_slice`, `make picture-routed-cre_top` | pictures of the routed levels in `runs/pictures` |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -157,7 +186,7 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | `make portrait-checks`, `make portrait-eco-checks` | our own target checks on the portrait base and on its 1.15 GHz revision |
 | `make eco-cre_slice_portrait`, `make eco-cre_top_portrait` | the portrait's 1.15 GHz round on each level of its frozen base |
 | `signoff run signoff/cre_slice_portrait.toml` | the sign-off of the portrait slice, after `make portrait-sources` (`cre_top_portrait`, and `cre_slice_portrait_eco` and `cre_top_portrait_eco` for the 1.15 GHz revision, the top with `-D frozen=netlist` where its round left the DEF as the base's) |
-| `make landscape-hashes`, `make portrait-hashes` | the landscape layouts compared with release 1.1's hashes, and the portrait base with its freeze |
+| `make landscape-hashes`, `make portrait-hashes` | the landscape layouts and the portrait base compared with their freeze after the crossing mends (`runs/freeze_*.sha256`) |
 | `make congestion-map-cre_top_portrait` | the global route's demand against the routing tracks, as a picture in `runs/pictures` (for every level) |
 
 A stage is rebuilt when the content of its inputs changes. Results go to `build/`, which can be a link to a cache folder.
