@@ -88,3 +88,12 @@ From the sign-offs' figures and our own checks in the same run:
 Against release 1.2, the landscape top's setup at 0.909 ns moved from +60.8 to +63.8 ps and its flat figure from +55.7 to +55.5 ps, and the flat skew from 64.3 to 79.9 ps, within the 100 ps limit. The portrait top lost setup margin (+62.0 to +52.8 ps at the level, +51.7 to +46.2 ps flat) and hold (+10.6 to +7.2 ps). The 1.20 GHz top's round had fewer paths to mend on the new layout: 112 cells resized and 3 moved in the sign-off's own count of the round alone, against 405 resized before, and the grade's top hold is +4.8 ps at FF. The sign-off's frozen counts of the 1.20 GHz round alone were 9 added and 39 resized at the slice, the same as release 1.2, since the slice is unchanged.
 
 Not covered by this run: it is not a clean checkout and not a release run (``RELEASE=1``), and DRC ran on the windows that the sign-off draws. The SRAMs have typical-only views, so paths through them, their power and the IR drop are estimates.
+
+Clean checkout under the release bars, commit 13fedb1
+-----------------------------------------------------
+
+We then cloned commit 13fedb1, which holds the figures of the run above in ``runs/signoff.csv``, into an empty folder beside no other file and ran ``make signoff RELEASE=1`` there, from 02:32 to 04:20 UTC on the same machine. It rebuilt every layout from the RTL in 9 minutes, found all 22 landscape files and all 10 portrait base files byte-identical to ``runs/freeze_landscape.sha256`` and ``runs/freeze_portrait.sha256``, and signed off every configuration with ``--release``, each ``record`` check passing against the committed figures::
+
+    signoff: 86 passed, 0 failed, from 02:32 to 04:20 UTC on 15 cores
+
+All ten verdicts were ``SIGNOFF PASS``, with ``lock`` not applicable, since a clone has no locked copy beside it. The memory in use peaked at 39.1 GB, and ``git status`` in the clone showed no tracked file changed after the run.

@@ -10,7 +10,7 @@ The design is described in [doc/specification.rst](doc/specification.rst), its p
 
 Main mends three faults of the strip that every release so far has (record [runs/crossing_mends_1.rst](runs/crossing_mends_1.rst)). A doorbell answered OKAY as the core left reset could be lost, because `core_ready` and the crossing's write side came from two synchronizers of `rst_n` that can release an edge apart. `core_ready` now follows the write side's own reset synchronizer and rises at the fourth `hclk` edge that sees `rst_n` high, instead of the second. A doorbell right after a one-cycle `hresetn` was refused, because the write side's copy of the read pointer kept its old value; it is now cleared by `hresetn`. The request port's assertion fired on 511 outstanding writes, which the interface allows, and now counts at the ports. Each fault has a test that failed before the mend (`make release-race`, and the ends of the `ahb_reset` and `peer_copy` runs). The slices did not change. Every top of both outlines was laid out again in one pass, and the new layouts are frozen in `runs/freeze_landscape.sha256` and `runs/freeze_portrait.sha256`.
 
-`make signoff RECORD=1` on commit 61b547b rebuilt every revision from its layouts, signed off all ten configurations and ran every own check: 86 steps passed in 1 h 36 min on 15 cores, `SIGNOFF PASS` at each configuration ([runs/make_signoff_5.rst](runs/make_signoff_5.rst)). Every figure below comes from that run. It is not a release: the release sections below describe the commits that they name, whose tops still have the three faults.
+`make signoff RECORD=1` on commit 61b547b rebuilt every revision from its layouts, signed off all ten configurations and ran every own check: 86 steps passed in 1 h 36 min on 15 cores, `SIGNOFF PASS` at each configuration ([runs/make_signoff_5.rst](runs/make_signoff_5.rst)). Every figure below comes from that run. A clean checkout of commit 13fedb1 then ran `make signoff RELEASE=1` on its own: it rebuilt every layout byte for byte to the freeze, and all 86 steps passed in 1 h 48 min, with `SIGNOFF PASS` under the release bars at all ten configurations and every figure within 2% of the first run's. The release sections below describe the commits that they name, whose tops still have the three faults.
 
 | target (specification) | limit | base, 0.909 ns | 1.15 GHz, 0.869 ns | 1.20 GHz grade, 0.833 ns | portrait base, 0.909 ns | portrait 1.15 GHz, 0.869 ns |
 |---|---|---|---|---|---|---|
