@@ -484,3 +484,12 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - \-
      - \-
      - \-
+   * - :doc:`make_signoff_5`
+     - all ten
+     - clean checkout of 13fedb1, release bars: 10 of 10 PASS, 86 of 86 steps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
