@@ -337,7 +337,7 @@ Staging, release and drain
 
 Staging holds 32 chunk slots in two rings. Slots 16 to 31 hold the chunks whose operand B comes from the peer (``b_peer`` 1), and slots 0 to 15 every other chunk. Each ring gives its slots to chunks in order and frees them in order, independently of the other. A chunk is complete once every beat that it needs of each operand has been written to staging. A complete chunk whose result goes to local memory is released at once, and one whose result goes to the peer once every earlier peer-bound chunk has been released and the engine holds a push credit for each of its beats. When both kinds wait, the engine releases a peer-bound and a local-bound chunk in turn. The engine drains one beat per cycle, and releases the next chunk in time to follow the last beat of the current one with no gap.
 
-The drain latency is fixed. When the drain is idle and has request credits, the first write beat of a chunk is at the port 12 cycles after the ``rtn_credit`` of the chunk's last operand beat (``L`` = 12). For a chunk whose last operand beat came from the peer in cycle ``t``, the first write beat is in cycle ``t+18``, the same as for a return beat. For a peer-bound chunk, ``L`` counts from the later of that ``rtn_credit`` and the cycle two after the ``prx_push_credit`` that completes the credits for its beats: with the last credit at the port in cycle ``p``, the first write beat is in cycle ``p+14`` at the earliest.
+The drain latency is fixed. When the drain is idle, the first write beat of a chunk is at the port 12 cycles after the ``rtn_credit`` of the chunk's last operand beat (``L`` = 12), provided that a request credit is there for it in that cycle. The drain holds no credit for a beat: the credit may be one that the engine held already or one that arrived as late as the cycle before, and the engine may have held none at the ``rtn_credit``, as after a reset whose first request credits come late. The drain is idle when every write of the chunks completed before this one has been sent. For a chunk whose last operand beat came from the peer in cycle ``t``, the first write beat is in cycle ``t+18``, the same as for a return beat. For a peer-bound chunk, ``L`` counts from the later of that ``rtn_credit`` and the cycle two after the ``prx_push_credit`` that completes the credits for its beats: with the last credit at the port in cycle ``p``, the first write beat is in cycle ``p+14`` at the earliest.
 
 .. list-table:: The read return path
    :header-rows: 1

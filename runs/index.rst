@@ -439,6 +439,15 @@ One row for each run that decided something. Timing is setup at SS with the 5% d
      - \-
      - \-
      - \-
+   * - :doc:`drain_reset_mutant_1`
+     - ``cre_top``
+     - RTL simulation, drain latency after late credits: the drop flag set at reset caught in ``starve``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - :doc:`crossing_mends_1`
      - ``cre_top``
      - GDS, flow's timing after the mends

@@ -106,6 +106,29 @@ release-race: $(RACE_SOURCES)
 	    grep -E '^(held|ERROR|RACE)' $(RACE_DIR)/sim.log; \
 	    test $$status -eq 0 && grep -q '^RACE PASS' $(RACE_DIR)/sim.log || { echo "see $(RACE_DIR)/sim.log"; false; }; }
 
+# The bench's drain latency check must fail on an RTL copy whose drain
+# leaves reset with its drop flag set: the drain then waits for a request
+# credit in hand, and the first write after a reset whose credits come late
+# is due 12 cycles after its chunk's ready cycle but leaves later
+# (+test=starve, its last part)
+.PHONY: drain-reset-fails
+DRAIN_RESET_DIR := $(CHECKS_DIR)/drain_reset
+DRAIN_RESET_BENCH := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+
+drain-reset-fails: $(call design_files,design.json) $(MACRO_MODELS) $(DRAIN_RESET_BENCH)
+	@rm -rf $(DRAIN_RESET_DIR)
+	@mkdir -p $(DRAIN_RESET_DIR)/rtl
+	@sed "0,/^\( *kill *<= *\)1'b0;/s//\11'b1;/" rtl/cre_drain.sv > $(DRAIN_RESET_DIR)/rtl/cre_drain.sv
+	@! cmp -s rtl/cre_drain.sv $(DRAIN_RESET_DIR)/rtl/cre_drain.sv
+	@diff rtl/cre_drain.sv $(DRAIN_RESET_DIR)/rtl/cre_drain.sv | grep '^>'
+	@printf '%s\n' $(MACRO_MODELS) $(patsubst rtl/cre_drain.sv,$(DRAIN_RESET_DIR)/rtl/cre_drain.sv,$(call design_files,design.json)) \
+	    $(DRAIN_RESET_BENCH) +test=starve > $(DRAIN_RESET_DIR)/run.f
+	@{ $(call CHECK_RTL_SIM,cre_tb,$(DRAIN_RESET_DIR)/run.f) > $(DRAIN_RESET_DIR)/sim.log 2>&1; status=$$?; \
+	    grep -m 1 'scoreboard: drain latency' $(DRAIN_RESET_DIR)/sim.log \
+	    && grep -q '^BENCH FAIL starve' $(DRAIN_RESET_DIR)/sim.log && test $$status -ne 0 \
+	    || { echo "the bench did not fail on the drain's drop flag set at reset; see $(DRAIN_RESET_DIR)/sim.log"; false; }; }
+	@echo "the bench failed on the drain's drop flag set at reset, as it must"
+
 # Vt share of the standard cells, taps and fillers left out
 # SLVT is limited to 28% of cells, and the base revision stays under 15% to hold idle power.
 # The ECO revision clears the aim, since its rounds may swap Vt up to the limit.

@@ -43,6 +43,7 @@ step "two engines exchanging in every order, across restarts and a reset, with f
     make exchange exchange-plain exchange-parts exchange-restart exchange-reset exchange-local-b exchange-forward \
         exchange-between exchange-ready exchange-fails
 step "doorbells around the core reset release, with the crossing's reset synchronizers an edge apart" make release-race
+step "the bench's drain latency check failing on a drain that leaves reset with its drop flag set" make drain-reset-fails
 step "slice synthesis" make synth-slice
 step "slice placement" make place-cre_slice
 step "constraint check, slice" make constraint-check-cre_slice

@@ -23,6 +23,7 @@ module cre_fabric_model
   int credit_delay_min = 1;
   int credit_delay_max = 4;
   bit credit_hold = 0;
+  bit initial_hold = 0;      // the 16 credits of a reset wait until this is 0
   int grant_budget = -1;     // credits left to grant, -1 for no limit
   bit return_hold = 0;
   int return_latency_min = 4;
@@ -270,7 +271,7 @@ module cre_fabric_model
           returned_credits++;
         end
       end
-      if (initial_left > 0) begin
+      if (initial_left > 0 && !initial_hold) begin
         drive_credit = 1;
         initial_left--;
       end else if (!credit_hold && grant_budget != 0 && returned_credits > 0) begin
@@ -319,8 +320,11 @@ module cre_fabric_model
       end
     end
     if (own_live && high_edges == 1 + release_skew + FIRST_CREDIT_CYCLE) begin
-      initial_left = 15;
-      drive_credit = 1;
+      initial_left = 16;
+      if (!initial_hold) begin
+        initial_left = 15;
+        drive_credit = 1;
+      end
     end
 
     if (drive_credit && first_request_credit < 0) begin

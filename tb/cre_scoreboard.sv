@@ -128,6 +128,13 @@ module cre_scoreboard
   bit wrote_history[HISTORY];
   bit credit_history[HISTORY];
 
+  // Beats of the chunks whose ready cycle has come and that are not all
+  // written yet, the beats that become ready by cycle, and whether none
+  // were left at the start of each cycle
+  int ready_unwritten = 0;
+  int ready_beats_due[int];
+  bit drain_empty_history[HISTORY];
+
   // Replay buffer entries sent again after a drop, by beat. The n-th write
   // since the core reset comes from entry n % 16.
   int writes_since_reset = 0;
@@ -225,6 +232,8 @@ module cre_scoreboard
     drain_chunk = -1;
     drain_next_beat = 0;
     engine_credits = 0;
+    ready_unwritten = 0;
+    ready_beats_due.delete();
   endfunction
 
   initial begin
@@ -460,6 +469,10 @@ module cre_scoreboard
     chunks[chunk].got++;
     if (chunks[chunk].got == chunks[chunk].need) begin
       chunks[chunk].ready = cycle + RETURN_CREDIT_LATENCY;
+      if (!ready_beats_due.exists(chunks[chunk].ready)) begin
+        ready_beats_due[chunks[chunk].ready] = 0;
+      end
+      ready_beats_due[chunks[chunk].ready] += chunks[chunk].beats;
     end
   endfunction
 
@@ -564,6 +577,7 @@ module cre_scoreboard
   function automatic void check_drain_start(int chunk);
     int ready;
     int previous_peer_end;
+    int credits_from;
     ready = chunks[chunk].ready;
     if (ready < 0 || cycle < ready + DRAIN_LATENCY) begin
       fail($sformatf("%s written %0d cycles after its ready cycle, before its operands were staged",
@@ -582,8 +596,18 @@ module cre_scoreboard
     if (chunks[chunk].to_peer && chunks[chunk].peer_previous >= 0) begin
       previous_peer_end = chunks[chunks[chunk].peer_previous].last_write;
     end
-    // The restart after running out of request credits is not fixed
-    for (int c = ready; c < cycle; c++) begin
+    // The drain sends a beat without holding a credit, and its write takes
+    // one at the port. A write that finds none there is dropped, and the
+    // restart waits for the next credit, so it is not fixed: a cycle with
+    // no credit while a write may be at the port or a drop may still hold
+    // the drain lifts the check. A local-bound chunk that finds every
+    // earlier ready chunk written has no drop ahead of it, so for it only
+    // the cycles from its own first write's due cycle count.
+    credits_from = ready;
+    if (!chunks[chunk].to_peer && drain_empty_history[ready % HISTORY]) begin
+      credits_from = ready + DRAIN_LATENCY;
+    end
+    for (int c = credits_from; c < cycle; c++) begin
       if (!credit_history[c % HISTORY]) begin
         return;
       end
@@ -687,6 +711,7 @@ module cre_scoreboard
     end
     previous_write = cycle;
     writes_since_reset++;
+    ready_unwritten--;
     chunks[chunk].written++;
     drain_starved = 0;
     drain_chunk = chunk;
@@ -741,6 +766,12 @@ module cre_scoreboard
       end
       while (peer_staging_due.size() > 0 && peer_staging_due[0] < cycle) begin
         void'(peer_staging_due.pop_front());
+      end
+
+      drain_empty_history[cycle % HISTORY] = ready_unwritten == 0;
+      if (ready_beats_due.exists(cycle)) begin
+        ready_unwritten += ready_beats_due[cycle];
+        ready_beats_due.delete(cycle);
       end
 
       request = req_valid === 1'b1;

@@ -1649,6 +1649,49 @@ module cre_tb;
     wait_done();
   endtask
 
+  // Request credits late after a core reset. The fabric holds the 16
+  // credits of the reset until a receive's only chunk is ready, and grants
+  // them from a few cycles after its ready cycle, while the chunk's first
+  // beat is on its way through the drain. The drain sends a beat without
+  // holding a credit and its write takes one at the port, so the write is
+  // due 12 cycles after the ready cycle with a credit there; the
+  // scoreboard's drain latency check fails a later write. The run checks
+  // that each round has the engine with no credit in the ready cycle and
+  // with one in the due cycle.
+  task automatic test_credits_after_reset();
+    bit credit_owed;
+    int k;
+    int ready;
+    int rounds[$] = '{0, 4, 8};
+    foreach (rounds[r]) begin
+      wait_done();
+      u_fabric.initial_hold = 1;
+      assert_core_reset(credit_owed);
+      release_core_reset();
+      wait_core_ready();
+      k = u_sb.queued();
+      expect_submit(make_descriptor(OP_COPY, 0, 1, 0, 4));
+      while (u_sb.chunk_ready_of(k, 0) < 0) begin
+        @(posedge clk);
+      end
+      ready = u_sb.chunk_ready_of(k, 0);
+      while (u_sb.cycle < ready + rounds[r]) begin
+        @(posedge clk);
+      end
+      u_fabric.initial_hold = 0;
+      wait_done();
+      $display("credits after a core reset, granted from ready cycle +%0d: first credit at E2+%0d, last write at ready +%0d",
+               rounds[r], u_fabric.first_request_credit, u_sb.chunk_last_write_of(k, 0) - ready);
+      if (u_sb.credits_held(ready, ready) || !u_sb.credits_held(ready + DRAIN_LATENCY, ready + DRAIN_LATENCY)) begin
+        fail($sformatf("credits after a core reset, round %0d: the engine %s a credit in the ready cycle and %s in the due cycle",
+                       r, u_sb.credits_held(ready, ready) ? "held" : "held no",
+                       u_sb.credits_held(ready + DRAIN_LATENCY, ready + DRAIN_LATENCY) ? "one" : "none"));
+      end
+    end
+    feed(8, 12, 30, 30);
+    wait_done();
+  endtask
+
   task automatic test_setbase();
     descriptor_t desc;
     u_fabric.credit_hold = 1;
@@ -1933,6 +1976,7 @@ module cre_tb;
       "starve": begin
         test_starve();
         test_read_after_drop();
+        test_credits_after_reset();
       end
       "order": begin
         test_order();

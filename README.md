@@ -27,6 +27,8 @@ Main mends three faults of the strip that every release so far has (record [runs
 
 In every configuration the port budgets, derates, DRC, LVS and routing checks passed, every scan chain shifted, the ECO netlists were proved equal to their base, and our own floorplan check passed the slice's utilization (54.6%) and the channels of at most 12 um between partitions. Coverage is 100% of lines and 99.3% of branches at the top and 100% of both at the slice. The mutants checks caught 30 of 30 in the full draw and 17 of 20 in the control draw at the top, and 30 of 30 and 20 of 20 at the slice. The 1.15 GHz rounds changed nothing at either top, since the new bases meet 0.869 ns, and the 1.20 GHz round resized 112 cells of the top. A touched share is the larger of its two readings. The SRAMs have typical-only views, so paths through them, their power and the IR drop are estimates.
 
+The bench now also checks the drain latency when the fabric's first request credits after a reset come while a chunk's first beat is on its way through the drain: the drain sends a beat without a credit, so the write must leave 12 cycles after the chunk's ready cycle with a credit there. `starve` ends with three such resets, and `make drain-reset-fails` (in CI) sees the check fail on an RTL copy whose drain leaves reset with its drop flag set, a change that every earlier test passed ([runs/drain_reset_mutant_1.rst](runs/drain_reset_mutant_1.rst)). The RTL did not change. With the new bench, `signoff run --only lock,design,bench,mutants,coverage` passed at `cre_top`, `cre_slice` and `cre_top_1200`, with the mutants and coverage figures above unchanged; the full `make signoff` was not run again.
+
 Open items:
 
 - A local copy runs below 0.5 beat per cycle, the most that one read and one write per beat allow: 0.451 at a read latency of 10 cycles, 0.475 at 30, 0.468 at 50, 0.407 at 70, 0.360 at 90 and 0.344 at 98, with request credits back after 8 cycles (`make copy-rate`, [runs/copy_rate_1.rst](runs/copy_rate_1.rst)). Writes take the request port ahead of reads, so read and write bursts stay locked together and the port idles while every local slot waits for its returns. The staged throughput is not affected.
@@ -166,6 +168,7 @@ The build needs the installed synthesis, layout, simulation and equivalence tool
 | `make flat-timing`, `make clock-tree-report` | flat timing of the placed levels, flat clock insertion delay and skew |
 | `make scan-shift-cre_top`, `make reset-xcheck`, `make vt-share-cre_top`, `make idle-power` | the project's own target checks |
 | `make release-race` | doorbells around the release of `rst_n`, with the crossing's reset synchronizers released an edge apart (in CI) |
+| `make drain-reset-fails` | the bench run `starve` on an RTL copy whose drain leaves reset with its drop flag set, which must fail on the first write after a reset whose request credits come late (in CI) |
 | `make copy-rate` | the rate of one long local copy against the read latency (outside CI) |
 | `make exchange-plain`, `make exchange-parts` and the other `exchange-*` targets | two engines and their links: a send-first exchange, parts larger than a ring, restarts, resets, forwards and local-B sends (all in CI) |
 | `make picture-routed-cre_slice`, `make picture-routed-cre_top` | pictures of the routed levels in `runs/pictures` |
