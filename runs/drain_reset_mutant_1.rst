@@ -48,3 +48,5 @@ All on the working tree of a4237b6 with the new bench.
      - every figure equal to the record *Local copy rate*
 
 The layouts, netlists and sign-off figures of the README do not depend on the bench and were not rebuilt. ``make signoff`` was not run on this change.
+
+CI (``env -u HOME .ci/run`` on a clean clone of commit 63b30c4, which holds this change) passed 25 of 25 steps in 6 min 53 s, ``make drain-reset-fails`` among them.
